@@ -1,0 +1,411 @@
+Busiaro-RXB interface
+=====================
+
+This document defines what is seen at the ports and registers of ``rxb_top`` and of the
+demodulator partition ``rxb_demod``. It is written so that a testbench can be built from it
+alone. All multi-bit values are unsigned and little-endian unless a signed format is named.
+
+Channels
+--------
+
+The sixteen IEEE 802.15.4 channels 11 to 26 are numbered by a channel index ``g = k - 11``
+(0 to 15). Channel index ``g`` is demodulated by partition ``g / 4`` (instance ``u_demod0`` to
+``u_demod3``) as its local channel ``g % 4``. Descriptors and counters use the channel index.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``adc_clk``
+     - in
+     - 1
+     - 
+     - ADC sample clock, 80 MHz, asynchronous to ``clk``
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - ADC-side reset, active low
+   * - ``adc_data_i``, ``adc_data_q``
+     - in
+     - 10 each
+     - ``adc_clk``
+     - Complex baseband sample, two's complement, one every ``adc_clk`` cycle
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - Frame stream data
+   * - ``m_axis_tkeep``
+     - out
+     - 4
+     - ``clk``
+     - Byte qualifiers, bit n for ``tdata[8n+7:8n]``
+   * - ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - 1 each
+     - ``clk``
+     - Last beat of a frame, beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - Sink ready
+   * - ``axil_clk``
+     - in
+     - 1
+     - 
+     - Register clock, ``clk`` divided by two, rising edges aligned with every other ``clk`` rising edge
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - async
+     - Register interface reset, active low
+   * - ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``axil_clk``
+     - Write address channel (byte address, bits 1:0 ignored)
+   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``axil_clk``
+     - Write data channel
+   * - ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``axil_clk``
+     - Write response channel
+   * - ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``axil_clk``
+     - Read address channel
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``axil_clk``
+     - Read data channel
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - Frame-available interrupt, active high level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode: reset synchronizers are bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - static per pattern
+     - Scan shift enable; also selects the scan clocks in the clock hub
+   * - ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3``
+     - in
+     - 1 each
+     - 
+     - Shift clocks of the five shift groups
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan clocks
+     - Scan channels
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - Memory BIST request, level
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1 each
+     - ``clk``
+     - Memory BIST result
+
+Every output is driven from a register. ``s_axil_wstrb`` is accepted but ignored: every write
+writes the whole register.
+
+ADC input
+---------
+
+``adc_data_i`` and ``adc_data_q`` are sampled on every rising ``adc_clk`` edge while
+``adc_rst_n`` is high and the core is out of reset. There is no valid or ready. A sample that
+finds the 8-entry crossing FIFO full is lost and counted in ``ADC_OVERFLOW``; with ``clk`` at
+117.5 MHz and ``adc_clk`` at 80 MHz this happens only when ``clk`` is stopped or slow.
+
+Frame stream
+------------
+
+Each good frame leaves on AXI4-Stream as two descriptor beats followed by the PSDU. A beat
+transfers on a rising ``clk`` edge where ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
+Once ``m_axis_tvalid`` is high it stays high, with the beat unchanged, until the beat transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``m_axis_tdata``
+     - ``m_axis_tkeep``
+   * - 0
+     - Descriptor word 0 (below)
+     - ``4'hF``
+   * - 1
+     - Timestamp of the frame's SFD, ``clk`` cycles since the core reset ended
+     - ``4'hF``
+   * - 2 onward
+     - PSDU bytes in order of reception, the first in bits 7:0; the PSDU includes its two FCS bytes
+     - ``4'hF``, except on the last beat, where bit n is set for each valid byte
+
+``m_axis_tlast`` is high on the last beat only. A frame of length ``L`` has ``2 + ceil(L/4)``
+beats.
+
+.. list-table:: Descriptor word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Channel index ``g``
+   * - 10:4
+     - PSDU length ``L`` from the PHR, 5 to 127
+   * - 18:11
+     - LQI, 0 to 255
+   * - 19
+     - FCS good (always 1 on the stream)
+   * - 31:20
+     - Zero
+
+Frames leave in the order in which their uploads ended at the arbiter. Frames of one channel
+keep their order of reception.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses on ``s_axil``. ``RO`` registers ignore writes.
+Addresses not listed read as zero and ignore writes; the response is ``OKAY``.
+Partition registers are 16 bits wide and read with bits 31:16 zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Domain
+     - Description
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x52584231``
+     - ``axil_clk``
+     - Identification
+   * - ``0x004``
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``clk``
+     - Bit 0 ``ENABLE``: the channelizer passes samples to the partitions
+   * - ``0x008``
+     - ``CHANNEL_ENABLE``
+     - RW
+     - ``0xFFFF``
+     - ``clk``
+     - Bit g enables channel index g; a disabled channel receives no samples
+   * - ``0x00C``
+     - ``STATUS``
+     - RO
+     - 
+     - mixed
+     - Bit 0 ``CORE_RESET`` (core in reset or BIST, seen in ``axil_clk``), bit 1 ``MBIST_RUNNING``,
+       bit 2 ``MBIST_DONE``, bit 3 ``MBIST_FAIL``, bit 4 ``FRAME_AVAILABLE``, bits 14:8 ``RING_LEVEL``
+       (frames stored, 0 to 64)
+   * - ``0x010``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - ``clk``
+     - Bit 0: ``irq`` follows ``FRAME_AVAILABLE``
+   * - ``0x014``
+     - ``TIMESTAMP``
+     - RO
+     - 0
+     - ``clk``
+     - Current ``clk`` cycle count since the core reset ended
+   * - ``0x018``
+     - ``FRAMES_DELIVERED``
+     - RO
+     - 0
+     - ``clk``
+     - Frames whose last beat has transferred on the stream
+   * - ``0x01C``
+     - ``FCS_ERRORS``
+     - RO
+     - 0
+     - ``clk``
+     - Uploaded frames dropped by the arbiter for a bad FCS
+   * - ``0x020``
+     - ``ADC_OVERFLOW``
+     - RO
+     - 0
+     - ``adc_clk``
+     - Samples lost at a full FIFO; cleared by ``adc_rst_n``
+   * - ``0x024``
+     - ``FRAMES_STORED``
+     - RO
+     - 0
+     - ``clk``
+     - Good frames written into the frame buffer
+   * - ``0x100`` + 4r
+     - partition broadcast
+     - RW
+     - 
+     - ``clk``
+     - A write goes to register r of all four partitions; a read returns partition 0's
+   * - ``0x400`` + ``0x100`` p + 4r
+     - partition p register r
+     - per register
+     - 
+     - ``clk``
+     - Partition register r (0 to 63) of ``u_demod`` p
+
+Counters are 32 bits and wrap. Each counts in the domain of its event.
+
+Partition registers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Description
+   * - ``0x00``
+     - ``DEMOD_ID``
+     - RO
+     - ``0xD154``
+   * - ``0x01``
+     - ``CARRIER_GAIN``
+     - RW
+     - Carrier loop filter shifts (layout in the specification)
+   * - ``0x02``
+     - ``TIMING_GAIN``
+     - RW
+     - Timing loop filter shifts (layout in the specification)
+   * - ``0x03``
+     - ``SYNC_THRESHOLD``
+     - RW
+     - Preamble correlation threshold
+   * - ``0x10`` + c
+     - ``FRAMES_OK``\ [c]
+     - RO
+     - Frames of local channel c completed with a good FCS, 16 bits, wrapping
+   * - ``0x14`` + c
+     - ``FRAMES_DROPPED``\ [c]
+     - RO
+     - SFDs of local channel c that found both slots of the channel full
+   * - ``0x18`` + c
+     - ``FRAMES_SHORT``\ [c]
+     - RO
+     - PHRs of local channel c with a length below 5
+   * - ``0x1C`` + c
+     - ``FRAMES_BAD_FCS``\ [c]
+     - RO
+     - Frames of local channel c completed with a bad FCS
+   * - ``0x20``
+     - ``MBIST_STATUS``
+     - RO
+     - Bit 0 done, bit 1 fail, of the partition's own SRAM
+   * - ``0x21``, ``0x22``
+     - ``TIMESTAMP_LO``, ``TIMESTAMP_HI``
+     - RO
+     - Partition timestamp counter, bits 15:0 and 31:16 (``HI`` is captured when ``LO`` is read)
+
+Partition ports
+---------------
+
+Every input is registered at the partition's edge and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - Partition clock from the clock hub; the top's synchronized core reset
+   * - ``smp_valid``, ``smp_chan``
+     - in
+     - 1, 2
+     - Channel sample valid and local channel; samples of one channel are at least 16 cycles apart
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - Channel sample, two's complement
+   * - ``frm_valid``, ``frm_last``, ``frm_data``
+     - out
+     - 1, 1, 32
+     - Frame upload word
+   * - ``frm_ready``
+     - in
+     - 1
+     - Upload credit: after ``frm_ready`` is seen low the partition sends at most 3 more words
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 6, 16
+     - Register request, one cycle
+   * - ``reg_rdata``
+     - out
+     - 16
+     - Read data, valid from the third rising edge after the request cycle until the next request
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - Test controls and scan channels
+   * - ``mbist_en``
+     - in
+     - 1
+     - BIST request, already synchronized to ``clk`` by the top
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1 each
+     - BIST result of the partition's SRAM
+
+Frame upload
+------------
+
+A partition uploads every completed frame, good or not, as two header words followed by
+``ceil(L/4)`` PSDU words packed as on the stream. ``frm_last`` marks the last PSDU word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - Bits 6:0 length ``L``, bit 7 FCS good, bits 15:8 LQI, bits 17:16 local channel, others zero
+   * - 1
+     - Timestamp of the SFD from the partition's counter
+   * - 2 onward
+     - PSDU words

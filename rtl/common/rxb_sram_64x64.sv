@@ -1,0 +1,50 @@
+// 64x64 single-port SRAM with BIST port; read data registered at the macro
+module rxb_sram_64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mem_enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [5:0] addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_mem_enable,
+  input  logic        bist_write_enable,
+  input  logic        bist_read_enable,
+  input  logic [5:0] bist_addr,
+  input  logic [63:0] bist_write_data
+);
+
+  logic [63:0] macro_data;
+
+  // A_DLY must be tied high; byte masks are unused
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (mem_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_mem_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
