@@ -140,7 +140,10 @@ Top-level ports
      - Memory BIST result
 
 Every output is driven from a register. ``s_axil_wstrb`` is accepted but ignored: every write
-writes the whole register.
+writes the whole register. While a valid output is low, the outputs that it qualifies are zero
+(``m_axis_tdata``, ``m_axis_tkeep`` and ``m_axis_tlast`` with ``m_axis_tvalid``, ``s_axil_rdata`` and
+``s_axil_rresp`` with ``s_axil_rvalid``, ``s_axil_bresp`` with ``s_axil_bvalid``), so that every
+output has a defined value in every cycle.
 
 ADC input
 ---------
@@ -343,6 +346,7 @@ Partition ports
 ---------------
 
 Every input is registered at the partition's edge and every output comes from a register.
+``frm_data`` and ``frm_last`` are zero while ``frm_valid`` is low.
 
 .. list-table::
    :header-rows: 1

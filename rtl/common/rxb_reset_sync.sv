@@ -9,7 +9,7 @@ module rxb_reset_sync (
 
   logic synced_n;
 
-  rxb_sync #(.RESET_VALUE(1'b0)) u_sync (
+  rxb_synchronizer #(.RESET_VALUE(1'b0)) u_sync (
     .clk   (clk),
     .rst_n (rst_n_in),
     .d     (1'b1),

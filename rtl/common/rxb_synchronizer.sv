@@ -1,5 +1,5 @@
 // Two-flop synchronizer for a single-bit level
-module rxb_sync #(
+module rxb_synchronizer #(
   parameter bit RESET_VALUE = 1'b0
 ) (
   input  logic clk,
