@@ -345,8 +345,10 @@ Partition registers
 Partition ports
 ---------------
 
-Every input is registered at the partition's edge and every output comes from a register.
-``frm_data`` and ``frm_last`` are zero while ``frm_valid`` is low.
+Every functional input is registered at the partition's edge and every functional output comes
+from a register. The test inputs (``test_mode``, ``scan_en``, ``scan_in``) are static during
+functional operation and go straight to the gates and chains. ``frm_data`` and ``frm_last`` are
+zero while ``frm_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +415,135 @@ A partition uploads every completed frame, good or not, as two header words foll
      - Timestamp of the SFD from the partition's counter
    * - 2 onward
      - PSDU words
+
+Reset behaviour
+---------------
+
+Each reset input belongs to one clock domain. It is asserted asynchronously, so the logic behind
+it is reset at once, and it is released within three rising edges of the domain's clock after
+the input rises (at once while ``test_mode`` is high). No port accepts a transfer while the logic behind
+it is in reset. An access presented in the first cycle after a reset ends waits until the port
+accepts it and then completes normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Logic reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - Channelizer, partitions, arbiter, frame buffer, stream, ``clk``-side registers, BIST
+     - ``m_axis_tvalid``, ``irq``, ``mbist_done`` and ``mbist_fail`` are low. ADC samples are not
+       taken and ``ADC_OVERFLOW`` does not count. The register slave behaves as described below.
+     - Every ``clk``-side and partition register is at its reset value, ``TIMESTAMP`` counts from
+       0, and the stored frames are gone. ``ADC_OVERFLOW`` keeps its value.
+   * - ``axil_rst_n``
+     - AXI4-Lite slave
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+       ``s_axil_rvalid`` are low. Reception, the stream and ``irq`` go on.
+     - Configuration and counters are unchanged. A write that the reset cut leaves its register
+       at either the old or the new value.
+   * - ``adc_rst_n``
+     - ADC capture, FIFO, ``ADC_OVERFLOW``
+     - ``adc_data_i`` and ``adc_data_q`` are ignored. Registers, stream and ``irq`` go on.
+     - ``ADC_OVERFLOW`` is 0. A frame that was being received is lost. Frames that start after
+       the release are received normally.
+
+A frame that is partly sent on the stream when the core enters reset is never completed, because
+``m_axis_tvalid`` falls with the reset. The next frame after the reset starts with its descriptor
+beat 0. The sink must drop a frame left without ``m_axis_tlast`` by a core reset or a BIST.
+
+Register access during a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``STATUS.CORE_RESET`` is the core's reset state (core reset or BIST) as the slave sees it, after
+two ``axil_clk`` flops. While it is 1, the slave holds ``s_axil_awready`` and ``s_axil_arready``
+low for every address other than ``ID`` (``0x000``) and ``STATUS`` (``0x00C``), which are served
+normally. A write is accepted with its address and data together, so ``s_axil_wready`` stays low
+with ``s_axil_awready``.
+
+An access to another address that the slave accepted, and had not yet answered, when it sees
+``CORE_RESET`` become 1 is answered at once with ``SLVERR``, with ``s_axil_rdata`` zero for a
+read. This covers every access accepted up to two ``axil_clk`` cycles after the core entered
+reset. Such an access has no lasting effect. An access answered before that gets ``OKAY``. No
+access is ever left without a response.
+
+After ``rst_n`` rises, the core leaves reset three ``clk`` edges later and ``CORE_RESET`` falls
+after two more ``axil_clk`` edges. An access behind the core that is presented in the meantime
+waits for ``s_axil_awready`` or ``s_axil_arready`` and then completes with ``OKAY``.
+
+Collisions and ordering
+-----------------------
+
+Requests that meet on one resource, and the special cases of the frame flow, have the outcomes
+below. A request that has to wait is served later, and no word is lost or repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The stream reads a frame-buffer bank in the cycle where the arbiter writes the same bank
+     - The read is served. The write waits in the arbiter's skid buffer and is done in a later
+       cycle. The stream is never delayed by an upload.
+   * - The stream fetches a descriptor in the cycle where the arbiter writes one
+     - The fetch is served and the descriptor write is done the next cycle. A descriptor is
+       never fetched before it is written, because the write pointer advances only after the
+       write.
+   * - In a partition, the upload reads the PSDU store in the cycle where the frame assembler
+       writes it
+     - The write is served and the read is repeated the next cycle, which delays the upload by
+       one cycle.
+   * - The ring holds 64 frames
+     - ``RING_LEVEL`` reads 64. The arbiter starts no new upload, and the partitions keep their
+       completed frames in their slots. Uploads resume when a slot is released, which happens
+       when its frame's last beat transfers on the stream.
+   * - An SFD arrives on a channel whose two partition slots are both full
+     - The frame is dropped at once and counted in that channel's ``FRAMES_DROPPED``. The stored
+       frames are not touched.
+   * - ``frm_ready`` falls while a partition uploads
+     - The cycle in which ``frm_ready`` is first low at the partition's pin may carry a word that
+       was already on its way, and at most 3 more follow. The arbiter's 4-word skid buffer takes
+       them all.
+   * - Several partitions have completed frames
+     - The arbiter serves them whole frames in round-robin order, starting after the partition
+       it served last.
+   * - An AXI4-Lite read and write are presented in the same cycle
+     - The slave serves one and then the other. The order is free.
+   * - A counter is read in the cycle where its event occurs
+     - The read returns the count with or without that event. The order is free.
+   * - A channel is disabled (``CHANNEL_ENABLE`` or ``CONTROL.ENABLE``) while one of its frames
+       is being received
+     - The channel gets no more samples, so the frame is never delivered with a good FCS. It
+       keeps its slot until the channel is enabled again, and then normally ends with a bad
+       FCS and is counted in ``FRAMES_BAD_FCS`` and ``FCS_ERRORS``.
+   * - ``mbist_en`` rises in mid-traffic
+     - The core is held in reset from at most six ``clk`` cycles after ``mbist_en`` rises, as if
+       ``rst_n`` were asserted. ``m_axis_tvalid`` falls at BIST entry and a partly sent frame is
+       never completed. Stored frames and frames in the partitions are discarded, and every
+       ``clk``-side and partition register returns to its reset value. The register slave
+       answers as during a core reset. Only ``TIMESTAMP`` and the partitions' timestamp
+       counters keep counting, so they stay in step with each other.
+   * - ``mbist_en`` falls before ``mbist_done`` has risen
+     - The test stops, ``mbist_done`` stays low, and the core leaves reset with its memories
+       holding test patterns and no stored frames.
+   * - ``rst_n`` is asserted during BIST
+     - The test stops and ``mbist_done`` and ``mbist_fail`` clear. If ``mbist_en`` is still
+       high when the core reset ends, the test starts again.
+
+Frames of different channels leave in the order in which their uploads ended at the arbiter,
+which depends on the partitions' timing. A testbench should accept any order between channels
+and check the order within each channel.
+
+BIST timing and result
+^^^^^^^^^^^^^^^^^^^^^^
+
+``mbist_en`` is a level. All nine SRAMs are tested at the same time, and the 512-word banks take
+longest at 10 accesses a word, so ``mbist_done`` rises about 5,130 ``clk`` cycles (44 us) after
+``mbist_en`` rises. ``mbist_done`` and ``mbist_fail``, and the matching ``STATUS`` bits, then hold
+until the next BIST starts or the core is reset. ``STATUS.MBIST_RUNNING`` is 1 from three ``clk``
+cycles after ``mbist_en`` rises until three ``clk`` cycles after it falls, and the core leaves its
+BIST reset one cycle after that. Each
+partition's ``MBIST_STATUS`` holds the result for its own SRAM and can be read once the core has
+left its BIST reset.

@@ -81,7 +81,7 @@ module rxb_march #(
   assign operation_is_read  = element_read && !second_operation;
   assign operation_is_write = element_write && (second_operation || !element_read);
   assign element_end        = element_down ? (address == '0) : (address == '1);
-  assign first_address      = (element + 3'd1 == 3'd3 || element + 3'd1 == 3'd4) ? '1 : '0;
+  assign first_address      = (element == 3'd2 || element == 3'd3) ? '1 : '0;
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
