@@ -1,0 +1,121 @@
+// Eight-entry sample FIFO from adc_clk to clk with Gray pointers. Each side clears
+// its pointer while it sees the other side in reset, so both restart at zero. The
+// pointers cross through three flops and the reset states through two, so a side
+// learns of the other's reset before it can see that side's pointer jump.
+module rxb_adc_fifo (
+  input  logic        write_clk,
+  input  logic        write_rst_n,
+  input  logic        write_clear,
+  input  logic        write_valid,
+  input  logic [19:0] write_data,
+  output logic        full,
+  input  logic        read_clk,
+  input  logic        read_rst_n,
+  input  logic        scan_en,
+  output logic        read_valid,
+  output logic [19:0] read_data
+);
+
+  logic [3:0]  write_binary;
+  logic [3:0]  write_gray;
+  logic [3:0]  write_binary_next;
+  logic [3:0]  read_gray_seen;
+  logic        push;
+  logic [19:0] entry_data[8];
+
+  logic [3:0]  read_binary;
+  logic [3:0]  read_gray;
+  logic [3:0]  read_binary_next;
+  logic [3:0]  write_gray_seen;
+  logic        write_in_reset;
+  logic        empty;
+  logic        pop;
+
+  // write pointer
+  rxb_gray_sync u_read_pointer_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .gray  (read_gray),
+    .seen  (read_gray_seen)
+  );
+
+  assign full              = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
+  assign push              = write_valid && !full;
+  assign write_binary_next = write_binary + 4'd1;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_clear) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (push) begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // storage
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic        gated_clk;
+    logic [19:0] data;
+
+    rxb_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (push && write_binary[2:0] == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= write_data;
+    end
+
+    assign entry_data[k] = data;
+  end
+
+  // read pointer
+  rxb_synchronizer #(.RESET_VALUE(1'b1)) u_write_reset_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .d     (!write_rst_n),
+    .q     (write_in_reset)
+  );
+
+  rxb_gray_sync u_write_pointer_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .gray  (write_gray),
+    .seen  (write_gray_seen)
+  );
+
+  assign empty            = read_gray == write_gray_seen;
+  assign pop              = !empty && !write_in_reset;
+  assign read_binary_next = read_binary + 4'd1;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (write_in_reset) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (pop) begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // output register
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_valid <= 1'b0;
+      read_data  <= '0;
+    end else begin
+      read_valid <= pop;
+      read_data  <= entry_data[read_binary[2:0]];
+    end
+  end
+
+endmodule

@@ -1,0 +1,261 @@
+// AXI4-Lite slave on axil_clk, one transaction at a time. ID, STATUS and
+// ADC_OVERFLOW are answered here, and every other listed register is passed to clk
+// as a request that stays high until clk acknowledges it. While the core is seen in
+// reset, addresses behind it are not accepted and a waiting access gets SLVERR.
+module rxb_axil_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cross_rst_n,
+  input  logic        core_reset,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_fail,
+  input  logic        frame_available,
+  input  logic [6:0]  ring_level,
+  input  logic [31:0] adc_overflow_gray,
+  output logic        cross_request,
+  output logic        cross_write,
+  output logic [9:0]  cross_address,
+  output logic [15:0] cross_write_data,
+  input  logic        cross_ack,
+  input  logic [31:0] cross_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_ACCEPT,
+    READ_ACCEPT,
+    WAIT_CORE,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } slave_state_t;
+
+  localparam logic [1:0]  RESP_OKAY   = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+  localparam logic [31:0] ID_VALUE    = 32'h5258_4231;
+
+  slave_state_t state;
+  logic         core_in_reset;
+  logic         write_first;
+  logic         write_allowed;
+  logic         read_allowed;
+  logic         access_write;
+  logic [31:0]  local_read_data;
+  logic [31:0]  adc_overflow_synced;
+  logic [31:0]  adc_overflow_binary;
+  logic [31:0]  adc_overflow_count;
+
+  // core reset state
+  rxb_synchronizer #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_reset),
+    .q     (core_in_reset)
+  );
+
+  // ADC overflow count
+  for (genvar b = 0; b < 32; b++) begin : g_overflow_sync
+    rxb_synchronizer u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (adc_overflow_gray[b]),
+      .q     (adc_overflow_synced[b])
+    );
+  end
+
+  assign adc_overflow_binary[31] = adc_overflow_synced[31];
+
+  for (genvar b = 0; b < 31; b++) begin : g_overflow_binary
+    assign adc_overflow_binary[b] = adc_overflow_binary[b+1] ^ adc_overflow_synced[b];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_overflow_count <= '0;
+    end else begin
+      adc_overflow_count <= adc_overflow_binary;
+    end
+  end
+
+  // everything but ID and STATUS
+  function automatic logic behind_core(input logic [9:0] word);
+    behind_core = !(word == 10'h000 || word == 10'h003);
+  endfunction
+
+  // clk and partition registers
+  function automatic logic crosses(input logic [9:0] word);
+    logic top_page;
+    top_page = word[9:6] == 4'h0;
+    case (word[5:0])
+      6'h01, 6'h02, 6'h04, 6'h05, 6'h06, 6'h07, 6'h09: crosses = top_page;
+      default:                                         crosses = 1'b0;
+    endcase
+    if (word[9:6] == 4'h1 || word[9:8] == 2'b01) begin
+      crosses = 1'b1;
+    end
+  endfunction
+
+  assign write_allowed = s_axil_awvalid && s_axil_wvalid
+                         && (!behind_core(s_axil_awaddr[11:2]) || (!core_in_reset && !cross_ack));
+  assign read_allowed  = s_axil_arvalid
+                         && (!behind_core(s_axil_araddr[11:2]) || (!core_in_reset && !cross_ack));
+
+  always_comb begin
+    local_read_data = '0;
+    case (s_axil_araddr[11:2])
+      10'h000: local_read_data = ID_VALUE;
+      10'h003: local_read_data = {17'd0, ring_level, 3'd0, frame_available, mbist_fail, mbist_done,
+                                  mbist_running, core_in_reset};
+      10'h008: local_read_data = adc_overflow_count;
+      default: local_read_data = '0;
+    endcase
+  end
+
+  // transaction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      write_first    <= 1'b1;
+      access_write   <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_bresp   <= RESP_OKAY;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_rresp   <= RESP_OKAY;
+      s_axil_rdata   <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (write_allowed && (write_first || !read_allowed)) begin
+            state          <= WRITE_ACCEPT;
+            write_first    <= 1'b0;
+            s_axil_awready <= 1'b1;
+            s_axil_wready  <= 1'b1;
+          end else if (read_allowed) begin
+            state          <= READ_ACCEPT;
+            write_first    <= 1'b1;
+            s_axil_arready <= 1'b1;
+          end
+        end
+        WRITE_ACCEPT: begin
+          s_axil_awready <= 1'b0;
+          s_axil_wready  <= 1'b0;
+          access_write   <= 1'b1;
+          if (behind_core(s_axil_awaddr[11:2]) && core_in_reset) begin
+            state         <= WRITE_RESPONSE;
+            s_axil_bvalid <= 1'b1;
+            s_axil_bresp  <= RESP_SLVERR;
+          end else if (crosses(s_axil_awaddr[11:2])) begin
+            state <= WAIT_CORE;
+          end else begin
+            state         <= WRITE_RESPONSE;
+            s_axil_bvalid <= 1'b1;
+            s_axil_bresp  <= RESP_OKAY;
+          end
+        end
+        READ_ACCEPT: begin
+          s_axil_arready <= 1'b0;
+          access_write   <= 1'b0;
+          if (behind_core(s_axil_araddr[11:2]) && core_in_reset) begin
+            state         <= READ_RESPONSE;
+            s_axil_rvalid <= 1'b1;
+            s_axil_rresp  <= RESP_SLVERR;
+          end else if (crosses(s_axil_araddr[11:2])) begin
+            state <= WAIT_CORE;
+          end else begin
+            state         <= READ_RESPONSE;
+            s_axil_rvalid <= 1'b1;
+            s_axil_rresp  <= RESP_OKAY;
+            s_axil_rdata  <= local_read_data;
+          end
+        end
+        WAIT_CORE: begin
+          if (cross_ack || core_in_reset) begin
+            if (access_write) begin
+              state         <= WRITE_RESPONSE;
+              s_axil_bvalid <= 1'b1;
+              s_axil_bresp  <= cross_ack ? RESP_OKAY : RESP_SLVERR;
+            end else begin
+              state         <= READ_RESPONSE;
+              s_axil_rvalid <= 1'b1;
+              s_axil_rresp  <= cross_ack ? RESP_OKAY : RESP_SLVERR;
+              s_axil_rdata  <= cross_ack ? cross_read_data : 32'd0;
+            end
+          end
+        end
+        WRITE_RESPONSE: begin
+          if (s_axil_bready) begin
+            state         <= IDLE;
+            s_axil_bvalid <= 1'b0;
+            s_axil_bresp  <= RESP_OKAY;
+          end
+        end
+        default: begin
+          if (s_axil_rready) begin
+            state         <= IDLE;
+            s_axil_rvalid <= 1'b0;
+            s_axil_rresp  <= RESP_OKAY;
+            s_axil_rdata  <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The flops that cross into clk are cleared on an axil_clk edge, never
+  // asynchronously by axil_rst_n, so clk never sees them change between edges. The
+  // request drops first, then address and data. Their asynchronous reset is the
+  // core reset, which also holds everything that reads them.
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
+      cross_request <= 1'b0;
+    end else if (!rst_n) begin
+      cross_request <= 1'b0;
+    end else if (state == WAIT_CORE && (cross_ack || core_in_reset)) begin
+      cross_request <= 1'b0;
+    end else if (state == WRITE_ACCEPT && !core_in_reset && crosses(s_axil_awaddr[11:2])) begin
+      cross_request <= 1'b1;
+    end else if (state == READ_ACCEPT && !core_in_reset && crosses(s_axil_araddr[11:2])) begin
+      cross_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
+      cross_write      <= 1'b0;
+      cross_address    <= '0;
+      cross_write_data <= '0;
+    end else if (!rst_n && !cross_request) begin
+      cross_write      <= 1'b0;
+      cross_address    <= '0;
+      cross_write_data <= '0;
+    end else if (state == WRITE_ACCEPT) begin
+      cross_write      <= 1'b1;
+      cross_address    <= s_axil_awaddr[11:2];
+      cross_write_data <= s_axil_wdata[15:0];
+    end else if (state == READ_ACCEPT) begin
+      cross_write      <= 1'b0;
+      cross_address    <= s_axil_araddr[11:2];
+      cross_write_data <= '0;
+    end
+  end
+
+endmodule
