@@ -420,10 +420,10 @@ Reset behaviour
 ---------------
 
 Each reset input belongs to one clock domain. It is asserted asynchronously, so the logic behind
-it is reset at once, and it is released within three rising edges of the domain's clock after
-the input rises (at once while ``test_mode`` is high). No port accepts a transfer while the logic behind
-it is in reset. An access presented in the first cycle after a reset ends waits until the port
-accepts it and then completes normally.
+it is reset at once, and it is released within three rising edges of the domain's clock after the
+input rises (at once while ``test_mode`` is high). No port accepts a transfer while the logic
+behind it is in reset. An access presented in the first cycle after a reset ends waits until the
+port accepts it and then completes normally.
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +532,9 @@ below. A request that has to wait is served later, and no word is lost or repeat
      - The test stops and ``mbist_done`` and ``mbist_fail`` clear. If ``mbist_en`` is still
        high when the core reset ends, the test starts again.
 
-Frames of different channels leave in the order in which their uploads ended at the arbiter,
-which depends on the partitions' timing. A testbench should accept any order between channels
-and check the order within each channel.
+Frames of different channels leave in the order in which their uploads ended at the arbiter, which
+depends on the partitions' timing. A testbench should accept any order between channels and check
+the order within each channel.
 
 BIST timing and result
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -544,6 +544,5 @@ longest at 10 accesses a word, so ``mbist_done`` rises about 5,130 ``clk`` cycle
 ``mbist_en`` rises. ``mbist_done`` and ``mbist_fail``, and the matching ``STATUS`` bits, then hold
 until the next BIST starts or the core is reset. ``STATUS.MBIST_RUNNING`` is 1 from three ``clk``
 cycles after ``mbist_en`` rises until three ``clk`` cycles after it falls, and the core leaves its
-BIST reset one cycle after that. Each
-partition's ``MBIST_STATUS`` holds the result for its own SRAM and can be read once the core has
-left its BIST reset.
+BIST reset one cycle after that. Each partition's ``MBIST_STATUS`` holds the result for its own
+SRAM and can be read once the core has left its BIST reset.

@@ -2,6 +2,8 @@
 // skid buffers, and no frame is started while the ring holds 64 frames. A frame with
 // a bad FCS is read out and dropped. A good one is written into the slot under the
 // write pointer and closed with its descriptor, and only then the pointer advances.
+// The word in use is held in a stage register, so the long wires from the four skid
+// buffers end at a flop.
 module rxb_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,9 +41,12 @@ module rxb_arbiter (
   logic [3:0]     head_last;
   logic [31:0]    head_data[4];
   logic [3:0]     pop;
-  logic           current_valid;
-  logic           current_last;
-  logic [31:0]    current_data;
+  logic           framing;
+  logic           stage_load;
+  logic           stage_valid;
+  logic           stage_last;
+  logic [31:0]    stage_data;
+  logic           frame_loaded;
   logic           take;
   logic           ring_full;
   logic           candidate_found;
@@ -70,12 +75,37 @@ module rxb_arbiter (
       .head_data  (head_data[p])
     );
 
-    assign pop[p] = take && partition == 2'(p);
+    assign pop[p] = stage_load && partition == 2'(p);
   end
 
-  assign current_valid = head_valid[partition];
-  assign current_last  = head_last[partition];
-  assign current_data  = head_data[partition];
+  // stage register
+  // The stage takes the next word of the frame being served when it is empty or its
+  // word is taken, and stops after the frame's last word so that the next frame
+  // waits for its own selection.
+  assign framing    = state == HEADER0 || state == HEADER1 || state == PAYLOAD;
+  assign stage_load = framing && head_valid[partition] && !frame_loaded && (!stage_valid || take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid  <= 1'b0;
+      stage_last   <= 1'b0;
+      stage_data   <= '0;
+      frame_loaded <= 1'b0;
+    end else begin
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+        stage_last  <= head_last[partition];
+        stage_data  <= head_data[partition];
+      end else if (take) begin
+        stage_valid <= 1'b0;
+      end
+      if (state == SELECT) begin
+        frame_loaded <= 1'b0;
+      end else if (stage_load && head_last[partition]) begin
+        frame_loaded <= 1'b1;
+      end
+    end
+  end
 
   // round robin from the partition after the last one served
   always_comb begin
@@ -96,16 +126,16 @@ module rxb_arbiter (
   always_comb begin
     take = 1'b0;
     case (state)
-      HEADER0, HEADER1: take = current_valid;
-      PAYLOAD:          take = current_valid && (!fcs_good || buffer_write_grant);
+      HEADER0, HEADER1: take = stage_valid;
+      PAYLOAD:          take = stage_valid && (!fcs_good || buffer_write_grant);
       default:          take = 1'b0;
     endcase
   end
 
-  assign buffer_write_valid = state == PAYLOAD && current_valid && fcs_good;
+  assign buffer_write_valid = state == PAYLOAD && stage_valid && fcs_good;
   assign buffer_write_bank  = write_pointer[5:4];
   assign buffer_write_addr  = {write_pointer[3:0], word_index};
-  assign buffer_write_data  = current_data;
+  assign buffer_write_data  = stage_data;
 
   // descriptor: channel index, length, LQI and FCS status, then the timestamp
   assign descriptor_write_valid = state == DESCRIPTOR;
@@ -139,25 +169,25 @@ module rxb_arbiter (
         HEADER0: begin
           if (take) begin
             state         <= HEADER1;
-            length        <= current_data[6:0];
-            fcs_good      <= current_data[7];
-            lqi           <= current_data[15:8];
-            local_channel <= current_data[17:16];
+            length        <= stage_data[6:0];
+            fcs_good      <= stage_data[7];
+            lqi           <= stage_data[15:8];
+            local_channel <= stage_data[17:16];
           end
         end
         HEADER1: begin
           if (take) begin
             state      <= PAYLOAD;
-            timestamp  <= current_data;
+            timestamp  <= stage_data;
             word_index <= '0;
           end
         end
         PAYLOAD: begin
           if (take) begin
             word_index <= word_index + 5'd1;
-            if (current_last && fcs_good) begin
+            if (stage_last && fcs_good) begin
               state <= DESCRIPTOR;
-            end else if (current_last) begin
+            end else if (stage_last) begin
               state     <= SELECT;
               fcs_error <= 1'b1;
             end

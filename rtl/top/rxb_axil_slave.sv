@@ -60,6 +60,7 @@ module rxb_axil_slave (
   logic [31:0]  adc_overflow_synced;
   logic [31:0]  adc_overflow_binary;
   logic [31:0]  adc_overflow_count;
+  logic         cross_clear_n;
 
   // core reset state
   rxb_synchronizer #(.RESET_VALUE(1'b1)) u_core_reset_sync (
@@ -67,6 +68,15 @@ module rxb_axil_slave (
     .rst_n (rst_n),
     .d     (core_reset),
     .q     (core_in_reset)
+  );
+
+  // Crossing clear. The register reset asserts asynchronously, so the flops that
+  // cross into clk take it through two more flops and are cleared on an edge.
+  rxb_synchronizer #(.RESET_VALUE(1'b0)) u_cross_clear_sync (
+    .clk   (clk),
+    .rst_n (cross_rst_n),
+    .d     (rst_n),
+    .q     (cross_clear_n)
   );
 
   // ADC overflow count
@@ -220,14 +230,14 @@ module rxb_axil_slave (
     end
   end
 
-  // The flops that cross into clk are cleared on an axil_clk edge, never
-  // asynchronously by axil_rst_n, so clk never sees them change between edges. The
-  // request drops first, then address and data. Their asynchronous reset is the
-  // core reset, which also holds everything that reads them.
+  // The flops that cross into clk are cleared on an axil_clk edge from the
+  // synchronized clear, never asynchronously by axil_rst_n, so clk never sees them
+  // change between edges. The request drops first, then address and data. Their
+  // asynchronous reset is the core reset, which also holds everything that reads them.
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       cross_request <= 1'b0;
-    end else if (!rst_n) begin
+    end else if (!cross_clear_n) begin
       cross_request <= 1'b0;
     end else if (state == WAIT_CORE && (cross_ack || core_in_reset)) begin
       cross_request <= 1'b0;
@@ -243,7 +253,7 @@ module rxb_axil_slave (
       cross_write      <= 1'b0;
       cross_address    <= '0;
       cross_write_data <= '0;
-    end else if (!rst_n && !cross_request) begin
+    end else if (!cross_clear_n && !cross_request) begin
       cross_write      <= 1'b0;
       cross_address    <= '0;
       cross_write_data <= '0;

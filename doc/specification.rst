@@ -1,0 +1,492 @@
+Busiaro-RXB specification
+=========================
+
+Busiaro-RXB receives all sixteen IEEE 802.15.4 channels of the 2.4 GHz band at once. The RF front
+end, outside the block, delivers the band as 10-bit complex samples at 80 MS/s with its LO at
+2442.5 MHz. The top level (``rxb_top``) splits the band into sixteen channels with a polyphase
+filter bank, four identical demodulator partitions (``rxb_demod``, instances ``u_demod0`` to
+``u_demod3``) recover the frames, and the top stores the good frames and sends them out on a
+32-bit AXI4-Stream. Control and status use AXI4-Lite. The block is built for IHP SG13G2 at 117.5
+MHz.
+
+Ports, registers, the stream and upload formats and the outcome of each collision are defined in
+*Busiaro-RXB interface*, which the testbench is built from. The channelizer's algorithm and
+fixed-point formats are in *Channelizer*, and the demodulator's in *Busiaro-RXB demodulator*,
+whose section "Carrier loop" gives the loop's cycle schedule. This document covers how the parts
+fit together, the clocks, resets and test.
+
+Signal path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Clock
+     - Rate
+   * - ADC pins and capture registers
+     - ``adc_clk``
+     - 80 MS/s complex, 10-bit I and Q
+   * - Crossing FIFO read side, channelizer input
+     - ``clk``
+     - 80 MS/s, a sample in about 68% of ``clk`` cycles
+   * - Channelizer output
+     - ``clk``
+     - 16 channels of 5 MS/s, 12-bit I and Q
+   * - Link to one partition
+     - ``clk``
+     - 4 channels, 20 MS/s, at most one sample in four cycles
+   * - One channel inside a partition
+     - ``clk``
+     - 5 MS/s, a sample every 23.5 cycles on average
+   * - Soft chips after the timing loop
+     - ``clk``
+     - 2 Mchip/s per channel
+   * - Symbols after despreading
+     - ``clk``
+     - 62.5 ksymbol/s (250 kb/s) per channel
+   * - Frame stream
+     - ``clk``
+     - one 32-bit beat a cycle while ``m_axis_tready`` is high
+
+The ADC side has no valid and no back-pressure. Captured samples are written into an 8-entry
+asynchronous FIFO with Gray pointers, and the ``clk`` side pops one whenever the FIFO is not
+empty. Because ``clk`` is faster than ``adc_clk``, the FIFO only fills when ``clk`` is stopped or
+slow. A sample that finds it full is lost and counted in ``ADC_OVERFLOW``.
+
+The channelizer (``rxb_pfb``, ``rxb_fft16``, ``rxb_chan_dist``) is a critically sampled 16-branch
+polyphase FIR followed by a radix-2² delay-feedback FFT that takes one sample per cycle. The front
+end's LO puts channel k at (k - 18.5) x 5 MHz in the sampled band. The channels therefore sit on
+an odd-stacked grid, and the channelizer first removes the half-bin offset. ``rxb_chan_dist``
+sends each partition its four channels. The FFT's bit-reversed output order visits the partitions
+in turn, so a partition gets at most one sample in four cycles and a single output register per
+partition is enough. Samples of one channel reach a partition at least 16 cycles apart, which the
+partition's shared datapath relies on.
+
+Channel numbering
+-----------------
+
+The channels are numbered by the index g = k - 11 (0 to 15) everywhere in the design. Channel
+index g is demodulated by partition g / 4 as its local channel g % 4. For example channel 11 (g =
+0, at -37.5 MHz) goes to ``u_demod0`` as local channel 0, and channel 18 (g = 7, at -2.5 MHz) to
+``u_demod1`` as local channel 3. The partitions only know local channels. The arbiter turns a
+partition number p and local channel c into g = 4p + c for the descriptor and the counters.
+
+Demodulator partition
+---------------------
+
+One datapath in each partition serves its four channels in turn. Each channel has its own context
+(carrier loop NCO and integrator, timing loop interpolator state and integrator, despreader window
+of the last 32 soft chips, sync and frame state), and the channel number that travels with each
+sample selects it. At 23.5 cycles per channel sample the datapath has spare cycles but can't stall
+for long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``rxb_demod_in``
+     - Input registers and context select
+   * - ``rxb_carrier``
+     - NCO, sine and cosine table, derotator, PI loop filter
+   * - ``rxb_timing``
+     - Farrow interpolator, Gardner detector on the offset I and Q rails, PI loop filter,
+       soft chips at 2 Mchip/s
+   * - ``rxb_corr_bank``
+     - ``CORRELATORS`` sequence correlators (4 in this design, 4 to 16 accepted), a symbol
+       in 16 / ``CORRELATORS`` cycles
+   * - ``rxb_sync``
+     - Preamble and SFD search per channel, then symbol-aligned despreading
+   * - ``rxb_frame_asm``
+     - Slot allocation at SFD, PHR check, PSDU assembly into words, CRC-16, LQI
+   * - ``rxb_psdu_store``
+     - 256x32 SRAM with two 32-word slots per channel, slot headers in flops
+   * - ``rxb_frame_up``
+     - Upload of every completed frame to the top
+   * - ``rxb_demod_regs``
+     - Partition registers on the register bus
+   * - ``rxb_demod_mbist``
+     - March C- on the partition's SRAM
+
+The carrier loop must close in at most 5 cycles, from a phase error of a channel to the next
+derotated sample of the same channel (see *Busiaro-RXB demodulator*, section "Carrier loop"). An
+assertion inside ``rxb_carrier`` checks this bound for each channel in all simulations.
+
+During the preamble search the correlators despread on every chip. With four channels at 2 Mchip/s
+and 4 correlators, a despread takes 4 cycles and the search takes 32 M of the 117.5 M cycles a
+second. Even the smallest bank leaves most cycles free. The smallest bank also keeps the partition
+nearest its planned size (see *Busiaro-RXB demodulator*, section "Size and timing").
+
+Frame assembly
+--------------
+
+When ``rxb_sync`` reports an SFD, ``rxb_frame_asm`` takes a free slot of that channel and stamps
+it with the partition's timestamp counter. Each channel has two slots of 32 words, enough for the
+longest PSDU of 127 bytes. If both slots of the channel are still full, the frame is dropped at
+once and counted in ``FRAMES_DROPPED``, and the channel returns to the preamble search.
+
+The PHR gives the PSDU length. A length below 5 is shorter than the smallest 802.15.4 frame (an
+acknowledgment), so the frame is discarded, counted in ``FRAMES_SHORT`` and its slot freed.
+Otherwise the PSDU bytes are packed into whole words (first byte in bits 7:0) and written to the
+slot while the CRC-16 of 802.15.4 runs over them. The LQI comes from the correlation peaks of the
+PSDU symbols. After the last symbol the slot header (length, LQI, FCS status, timestamp) is
+complete, the frame is counted in ``FRAMES_OK`` or ``FRAMES_BAD_FCS``, and the slot is queued for
+upload.
+
+The four channels' frames interleave symbol by symbol, which is why the byte buffer, the word
+buffer and the CRC are kept per channel.
+
+Frame upload
+------------
+
+``rxb_frame_up`` uploads each completed frame, good or not, in the order of completion. A frame
+goes up as two header words and then its PSDU words, with ``frm_last`` on the last word (see
+*Busiaro-RXB interface*, section "Frame upload"). The slot is freed when its last word has been
+sent.
+
+``frm_ready`` is a credit, not a handshake. Because the partition's inputs and outputs are
+registered and the SRAM read data is registered in the wrapper, the partition has up to 3 more
+words on the way by the time it sees ``frm_ready`` low. It sends at most those 3 and then waits.
+The arbiter keeps a 4-word skid buffer for each partition and lowers ``frm_ready`` early enough
+that these words always fit.
+
+Frame arbiter and ring
+----------------------
+
+``rxb_arbiter`` takes whole frames from the four partitions in round-robin order. A frame with a
+bad FCS is read out of the skid buffer, discarded and counted in ``FCS_ERRORS``. A good frame is
+written into the next slot of a ring of 64 slots of 32 words, which lives in four 512x32 banks
+(``rxb_frame_buf``). Slot s is in bank s / 16 at word address (s % 16) x 32 + w. When the frame's
+last word is written, its 64-bit descriptor goes into entry s of the descriptor queue
+(``rxb_desc_queue``, a 64x64 SRAM), and ``FRAMES_STORED`` counts it.
+
+.. list-table:: Descriptor queue entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - Channel index g
+     - 4
+   * - PSDU length L
+     - 7
+   * - LQI
+     - 8
+   * - FCS good
+     - 1
+   * - Timestamp from the upload header
+     - 32
+
+The ring has a 7-bit write pointer and a 7-bit release pointer. The write pointer names the next
+slot to fill. The release pointer advances only when a slot's last beat has transferred on the
+stream, so a slot is never refilled while the reader still needs it. The ring is empty when the
+pointers are equal and full when the write pointer is 64 ahead. ``RING_LEVEL`` is their
+difference.
+
+When the ring is full the arbiter takes no new frame. The partitions keep theirs in their slots,
+and once a channel's two slots are both full, further frames on that channel are dropped at SFD.
+With the stream stalled the block can hold 64 frames in the ring plus two per channel in the
+partitions.
+
+Frame stream
+------------
+
+``rxb_axis_out`` pops descriptors in ring order and sends each frame as two descriptor beats
+followed by the PSDU words, as defined in *Busiaro-RXB interface*, section "Frame stream". The
+SRAM read data arrives two edges after the request. The reader therefore runs ahead into a small
+output FIFO and can send a beat every cycle while ``m_axis_tready`` is high. ``FRAMES_DELIVERED``
+counts a frame when its last beat transfers.
+
+The banks and the descriptor queue are single-port SRAMs. When the reader and the arbiter meet on
+one, the reader is served and the arbiter's write waits, which is what the skid buffers are for.
+This and the other collisions are listed in *Busiaro-RXB interface*, section "Collisions and
+ordering".
+
+Registers and counters
+----------------------
+
+The register map is in *Busiaro-RXB interface*, section "Register map". The AXI4-Lite slave
+(``rxb_axil_slave`` inside ``rxb_axil_regs``) runs on ``axil_clk`` and serves one transaction at a
+time. ``ID``, ``STATUS`` and ``ADC_OVERFLOW`` are answered in ``axil_clk``. An access to any other
+register is passed to ``clk`` as a request that stays high until ``clk`` acknowledges it, and the
+``clk`` side acts on it exactly once, because an ``axil_clk`` cycle spans two ``clk`` cycles. The
+partition registers are reached over each partition's register bus.
+
+Each counter counts in the clock domain of its event and is read across. This way no event is
+missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts in
+     - Event
+   * - ``ADC_OVERFLOW``
+     - ``adc_clk``
+     - Sample lost at a full FIFO. The count crosses into ``axil_clk`` Gray-coded, bit by bit
+       through two flops, which is safe because it changes by one step at most per ``adc_clk``
+       edge.
+   * - ``FRAMES_STORED``, ``FCS_ERRORS``
+     - ``clk``, arbiter
+     - Good frame written, bad frame discarded
+   * - ``FRAMES_DELIVERED``
+     - ``clk``, stream
+     - Last beat transferred
+   * - ``TIMESTAMP``
+     - ``clk``
+     - Every cycle since the core reset ended
+   * - ``FRAMES_OK``, ``FRAMES_BAD_FCS``, ``FRAMES_SHORT``, ``FRAMES_DROPPED``
+     - ``clk``, each partition
+     - Per local channel, 16 bits
+
+Timestamps
+----------
+
+A timestamp is the number of ``clk`` cycles since the core reset ended. Each partition and the top
+run their own 32-bit counter (``rxb_timestamp``), and all five are cleared by the same
+synchronized core reset, so they hold the same value in every cycle without a timestamp bus. A
+frame's timestamp is taken by its partition when the SFD is detected. It therefore lags the last
+SFD chip at the ADC pins by the latency of the FIFO, the channelizer and the demodulator.
+
+The lockstep holds only if the partitions and the top leave reset in the same ``clk`` cycle. The
+partitions' ``rst_n`` is the top's synchronized core reset, and it must never be registered again
+on its way to the counter. For the same reason the counters do not use the functional reset that
+BIST asserts, and BIST does not clear them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+     - Used by
+   * - ``clk``
+     - 8.5106 ns (117.5 MHz)
+     - 
+     - Channelizer, partitions, arbiter, buffer, stream, ``clk``-side registers, BIST
+   * - ``adc_clk``
+     - 12.5 ns (80 MHz)
+     - Asynchronous to ``clk``
+     - ADC capture, FIFO write side, ``ADC_OVERFLOW``
+   * - ``axil_clk``
+     - 17.0212 ns
+     - ``clk`` divided by two, rising edges aligned with every other ``clk`` rising edge
+     - AXI4-Lite slave, ``ID``, ``STATUS``, ``ADC_OVERFLOW`` read side
+   * - ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3``
+     - 40 ns (25 MHz)
+     - Rising at 0, 8, 16, 24 and 32 ns, high for 20 ns
+     - Shift of the groups top and ``u_demod0`` to ``u_demod3``
+
+The ``adc_clk`` to ``clk`` crossing is the Gray FIFO. The ``axil_clk`` to ``clk`` crossing is
+synchronous and timed like any other path, without synchronizers. To keep its hold padding small,
+``axil_clk``'s tree is built to ``clk``'s insertion delay at the crossing registers.
+
+A clock hub (``rxb_clock_hub``) at the crossing of the central channels holds seven clock muxes
+(``rxb_clock_mux``), one for each partition's ``clk`` and three for the top's ``clk``, ``adc_clk``
+and ``axil_clk``. While ``scan_en`` is high each mux passes its group's scan clock, otherwise the
+functional clock. In shift the top's three functional clocks all become ``scan_clk_top``. Clock
+gates are ``rxb_clock_gate`` (``sg13g2_slgcp_1``) with their test enable on ``scan_en``.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, ``adc_clk``, ``axil_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - The five scan clocks, functional clocks held low
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - Functional clocks at speed
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - Functional clocks
+
+The tester holds all clocks low while ``scan_en`` changes. In ``test_mode`` the reset
+synchronizers are bypassed and the tester drives the resets directly.
+
+Resets
+------
+
+There is one reset per clock domain, ``rst_n`` for the core, ``axil_rst_n`` for the register
+interface and ``adc_rst_n`` for the ADC side. Each is active low, asserted asynchronously, and
+released through a two-flop synchronizer (``rxb_reset_sync``) in its own domain. After power-up
+all three are asserted together, and they can be released in any order.
+
+A reset of one domain alone is seen by the others through the crossings. No port accepts a
+transfer while the logic behind it is in reset, and an access presented in the first cycle after a
+reset ends completes normally as soon as the port takes it. The port-level outcome of each reset
+is listed in *Busiaro-RXB interface*, section "Reset behaviour". The mechanisms are described
+here.
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+``rst_n`` resets the channelizer, the partitions, the arbiter, the frame buffer's pointers, the
+stream and the ``clk``-side registers. The configuration returns to its reset values and the
+stored frames are lost.
+
+The core's reset state, which is the synchronized core reset or a running BIST, is brought into
+``axil_clk`` through a two-flop synchronizer. A single flop would not do, because ``rst_n``
+asserts asynchronously and would be sampled on an arbitrary edge. While the synchronized state
+reads "in reset", the AXI4-Lite slave holds ``AWREADY`` and ``ARREADY`` low for all addresses
+behind the core, that is all but ``ID`` and ``STATUS``.
+
+The synchronizer leaves a window. An access accepted just before ``rst_n`` fell, or up to two
+``axil_clk`` cycles after, may already be waiting for an answer from ``clk`` that will never come,
+since its request was cleared with the core. The slave answers such an access with ``SLVERR``
+(read data 0) as soon as it sees the core in reset, so the bus never hangs. The access has no
+effect, because whatever it wrote has just been reset. A BIST start takes exactly the same path.
+
+The opposite hazard comes with a short reset. If the core's reset is over before the slave has
+seen it, a request that the slave has already answered with ``SLVERR`` could still be carried out
+in ``clk``. The ``clk`` side therefore takes no request until the core has been out of reset for
+seven cycles, longer than the slave's synchronizer takes to see the reset.
+
+On the ADC side the FIFO is cleared and stays empty, and the capture logic writes nothing and
+counts no overflow while the core is in reset. ``ADC_OVERFLOW`` keeps its value.
+
+Register interface reset alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While ``axil_rst_n`` is low the slave accepts nothing. The core keeps its configuration and goes
+on receiving and delivering frames, and ``irq`` keeps following the ring.
+
+The hazard is the request that crosses into ``clk``. The ``axil_clk`` flops that drive the
+crossing (request, address, write data) are reset synchronously from ``axil_rst_n`` after two
+synchronizer flops, so they only ever change on an ``axil_clk`` edge. An asynchronous clear could
+drop the request bit between edges while the address bits are still changing, and the ``clk`` side
+would write a wrong register or a wrong value. With the synchronous clear, a write that is cut by
+``axil_rst_n`` leaves its register at either the old or the new value.
+
+ADC reset alone
+^^^^^^^^^^^^^^^
+
+``adc_rst_n`` resets the capture registers, the FIFO's write side and ``ADC_OVERFLOW``. The FIFO
+clears both pointers whenever either side is in reset. The ``clk`` side never uses ``adc_rst_n``
+directly. It clears its read pointer synchronously from a copy of the ADC reset state brought into
+``clk`` through two flops, which keeps the asynchronous edge out of the read pointer's logic. The
+Gray pointers cross through three flops and the reset states through two, so each side learns of
+the other's reset before it can see that side's pointer jump to zero. Without this order the read
+side could take the jump for new entries and pop stale samples. While the ADC side is in reset the
+channelizer gets no samples. A frame that was being received is lost, and frames that start after
+the release are received normally.
+
+Memory BIST
+-----------
+
+``mbist_en`` is a level. It is synchronized to ``clk`` at the top and passed, registered, to each
+partition. While it is high, March C- runs at speed on all nine SRAMs through their BIST ports
+(``rxb_march``, one engine per SRAM, all at once), and the rest of the core is held in reset. The
+top (``rxb_top_mbist``) and each partition (``rxb_demod_mbist``) make their own functional reset
+for this. It is released from a flop to avoid glitches, and in ``test_mode`` it is simply
+``rst_n``. Each engine makes ten accesses per word (w0 up, r0w1 up, r1w0 up, r0w1 down, r1w0 down,
+r0 up) with all-zero and all-one words. ``mbist_done`` rises when all engines have finished, and
+``mbist_fail`` is high if any read miscompared. The result holds until the next BIST starts or the
+core is reset. ``STATUS`` shows ``MBIST_RUNNING``, ``MBIST_DONE`` and ``MBIST_FAIL``, and each
+partition's ``MBIST_STATUS`` its own result. The timing is given in *Busiaro-RXB interface*,
+section "BIST timing and result".
+
+The SRAM datasheet allows no access in the cycle before or after a change of ``A_BIST_EN``, and
+the Liberty has no arc that would catch it. Each SRAM's ``A_MEN`` and ``A_BIST_MEN`` are therefore
+held low for a cycle on each side of a change of ``A_BIST_EN``.
+
+BIST overwrites the memories, and the stored frames are discarded. After ``mbist_en`` falls the
+core leaves reset as after ``rst_n``. The ring pointers restart at slot 0, the partitions' slots
+are free, and all ``clk``-side and partition registers are back at their reset values. A frame
+that was partly sent on the stream at BIST entry is cut, because ``m_axis_tvalid`` falls with the
+core's reset.
+
+Scan
+----
+
+All flops are muxed scan flops, and the clock gates are transparent while ``scan_en`` is high.
+Shift runs in five groups, the top and each partition, each on its own scan clock. The groups'
+shift edges are 8 ns apart, in the order top, ``u_demod0``, ``u_demod1``, ``u_demod2``,
+``u_demod3``.
+
+There are eight scan channels. Channel k runs from ``scan_in[k]`` through the top's chain k, then
+chain k of ``u_demod0``, ``u_demod1``, ``u_demod2`` and ``u_demod3``, to ``scan_out[k]``. Each hop
+therefore goes to a group that shifts 8 ns later. A lockup latch (``sg13g2_dllrq_1``, transparent
+while its group's clock is low) ends each group's chain. It closes on its own group's edge and
+holds the old bit until the later group has shifted, which makes the later group capture the
+previous value. That makes 40 chains of at most 700 flops, and a group can hold up to 5,600 scan
+flops.
+
+The chains are stitched by location after placement. A chain never ends on the first stage of a
+synchronizer. In the RTL ``scan_out`` is tied low and ``scan_in`` is unused until the flow
+stitches the chains.
+
+Verification
+------------
+
+The top-level testbench is self-checking and drives only the top's ports. Its runs and the rules
+that each one checks are listed below. The carrier loop assertion is active in all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules checked
+   * - ``workload``
+     - Frames on all sixteen channels at once while the stream drains. Each frame's descriptor,
+       PSDU, ``tkeep``, ``tlast`` and timestamp, the counters against the frames sent, ``irq``.
+       Gives the throughput figures and the activity for power.
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic. ``AWREADY`` and ``ARREADY`` low for core addresses,
+       ``ID`` and ``STATUS`` reachable, an accepted access answered with ``SLVERR`` and never
+       hung, first access after the reset, frames after the reset delivered.
+   * - ``reset_axil``
+     - ``axil_rst_n`` alone, also in the middle of a broadcast write. Slave accepts nothing,
+       configuration kept, the cut write leaves the old or the new value, frames still
+       delivered, first access after the reset.
+   * - ``reset_adc``
+     - ``adc_rst_n`` alone in mid-traffic. No overflow counted, no stale samples, core and
+       registers unaffected, frames after the release delivered.
+   * - ``ring_full``
+     - Stream held off until the ring holds 64 frames, then drained with back-pressure in
+       mid-frame. No slot reused early, every timestamp from its own SFD, drops counted in
+       ``FRAMES_DROPPED``.
+   * - ``collisions``
+     - Stream ready patterns that make reader and arbiter meet on one bank while uploads
+       arrive. All frames complete and correct.
+   * - ``errors``
+     - Bad FCS and short PHR frames never delivered and counted, good frames between them
+       delivered.
+   * - ``bist``
+     - BIST started during readout. ``mbist_done`` within its bound, ``mbist_fail`` low,
+       ``STATUS`` bits, the stream cut at BIST entry, no old frame after BIST, configuration at
+       reset values, new frames delivered.
+   * - ``registers``
+     - Reset values, read-back, read-only and unmapped addresses, broadcast writes,
+       ``DEMOD_ID``, ``TIMESTAMP`` against the partitions' ``TIMESTAMP_LO`` and
+       ``TIMESTAMP_HI``, a disabled channel.
+   * - ``scan_shift``
+     - All chains shifting random data with the clock gates open. Gives the activity for the
+       shift-mode power and IR drop.
+
+The rest is checked by our own scripts on the final netlist and layout: a scan shift simulation
+through all chains, the chain count and length, a four-state simulation in which no control output
+is unknown after reset, flat timing of the whole hierarchy in all modes, the BIST simulation,
+shift-edge separation, the hold-buffer share and the floorplan check. Their targets are in
+*Busiaro-RXB floorplan*.
