@@ -111,6 +111,15 @@ in 100 kHz within the preamble. It switches to the tracking shifts once the chan
 two preamble symbols in a row, and keeps them through the SFD and the frame until the frame
 assembler releases the channel. The timing loop switches at the same moment.
 
+With the acquisition shifts the loop integrates mostly noise between frames, and without a
+counterweight the frequency word would wander by tens of kHz within a few hundred samples. A
+frame arriving then would start far from its own frequency. We therefore let the word leak
+toward zero while the acquisition shifts are in use. At every strobe the loop filter adds
+``(e << I) - (f >> 8)`` to the frequency word f, before the limit. In the search this bounds the
+walk, and once a preamble pulls the loop the leak is balanced by a mean phase error of about 3
+LSB at 100 kHz. ``rxb_carrier`` reads the word for the leak at the strobe, one cycle before the
+loop filter, which is safe because strobes of one channel are at least 24 cycles apart.
+
 The loop closes in 5 cycles, from the error of channel c to a derotated sample of channel c
 whose phase includes it. The schedule, with the error registered in cycle t:
 
@@ -166,6 +175,11 @@ positive when the strobes come late. The loop filter adds ``e << I`` to a 19-bit
 integrator, and the step becomes ``0x666666 + integrator + (e << P)``, with the sum of integrator
 and proportional term limited to +-2^20. The limit keeps strobes of one channel at least two
 samples apart, which the despreader relies on.
+
+The integrator leaks like the frequency word while the acquisition shifts are in use, and the
+loop filter adds ``(e << I) - (integrator >> 8)``. A chip rate 40 ppm off needs an integrator
+of only about 270, so nearly all that the acquisition loop gathers from noise is error. Without
+the leak the integrator wanders far beyond that, and frames are then found but lose symbols.
 
 The soft chip is the interpolant's rail value shifted right by 4 and limited to +-15. Five bits
 receive as many frames in the model as six did (109 against 108 of 256 at 10 dB, 188 and 244 at
@@ -361,7 +375,8 @@ Performance
 ``model/check_demod.py`` sends frames of 5 to 20 bytes through the model at the four corners of
 +-100 kHz and +-40 ppm, four frames for each length and corner, with random phase, timing and
 amplitude. A frame counts as received when the SFD is found and every PHR and PSDU symbol is
-right.
+right. The table below comes from ``python3 model/check_demod.py`` with its defaults (four seeds,
+10, 12, 15 and 20 dB).
 
 .. list-table::
    :header-rows: 1
@@ -373,19 +388,19 @@ right.
      - Symbol errors
    * - 10 dB
      - 256
-     - 109
-     - 133
-     - 14
+     - 114
+     - 137
+     - 5
    * - 12 dB
      - 256
-     - 188
-     - 61
-     - 7
+     - 204
+     - 51
+     - 1
    * - 15 dB
      - 256
-     - 244
-     - 11
-     - 1
+     - 241
+     - 15
+     - 0
    * - 20 dB
      - 256
      - 252
@@ -395,10 +410,19 @@ right.
 The demodulator does not meet the goal of 10 dB at +-100 kHz. Almost every loss is an
 acquisition that does not finish within the preamble. The acquisition integral shift that pulls
 in 100 kHz fast enough at 15 dB moves the frequency word by up to about 15 kHz per strobe at
-10 dB, where the phase error is mostly noise, so the frequency wanders and the run of preamble
-symbols breaks before the SFD. A smaller shift helps at 10 dB but loses frames at 15 and 20 dB,
-and the reset values favour the higher SNR. Reaching 10 dB needs a frequency estimate that
-averages over many chips, for example from the known preamble, rather than a wider loop.
+10 dB, where the phase error is mostly noise. The leaks keep the loops near their nominal values
+while a channel waits for a frame, but once a preamble arrives the frequency can still wander
+tens of kHz within a symbol, and the run of preamble symbols then breaks before the SFD. A
+smaller shift helps at 10 dB but loses frames at 15 and 20 dB, and the reset values favour the
+higher SNR. Reaching 10 dB needs a frequency estimate that averages over many chips, for example
+from the known preamble, rather than a wider loop.
+
+The check above starts every frame after only 20 to 60 us of noise, which hides most of the
+wandering between frames. The top-level stimulus cases (15 dB, carrier offsets up to 96 kHz)
+show it better. Fed with the channelizer model's output for these cases, the demodulator model
+misses 1 of 16 frames of ``workload``, 2 of 64 of ``errors`` and 3 of 112 of ``ring``, and the
+top-level testbench loses frames on the same channels of ``workload`` and ``ring_full``. A
+missed frame is either never found or found with a wrong PHR.
 
 With noise alone at three levels (60, 300 and 1000 rms per rail), 50 ms each, the model reported
 no SFD, so false frames from noise should be rare.
@@ -409,7 +433,8 @@ Size and timing
 Yosys with the typical-corner IHP library gives these rough counts, without scan and before
 any buffering. The carrier loop assertion, if it is not stripped before synthesis, adds about
 210 cells and 108 flops to ``rxb_carrier``. With 8 correlators the datapath comes to about
-18,300 cells, more than the 16,000 planned for the whole partition.
+18,700 cells, more than the 16,000 planned for the whole partition. The two leaks account for
+about 320 of them.
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +448,13 @@ any buffering. The carrier loop assertion, if it is not stripped before synthesi
      - 352
      - 2.36
    * - ``rxb_carrier`` (assertion stripped)
-     - 4,641
-     - 402
-     - 1.62
+     - 4,800
+     - 414
+     - 1.27
    * - ``rxb_timing``
-     - 6,084
-     - 1,266
-     - 1.01
+     - 6,247
+     - 1,277
+     - 1.07
    * - ``rxb_corr_bank``, N = 4
      - 3,229
      - 208

@@ -16,6 +16,7 @@ SAMPLE_BITS = 10
 # Carrier loop
 PHASE_BITS = 24
 FREQUENCY_LIMIT = 0x60000
+FREQUENCY_LEAK = 8
 TABLE_BITS = 8
 
 # Timing loop
@@ -23,6 +24,7 @@ ETA_BITS = 24
 STEP_NOMINAL = round(0.4 * (1 << ETA_BITS))
 STEP_SPAN = 1 << 20
 INTEGRATOR_BITS = 19
+INTEGRATOR_LEAK = 8
 SOFT_SHIFT = 4
 SOFT_LIMIT = 15
 
@@ -154,8 +156,10 @@ class Channel:
         gains = 2 if self.track() else 0
         proportional = field(self.carrier_gain, gains)
         integral = field(self.carrier_gain, gains + 1)
+        leak = 0 if self.track() else self.frequency >> FREQUENCY_LEAK
         self.phase = (self.phase + (error << proportional)) & ((1 << PHASE_BITS) - 1)
-        self.frequency = max(-FREQUENCY_LIMIT, min(FREQUENCY_LIMIT, self.frequency + (error << integral)))
+        frequency = self.frequency + (error << integral) - leak
+        self.frequency = max(-FREQUENCY_LIMIT, min(FREQUENCY_LIMIT, frequency))
         return error
 
     # Timing loop
@@ -168,7 +172,8 @@ class Channel:
         gains = 2 if self.track() else 0
         proportional = field(self.timing_gain, gains)
         integral = field(self.timing_gain, gains + 1)
-        self.integrator = saturate(self.integrator + (error << integral), INTEGRATOR_BITS)
+        leak = 0 if self.track() else self.integrator >> INTEGRATOR_LEAK
+        self.integrator = saturate(self.integrator + (error << integral) - leak, INTEGRATOR_BITS)
         offset = self.integrator + (error << proportional)
         offset = max(-STEP_SPAN, min(STEP_SPAN - 1, offset))
         self.step = STEP_NOMINAL + offset

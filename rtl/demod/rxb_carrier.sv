@@ -2,6 +2,7 @@
 // sample is derotated by a complex multiply (products, then sums).
 // At every strobe the timing unit returns the interpolant, from which a decision-directed
 // phase error drives a PI loop filter that kicks the phase and updates the frequency.
+// While the channel searches, the frequency word leaks toward zero.
 // The loop closes in 5 cycles (loop filter, NCO, table, multiply, add).
 module rxb_carrier
   import rxb_demod_pkg::*;
@@ -39,10 +40,25 @@ module rxb_carrier
   assign proportional_shift = track[strobe_chan] ? carrier_gain[11:8] : carrier_gain[3:0];
   assign integral_shift     = track[strobe_chan] ? carrier_gain[15:12] : carrier_gain[7:4];
 
-  logic                   error_valid;
-  logic [1:0]             error_chan;
-  logic signed [27:0]     error_integral;
-  logic [PHASE_WIDTH-1:0] error_proportional;
+  // Leak toward zero while searching
+  // The frequency word is read at the strobe, one cycle before the loop filter writes it.
+  // That is safe because strobes of one channel are at least 24 cycles apart.
+  logic signed [FREQUENCY_WIDTH-1:0] frequency [4];
+  logic signed [FREQUENCY_WIDTH-1:0] leak_now;
+
+  always_comb begin
+    if (track[strobe_chan]) begin
+      leak_now = '0;
+    end else begin
+      leak_now = frequency[strobe_chan] >>> FREQUENCY_LEAK;
+    end
+  end
+
+  logic                              error_valid;
+  logic [1:0]                        error_chan;
+  logic signed [27:0]                error_integral;
+  logic [PHASE_WIDTH-1:0]            error_proportional;
+  logic signed [FREQUENCY_WIDTH-1:0] error_leak;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,20 +66,21 @@ module rxb_carrier
       error_chan         <= '0;
       error_integral     <= '0;
       error_proportional <= '0;
+      error_leak         <= '0;
     end else begin
       error_valid        <= strobe_valid;
       error_chan         <= strobe_chan;
       error_integral     <= 28'(error_now) <<< integral_shift;
       error_proportional <= PHASE_WIDTH'(error_now) << proportional_shift;
+      error_leak         <= leak_now;
     end
   end
 
   // Loop filter
-  logic signed [FREQUENCY_WIDTH-1:0] frequency [4];
   logic signed [27:0]                frequency_sum;
   logic signed [FREQUENCY_WIDTH-1:0] frequency_next;
 
-  assign frequency_sum = 28'(frequency[error_chan]) + error_integral;
+  assign frequency_sum = 28'(frequency[error_chan]) + error_integral - 28'(error_leak);
 
   always_comb begin
     if (frequency_sum > 28'(FREQUENCY_LIMIT)) begin
@@ -105,7 +122,7 @@ module rxb_carrier
 
     rxb_clock_gate u_frequency_gate (
       .clk         (clk),
-      .enable      (error_valid && error_chan == c),
+      .enable      (error_valid && error_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (frequency_clk)
     );

@@ -58,14 +58,14 @@ module rxb_demod_in
 
     rxb_clock_gate u_history_gate (
       .clk         (clk),
-      .enable      (in_valid && in_chan == c),
+      .enable      (in_valid && in_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (history_clk)
     );
 
     rxb_clock_gate u_level_gate (
       .clk         (clk),
-      .enable      (sum_valid && sum_chan == c),
+      .enable      (sum_valid && sum_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (level_clk)
     );

@@ -25,11 +25,13 @@ package rxb_demod_pkg;
   localparam int PHASE_WIDTH     = 24;
   localparam int FREQUENCY_WIDTH = 20;
   localparam int FREQUENCY_LIMIT = 'h60000;
+  localparam int FREQUENCY_LEAK  = 8;
   localparam int TABLE_WIDTH     = 8;
 
   // Timing loop
   localparam int ETA_WIDTH        = 24;
   localparam int INTEGRATOR_WIDTH = 19;
+  localparam int INTEGRATOR_LEAK  = 8;
   localparam int OFFSET_WIDTH     = 21;
   localparam logic [ETA_WIDTH-1:0] STEP_NOMINAL = 24'h666666;
   localparam int SOFT_SHIFT = 4;

@@ -4,6 +4,7 @@
 // alternate between I-chip and Q-chip instants at 2 MHz. A Gardner detector on the rail
 // of the current strobe drives a PI loop filter that sets the counter step, and the rail
 // value becomes a 5-bit soft chip.
+// While the channel searches, the loop's integrator leaks toward zero.
 module rxb_timing
   import rxb_demod_pkg::*;
 (
@@ -247,10 +248,23 @@ module rxb_timing
   assign proportional_shift = track[strobe_chan] ? timing_gain[11:8] : timing_gain[3:0];
   assign integral_shift     = track[strobe_chan] ? timing_gain[15:12] : timing_gain[7:4];
 
-  logic               detector_valid;
-  logic [1:0]         detector_chan;
-  logic signed [27:0] detector_integral;
-  logic signed [27:0] detector_proportional;
+  // Leak toward zero while searching
+  // The integrator is read at the strobe, one cycle before the loop filter writes it.
+  logic signed [INTEGRATOR_WIDTH-1:0] leak_now;
+
+  always_comb begin
+    if (track[strobe_chan]) begin
+      leak_now = '0;
+    end else begin
+      leak_now = integrator[strobe_chan] >>> INTEGRATOR_LEAK;
+    end
+  end
+
+  logic                               detector_valid;
+  logic [1:0]                         detector_chan;
+  logic signed [27:0]                 detector_integral;
+  logic signed [27:0]                 detector_proportional;
+  logic signed [INTEGRATOR_WIDTH-1:0] detector_leak;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,6 +272,7 @@ module rxb_timing
       detector_chan         <= '0;
       detector_integral     <= '0;
       detector_proportional <= '0;
+      detector_leak         <= '0;
       chip_valid            <= 1'b0;
       chip_chan             <= '0;
       chip_rail             <= 1'b0;
@@ -267,6 +282,7 @@ module rxb_timing
       detector_chan         <= strobe_chan;
       detector_integral     <= 28'(detector_now) <<< integral_shift;
       detector_proportional <= 28'(detector_now) <<< proportional_shift;
+      detector_leak         <= leak_now;
       chip_valid            <= strobe_valid;
       chip_chan             <= strobe_chan;
       chip_rail             <= strobe_rail;
@@ -284,7 +300,7 @@ module rxb_timing
   logic signed [27:0]                 integrator_sum;
   logic signed [INTEGRATOR_WIDTH-1:0] integrator_next;
 
-  assign integrator_sum = 28'(integrator[detector_chan]) + detector_integral;
+  assign integrator_sum = 28'(integrator[detector_chan]) + detector_integral - 28'(detector_leak);
 
   always_comb begin
     if (integrator_sum > 28'(2 ** (INTEGRATOR_WIDTH - 1) - 1)) begin
@@ -357,35 +373,35 @@ module rxb_timing
 
     rxb_clock_gate u_sample_gate (
       .clk         (clk),
-      .enable      (derotated_valid && derotated_chan == c),
+      .enable      (derotated_valid && derotated_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (sample_clk)
     );
 
     rxb_clock_gate u_rail_gate (
       .clk         (clk),
-      .enable      (valid_4 && chan_4 == c),
+      .enable      (valid_4 && chan_4 == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (rail_clk)
     );
 
     rxb_clock_gate u_previous_gate (
       .clk         (clk),
-      .enable      (strobe_valid && strobe_chan == c),
+      .enable      (strobe_valid && strobe_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (previous_clk)
     );
 
     rxb_clock_gate u_integrator_gate (
       .clk         (clk),
-      .enable      (detector_valid && detector_chan == c),
+      .enable      (detector_valid && detector_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (integrator_clk)
     );
 
     rxb_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (offset_valid && offset_chan == c),
+      .enable      (offset_valid && offset_chan == 2'(c)),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
