@@ -268,24 +268,26 @@ sits in front of a multiplier.
    * - 3
      - Rotated sample, FIR coefficients
    * - 4
-     - Tap products
+     - Tap partial products (coefficient halves)
    * - 5
-     - Pair sums
+     - Tap products
    * - 6
+     - Pair sums
+   * - 7
      - Branch output
-   * - 7, 8
+   * - 8, 9
      - First stage pair
-   * - 9, 10
+   * - 10, 11
      - Twiddle products, rounded sums
-   * - 11, 12
+   * - 12, 13
      - Second stage pair
-   * - 13
-     - Rounded and saturated sample, channel number
    * - 14
+     - Rounded and saturated sample, channel number
+   * - 15
      - Partition output registers
 
 A delay-feedback FFT sends the item at stream position p (slot p mod 16 of block p / 16)
-only when input item p + 15 arrives. The channel sample for position p therefore appears on ``smp_valid`` 14 cycles after
+only when input item p + 15 arrives. The channel sample for position p therefore appears on ``smp_valid`` 15 cycles after
 the cycle in which input sample p + 15 was accepted, and the last 15 positions of a stream
 wait for more input. Outputs of one channel are 16 input samples apart, and at most one
 sample enters per cycle, so samples of one channel are at least 16 cycles apart on the

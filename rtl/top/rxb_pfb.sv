@@ -306,8 +306,16 @@ module rxb_pfb (
   end
 
   // Tap products
+  // Each product is formed from two half-width partial products in one stage and
+  // their sum in the next, because a whole 11 x 12 multiply missed 8.5 ns at the
+  // slow corner after placement.
   logic signed [10:0] tap_i [4];
   logic signed [10:0] tap_q [4];
+  logic               partial_valid;
+  logic signed [16:0] partial_high_i [4];
+  logic signed [16:0] partial_high_q [4];
+  logic signed [17:0] partial_low_i [4];
+  logic signed [17:0] partial_low_q [4];
   logic               tap_valid;
   logic signed [21:0] tap_product_i [4];
   logic signed [21:0] tap_product_q [4];
@@ -323,16 +331,36 @@ module rxb_pfb (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      partial_valid <= 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        partial_high_i[t] <= '0;
+        partial_high_q[t] <= '0;
+        partial_low_i[t] <= '0;
+        partial_low_q[t] <= '0;
+      end
+    end else begin
+      partial_valid <= rotated_valid;
+      for (int t = 0; t < 4; t++) begin
+        partial_high_i[t] <= tap_i[t] * $signed(coefficient[t][11:6]);
+        partial_high_q[t] <= tap_q[t] * $signed(coefficient[t][11:6]);
+        partial_low_i[t] <= tap_i[t] * $signed({1'b0, coefficient[t][5:0]});
+        partial_low_q[t] <= tap_q[t] * $signed({1'b0, coefficient[t][5:0]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tap_valid <= 1'b0;
       for (int t = 0; t < 4; t++) begin
         tap_product_i[t] <= '0;
         tap_product_q[t] <= '0;
       end
     end else begin
-      tap_valid <= rotated_valid;
+      tap_valid <= partial_valid;
       for (int t = 0; t < 4; t++) begin
-        tap_product_i[t] <= tap_i[t] * coefficient[t];
-        tap_product_q[t] <= tap_q[t] * coefficient[t];
+        tap_product_i[t] <= (22'(partial_high_i[t]) <<< 6) + 22'(partial_low_i[t]);
+        tap_product_q[t] <= (22'(partial_high_q[t]) <<< 6) + 22'(partial_low_q[t]);
       end
     end
   end
