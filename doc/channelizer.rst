@@ -277,17 +277,17 @@ sits in front of a multiplier.
      - Branch output
    * - 8, 9
      - First stage pair
-   * - 10, 11
-     - Twiddle products, rounded sums
-   * - 12, 13
+   * - 10, 11, 12
+     - Twiddle partial products, products, rounded sums
+   * - 13, 14
      - Second stage pair
-   * - 14
-     - Rounded and saturated sample, channel number
    * - 15
+     - Rounded and saturated sample, channel number
+   * - 16
      - Partition output registers
 
 A delay-feedback FFT sends the item at stream position p (slot p mod 16 of block p / 16)
-only when input item p + 15 arrives. The channel sample for position p therefore appears on ``smp_valid`` 15 cycles after
+only when input item p + 15 arrives. The channel sample for position p therefore appears on ``smp_valid`` 16 cycles after
 the cycle in which input sample p + 15 was accepted, and the last 15 positions of a stream
 wait for more input. Outputs of one channel are 16 input samples apart, and at most one
 sample enters per cycle, so samples of one channel are at least 16 cycles apart on the

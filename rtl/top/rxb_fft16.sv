@@ -19,6 +19,7 @@ module rxb_fft16 (
 
   logic               valid_stage1;
   logic               valid_stage2;
+  logic               valid_partial;
   logic               valid_product;
   logic               valid_twiddled;
   logic               valid_stage3;
@@ -38,13 +39,15 @@ module rxb_fft16 (
     if (!rst_n) begin
       valid_stage1 <= 1'b0;
       valid_stage2 <= 1'b0;
+      valid_partial <= 1'b0;
       valid_product <= 1'b0;
       valid_twiddled <= 1'b0;
       valid_stage3 <= 1'b0;
     end else begin
       valid_stage1 <= in_valid;
       valid_stage2 <= valid_stage1;
-      valid_product <= valid_stage2;
+      valid_partial <= valid_stage2;
+      valid_product <= valid_partial;
       valid_twiddled <= valid_product;
       valid_stage3 <= valid_twiddled;
     end
