@@ -17,7 +17,11 @@ config = db.LEFDEFReaderConfiguration()
 config.lef_files = lef_paths
 config.produce_cell_outlines = True
 config.produce_placement_blockages = False
+config.produce_special_routes = False
+config.produce_routing = False
+config.produce_via_geometry = False
 config.macro_resolution_mode = 1
+config.read_lef_with_def = True
 options.lefdef_config = config
 
 view = lay.LayoutView()

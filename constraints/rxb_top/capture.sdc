@@ -1,0 +1,6 @@
+# rxb_top, at-speed capture
+
+# Test controls
+# Capture runs the functional clocks through the hub with the reset bypass of test mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]

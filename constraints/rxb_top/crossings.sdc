@@ -1,0 +1,39 @@
+# rxb_top clock-domain crossings, in the functional clocks
+
+# adc_clk is asynchronous to clk and axil_clk. Every path between them ends on
+# the first stage of a synchronizer or on the FIFO's read register, and gets a
+# bound of one clk period in place of a clock group, so that placement can't
+# stretch it. The bounds name the receiving flops, because synthesis merges
+# each pointer's top Gray bit with its binary twin and renames the source.
+set bound 8.5106
+set resolved "the receiving synchronizer resolves any arrival time"
+
+# FIFO write pointer, Gray-coded, adc_clk to clk
+set write_pointer_sync [get_pins u_adc_fifo/u_write_pointer_sync/*/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $write_pointer_sync -comment $resolved
+
+# FIFO read pointer, Gray-coded, clk to adc_clk
+set read_pointer_sync [get_pins u_adc_fifo/u_read_pointer_sync/*/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks clk] -to $read_pointer_sync -comment $resolved
+
+# FIFO words, read only after the write pointer that covers them has crossed
+set read_register [get_pins u_adc_fifo/read_data*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $read_register
+set_false_path -hold -from [get_clocks adc_clk] -to $read_register -comment "a word is read two clk cycles after its pointer crossed"
+
+# ADC reset state into the FIFO's read side
+set adc_reset_seen [get_pins u_adc_fifo/u_write_reset_sync/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $adc_reset_seen
+set_false_path -hold -from [get_clocks adc_clk] -to $adc_reset_seen -comment $resolved
+
+# Core reset state into the ADC side
+set core_reset_seen [get_pins u_adc_capture/u_core_reset_sync/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to $core_reset_seen
+set_false_path -hold -from [get_clocks clk] -to $core_reset_seen -comment $resolved
+
+# ADC overflow count, Gray-coded, adc_clk to axil_clk
+set overflow_sync [get_pins u_axil_regs/u_slave/g_overflow_sync*/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $overflow_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $overflow_sync -comment $resolved

@@ -1,0 +1,94 @@
+# Physical flow targets, included by the top Makefile and run from the repository root
+
+# Pinned, so that a rerun repeats the placement exactly
+NUM_CORES := 4
+FLOW_BUILD = build/flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+SIGNOFF = signoff
+
+# A stage runs when the content of its inputs differs from its stamp, whatever
+# the files' dates say, or when its output is missing.
+# Arguments: stamp file, input files, output file, command.
+define run_stage
+	@mkdir -p $(dir $(1))
+	@digest=$$(sha1sum $(2) | sha1sum | cut -c1-40); \
+	if [ -e $(3) ] && [ "$$(cat $(1) 2>/dev/null)" = "$$digest" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  $(4) && echo $$digest > $(1); \
+	fi
+endef
+
+# ORFS synthesis of one level. Arguments: level.
+synthesize = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && \
+  $(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  RESULTS_DIR=$(FLOW_BUILD)/$(1)/results LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+  yosys-dependencies do-yosys-canonicalize do-yosys
+
+# One of our OpenROAD stages. Arguments: level, script, log name.
+openroad_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && \
+  LEVEL=$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2)
+
+PLACE_DENSITY_rxb_demod = 0.66
+PLACE_DENSITY_rxb_top = 0.60
+
+COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/facts.tcl
+DEMOD_SDC = $(wildcard constraints/rxb_demod/*.sdc)
+TOP_SDC = $(wildcard constraints/rxb_top/*.sdc)
+DEMOD_RTL = $(wildcard rtl/common/*.sv rtl/demod/*.sv)
+TOP_RTL = $(wildcard rtl/common/*.sv rtl/demod/*.sv rtl/top/*.sv)
+DEMOD_VIEWS = $(FLOW_BUILD)/rxb_demod/views
+
+.PHONY: synth-demod floorplan-demod place-demod abstract-demod early-demod
+.PHONY: synth-top floorplan-top place-top early-top
+.PHONY: check-floorplan check-floorplan-demod check-floorplan-top ci-flow
+
+# Partition
+synth-demod:
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/synth,$(DEMOD_RTL) flow/rxb_demod/config.mk,$(FLOW_BUILD)/rxb_demod/results/1_2_yosys.v,$(call synthesize,rxb_demod))
+
+floorplan-demod: synth-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/floorplan,$(FLOW_BUILD)/rxb_demod/results/1_2_yosys.v flow/rxb_demod/floorplan.tcl $(COMMON_TCL) $(DEMOD_SDC),$(FLOW_BUILD)/rxb_demod/2_floorplan.odb,$(call openroad_stage,rxb_demod,flow/rxb_demod/floorplan.tcl,2_floorplan))
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/pdn,$(FLOW_BUILD)/rxb_demod/2_floorplan.odb flow/rxb_demod/pdn.tcl $(COMMON_TCL),$(FLOW_BUILD)/rxb_demod/3_pdn.odb,$(call openroad_stage,rxb_demod,flow/rxb_demod/pdn.tcl,2_pdn))
+
+place-demod: floorplan-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/place,$(FLOW_BUILD)/rxb_demod/3_pdn.odb flow/place.tcl $(COMMON_TCL) $(DEMOD_SDC),$(FLOW_BUILD)/rxb_demod/3_place.odb,$(call openroad_stage,rxb_demod,flow/place.tcl,3_place))
+
+abstract-demod: scan-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/abstract,$(FLOW_BUILD)/rxb_demod/3_scan.odb flow/abstract.tcl $(COMMON_TCL) $(DEMOD_SDC),$(DEMOD_VIEWS)/rxb_demod_typ.lib,\
+	  mkdir -p $(DEMOD_VIEWS) && for corner in slow fast typ; do \
+	    CORNER=$$corner LEVEL=rxb_demod $(OPENROAD) -log $(FLOW_BUILD)/rxb_demod/logs/4_abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	  done)
+
+early-demod: place-demod
+	$(SIGNOFF) run signoff/rxb_demod.toml --early $(FLOW_BUILD)/rxb_demod/3_place.odb
+
+check-floorplan-demod:
+	python3 scripts/check_floorplan.py rxb_demod $(FLOW_BUILD)/rxb_demod/reports/place.json
+
+# Top
+synth-top:
+	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/synth,$(TOP_RTL) flow/rxb_top/config.mk flow/rxb_top/blackbox.tcl,$(FLOW_BUILD)/rxb_top/results/1_2_yosys.v,$(call synthesize,rxb_top))
+
+floorplan-top: synth-top abstract-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/floorplan,$(FLOW_BUILD)/rxb_top/results/1_2_yosys.v $(DEMOD_VIEWS)/rxb_demod.lef $(DEMOD_VIEWS)/rxb_demod_slow.lib $(DEMOD_VIEWS)/rxb_demod_fast.lib flow/rxb_top/floorplan.tcl $(COMMON_TCL) $(TOP_SDC),$(FLOW_BUILD)/rxb_top/2_floorplan.odb,$(call openroad_stage,rxb_top,flow/rxb_top/floorplan.tcl,2_floorplan))
+	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/pdn,$(FLOW_BUILD)/rxb_top/2_floorplan.odb flow/rxb_top/pdn.tcl $(COMMON_TCL),$(FLOW_BUILD)/rxb_top/3_pdn.odb,$(call openroad_stage,rxb_top,flow/rxb_top/pdn.tcl,2_pdn))
+
+place-top: floorplan-top
+	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/place,$(FLOW_BUILD)/rxb_top/3_pdn.odb flow/place.tcl $(COMMON_TCL) $(TOP_SDC),$(FLOW_BUILD)/rxb_top/3_place.odb,$(call openroad_stage,rxb_top,flow/place.tcl,3_place))
+
+# CI does not place the top, so its early run reads the synthesized netlist.
+early-top: synth-top
+	$(SIGNOFF) run signoff/rxb_top.toml --early $(FLOW_BUILD)/rxb_top/results/1_2_yosys.v
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py rxb_top $(FLOW_BUILD)/rxb_top/reports/place.json
+
+check-floorplan: check-floorplan-demod check-floorplan-top
+
+# CI subset: the partition from RTL through placement, held to its floorplan
+ci-flow: place-demod
+	python3 scripts/check_floorplan.py rxb_demod $(FLOW_BUILD)/rxb_demod/reports/place.json

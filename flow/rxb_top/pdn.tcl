@@ -1,0 +1,107 @@
+# rxb_top power grid: TopMetal2 straps over everything, TopMetal1 trunks, partitions joined by vias
+
+set reading_db 1
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+read_db $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# TopMetal2 runs across the whole die. TopMetal1 trunks run north-south in
+# tight VDD-VSS pairs wherever no partition is; their offset puts one pair in
+# the middle of the vertical channel between the partitions, where it also
+# feeds the rows of the clock hub. The supply pins are the taps added below.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set west_column_east Inf
+set east_column_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rxb_demod"} continue
+  set box [$inst getBBox]
+  set west_column_east [expr {min($west_column_east, [$box xMax])}]
+  set east_column_west [expr {max($east_column_west, [$box xMin])}]
+}
+set channel_middle [expr {double($west_column_east + $east_column_west) / 2 / $dbu}]
+set trunk_pitch 75.6
+set trunk_offset [expr {fmod($channel_middle - 4.0 - double([$core xMin]) / $dbu, $trunk_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 2.0 -pitch $trunk_pitch -offset $trunk_offset -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 20.0 -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions
+# Their TopMetal1 straps are their supply pins; TopMetal2 joins them by vias alone.
+define_pdn_grid -name partitions -macro -cells rxb_demod -grid_over_pg_pins -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# SRAMs
+# Their supply pins run upright on Metal4 in R0 and MX: Metal5 straps cross
+# them and rise to the TopMetal1 trunks. Turned R90, the pins run east-west,
+# so TopMetal1 straps cross them instead.
+set sram_masters {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+set sram_masters [lsort -unique $sram_masters]
+define_pdn_grid -name srams -macro -cells $sram_masters -orient {R0 MX MY R180} -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid srams -layer Metal5 -width 2.2 -pitch 15.0 -offset 5.0 -starts_with POWER
+add_pdn_connect -grid srams -layers {Metal4 Metal5}
+add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+define_pdn_grid -name turned_srams -macro -cells $sram_masters -orient {R90 MXR90 MYR90 R270} -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid turned_srams -layer TopMetal1 -width 4.0 -pitch 20.0 -offset 5.0 -starts_with POWER
+add_pdn_connect -grid turned_srams -layers {Metal4 TopMetal1}
+add_pdn_connect -grid turned_srams -layers {TopMetal1 TopMetal2}
+
+pdngen -dont_add_pins
+
+# Supply taps
+# Three VDD and three VSS taps on each of the north and south edges, where the
+# chip's ring feeds the grid. Each tap is a pin on its net's outermost
+# TopMetal2 strap on that edge; a stub out to the die edge would cross the
+# other net's strap.
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set die [$block getDieArea]
+set tap_width [expr {round(10.0 * $dbu)}]
+foreach {net_name offset} {VDD 0.0 VSS 40.0} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $top_layer && [$sbox getDX] > [$sbox getDY]} {
+        lappend straps [list [$sbox yMin] [$sbox yMax] $swire]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
+    lassign $strap y_low y_high
+    foreach fraction {0.1667 0.5 0.8333} {
+      set x [expr {round([$die xMin] + $fraction * [$die dx] + $offset * $dbu)}]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $top_layer [expr {$x - $tap_width / 2}] $y_low [expr {$x + $tap_width / 2}] $y_high
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
+check_supplies $block
+write_db $build_dir/3_pdn.odb

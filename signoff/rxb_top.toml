@@ -1,0 +1,162 @@
+include = "signoff/rxb_top.limits.toml"
+name = "rxb_top-$variant"
+design = "designs/rxb_top.json"
+
+# axil_clk is clk divided by two outside the chip, with aligned rising edges
+related_clocks = [["axil_clk", "clk"]]
+
+# Power runs: variant func takes the workload run, variant shift the scan
+# shift run. The database may be pointed at an earlier stage with -D database=...
+# while the flow stops short of the final one (signoff run signoff/rxb_top.toml -D variant=shift -D workload=test=scan_shift).
+[vars]
+variant = "func"
+workload = "test=workload"
+database = "build/flow/rxb_top/6_final.odb"
+
+[files]
+synth = "build/flow/rxb_top/results/1_2_yosys.v"
+odb = "$database"
+gds = "build/flow/rxb_top/6_final.gds"
+
+# Port budgets that the specification leaves at 40% of the port's clock:
+# m_axis_tready, irq, the BIST result and the scan channels in the functional
+# clocks, and every port on the top's shift edge in scan shift.
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func", "capture", "bist"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "capture", "bist"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "capture", "bist"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[mode]]
+name = "func"
+sdc = [
+  "constraints/rxb_top/clocks.sdc",
+  "constraints/rxb_top/func.sdc",
+  "constraints/rxb_top/electrical.sdc",
+  "constraints/rxb_top/resets.sdc",
+  "constraints/rxb_top/crossings.sdc",
+  "constraints/rxb_top/interfaces.sdc",
+]
+
+[[mode]]
+name = "shift"
+sdc = [
+  "constraints/rxb_top/shift.sdc",
+  "constraints/rxb_top/electrical.sdc",
+  "constraints/rxb_top/resets.sdc",
+  "constraints/rxb_top/shift_ports.sdc",
+]
+
+[[mode]]
+name = "capture"
+sdc = [
+  "constraints/rxb_top/clocks.sdc",
+  "constraints/rxb_top/capture.sdc",
+  "constraints/rxb_top/electrical.sdc",
+  "constraints/rxb_top/resets.sdc",
+  "constraints/rxb_top/crossings.sdc",
+  "constraints/rxb_top/interfaces.sdc",
+]
+
+[[mode]]
+name = "bist"
+sdc = [
+  "constraints/rxb_top/clocks.sdc",
+  "constraints/rxb_top/bist.sdc",
+  "constraints/rxb_top/electrical.sdc",
+  "constraints/rxb_top/resets.sdc",
+  "constraints/rxb_top/crossings.sdc",
+  "constraints/rxb_top/interfaces.sdc",
+]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rxb_demod"
+lef = "build/flow/rxb_demod/views/rxb_demod.lef"
+gds = "build/flow/rxb_demod/6_final.gds"
+lib = { slow = "build/flow/rxb_demod/views/rxb_demod_slow.lib", typical = "build/flow/rxb_demod/views/rxb_demod_typ.lib", fast = "build/flow/rxb_demod/views/rxb_demod_fast.lib" }
+report = "build/signoff/rxb_demod-func/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan muxes, lockup latches and chains are added to the netlist after synthesis"
+
+# Crossings: resets and the BIST request come from outside pins, the ADC FIFO
+# crosses between adc_clk and clk, and the ADC overflow count into axil_clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "adc_rst_n", "axil_rst_n"]
+modes = ["func", "bist"]
+reason = "outside pins, released through each domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "adc_rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every reset directly with the clocks stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "an outside pin, a level held for the whole BIST run"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held for a whole test pattern; the tester stops every clock while they change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.write_gray", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]", "u_adc_fifo.read_binary[3]"]
+reason = "Gray pointers of the ADC sample FIFO; synthesis merges each pointer's top Gray bit with the equal binary bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.g_entry*"]
+reason = "FIFO words, read only once the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_capture.overflow_gray"]
+reason = "ADC overflow count, Gray-coded, read in axil_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset_sync.u_sync.q", "u_mbist.functional_release"]
+to = ["u_adc_fifo.u_write_reset_sync.stage1", "u_adc_capture.u_core_reset_sync.stage1"]
+reason = "reset state of one side of the ADC FIFO, seen by the other side"
+
+[power]
+workload = "$workload"
+mode = "$variant"
