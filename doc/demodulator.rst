@@ -111,6 +111,13 @@ in 100 kHz within the preamble. It switches to the tracking shifts once the chan
 two preamble symbols in a row, and keeps them through the SFD and the frame until the frame
 assembler releases the channel. The timing loop switches at the same moment.
 
+Between the first preamble hit and the second, the carrier loop uses the acquisition integral
+shift minus one (8 at reset, and 0 stays 0). ``rxb_sync`` marks this with its ``acquire`` output,
+one bit per channel, next to ``track``. Halving the integral gain there lets less noise into
+the frequency word while the run of preamble symbols is being confirmed. The proportional
+shift, the leak and the timing loop are unchanged in this phase. An integral shift of 8 for the
+whole search loses frames at 15 dB, and so does a shift of 7 after the first hit.
+
 With the acquisition shifts the loop integrates mostly noise between frames, and without a
 counterweight the frequency word would wander by tens of kHz within a few hundred samples. A
 frame arriving then would start far from its own frequency. We therefore let the word leak
@@ -388,18 +395,18 @@ right. The table below comes from ``python3 model/check_demod.py`` with its defa
      - Symbol errors
    * - 10 dB
      - 256
-     - 114
-     - 137
-     - 5
+     - 149
+     - 101
+     - 6
    * - 12 dB
      - 256
-     - 204
-     - 51
-     - 1
+     - 205
+     - 49
+     - 2
    * - 15 dB
      - 256
-     - 241
-     - 15
+     - 236
+     - 20
      - 0
    * - 20 dB
      - 256
@@ -414,15 +421,25 @@ in 100 kHz fast enough at 15 dB moves the frequency word by up to about 15 kHz p
 while a channel waits for a frame, but once a preamble arrives the frequency can still wander
 tens of kHz within a symbol, and the run of preamble symbols then breaks before the SFD. A
 smaller shift helps at 10 dB but loses frames at 15 and 20 dB, and the reset values favour the
-higher SNR. Reaching 10 dB needs a frequency estimate that averages over many chips, for example
+higher SNR. The halved integral gain after the first hit raised the 10 dB count from 114 to 149
+and the 12 dB count from 204 to 205, while 15 dB went from 241 to 236. With 12 seeds
+(``--seeds 12 --ebn0 12 15 20``) the model receives 633, 721 and 760 of 768 frames, against 592,
+718 and 760 without the halved gain, so the loss at 15 dB in the table is within the spread of
+the check. Reaching 10 dB needs a frequency estimate that averages over many chips, for example
 from the known preamble, rather than a wider loop.
 
 The check above starts every frame after only 20 to 60 us of noise, which hides most of the
 wandering between frames. The top-level stimulus cases (15 dB, carrier offsets up to 96 kHz)
 show it better. Fed with the channelizer model's output for these cases, the demodulator model
-misses 1 of 16 frames of ``workload``, 2 of 64 of ``errors`` and 3 of 112 of ``ring``, and the
-top-level testbench loses frames on the same channels of ``workload`` and ``ring_full``. A
-missed frame is either never found or found with a wrong PHR.
+receives all 16 frames of ``workload``, 63 of the 64 of ``errors`` and all 112 of ``ring``. The
+top-level testbench passes ``workload``, ``errors``, ``ring_full``, ``collisions`` and
+``registers``, but ``reset_adc`` loses the first frames of channels 8 and 12 after the ADC reset
+(the ``ring`` case restarted after 30 us of noise). The model, fed with the samples that reach
+the partitions in that run, misses the same two frames. In both the first hit comes while the
+frequency word is still 45 to 85 kHz from the carrier, and the halved gain does not pull it in
+before the run breaks. Before the change that run passed, and ``workload``, ``errors``,
+``ring_full`` and ``registers`` lost 1 to 3 frames each. A missed frame is either never found
+or found with a wrong PHR.
 
 With noise alone at three levels (60, 300 and 1000 rms per rail), 50 ms each, the model reported
 no SFD, so false frames from noise should be rare.
@@ -434,7 +451,7 @@ Yosys with the typical-corner IHP library gives these rough counts, without scan
 any buffering. The carrier loop assertion, if it is not stripped before synthesis, adds about
 210 cells and 108 flops to ``rxb_carrier``. With 8 correlators the datapath comes to about
 18,700 cells, more than the 16,000 planned for the whole partition. The two leaks account for
-about 320 of them.
+about 320 of them and the halved gain after the first hit for about 30.
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +465,9 @@ about 320 of them.
      - 352
      - 2.36
    * - ``rxb_carrier`` (assertion stripped)
-     - 4,800
+     - 4,823
      - 414
-     - 1.27
+     - 1.26
    * - ``rxb_timing``
      - 6,247
      - 1,277
@@ -468,9 +485,9 @@ about 320 of them.
      - 618
      - 2.11
    * - ``rxb_sync``
-     - 1,190
+     - 1,198
      - 711
-     - 5.94
+     - 6.07
 
 The slack is that of each unit alone at the slow corner (1.08 V, 125 C) against the 8.5106 ns
 clock with ideal clocks, after OpenROAD buffered the high-fanout nets, without wire parasitics

@@ -146,6 +146,9 @@ class Channel:
     def track(self):
         return self.state != SEARCH or self.hits >= 2
 
+    def acquire(self):
+        return self.state == SEARCH and self.hits == 1
+
     # Carrier loop
     def carrier_update(self, y, rail):
         decided = y[rail]
@@ -156,6 +159,8 @@ class Channel:
         gains = 2 if self.track() else 0
         proportional = field(self.carrier_gain, gains)
         integral = field(self.carrier_gain, gains + 1)
+        if self.acquire():
+            integral = max(0, integral - 1)
         leak = 0 if self.track() else self.frequency >> FREQUENCY_LEAK
         self.phase = (self.phase + (error << proportional)) & ((1 << PHASE_BITS) - 1)
         frequency = self.frequency + (error << integral) - leak

@@ -2,7 +2,8 @@
 // sample is derotated by a complex multiply (products, then sums).
 // At every strobe the timing unit returns the interpolant, from which a decision-directed
 // phase error drives a PI loop filter that kicks the phase and updates the frequency.
-// While the channel searches, the frequency word leaks toward zero.
+// While the channel searches, the frequency word leaks toward zero. Between the first
+// preamble hit and its confirmation the integral gain is halved.
 // The loop closes in 5 cycles (loop filter, NCO, table, multiply, add).
 module rxb_carrier
   import rxb_demod_pkg::*;
@@ -11,6 +12,7 @@ module rxb_carrier
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [15:0]                   carrier_gain,
+  input  logic [3:0]                    acquire,
   input  logic [3:0]                    track,
   input  logic                          sample_valid,
   input  logic [1:0]                    sample_chan,
@@ -33,12 +35,23 @@ module rxb_carrier
   logic signed [INTERPOLANT_WIDTH-1:0] error_now;
   logic [3:0]                          proportional_shift;
   logic [3:0]                          integral_shift;
+  logic [3:0]                          acquire_shift;
 
   assign decided            = strobe_rail ? strobe_q : strobe_i;
   assign other              = strobe_rail ? strobe_i : strobe_q;
   assign error_now          = (decided[INTERPOLANT_WIDTH-1] ^ strobe_rail) ? -other : other;
   assign proportional_shift = track[strobe_chan] ? carrier_gain[11:8] : carrier_gain[3:0];
-  assign integral_shift     = track[strobe_chan] ? carrier_gain[15:12] : carrier_gain[7:4];
+  assign acquire_shift      = carrier_gain[7:4] == 4'd0 ? 4'd0 : carrier_gain[7:4] - 4'd1;
+
+  always_comb begin
+    if (track[strobe_chan]) begin
+      integral_shift = carrier_gain[15:12];
+    end else if (acquire[strobe_chan]) begin
+      integral_shift = acquire_shift;
+    end else begin
+      integral_shift = carrier_gain[7:4];
+    end
+  end
 
   // Leak toward zero while searching
   // The frequency word is read at the strobe, one cycle before the loop filter writes it.

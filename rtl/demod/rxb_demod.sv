@@ -39,6 +39,7 @@ module rxb_demod
   logic [15:0]                   carrier_gain;
   logic [15:0]                   timing_gain;
   logic [15:0]                   sync_threshold;
+  logic [3:0]                    acquire;
   logic [3:0]                    track;
 
   logic                          sample_valid;
@@ -164,6 +165,7 @@ module rxb_demod
     .rst_n           (functional_rst_n),
     .scan_en         (scan_en),
     .carrier_gain    (carrier_gain),
+    .acquire         (acquire),
     .track           (track),
     .sample_valid    (sample_valid),
     .sample_chan     (sample_chan),
@@ -242,6 +244,7 @@ module rxb_demod
     .sym_chan         (sym_chan),
     .sym_value        (sym_value),
     .sym_quality      (sym_quality),
+    .acquire          (acquire),
     .track            (track)
   );
 

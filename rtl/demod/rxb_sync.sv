@@ -30,6 +30,7 @@ module rxb_sync
   output logic [1:0]                 sym_chan,
   output logic [3:0]                 sym_value,
   output logic [7:0]                 sym_quality,
+  output logic [3:0]                 acquire,
   output logic [3:0]                 track
 );
 
@@ -222,7 +223,8 @@ module rxb_sync
       end
     end
 
-    assign track[c] = state[c] != STATE_SEARCH || hits[c] >= 2'd2;
+    assign acquire[c] = state[c] == STATE_SEARCH && hits[c] == 2'd1;
+    assign track[c]   = state[c] != STATE_SEARCH || hits[c] >= 2'd2;
   end
 
 endmodule

@@ -52,6 +52,7 @@ module rxb_dsp_tb
   logic [1:0]                   sym_chan;
   logic [3:0]                   sym_value;
   logic [7:0]                   sym_quality;
+  logic [3:0]                   acquire;
   logic [3:0]                   track;
 
   rxb_demod_in u_demod_in (
@@ -73,6 +74,7 @@ module rxb_dsp_tb
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .carrier_gain    (CARRIER_GAIN_RESET),
+    .acquire         (acquire),
     .track           (track),
     .sample_valid    (sample_valid),
     .sample_chan     (sample_chan),
@@ -151,6 +153,7 @@ module rxb_dsp_tb
     .sym_chan         (sym_chan),
     .sym_value        (sym_value),
     .sym_quality      (sym_quality),
+    .acquire          (acquire),
     .track            (track)
   );
 
