@@ -137,6 +137,7 @@ module rxb_carrier
       .clk         (clk),
       .enable      (error_valid && error_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (frequency_clk)
     );
 
@@ -144,6 +145,7 @@ module rxb_carrier
       .clk         (clk),
       .enable      (advance || kick),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (phase_clk)
     );
 

@@ -60,6 +60,7 @@ module rxb_demod_in
       .clk         (clk),
       .enable      (in_valid && in_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (history_clk)
     );
 
@@ -67,6 +68,7 @@ module rxb_demod_in
       .clk         (clk),
       .enable      (sum_valid && sum_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (level_clk)
     );
 

@@ -53,8 +53,9 @@ module rxb_demod_regs (
 
     rxb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (request_valid && request_write && request_addr == 6'(index + 1) || !rst_n),
+      .enable      (request_valid && request_write && request_addr == 6'(index + 1)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (setting_clk)
     );
 
@@ -84,8 +85,9 @@ module rxb_demod_regs (
 
     rxb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (counter_event[index] || !rst_n),
+      .enable      (counter_event[index]),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (counter_clk)
     );
 

@@ -165,9 +165,7 @@ module rxb_frame_asm (
     endcase
   end
 
-  // Channel state, each bank clocked only when its channel moves. Our clock gates
-  // are also open during reset, so that a simulation that starts from random flop
-  // values still applies the reset at a clock edge.
+  // Channel state, each bank clocked only when its channel moves
   for (genvar chan = 0; chan < 4; chan++) begin : g_channel
     logic           channel_write;
     logic           channel_clk;
@@ -178,8 +176,9 @@ module rxb_frame_asm (
 
     rxb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (channel_write || !rst_n),
+      .enable      (channel_write),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (channel_clk)
     );
 

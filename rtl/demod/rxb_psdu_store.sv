@@ -71,15 +71,17 @@ module rxb_psdu_store (
 
     rxb_clock_gate u_stamp_gate (
       .clk         (clk),
-      .enable      (stamp_valid && stamp_slot == 3'(index) || !rst_n),
+      .enable      (stamp_valid && stamp_slot == 3'(index)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (stamp_clk)
     );
 
     rxb_clock_gate u_finish_gate (
       .clk         (clk),
-      .enable      (finish_valid && finish_slot == 3'(index) || !rst_n),
+      .enable      (finish_valid && finish_slot == 3'(index)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (finish_clk)
     );
 

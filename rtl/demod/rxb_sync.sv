@@ -155,6 +155,7 @@ module rxb_sync
       .clk         (clk),
       .enable      (chip_here),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (window_clk)
     );
 

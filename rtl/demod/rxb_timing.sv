@@ -375,6 +375,7 @@ module rxb_timing
       .clk         (clk),
       .enable      (derotated_valid && derotated_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (sample_clk)
     );
 
@@ -382,6 +383,7 @@ module rxb_timing
       .clk         (clk),
       .enable      (valid_4 && chan_4 == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (rail_clk)
     );
 
@@ -389,6 +391,7 @@ module rxb_timing
       .clk         (clk),
       .enable      (strobe_valid && strobe_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (previous_clk)
     );
 
@@ -396,6 +399,7 @@ module rxb_timing
       .clk         (clk),
       .enable      (detector_valid && detector_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (integrator_clk)
     );
 
@@ -403,6 +407,7 @@ module rxb_timing
       .clk         (clk),
       .enable      (offset_valid && offset_chan == 2'(c)),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (step_clk)
     );
 

@@ -61,10 +61,12 @@ module rxb_adc_fifo (
     logic        gated_clk;
     logic [19:0] data;
 
+    // Storage without reset: the gate stays closed during reset.
     rxb_clock_gate u_gate (
       .clk         (write_clk),
       .enable      (push && write_binary[2:0] == 3'(k)),
       .test_enable (scan_en),
+      .rst_n       (1'b1),
       .gated_clk   (gated_clk)
     );
 

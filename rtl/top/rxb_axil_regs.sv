@@ -230,6 +230,7 @@ module rxb_axil_regs (
       .clk         (clk),
       .enable      (counter_event[k]),
       .test_enable (scan_en),
+      .rst_n       (rst_n),
       .gated_clk   (gated_clk)
     );
 

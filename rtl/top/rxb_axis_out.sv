@@ -74,6 +74,7 @@ module rxb_axis_out (
     .clk         (clk),
     .enable      (descriptor_load),
     .test_enable (scan_en),
+    .rst_n       (rst_n),
     .gated_clk   (descriptor_clk)
   );
 
@@ -197,10 +198,12 @@ module rxb_axis_out (
     logic        gated_clk;
     logic [36:0] data;
 
+    // Storage without reset: the gate stays closed during reset.
     rxb_clock_gate u_gate (
       .clk         (clk),
       .enable      (fifo_push && fifo_write == 3'(k)),
       .test_enable (scan_en),
+      .rst_n       (1'b1),
       .gated_clk   (gated_clk)
     );
 

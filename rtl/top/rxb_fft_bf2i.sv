@@ -35,14 +35,13 @@ module rxb_fft_bf2i #(
   logic signed [WIDTH:0] store_re;
   logic signed [WIDTH:0] store_im;
 
-  // The gate also opens during reset, so that these flops are reset even where rst_n is
-  // low from time zero and no reset edge occurs, as in simulation.
-  assign stage_enable = in_valid | ~rst_n;
+  assign stage_enable = in_valid;
 
   rxb_clock_gate u_gate (
     .clk         (clk),
     .enable      (stage_enable),
     .test_enable (scan_en),
+    .rst_n       (rst_n),
     .gated_clk   (stage_clk)
   );
 

@@ -26,10 +26,12 @@ module rxb_frame_skid (
     logic        gated_clk;
     logic [32:0] data;
 
+    // Storage without reset: the gate stays closed during reset.
     rxb_clock_gate u_gate (
       .clk         (clk),
       .enable      (frm_valid && write_index == 2'(k)),
       .test_enable (scan_en),
+      .rst_n       (1'b1),
       .gated_clk   (gated_clk)
     );
 

@@ -278,14 +278,13 @@ module rxb_pfb (
   logic signed [10:0] line_i [48];
   logic signed [10:0] line_q [48];
 
-  // The gate also opens during reset, so that the line is reset even where rst_n is low
-  // from time zero and no reset edge occurs, as in simulation.
-  assign line_enable = rotated_valid | ~rst_n;
+  assign line_enable = rotated_valid;
 
   rxb_clock_gate u_line_gate (
     .clk         (clk),
     .enable      (line_enable),
     .test_enable (scan_en),
+    .rst_n       (rst_n),
     .gated_clk   (line_clk)
   );
 
