@@ -121,6 +121,39 @@ Pins
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``, ``mbist_done``,
        ``mbist_fail``, and the five scan clocks side by side at the middle
 
+Measured outline
+----------------
+
+The first synthesis with scan flops replaced the planned figures. The partition's
+scan-inserted netlist has 474,114 um² of standard cells (4,268 scan flops) and the SRAM adds
+49,488 um², so 56% starting utilization gives a square core of 967.68 um (55.92% after rounding
+to the rows and sites) and a die of 990.72 x 990.36 um. The top then comes out at
+3294.24 x 2196.18 um, a 3:2 rectangle, with a west strip 565.52 um wide and an east strip
+658.08 um wide. These figures come from placement runs P4 and T6 (see the run records), and the
+outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - Partition cells after synthesis
+     - 16,000
+     - 27,524
+   * - Partition core side
+     - 870 um
+     - 967.68 um
+   * - Top die
+     - about 2,900 x 1,940 um
+     - 3294.24 x 2196.18 um
+   * - West strip, placed utilization
+     - at most 60%
+     - 30.6%
+
+The west strip is much emptier than its limit because the 3:2 outline, set by the partitions'
+height, leaves more width than the channelizer needs.
+
 Clock tree
 ----------
 

@@ -1,0 +1,130 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV derates and 0.25 ns setup uncertainty, with ideal clocks and
+placement parasitics, so it comes before any clock tree or hold repair. Hold is the fast
+corner's, before hold repair. Nothing has been routed yet, so overflow and DRC counts do not
+exist. Area is the standard-cell area with the placed utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area, utilization
+     - Record
+   * - P1
+     - ``rxb_demod``
+     - placement
+     - -0.40
+     - 
+     - 
+     - 
+     - 
+     - 603,323 um², 59.4%
+     - :doc:`place_demod_size`
+   * - P2
+     - ``rxb_demod``
+     - placement
+     - +0.687
+     - 0
+     - -0.515
+     - 
+     - 
+     - 531,099 um², 57.6%
+     - :doc:`place_demod_size`
+   * - T1
+     - ``rxb_top``
+     - placement
+     - -1.953
+     - -38.96
+     - -0.373
+     - 
+     - 
+     - 4,800,197 um², 68.4%
+     - :doc:`place_top_arbiter`
+   * - T2
+     - ``rxb_top``
+     - placement
+     - -0.431
+     - -1.625
+     - -0.376
+     - 
+     - 
+     - 4,793,360 um², 68%
+     - :doc:`place_top_arbiter`
+   * - T3
+     - ``rxb_top``
+     - placement
+     - +0.177
+     - 0
+     - -0.390
+     - 
+     - 
+     - 4,874,005 um², 68%
+     - :doc:`place_top_multipliers`
+   * - T4
+     - ``rxb_top``
+     - placement
+     - -1.146
+     - -6.621
+     - -0.403
+     - 
+     - 
+     - 4,885,407 um², 69%
+     - :doc:`place_top_multipliers`
+   * - T5
+     - ``rxb_top``
+     - placement
+     - +0.059
+     - 0
+     - -0.209
+     - 
+     - 
+     - 4,893,864 um², 69%
+     - :doc:`place_top_multipliers`
+   * - P3
+     - ``rxb_demod``
+     - placement
+     - +0.525
+     - 0
+     - -0.505
+     - 
+     - 
+     - 538,268 um², 57.5%
+     - :doc:`place_top_multipliers`
+
+   * - P4
+     - ``rxb_demod``
+     - scan stitched
+     - +0.531
+     - 0
+     - -0.512
+     - 
+     - 
+     - 539,230 um², 57.6%
+     - this table
+   * - T6
+     - ``rxb_top``
+     - scan stitched
+     - +0.242
+     - 0
+     - -0.226
+     - 
+     - 
+     - 4,897,870 um², 68.8%
+     - this table
+
+P4 and T6 are the runs of commit 4b69d5f, after the demodulator's acquisition changes and the
+clock gates that open during reset. They place the same floorplans as P3 and T5, and their
+chains are 8 x 533 to 534 flops in the partition and 8 x 637 to 638 at the top.
+
+The top's area includes the four partitions as macros. Its own standard cells are 599,817 um²
+in T5 and 603,823 um² in T6.
