@@ -43,6 +43,13 @@ sdc = ["constraints/rxb_demod/bist.sdc", "constraints/rxb_demod/interfaces.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The top's SRAMs, for the top's testbench, which tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # Scan flops are swapped in after synthesis, with scan_en on every SCE pin and
 # the chains stitched by location after placement.
 [[inserted]]

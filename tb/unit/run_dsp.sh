@@ -3,6 +3,7 @@
 set -e
 
 build=build/dsp
+mkdir -p $build
 sources="rtl/demod/rxb_demod_pkg.sv rtl/common/rxb_clock_gate.sv tb/models/kit_cells.sv
   rtl/demod/rxb_demod_in.sv rtl/demod/rxb_carrier.sv rtl/demod/rxb_timing.sv
   rtl/demod/rxb_corr_bank.sv rtl/demod/rxb_sync.sv tb/unit/rxb_dsp_tb.sv"
