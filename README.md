@@ -12,7 +12,7 @@ SRAMs.
 
 ![Placed top level](runs/rxb_top_place.png)
 
-*Placed top level (run T6 in `runs/runs.rst`): the four partitions as a 2x2 block with 30 um
+*Placed top level (run T6 of the run table under `runs/`): the four partitions as a 2x2 block with 30 um
 channels, the channelizer in the west strip, the four frame banks and the descriptor queue
 (turned R90) in the east strip, and the top's own logic in the routing margins.*
 
@@ -21,7 +21,7 @@ channels, the channelizer in the west strip, the four frame banks and the descri
 The RTL, the testbench, the scan chains and both levels through placement are in place. The
 design is not signed off: the clock trees, routing, GDS and the whole `signoff` runs are the next
 work, and RTL freeze has not been declared. The figures below come from commit 4b69d5f, from the
-placement runs P4 and T6 in `runs/runs.rst` and from `tb/run_bench.sh` on the RTL. Timing is at
+placement runs P4 and T6 of the run table under `runs/` and from `tb/run_bench.sh` on the RTL. Timing is at
 the slow corner with OCV and uncertainty but ideal clocks and placement parasitics, so it is an
 estimate until the design is routed.
 
