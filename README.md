@@ -45,6 +45,7 @@ estimate until the design is routed.
 | Workload frames delivered | at least 16 | 16 | bench `workload` |
 | Frames lost, ADC samples lost | 0, 0 | 0, 0 | bench `workload` |
 | Testbench runs | all pass | 9 of 10 pass; `reset_adc` misses two frames after the ADC reset | bench |
+| Line and branch coverage | 90% each | 97.9% of lines, 97.2% of branches (`signoff --only coverage` over nine runs, `reset_adc` left out because it fails) | coverage run at commit 4dcb620 |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` |
 
 Open items, each with its reason, are listed in `signoff/pending`. The main ones:
@@ -57,7 +58,11 @@ Open items, each with its reason, are listed in `signoff/pending`. The main ones
   demodulator's timing and carrier loops and the channelizer's multipliers. Both levels are
   within the specification's cell limits.
 - Mutation and coverage checks are not in CI yet: mutants need every testbench run to pass
-  first, and coverage joins at RTL freeze.
+  first, and coverage joins at RTL freeze. A trial of `signoff --only mutants` without the
+  failing run stopped before drawing mutants: on the RTL as Yosys reads it, the `workload` run
+  misses the channel 7 frame. The demodulator units and the channelizer are bit-exact through
+  Yosys in their unit tests, so we take this for the same acquisition margin, but the cause
+  is not proven.
 - Clock trees, hold repair, routing, GDS, hand-off views, IR drop, shift-edge separation,
   hold-buffer share, flat timing and the BIST simulation on the final netlist are not done.
 
