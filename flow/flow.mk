@@ -32,6 +32,26 @@ synthesize = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && \
 openroad_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && \
   LEVEL=$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(2)
 
+# GDS of one level from its final DEF by KLayout. The technology file must name
+# the LEFs relative to the DEF's folder, or the signal vias are lost with only
+# a warning. The SRAMs' bit cells are empty in the kit's GDS, so they are
+# allowed to be.
+# Arguments: level, SRAM names.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DEMOD_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
+stream_out = mkdir -p $(FLOW_BUILD)/$(1)/objects && \
+  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+    --output $(FLOW_BUILD)/$(1)/objects/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1) \
+    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(2),$(SRAM_DIR)/lef/$(sram).lef) \
+    --map-files $(PLATFORM_DIR)/sg13g2.map && \
+  GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+  klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/6_final.def \
+    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(2),$(SRAM_DIR)/gds/$(sram).gds)" \
+    -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/$(1)/6_final.gds \
+    -rd tech_file=$(FLOW_BUILD)/$(1)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+    >$(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1
+
 PLACE_DENSITY_rxb_demod = 0.66
 PLACE_DENSITY_rxb_top = 0.60
 
@@ -43,6 +63,7 @@ TOP_RTL = $(wildcard rtl/common/*.sv rtl/demod/*.sv rtl/top/*.sv)
 DEMOD_VIEWS = $(FLOW_BUILD)/rxb_demod/views
 
 .PHONY: synth-demod floorplan-demod place-demod abstract-demod early-demod
+.PHONY: cts-demod route-demod final-demod gds-demod
 .PHONY: synth-top floorplan-top place-top early-top
 .PHONY: check-floorplan check-floorplan-demod check-floorplan-top ci-flow
 
@@ -62,6 +83,19 @@ abstract-demod: scan-demod
 	  mkdir -p $(DEMOD_VIEWS) && for corner in slow fast typ; do \
 	    CORNER=$$corner LEVEL=rxb_demod $(OPENROAD) -log $(FLOW_BUILD)/rxb_demod/logs/4_abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	  done)
+
+# Clock tree, routing, fill and stream-out of the partition
+cts-demod: scan-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/cts,$(FLOW_BUILD)/rxb_demod/3_scan.odb flow/cts.tcl $(COMMON_TCL) $(DEMOD_SDC),$(FLOW_BUILD)/rxb_demod/4_cts.odb,$(call openroad_stage,rxb_demod,flow/cts.tcl,4_cts))
+
+route-demod: cts-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/route,$(FLOW_BUILD)/rxb_demod/4_cts.odb flow/route.tcl $(COMMON_TCL) $(DEMOD_SDC),$(FLOW_BUILD)/rxb_demod/5_route.odb,$(call openroad_stage,rxb_demod,flow/route.tcl,5_route))
+
+final-demod: route-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/final,$(FLOW_BUILD)/rxb_demod/5_route.odb flow/finish.tcl $(COMMON_TCL) $(DEMOD_SDC),$(FLOW_BUILD)/rxb_demod/6_final.odb,$(call openroad_stage,rxb_demod,flow/finish.tcl,6_final))
+
+gds-demod: final-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/gds,$(FLOW_BUILD)/rxb_demod/6_final.def,$(FLOW_BUILD)/rxb_demod/6_final.gds,$(call stream_out,rxb_demod,$(DEMOD_SRAMS)))
 
 early-demod: place-demod
 	$(SIGNOFF) run signoff/rxb_demod.toml --early $(FLOW_BUILD)/rxb_demod/3_place.odb

@@ -128,3 +128,30 @@ chains are 8 x 533 to 534 flops in the partition and 8 x 637 to 638 at the top.
 
 The top's area includes the four partitions as macros. Its own standard cells are 599,817 um²
 in T5 and 603,823 um² in T6.
+
+Routed partition
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area, utilization
+     - Record
+   * - R1
+     - ``rxb_demod``
+     - routed, GDS
+     - +0.708 (slow, extracted)
+     - 0
+     - +0.008 (fast, flow); -0.002 (signoff)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`route_demod_first`

@@ -1,0 +1,205 @@
+# Clock tree, early taps, timing repair and legalization of either level
+
+set reading_db 1
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+read_db $build_dir/3_scan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+read_constraints $sdc_files
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock gates come from placement as dont_touch, which stops the tree builder
+# from reconnecting their clock inputs. They are held again after the tree.
+set clock_gates [get_cells -hier -filter "ref_name == sg13g2_slgcp_1" *]
+unset_dont_touch $clock_gates
+
+# SRAM clock pins
+# They leave the tree builder's sinks here and get their own early tap below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $srams} continue
+  set pins {}
+  foreach name {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      lappend pins $iterm
+    }
+  }
+  lappend sram_clock_pins $pins
+}
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaves get clusters
+# of 8 at most. The trunk runs without a non-default rule, which stops later
+# repair with ODB-0445.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# Early taps
+# SRAM hold times reach 0.9 ns at the slow corner, well above a flop's
+# clock-to-output, so each SRAM clock pin hangs on a trunk net about 0.7 ns
+# ahead of the mean flop arrival. The lockup latches get the same lead: each
+# drives its scan_out port from the falling edge, and with the full insertion
+# delay it missed the port's budget by up to 0.52 ns.
+proc arrival_ns {pin corner} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $found clk $corner] * 1e9}]
+}
+
+# Hangs the pins on a new buffer fed from the trunk net that brings the first
+# pin closest to target. A first guess ranks the trunk buffers by their arrival
+# plus the tap buffer and about 0.5 ns/mm of wire, and the best few are tried.
+proc tap_early {iterms name target tries} {
+  global block db dbu
+  set first [lindex $iterms 0]
+  set pin_box [$first getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set sink [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
+
+  # The buffer and its net must differ in name, or the SPEF name map confuses
+  # them and the net reads back without parasitics.
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match *leaf* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {double(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / $dbu / 1000}]
+    set arrival [arrival_ns [get_pins [$inst getName]/X] slow]
+    lappend candidates [list [expr {abs($arrival + 0.15 + 0.5 * $distance - $target)}] $inst]
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
+    set inst [lindex $candidate 1]
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$inst findITerm X] getNet]
+    estimate_parasitics -placement
+    set arrival [arrival_ns $sink slow]
+    if {![llength $best] || abs($arrival - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $target)}] $inst]
+    }
+  }
+  set inst [lindex $best 1]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $input disconnect
+  $input connect [[$inst findITerm X] getNet]
+  return $sink
+}
+
+set lead 0.7
+set flop_mean [mean_clock_arrival clk slow]
+set target [expr {$flop_mean - $lead}]
+set early_sinks {}
+set sram_index 0
+foreach pins $sram_clock_pins {
+  lappend early_sinks [tap_early $pins sram_clock_tap_$sram_index $target 6]
+  incr sram_index
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+    lappend early_sinks [tap_early [list [$inst findITerm GATE_N]] [$inst getName]_clock_tap $target 3]
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach corner $corners {
+  puts [format "flop mean clock arrival at %s: %.3f ns" $corner [mean_clock_arrival clk $corner]]
+  foreach sink $early_sinks {
+    puts [format "  %s: %.3f ns" [get_full_name $sink] [arrival_ns $sink $corner]]
+  }
+}
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_files
+estimate_parasitics -placement
+utl::teeFileBegin $build_dir/reports/cts_before_repair.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+utl::teeFileEnd
+
+# Scan enable
+# Case analysis holds scan_en in every mode, so repair would leave it one net
+# of over 4,000 pins, far over the fanout limit of 8, and the antenna checker
+# stalls on it. It is freed here so that repair builds its buffer tree.
+unset_case_analysis [get_ports scan_en]
+
+# Repair
+# Hold binds at the fast corner, and a margin of 50 ps covers the step from
+# placement parasitics to extracted ones.
+repair_design
+
+# Cells that keep their size
+# The clock gates are held only after repair_design, which must buffer
+# scan_en in front of their SCE pins.
+set_dont_touch $clock_gates
+set hub_muxes [get_cells -quiet -hier -filter "ref_name == sg13g2_mux2_2" */u_mux]
+if {[llength $hub_muxes]} {
+  set_dont_touch $hub_muxes
+}
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+# Legalization
+if {[catch {detailed_placement} error]} {
+  write_db $build_dir/4_cts_failed.odb
+  stop "detailed placement failed: $error"
+}
+optimize_mirroring
+utl::teeStringBegin
+check_placement -verbose
+set legal [utl::teeStringEnd]
+if {[regexp {\[ERROR} $legal]} {
+  stop "check_placement failed"
+}
+global_connect
+check_supplies $block
+write_db $build_dir/4_cts.odb
+
+# Reports with the built tree
+estimate_parasitics -placement
+utl::teeFileBegin $build_dir/reports/cts_timing.rpt
+report_design_area
+report_clock_skew
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format end -digits 3
+  report_checks -path_delay min -scenes $corner -format end -digits 3
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3
+utl::teeFileEnd
