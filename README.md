@@ -18,9 +18,12 @@ channels, the channelizer in the west strip, the four frame banks and the descri
 
 ## Status
 
-The RTL, the testbench, the scan chains and both levels through placement are in place. The
-design is not signed off: the clock trees, routing, GDS and the whole `signoff` runs are the next
-work, and RTL freeze has not been declared. The figures below come from commit 4b69d5f, from the
+The RTL, the testbench, the scan chains and both levels through placement are in place, and
+the partition has been routed once to a GDS (run R1: no overflow, no router DRC, setup
++0.708 ns extracted at slow, hold +0.008 ns at fast by the flow's own extraction). The design is
+not signed off: R1's timing and layout sign-off still fails on hold in the test modes, clock
+skew at the scan ports and two SRAM output loads, the top has no clock tree or routing yet, and
+RTL freeze has not been declared. The figures below come from commit 4b69d5f, from the
 placement runs P4 and T6 of the run table under `runs/` and from `tb/run_bench.sh` on the RTL. Timing is at
 the slow corner with OCV and uncertainty but ideal clocks and placement parasitics, so it is an
 estimate until the design is routed.
@@ -63,8 +66,9 @@ Open items, each with its reason, are listed in `signoff/pending`. The main ones
   misses the channel 7 frame. The demodulator units and the channelizer are bit-exact through
   Yosys in their unit tests, so we take this for the same acquisition margin, but the cause
   is not proven.
-- Clock trees, hold repair, routing, GDS, hand-off views, IR drop, shift-edge separation,
-  hold-buffer share, flat timing and the BIST simulation on the final netlist are not done.
+- The top's clock tree, routing and GDS, the hand-off views, IR drop, DRC and LVS, shift-edge
+  separation, hold-buffer share, flat timing and the BIST simulation on the final netlist are
+  not done. The partition's route stages (`make gds-demod`) exist but are not in CI.
 
 ## Layout of the repository
 
