@@ -532,13 +532,21 @@ module rxb_top_tb;
   int   beat_count = 0;
   int   ready_phase = 0;
 
+  // Stalls come from the bench's own generators, not $urandom: a simulator may
+  // reorder $urandom calls between processes, which moves the whole stimulus.
+  int unsigned ready_state = 7;
+  function automatic int unsigned ready_next();
+    ready_state = ready_state * 32'd1664525 + 32'd1013904223;
+    return ready_state >> 8;
+  endfunction
+
   always @(negedge clk) begin
     ready_phase = ready_phase + 1;
     if (stall_after_beats > 0 && beat_count >= stall_after_beats) begin
       m_axis_tready = 1'b0;
     end else case (ready_mode)
       READY_HIGH:    m_axis_tready = 1'b1;
-      READY_MOSTLY:  m_axis_tready = ($urandom % 16) != 0;
+      READY_MOSTLY:  m_axis_tready = (ready_next() % 16) != 0;
       READY_LOW:     m_axis_tready = 1'b0;
       READY_COLLIDE: begin
         // Thirds, then pairs, then bursts, so the reader meets uploads in every phase
@@ -548,7 +556,7 @@ module rxb_top_tb;
           default: m_axis_tready = ((ready_phase / 5) % 2) == 0;
         endcase
       end
-      default:       m_axis_tready = ($urandom % 8) < 5;
+      default:       m_axis_tready = (ready_next() % 8) < 5;
     endcase
   end
 
@@ -735,10 +743,13 @@ module rxb_top_tb;
   end
 
   // AXI4-Lite master: responses are taken with a few random stalls
+  int unsigned axil_state = 1;
   always @(negedge clk) begin
     if (axil_clk) begin
-      s_axil_rready = ($urandom % 4) != 0;
-      s_axil_bready = ($urandom % 4) != 0;
+      axil_state = axil_state * 32'd1103515245 + 32'd12345;
+      s_axil_rready = axil_state[17:16] != 0;
+      axil_state = axil_state * 32'd1103515245 + 32'd12345;
+      s_axil_bready = axil_state[17:16] != 0;
     end
   end
 
