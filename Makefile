@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test cases unit bench model-report clean
+.PHONY: all test cases unit bench feed-sweep model-report clean
 
 all: test
 
@@ -24,6 +24,10 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
+# The workload at 26 feed delays: the demodulator's acquisition against the input phase
+feed-sweep:
+	bash tb/run_feed_sweep.sh
+
 # The README's test command: everything CI runs
 test:
 	bash scripts/run_tests.sh \
@@ -33,6 +37,7 @@ test:
 	  "unit_frame=bash tb/unit/run_frame.sh" \
 	  "unit_top=bash tb/unit/run_top.sh" \
 	  "fourstate=bash tb/fourstate/run_x.sh" \
+	  "feed_sweep=bash tb/run_feed_sweep.sh" \
 	  "signoff_demod=signoff run signoff/rxb_demod.toml --only lock,design,bench,coverage" \
 	  "signoff_top=signoff run signoff/rxb_top.toml --only lock,design,bench,coverage" \
 	  "flow_demod=$(MAKE) ci-flow" \

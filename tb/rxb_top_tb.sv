@@ -336,6 +336,7 @@ module rxb_top_tb;
   int      feed_pass = -1;
   int      feed_index = 0;
   int      feed_limit = 0;
+  int      feed_delay = 0;
   logic    feed_active = 1'b0;
 
   always @(negedge adc_clk) begin
@@ -472,6 +473,7 @@ module rxb_top_tb;
       end
     end
     pass_start[pass] = 1.0e18;
+    repeat (feed_delay) @(posedge adc_clk);
     @(posedge adc_clk);
     feed_pass = pass;
     feed_index = 0;
@@ -1798,6 +1800,9 @@ module rxb_top_tb;
       default:      case_name = "ring";
     endcase
     if ($value$plusargs("case=%s", case_name)) begin
+    end
+    // Extra ADC cycles ahead of each pass, to move the frames against the channelizer's phase
+    if ($value$plusargs("feed_delay=%d", feed_delay)) begin
     end
     clk_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     clk_period_ns = 2.0 * clk_half_ns;
