@@ -38,6 +38,7 @@ test:
 	  "unit_top=bash tb/unit/run_top.sh" \
 	  "fourstate=bash tb/fourstate/run_x.sh" \
 	  "feed_sweep=bash tb/run_feed_sweep.sh" \
+	  "checks_bad_inputs=$(MAKE) checks-bad-inputs" \
 	  "signoff_demod=signoff run signoff/rxb_demod.toml --only lock,design,bench,coverage" \
 	  "signoff_top=signoff run signoff/rxb_top.toml --only lock,design,bench,coverage" \
 	  "flow_demod=$(MAKE) ci-flow" \

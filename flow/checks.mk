@@ -1,0 +1,65 @@
+# Own physical checks that signoff does not make; included after flow/scan.mk
+
+.PHONY: check-shift-edges check-hold-share flat-timing estimated-spef
+
+LEVEL ?= rxb_top
+CHECK_DIR = build/checks/$(LEVEL)
+NETLIST ?= $(FLOW_BUILD)/$(LEVEL)/6_final.v
+SPEF ?= $(FLOW_BUILD)/$(LEVEL)/6_final.spef
+DATABASE ?= $(FLOW_BUILD)/$(LEVEL)/6_final.odb
+PARTITION_NETLIST ?= $(FLOW_BUILD)/rxb_demod/6_final.v
+PARTITION_SPEF ?= $(FLOW_BUILD)/rxb_demod/6_final.spef
+STA = sta -no_init -no_splash -exit
+
+# One flat OpenSTA session. Arguments: mode, corner, script, report, more variables.
+sta_session = LEVEL=$(LEVEL) MODE=$(1) CORNER=$(2) NETLIST=$(NETLIST) SPEF=$(SPEF) \
+  PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) REPORT=$(4) $(5) \
+  $(STA) $(3) >$(basename $(4)).log 2>&1 || echo "$(3) stopped in $(1) at $(2), see $(basename $(4)).log"
+
+# Shift edges of every group at slow, typical and fast
+SHIFT_CORNERS = slow typ fast
+check-shift-edges:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/shift_edges_*.txt
+	@for corner in $(SHIFT_CORNERS); do \
+	  $(call sta_session,shift,$$corner,flow/sta/shift_edges.tcl,$(CHECK_DIR)/shift_edges_$$corner.txt); \
+	done
+	python3 scripts/check_shift_edges.py $(foreach corner,$(SHIFT_CORNERS),$(CHECK_DIR)/shift_edges_$(corner).txt)
+
+# Hold-repair buffers against the level's standard-cell area
+check-hold-share:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/cells.txt
+	DATABASE=$(DATABASE) CELLS=$(CHECK_DIR)/cells.txt openroad -no_init -no_splash -exit -threads 1 \
+	  flow/sta/cell_areas.tcl >$(CHECK_DIR)/cells.log 2>&1 || echo "cell list stopped, see $(CHECK_DIR)/cells.log"
+	python3 scripts/check_hold_share.py $(CHECK_DIR)/cells.txt
+
+# Every mode at slow and fast, one session each
+FLAT_MODES = func shift capture bist
+FLAT_CORNERS = slow fast
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/flat_$(mode)_$(corner).txt))
+flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(FLAT_REPORTS)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call sta_session,$$mode,$$corner,flow/sta/flat_timing.tcl,$(CHECK_DIR)/flat_$${mode}_$$corner.txt,PATHS=$(CHECK_DIR)/flat_$${mode}_$${corner}_paths.rpt); \
+	  done; \
+	done
+	python3 scripts/check_flat_timing.py $(FLAT_REPORTS) --summary $(CHECK_DIR)/flat_timing.txt
+
+# Placement estimates of a level that is not routed yet, to time it flat before
+# routing with SPEF=build/checks/LEVEL/estimated.spef and the stitched netlist
+estimated-spef:
+	@mkdir -p $(CHECK_DIR)
+	DATABASE=$(DATABASE) SPEF=$(CHECK_DIR)/estimated.spef openroad -no_init -no_splash -exit -threads 1 \
+	  flow/sta/estimate_spef.tcl >$(CHECK_DIR)/estimated_spef.log 2>&1
+
+# Each check must fail on its bad input from tests/cases
+.PHONY: checks-bad-inputs
+checks-bad-inputs:
+	@mkdir -p build/checks
+	! python3 scripts/check_hold_share.py tests/cases/checks_hold_cells.txt
+	! python3 scripts/check_shift_edges.py $(foreach corner,slow typ fast,tests/cases/checks_shift_edges/$(corner).txt)
+	! python3 scripts/check_flat_timing.py $(wildcard tests/cases/checks_flat_timing/*.txt) --summary build/checks/bad_flat_timing.txt
+	@echo "every check failed on its bad input"

@@ -1,0 +1,8 @@
+# Placement-estimated parasitics of a level that is not routed yet
+
+# Any corner's Liberty will do: it only sets the units that setRC.tcl needs.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_db $::env(DATABASE)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement -spef_file $::env(SPEF)
