@@ -1,4 +1,4 @@
-# Clock tree, early taps, timing repair and legalization of either level
+# Clock tree, early SRAM taps, timing repair in every mode and legalization of either level
 
 set reading_db 1
 source flow/common/setup.tcl
@@ -16,6 +16,66 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # from reconnecting their clock inputs. They are held again after the tree.
 set clock_gates [get_cells -hier -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
+
+# Port buffers
+# Every port that switches gets a buffer of its own. buffer_ports skips inputs
+# under case analysis, such as scan_en, which get theirs by insert_buffer.
+if {$buffer_all_ports} {
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[full_names [get_property $clock sources]]
+  }
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [$db findMaster sg13g2_buf_2]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_port
+  }
+}
+
+# SRAM output buffers
+# Routed wires from a data output to its register reached 79 fF, over the
+# SRAM's 64 fF limit, because the limit holds at placement estimates only.
+# Each loaded output gets a buffer in the row beside the pin.
+proc buffer_macro_outputs {inst} {
+  global block dbu
+  set box [$inst getBBox]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gaps [list [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north \
+      [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east]
+    switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+      south {set y [expr {[$box yMin] - 2 * $dbu}]}
+      north {set y [expr {[$box yMax] + 2 * $dbu}]}
+      west {set x [expr {[$box xMin] - 2 * $dbu}]}
+      east {set x [expr {[$box xMax] + 2 * $dbu}]}
+    }
+    set name [string map {/ _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    insert_buffer -net [get_full_name [get_nets [[$iterm getNet] getName]]] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_buffer -net_name ${name}_out
+    incr count
+  }
+  return $count
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $srams} {
+    puts "[$inst getName]: [buffer_macro_outputs $inst] output buffers"
+  }
+}
 
 # SRAM clock pins
 # They leave the tree builder's sinks here and get their own early tap below.
@@ -49,9 +109,7 @@ estimate_parasitics -placement
 # Early taps
 # SRAM hold times reach 0.9 ns at the slow corner, well above a flop's
 # clock-to-output, so each SRAM clock pin hangs on a trunk net about 0.7 ns
-# ahead of the mean flop arrival. The lockup latches get the same lead: each
-# drives its scan_out port from the falling edge, and with the full insertion
-# delay it missed the port's budget by up to 0.52 ns.
+# ahead of the mean flop arrival.
 proc arrival_ns {pin corner} {
   sta::worst_slack_cmd max
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -122,11 +180,6 @@ foreach pins $sram_clock_pins {
   lappend early_sinks [tap_early $pins sram_clock_tap_$sram_index $target 6]
   incr sram_index
 }
-foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
-    lappend early_sinks [tap_early [list [$inst findITerm GATE_N]] [$inst getName]_clock_tap $target 3]
-  }
-}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -155,8 +208,9 @@ utl::teeFileEnd
 unset_case_analysis [get_ports scan_en]
 
 # Repair
-# Hold binds at the fast corner, and a margin of 50 ps covers the step from
-# placement parasitics to extracted ones.
+# Hold binds at the fast corner. Placement parasitics read 40 to 65 ps more
+# hold slack than the extracted layout, so repair aims 100 ps high.
+set hold_margin 0.1
 repair_design
 
 # Cells that keep their size
@@ -168,7 +222,37 @@ if {[llength $hub_muxes]} {
   set_dont_touch $hub_muxes
 }
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+
+# Other modes
+# Each has paths that the main mode holds by case analysis, such as mbist_en
+# into the BIST request register in shift, and rst_n through the test-mode
+# bypass to every reset pin and clock gate in capture.
+proc report_mode {name} {
+  puts "mode $name"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+dict for {mode files} $mode_sdc_files {
+  load_mode $files
+  estimate_parasitics -placement
+  utl::teeFileBegin $build_dir/reports/cts_mode_$mode.rpt
+  report_mode "$mode before repair"
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  report_mode "$mode after repair"
+  utl::teeFileEnd
+}
+
+# Main mode again
+# Buffers added for the other modes can cost the main mode, which is why it
+# is repaired once more.
+if {[dict size $mode_sdc_files]} {
+  load_mode $sdc_files
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+}
 
 # Legalization
 if {[catch {detailed_placement} error]} {

@@ -50,3 +50,21 @@ report_checks -path_delay max -scenes slow -digits 3
 report_checks -path_delay min -scenes fast -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
+
+# Other modes
+# Their constraints set the output load again, which OpenSTA times wrongly
+# until the parasitics are read once more.
+dict for {mode files} $mode_sdc_files {
+  load_mode $files
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+  }
+  utl::teeFileBegin $reports/final_timing_$mode.rpt
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -format end -digits 3
+    report_checks -path_delay min -scenes $corner -format end -digits 3
+  }
+  utl::teeFileEnd
+}

@@ -78,8 +78,9 @@ floorplan-demod: synth-demod
 place-demod: floorplan-demod
 	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/place,$(FLOW_BUILD)/rxb_demod/3_pdn.odb flow/place.tcl $(COMMON_TCL) $(DEMOD_SDC),$(FLOW_BUILD)/rxb_demod/3_place.odb,$(call openroad_stage,rxb_demod,flow/place.tcl,3_place))
 
-abstract-demod: scan-demod
-	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/abstract,$(FLOW_BUILD)/rxb_demod/3_scan.odb flow/abstract.tcl $(COMMON_TCL) $(DEMOD_SDC),$(DEMOD_VIEWS)/rxb_demod_typ.lib,\
+# Views of the routed partition, one OpenROAD session a corner
+abstract-demod: final-demod
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/abstract,$(FLOW_BUILD)/rxb_demod/6_final.odb $(FLOW_BUILD)/rxb_demod/6_final.spef flow/abstract.tcl $(COMMON_TCL) $(DEMOD_SDC),$(DEMOD_VIEWS)/rxb_demod_typ.lib,\
 	  mkdir -p $(DEMOD_VIEWS) && for corner in slow fast typ; do \
 	    CORNER=$$corner LEVEL=rxb_demod $(OPENROAD) -log $(FLOW_BUILD)/rxb_demod/logs/4_abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	  done)

@@ -54,6 +54,25 @@ proc free_tied_net {net} {
   return $net
 }
 
+# Puts a cell and its tie cell side by side in the core row nearest a pin.
+# Legalization later moves them to free sites.
+proc place_beside {inst tie box} {
+  global block
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set width [expr {[[$inst getMaster] getWidth] + [[$tie getMaster] getWidth]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  $inst setLocation $x $y
+  $tie setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  foreach cell [list $inst $tie] {
+    $cell setPlacementStatus PLACED
+  }
+}
+
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
@@ -190,7 +209,6 @@ for {set k 0} {$k < $chains} {incr k} {
   set chain [lindex $orders $k]
   set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
   set wire 0
-  set at [center [lindex $chain 0]]
   set pin_box [[lindex [[$block findBTerm "scan_in\[$k\]"] getBPins] 0] getBBox]
   set from [list [$pin_box xMin] [$pin_box yMin]]
   foreach inst $chain {
@@ -210,10 +228,16 @@ for {set k 0} {$k < $chains} {incr k} {
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $previous
   [$latch findITerm GATE_N] connect $group_clock
-  foreach inst [list $latch $tie] {
-    $inst setLocation [expr {[lindex $at 0] - [[$inst getMaster] getWidth] / 2}] [[[lindex $chain end] getBBox] yMin]
-    $inst setPlacementStatus PLACED
+
+  # The latch sits beside the pin that it drives, the first partition's
+  # scan_in or else the scan_out port, and is clocked by the ordinary tree.
+  # Its falling-edge launch then reaches the pin over a short wire.
+  if {[llength $partitions]} {
+    set target [[$block findInst [lindex $partitions 0]] findITerm "scan_in\[$k\]"]
+  } else {
+    set target [lindex [[$block findBTerm "scan_out\[$k\]"] getBPins] 0]
   }
+  place_beside $latch $tie [$target getBBox]
 
   set driver [$latch findITerm Q]
   foreach name $partitions {

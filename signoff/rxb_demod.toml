@@ -58,6 +58,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan muxes and chains are added to the netlist after synthesis"
 
+# Each chain ends in a latch that holds the last bit for half a cycle, so that
+# the next group, which shifts later, takes the old value.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the chain ends, open while clk is low"
+
 [power]
 workload = "$workload"
 mode = "$variant"
+# The top feeds the TopMetal1 straps through its TopMetal2 straps. Only the
+# straps' north and south ends are taken as feed points here, which is the
+# worst case for the middle rows.
+sources.VDD = [
+  ["TopMetal1", 25.12, 12.0], ["TopMetal1", 25.12, 978.0], ["TopMetal1", 100.72, 12.0], ["TopMetal1", 100.72, 978.0],
+  ["TopMetal1", 176.32, 12.0], ["TopMetal1", 176.32, 978.0], ["TopMetal1", 251.92, 12.0], ["TopMetal1", 251.92, 978.0],
+  ["TopMetal1", 327.52, 12.0], ["TopMetal1", 327.52, 978.0], ["TopMetal1", 403.12, 12.0], ["TopMetal1", 403.12, 978.0],
+  ["TopMetal1", 478.72, 12.0], ["TopMetal1", 478.72, 978.0], ["TopMetal1", 554.32, 12.0], ["TopMetal1", 554.32, 978.0],
+  ["TopMetal1", 629.92, 12.0], ["TopMetal1", 629.92, 978.0], ["TopMetal1", 705.52, 12.0], ["TopMetal1", 705.52, 978.0],
+  ["TopMetal1", 781.12, 12.0], ["TopMetal1", 781.12, 978.0], ["TopMetal1", 856.72, 12.0], ["TopMetal1", 856.72, 978.0],
+  ["TopMetal1", 932.32, 12.0], ["TopMetal1", 932.32, 978.0],
+]
+sources.VSS = [
+  ["TopMetal1", 62.92, 12.0], ["TopMetal1", 62.92, 978.0], ["TopMetal1", 138.52, 12.0], ["TopMetal1", 138.52, 978.0],
+  ["TopMetal1", 214.12, 12.0], ["TopMetal1", 214.12, 978.0], ["TopMetal1", 289.72, 12.0], ["TopMetal1", 289.72, 978.0],
+  ["TopMetal1", 365.32, 12.0], ["TopMetal1", 365.32, 978.0], ["TopMetal1", 440.92, 12.0], ["TopMetal1", 440.92, 978.0],
+  ["TopMetal1", 516.52, 12.0], ["TopMetal1", 516.52, 978.0], ["TopMetal1", 592.12, 12.0], ["TopMetal1", 592.12, 978.0],
+  ["TopMetal1", 667.72, 12.0], ["TopMetal1", 667.72, 978.0], ["TopMetal1", 743.32, 12.0], ["TopMetal1", 743.32, 978.0],
+  ["TopMetal1", 818.92, 12.0], ["TopMetal1", 818.92, 978.0], ["TopMetal1", 894.52, 12.0], ["TopMetal1", 894.52, 978.0],
+  ["TopMetal1", 970.12, 12.0], ["TopMetal1", 970.12, 978.0],
+]

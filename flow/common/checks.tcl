@@ -97,3 +97,14 @@ proc full_names {objects} {
   }
   return $names
 }
+
+# Swaps the constraints of one mode for another's in the same session. The
+# modes differ in case analysis and period, so every port's case value is
+# cleared first, and the new files replace clocks, delays and limits.
+proc load_mode {files} {
+  foreach port [all_inputs] {
+    catch {unset_case_analysis $port}
+  }
+  read_constraints $files
+  set_propagated_clock [all_clocks]
+}

@@ -63,6 +63,23 @@ set sdc_files [dict get {
   }
 } $level]
 
+# Other modes, each repaired in turn after the main one
+# The top's modes bring clocks of their own, which load_mode does not remove,
+# so the top repairs its main mode only.
+set mode_sdc_files [dict get {
+  rxb_demod {
+    shift {constraints/rxb_demod/shift.sdc constraints/rxb_demod/interfaces.sdc}
+    capture {constraints/rxb_demod/capture.sdc constraints/rxb_demod/interfaces.sdc}
+    bist {constraints/rxb_demod/bist.sdc constraints/rxb_demod/interfaces.sdc}
+  }
+  rxb_top {}
+} $level]
+
+# Ports that get a buffer before the clock tree
+# The top's scan clocks are free inputs in its main mode, and a port buffer
+# would put a plain cell in front of the clock hub.
+set buffer_all_ports [dict get {rxb_demod 1 rxb_top 0} $level]
+
 # Inputs without an input delay: asynchronous ones under set_max_delay, and
 # the clocks of other modes
 set free_inputs [dict get {
