@@ -21,7 +21,8 @@ bit on the unit test inputs.
    * - ``rxb_demod_in``
      - Input registers, three-sample smoothing, scaling by a power of two from the channel's level
    * - ``rxb_carrier``
-     - NCO, quarter-wave sine table, complex multiply, phase error and PI loop filter
+     - NCO, quarter-wave sine table, complex multiply, phase error and PI loop filter,
+       frequency estimate over the preamble
    * - ``rxb_timing``
      - Timing counter, piecewise-parabolic Farrow interpolator, Gardner detector, PI loop
        filter, soft chips
@@ -109,7 +110,9 @@ the rails also unlabelled at start, the loops can settle at 0, 90, 180 or 270 de
 While a channel searches, the loop runs with the acquisition shifts, which are chosen to pull
 in 100 kHz within the preamble. It switches to the tracking shifts once the channel has found
 two preamble symbols in a row, and keeps them through the SFD and the frame until the frame
-assembler releases the channel. The timing loop switches at the same moment.
+assembler releases the channel. The timing loop switches at the same moment. A loaded frequency
+estimate also puts the carrier loop on its tracking shifts, ahead of the timing loop (see
+Frequency estimate below).
 
 Between the first preamble hit and the second, the carrier loop uses the acquisition integral
 shift minus one (8 at reset, and 0 stays 0). ``rxb_sync`` marks this with its ``acquire`` output,
@@ -124,8 +127,8 @@ frame arriving then would start far from its own frequency. We therefore let the
 toward zero while the acquisition shifts are in use. At every strobe the loop filter adds
 ``(e << I) - (f >> 8)`` to the frequency word f, before the limit. In the search this bounds the
 walk, and once a preamble pulls the loop the leak is balanced by a mean phase error of about 3
-LSB at 100 kHz. ``rxb_carrier`` reads the word for the leak at the strobe, one cycle before the
-loop filter, which is safe because strobes of one channel are at least 24 cycles apart.
+LSB at 100 kHz. ``rxb_carrier`` reads the word for the leak at the strobe, two cycles before the
+new word is written, which is safe because strobes of one channel are at least 24 cycles apart.
 
 The loop closes in 5 cycles, from the error of channel c to a derotated sample of channel c
 whose phase includes it. The schedule, with the error registered in cycle t:
@@ -136,10 +139,10 @@ whose phase includes it. The schedule, with the error registered in cycle t:
    * - Cycle
      - Register written at the end of the cycle
    * - t
-     - Loop filter, frequency word of channel c and phase correction ``e << P``
+     - Loop filter, phase correction ``e << P`` and the unlimited sum for the frequency word
    * - t + 1
      - NCO, phase of channel c plus the correction (and plus the frequency word if a sample of
-       c passes)
+       c passes). Frequency word of channel c, the limited sum or a loaded estimate
    * - t + 2
      - Table, sine and cosine for the phase of the sample's channel
    * - t + 3
@@ -155,6 +158,122 @@ cycles earlier. At the partition's own sample spacing the next sample of a chann
 NCO 6 or more cycles after the error, so only the test input ``dsp_tight``, one channel at 12
 cycles a sample, makes the bound tight. A copy of ``rxb_carrier`` with one more register
 between loop filter and NCO fails the assertion on that input.
+
+The frequency word is only needed by the next sample of the channel, which comes 12 or more
+cycles after the strobe even in ``dsp_tight``. We therefore limit the sum and write the word one
+cycle after the phase correction. That keeps the 28-bit sum and its limit in separate cycles,
+and it leaves room for the multiplexer that loads an estimate.
+
+Frequency estimate
+------------------
+
+The PI loop alone pulls in a large offset slowly, and at 10 to 15 dB its acquisition gain lets
+noise move the word by tens of kHz within a symbol. A frame whose first hit comes while the word
+is still 50 kHz off can then lose its run of preamble symbols. We therefore measure the carrier
+frequency directly over the preamble symbol that follows the first hit, and let the estimate
+replace the word when the measurement is coherent.
+
+The estimate window is the symbol during which ``rxb_sync`` reports ``acquire`` for the channel,
+from the chip after a hit to the next symbol boundary. ``rxb_sync`` also gives ``rxb_carrier``
+each channel's chip count (``chip_count``, 5 bits per channel, the chip's place in the window)
+and its mask bit (``preamble_mask``). A hit that restarts the run also restarts the window. At
+each strobe k of the window the interpolant z is despread with chip k of the preamble sequence
+(0, or 8 for mask 1) and turned back by the NCO phase of that moment, so the result follows the
+carrier as received, not as derotated:
+
+.. code-block:: text
+
+   index = (phase >> 19) + 16 (chip k negative) - 8 (Q-rail strobe)     modulo 32
+   a, b  = z_i >> 5, z_q >> 5, each limited to +-7
+   v     = ((a cos - b sin) >> 2, (b cos + a sin) >> 2)     cos, sin = 7 cos, 7 sin of index
+
+The chip sign and the Q rail's quarter turn are folded into the 5-bit table index, so a strobe
+costs a lookup in a 32-entry table (``round(7 sin(2 pi (k + 0.5) / 32))``, kept as one quadrant)
+and four 4-bit products. An earlier version with 8-bit inputs, the full 256-entry table and
+wider blocks received 160, 209, 237 and 252 frames in the check under Performance, against 153,
+209, 237 and 252 for this one (both without the magnitude rule of the preamble search), at more
+than twice the cells.
+
+The 32 values of v form four blocks of 8 chips, B0 to B3. Over one block (4 us) a 100 kHz offset
+turns the carrier by 144 degrees, so a block still adds up coherently. The phase step between
+neighbouring blocks gives the frequency, and we weight the steps by the block sizes with the
+sum
+
+.. code-block:: text
+
+   D = sum over m = 1..3 of (B_m >> 3) x conj(B_m-1 >> 3)
+
+whose angle, divided by 2 pi and multiplied by 2^24 / 20, is the frequency word (a block is 20
+samples). The step is unambiguous up to +-125 kHz. A short CORDIC finds the angle, in units of
+128 word LSBs (a frequency word of 2^24 / 20 is one turn per block). Two true CORDIC steps bring
+the vector within 26.6 degrees of the x axis. After that x is held and y is kept scaled by 2^i,
+so each of the remaining seven steps is ``y = 2 (y -+ x)`` and needs no variable shift. Against
+an exact arctangent the result is off by 0.2 degrees typically and 1.9 at most, which is 1.3 kHz.
+The angle is limited to +-3072 units, which is the word's own limit of +-0x60000.
+
+Noise and data also produce hits, and their windows give a random angle. The estimate is only
+loaded when the window is coherent, that is when the blocks keep more than 0.6 of the chips'
+magnitude:
+
+.. code-block:: text
+
+   5 x sum over blocks of (|B_i| + |B_q|)  >  3 x sum over chips of (|v_i| + |v_q|)
+
+In the model a clean preamble window gives a ratio of 0.97 at 0 kHz, 0.89 at 50 kHz and 0.71 at
+100 kHz, and noise gives 0.35 (median), with 0.4% of the noise windows above 0.6. A lower bar lets
+more false estimates through, each of which puts the loop on its narrow gains far from the
+carrier.
+
+The estimate of a window is loaded at the second strobe of the channel after the window's last
+chip, whatever happened at the boundary. If it passed the test it replaces the frequency word,
+and from then on the carrier loop uses the tracking shifts and no leak, even before the run is
+confirmed. Otherwise the channel returns to the acquisition shifts. A channel whose run is
+confirmed (``track`` high) drops the estimated state, so that after a frame or a broken run it
+starts with the acquisition shifts again. The timing loop is not affected.
+
+The hardware works in three parts. A pipeline of three stages (table and rotation, block sum
+and magnitudes, balance) follows each strobe of a channel in its window, and per-channel
+registers hold the block sum, the coherence balance and the last two reduced blocks. The
+rotation shares its cycle with the table because its products are only 4 x 4 bits. At each block end
+after the first, the channel asks for its block product, and one 6 x 6 multiplier serves all
+channels, one real product a cycle, added into the channel's sum a cycle later. At the window
+end a coherent channel asks for the angle, and one vectoring unit of nine steps serves all
+channels. The finished word takes the place of the channel's I sum.
+
+.. list-table:: Estimate formats
+   :header-rows: 1
+
+   * - Point
+     - Width
+     - Notes
+   * - Despread and rotated chip v
+     - 6
+     - +-24
+   * - Block sum B
+     - 9
+     - +-200
+   * - Reduced block
+     - 6
+     - B >> 3
+   * - Coherence balance
+     - 14
+     - 5 x block magnitudes - 3 x chip magnitudes
+   * - Product sum D
+     - 13
+     - Three complex products of reduced blocks
+   * - Vectoring x and y
+     - 16
+     - y scaled by 2^i after the second step
+   * - Angle and loaded word
+     - 13
+     - 128 word LSBs each, limited to +-3072
+
+A channel asks for at most one block product every 8 strobes and for at most one angle every
+32, so a request waits behind at most three others. The last block product of a window is done
+at most 20 cycles after the last strobe and the angle at most 40 cycles later. The load comes
+two strobes later, at least 64 cycles at the partition's sample spacing of 16 cycles or more,
+and an assertion in ``rxb_carrier`` checks that the word is ready. In ``dsp_tight`` a single
+channel has the units to itself and its word is ready 18 cycles after the last strobe.
 
 Timing loop
 -----------
@@ -232,15 +351,30 @@ A channel searches while it has no frame. Every chip is despread, and a result i
 when its magnitude reaches the threshold and its sequence is 0 or 8. Sequence 8 shows up when
 the loops settled a quarter turn off, because a quarter turn swaps the rails, which shifts the
 chip stream by one chip and inverts every other chip. The first hit records the sequence (as a
-mask bit that is 1 for sequence 8), the sign of the correlation and the chip position.
+mask bit that is 1 for sequence 8), the sign of the correlation, its magnitude and the chip
+position.
 
 From then on the channel counts chips, and every 32nd chip after the hit is a symbol boundary.
-A boundary result extends the run when it is another hit with the same mask and sign. A hit
-elsewhere restarts the run while the run is at most one symbol long. A boundary without a hit
-ends the run, unless the run has reached the minimum length and the result, with the mask
-applied (sequence XOR 8 x mask), is 7 with the recorded sign. The next boundary must then be A
-with the same sign, and ``sfd_valid`` is asserted for one cycle. Any other symbol at either
-step sends the channel back to the search.
+A boundary result extends the run when it is another hit with the same mask and sign. While the
+run is one symbol long, a hit elsewhere restarts it only when its magnitude is larger than the
+recorded one, and a hit on a boundary that does not extend the run always restarts it. The chip
+count and the mask bit of each channel also go to ``rxb_carrier`` for the frequency estimate, so
+a restart also restarts the estimate window. A boundary without a hit ends the run, unless the
+run has reached the minimum length and the result, with the mask applied (sequence XOR 8 x
+mask), is 7 with the recorded sign. The next boundary must then be A with the same sign, and
+``sfd_valid`` is asserted for one cycle. Any other symbol at either step sends the channel back
+to the search.
+
+The magnitude comparison keeps the run on the preamble's own peak. Inside the preamble the window
+a chip or a few chips away from the peak holds a shifted copy of sequence 0, and with soft chips
+and a loop that is still settling some of these windows correlate with sequence 0 or 8 just above
+the threshold. In the workload case, for example, peaks of about 300 had neighbours of 114 to 138
+against the threshold of 112. When every such hit restarted the run, the count was moved off the
+peak several times a symbol and the run never reached its first boundary, so a channel with its
+loops already locked stayed at one hit through the whole preamble. Whether this happened depended
+on the sampling phase of the channel, so the same frame was received or lost depending on how
+the ADC samples fell against the channelizer's commutator. The price of the rule is that a false
+first hit stronger than the real peak holds the run until its boundary, which costs one symbol.
 
 After the SFD only boundary chips are despread. Each result goes out on ``sym_valid`` with the
 mask applied and ``sym_quality`` set to the magnitude divided by 2. The frame assembler takes the
@@ -284,14 +418,16 @@ Per-channel context
      - Last two input samples, level
      - 67
    * - ``rxb_carrier``
-     - Phase, frequency word
-     - 44
+     - Phase, frequency word, and for the estimate the block sum, coherence balance, last two
+       reduced blocks and block number, product sums, load count and flags
+     - 134
    * - ``rxb_timing``
      - eta, step, last three derotated samples, rail bit, last two interpolants, integrator
      - 182
    * - ``rxb_sync``
-     - Window of 32 soft chips, state, run length, mask, sign, chip count, request flags
-     - 173
+     - Window of 32 soft chips, state, run length, mask, sign, peak magnitude, chip count,
+       request flags
+     - 182
 
 The larger banks are written through ``rxb_clock_gate`` cells enabled by the channel number of
 the writing stage, with ``scan_en`` as test enable.
@@ -376,6 +512,14 @@ The channels of the first two inputs run at 100 kHz and 40 ppm (20 dB), -100 kHz
 -40 ppm (20 dB), 60 kHz and -40 ppm (25 dB) and -30 kHz and 40 ppm (15 dB), with random phase,
 timing and amplitude. All nine runs pass, with every SFD and symbol equal to the model's.
 
+The inputs also cover the frequency estimate. In the model ``dsp_spread`` ends 20 estimate
+windows and loads 8 of the estimates, ``dsp_burst`` 8 and 5, and ``dsp_tight`` 2 and 1, so
+both outcomes of the coherence test occur, and a loaded word changes every later phase. Faulty
+copies of ``rxb_carrier`` with no load, with the coherence weight 4 instead of 5 or with the
+arctangent entry 484 changed to 485 fail all three inputs. A copy with one more register between
+loop filter and NCO passes ``dsp_spread`` and ``dsp_burst`` but fails the loop assertion on
+``dsp_tight``.
+
 Performance
 -----------
 
@@ -383,7 +527,9 @@ Performance
 +-100 kHz and +-40 ppm, four frames for each length and corner, with random phase, timing and
 amplitude. A frame counts as received when the SFD is found and every PHR and PSDU symbol is
 right. The table below comes from ``python3 model/check_demod.py`` with its defaults (four seeds,
-10, 12, 15 and 20 dB).
+10, 12, 15 and 20 dB). The last three columns give the frames received with neither the
+frequency estimate nor the magnitude rule of the preamble search, with the estimate alone and
+with the rule alone.
 
 .. list-table::
    :header-rows: 1
@@ -393,53 +539,111 @@ right. The table below comes from ``python3 model/check_demod.py`` with its defa
      - Received
      - No SFD
      - Symbol errors
+     - Neither
+     - Estimate alone
+     - Rule alone
    * - 10 dB
      - 256
+     - 152
+     - 96
+     - 8
      - 149
-     - 101
-     - 6
+     - 153
+     - 142
    * - 12 dB
      - 256
-     - 205
-     - 49
+     - 213
+     - 41
      - 2
+     - 205
+     - 209
+     - 210
    * - 15 dB
      - 256
-     - 236
-     - 20
+     - 238
+     - 18
      - 0
+     - 236
+     - 237
+     - 234
    * - 20 dB
      - 256
-     - 252
-     - 4
+     - 248
+     - 8
      - 0
+     - 252
+     - 252
+     - 248
 
-The demodulator does not meet the goal of 10 dB at +-100 kHz. Almost every loss is an
-acquisition that does not finish within the preamble. The acquisition integral shift that pulls
-in 100 kHz fast enough at 15 dB moves the frequency word by up to about 15 kHz per strobe at
-10 dB, where the phase error is mostly noise. The leaks keep the loops near their nominal values
-while a channel waits for a frame, but once a preamble arrives the frequency can still wander
-tens of kHz within a symbol, and the run of preamble symbols then breaks before the SFD. A
-smaller shift helps at 10 dB but loses frames at 15 and 20 dB, and the reset values favour the
-higher SNR. The halved integral gain after the first hit raised the 10 dB count from 114 to 149
-and the 12 dB count from 204 to 205, while 15 dB went from 241 to 236. With 12 seeds
-(``--seeds 12 --ebn0 12 15 20``) the model receives 633, 721 and 760 of 768 frames, against 592,
-718 and 760 without the halved gain, so the loss at 15 dB in the table is within the spread of
-the check. Reaching 10 dB needs a frequency estimate that averages over many chips, for example
-from the known preamble, rather than a wider loop.
+With 12 seeds (``--seeds 12``) the model receives 446, 648, 734 and 756 of 768 frames at 10, 12,
+15 and 20 dB, against 418, 633, 721 and 760 with neither, 441, 645, 723 and 759 with the estimate
+alone and 420, 637, 726 and 756 with the rule alone. The four frames lost at 20 dB come with the
+rule. It changes when a channel leaves the acquisition gains, and that reshuffles which frames the
+wandering loop loses. Note that this difference is no larger than the spread between seeds.
 
-The check above starts every frame after only 20 to 60 us of noise, which hides most of the
-wandering between frames. The top-level stimulus cases (15 dB, carrier offsets up to 96 kHz)
-show it better. Fed with the channelizer model's output for these cases, the demodulator model
-receives all 16 frames of ``workload``, 63 of the 64 of ``errors`` and all 112 of ``ring``. The
-top-level testbench passes ``workload``, ``errors``, ``ring_full``, ``collisions`` and
-``registers``, but ``reset_adc`` loses the first frames of channels 8 and 12 after the ADC reset
-(the ``ring`` case restarted after 30 us of noise). The model, fed with the samples that reach
-the partitions in that run, misses the same two frames. In both the first hit comes while the
-frequency word is still 45 to 85 kHz from the carrier, and the halved gain does not pull it in
-before the run breaks. Before the change that run passed, and ``workload``, ``errors``,
-``ring_full`` and ``registers`` lost 1 to 3 frames each. A missed frame is either never found
-or found with a wrong PHR.
+A harder check starts each frame after 100 to 400 us of noise, with an offset drawn between -96
+and 96 kHz and a drift between -40 and 40 ppm (256 frames of 5 to 20 bytes). There the model
+receives 181, 227 and 252 frames at 10, 12 and 15 dB, against 146, 220 and 246 with neither and
+176, 228 and 252 with the estimate alone. The long noise leads are where the PI loop wanders
+furthest, so this is where the estimate helps most.
+
+The demodulator still does not meet the goal of 10 dB at +-100 kHz. Almost every loss is still
+an acquisition that does not finish within the preamble. The estimate needs a hit first, and
+the further the word is from the carrier, the more the carrier turns within a symbol and the
+rarer the hits become. At 10 dB the acquisition loop can wander for the whole preamble without
+one. At 100 kHz the coherence ratio of a clean preamble window (0.71) is also close to the bar of
+0.6, so in noise part of the good estimates are refused. Of the windows that end inside the
+preamble (offsets within +-96 kHz, 150 frames for each SNR), 59% pass the test at 10 dB, 81% at
+15 dB and 88% at 20 dB. A passed estimate is off by 5.2 kHz (median) at 10 dB and 3.2 kHz at
+20 dB, and by more than 15 kHz in 7% and 4% of the windows, which the narrow gains then have to
+pull in.
+
+Sampling phase
+^^^^^^^^^^^^^^
+
+The top-level stimulus cases (15 dB, carrier offsets up to 96 kHz) start frames after longer
+noise. Which frames a run loses also depends on how the ADC samples fall against the
+channelizer's commutator, because that decides the samples each partition sees.
+``tb/run_feed_sweep.sh`` runs the ``workload`` case at feed delays of 0 to 25 ADC cycles, and all
+26 delays pass. To see the spread on a larger scale, we fed the first 16 frames of the ``ring``
+case (its first 32,233 ADC samples) to the channelizer model after 0 to 79 zero samples and each
+channel's output to the demodulator model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demodulator model
+     - Frames missed of 1,280
+     - Starts with a miss, of 80
+   * - Neither
+     - 34
+     - 30
+   * - Estimate alone
+     - 18
+     - 17
+   * - Rule alone
+     - 30
+     - 25
+   * - Both
+     - 7
+     - 7
+
+Of the seven frames that both together still miss, we traced only the one that the ``bist`` run
+shows, described below. The other six have not been looked into.
+
+The top-level testbench passes nine of its ten runs. ``bist`` misses the frame of channel 6 after
+BIST (record 3 of the ``ring`` case, 5 bytes, carrier offset -59.9 kHz). After BIST the channelizer
+restarts from reset and takes 47 zero samples before the case begins, against 42 after the power-on
+reset of ``ring_full``, so partition 1 sees the same frames at another sampling phase. Up to the
+end of the pass, the samples that reach partition 1 in that run are exactly the channelizer model's
+output for this start. The demodulator model, started from reset on them, gives every despread
+result of the channel exactly as the RTL does, so nothing left over from BIST plays a part. At this
+start all four models of the table above lose the frame. The run reaches two hits and loads an
+estimate of -49.7 kHz, but before the third boundary the carrier slips by half a turn. The hit
+there comes with the other sign and restarts the run, and the run breaks a symbol later. The RTL
+without the estimate and the rule misses the same frame in the same run. ``reset_adc`` passes.
+Without the estimate it lost the first frames of channels 8 and 12 after the ADC reset, whose first
+hits came with the frequency word still 45 to 85 kHz from the carrier.
 
 With noise alone at three levels (60, 300 and 1000 rms per rail), 50 ms each, the model reported
 no SFD, so false frames from noise should be rare.
@@ -451,7 +655,10 @@ Yosys with the typical-corner IHP library gives these rough counts, without scan
 any buffering. The carrier loop assertion, if it is not stripped before synthesis, adds about
 210 cells and 108 flops to ``rxb_carrier``. With 8 correlators the datapath comes to about
 18,700 cells, more than the 16,000 planned for the whole partition. The two leaks account for
-about 320 of them and the halved gain after the first hit for about 30.
+about 320 of them and the halved gain after the first hit for about 30. The frequency estimate
+adds about 3,040 cells and 517 flops to ``rxb_carrier``, and ``rxb_sync`` only passes on its chip
+counts and masks. The peak magnitudes of the preamble search (36 flops and a 9-bit comparison)
+add about 230 cells to ``rxb_sync``, which the table below does not include.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +672,9 @@ about 320 of them and the halved gain after the first hit for about 30.
      - 352
      - 2.36
    * - ``rxb_carrier`` (assertion stripped)
-     - 4,823
-     - 414
-     - 1.26
+     - 7,861
+     - 931
+     - 1.07
    * - ``rxb_timing``
      - 6,247
      - 1,277
@@ -491,4 +698,12 @@ about 320 of them and the halved gain after the first hit for about 30.
 
 The slack is that of each unit alone at the slow corner (1.08 V, 125 C) against the 8.5106 ns
 clock with ideal clocks, after OpenROAD buffered the high-fanout nets, without wire parasitics
-or clock uncertainty. These are estimates only.
+or clock uncertainty. These are estimates only. In ``rxb_carrier`` the worst path is still one
+of the carrier loop, the sum in the loop filter. The estimate's worst stage, the block sum with
+the magnitudes, has 1.39 ns, because every product there is 4 x 4 or 6 x 6 bits.
+
+The ORFS synthesis of the whole partition (``make synth-demod``, 4 correlators) gives 31,800 cells
+(31,799 without the SRAM, as the size check counts them) and 538,380 um², against 27,524 cells and
+477,127 um² with neither the estimate nor the magnitude rule, and the limit of 32,000 cells. That
+leaves 200 cells, so further demodulator logic needs room made elsewhere first. The floorplan sizes
+the partition from this area at 56% starting utilization, so its side grows by about 6%.

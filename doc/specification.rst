@@ -89,7 +89,8 @@ for long.
    * - ``rxb_demod_in``
      - Input registers and context select
    * - ``rxb_carrier``
-     - NCO, sine and cosine table, derotator, PI loop filter
+     - NCO, sine and cosine table, derotator, PI loop filter, frequency estimate over the
+       preamble symbol after a hit
    * - ``rxb_timing``
      - Farrow interpolator, Gardner detector on the offset I and Q rails, PI loop filter,
        soft chips at 2 Mchip/s
@@ -111,7 +112,21 @@ for long.
 
 The carrier loop must close in at most 5 cycles, from a phase error of a channel to the next
 derotated sample of the same channel (see *Busiaro-RXB demodulator*, section "Carrier loop"). An
-assertion inside ``rxb_carrier`` checks this bound for each channel in all simulations.
+assertion inside ``rxb_carrier`` checks this bound for each channel in all simulations. The
+frequency word is written one cycle after the phase correction, which is still before the
+channel's next sample reads it.
+
+The PI loop alone pulls in a large carrier offset too slowly at low SNR, so ``rxb_carrier`` also
+measures the carrier frequency over the preamble symbol that follows the first hit. When the
+measurement is coherent, it replaces the frequency word two strobes after that symbol, and the
+loop keeps its tracking gains from then on (see *Busiaro-RXB demodulator*, section "Frequency
+estimate"). Each channel has its own estimate state, and one block multiplier and one vectoring
+unit serve all four channels.
+
+The preamble search keeps the magnitude of the hit that started a run. While the run is one
+symbol long, a weaker hit between boundaries does not restart it, so the windows beside the
+preamble's peak cannot move the symbol boundary off it (see *Busiaro-RXB demodulator*, section
+"Preamble and SFD search").
 
 During the preamble search the correlators despread on every chip. With four channels at 2 Mchip/s
 and 4 correlators, a despread takes 4 cycles and the search takes 32 M of the 117.5 M cycles a

@@ -19,6 +19,25 @@ FREQUENCY_LIMIT = 0x60000
 FREQUENCY_LEAK = 8
 TABLE_BITS = 8
 
+# Frequency estimate over the preamble symbol after a hit
+ESTIMATE_SHIFT = 5
+ESTIMATE_LIMIT = 7
+ROTATION_BITS = 5
+ROTATION_SHIFT = 2
+BLOCK_CHIPS = 8
+BLOCK_SHIFT = 3
+WORD_SHIFT = 7
+ANGLE_STEPS = 9
+LOAD_DELAY = 2
+GATE_COHERENT = 5
+GATE_INCOHERENT = 3
+
+# Angles in units of 2^WORD_SHIFT frequency word LSBs, where a turn per block of 8 chips
+# (20 samples) is a frequency word of 2^24 / 20
+TURN = (1 << PHASE_BITS) / (BLOCK_CHIPS * 2.5) / (1 << WORD_SHIFT)
+QUARTER_TURN = round(TURN / 4)
+ARCTANGENT = [round(math.atan(2.0 ** -i) / (2 * math.pi) * TURN) for i in range(ANGLE_STEPS)]
+
 # Timing loop
 ETA_BITS = 24
 STEP_NOMINAL = round(0.4 * (1 << ETA_BITS))
@@ -42,6 +61,8 @@ def quarter_table():
 
 
 QUARTER = quarter_table()
+ROTATION_QUARTER = [round(ESTIMATE_LIMIT * math.sin(2 * math.pi * (k + 0.5) / (1 << ROTATION_BITS)))
+                    for k in range(8)]
 
 
 def saturate(value, bits):
@@ -61,6 +82,43 @@ def sin_cos(index):
     sine = (rising, falling, -rising, -falling)[quadrant]
     cosine = (falling, -rising, -falling, rising)[quadrant]
     return sine, cosine
+
+
+def rotation_sin_cos(index):
+    quadrant = index >> 3
+    k = index & 7
+    rising = ROTATION_QUARTER[k]
+    falling = ROTATION_QUARTER[7 - k]
+    sine = (rising, falling, -rising, -falling)[quadrant]
+    cosine = (falling, -rising, -falling, rising)[quadrant]
+    return sine, cosine
+
+
+def vector_angle(x, y):
+    """Angle of x + jy in units of 2^WORD_SHIFT frequency word LSBs.
+
+    Two CORDIC steps bring the angle within 26.6 degrees of the x axis. After that x is
+    held and y is kept scaled by 2^i, so each further step is y = 2 (y -+ x) and needs no
+    variable shift.
+    """
+    angle = 0
+    if x < 0:
+        if y >= 0:
+            x, y, angle = y, -x, QUARTER_TURN
+        else:
+            x, y, angle = -y, x, -QUARTER_TURN
+    for i in range(2):
+        if y >= 0:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + ARCTANGENT[i]
+        else:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - ARCTANGENT[i]
+    y <<= 2
+    for i in range(2, ANGLE_STEPS):
+        if y >= 0:
+            y, angle = (y - x) << 1, angle + ARCTANGENT[i]
+        else:
+            y, angle = (y + x) << 1, angle - ARCTANGENT[i]
+    return angle
 
 
 def normalize_shift(level):
@@ -101,10 +159,20 @@ class Channel:
         self.hits = 0
         self.mask = 0
         self.negative = False
+        self.peak = 0
         self.count = 0
         self.frame_symbols = 0
         self.length = 0
         self.events = []
+        self.block = (0, 0)
+        self.previous_block = (0, 0)
+        self.difference = (0, 0)
+        self.coherent = 0
+        self.incoherent = 0
+        self.load_countdown = 0
+        self.load_word = 0
+        self.load_pass = False
+        self.estimated = False
 
     # Input normalization
     def normalize(self, sample_i, sample_q):
@@ -156,16 +224,61 @@ class Channel:
         error = other if decided >= 0 else -other
         if rail:
             error = -error
-        gains = 2 if self.track() else 0
+        narrow = self.track() or self.estimated
+        gains = 2 if narrow else 0
         proportional = field(self.carrier_gain, gains)
         integral = field(self.carrier_gain, gains + 1)
-        if self.acquire():
+        if self.acquire() and not narrow:
             integral = max(0, integral - 1)
-        leak = 0 if self.track() else self.frequency >> FREQUENCY_LEAK
+        leak = 0 if narrow else self.frequency >> FREQUENCY_LEAK
         self.phase = (self.phase + (error << proportional)) & ((1 << PHASE_BITS) - 1)
         frequency = self.frequency + (error << integral) - leak
         self.frequency = max(-FREQUENCY_LIMIT, min(FREQUENCY_LIMIT, frequency))
+        if self.load_countdown == 1:
+            if self.load_pass:
+                self.frequency = self.load_word
+            self.estimated = self.load_pass
+        elif self.track():
+            self.estimated = False
+        self.load_countdown = max(0, self.load_countdown - 1)
         return error
+
+    # Frequency estimate
+    def estimate(self, z, rail):
+        """One chip of the data-aided estimate over the symbol after a preamble hit."""
+        k = self.count
+        chip = SEQUENCE_SIGNS[self.mask << 3][k]
+        index = (self.phase >> (PHASE_BITS - ROTATION_BITS)) + (16 if chip < 0 else 0) - 8 * rail
+        sine, cosine = rotation_sin_cos(index & 31)
+        a = max(-ESTIMATE_LIMIT, min(ESTIMATE_LIMIT, z[0] >> ESTIMATE_SHIFT))
+        b = max(-ESTIMATE_LIMIT, min(ESTIMATE_LIMIT, z[1] >> ESTIMATE_SHIFT))
+        v_i = (a * cosine - b * sine) >> ROTATION_SHIFT
+        v_q = (b * cosine + a * sine) >> ROTATION_SHIFT
+        first = k % BLOCK_CHIPS == 0
+        block = (v_i, v_q) if first else (self.block[0] + v_i, self.block[1] + v_q)
+        self.block = block
+        magnitude = abs(v_i) + abs(v_q)
+        self.incoherent = magnitude if k == 0 else self.incoherent + magnitude
+        if k % BLOCK_CHIPS != BLOCK_CHIPS - 1:
+            return
+        strength = abs(block[0]) + abs(block[1])
+        self.coherent = strength if k < BLOCK_CHIPS else self.coherent + strength
+        current = (block[0] >> BLOCK_SHIFT, block[1] >> BLOCK_SHIFT)
+        previous = self.previous_block
+        self.previous_block = current
+        if k < BLOCK_CHIPS:
+            return
+        product = (current[0] * previous[0] + current[1] * previous[1],
+                   current[1] * previous[0] - current[0] * previous[1])
+        if k < 2 * BLOCK_CHIPS:
+            self.difference = product
+        else:
+            self.difference = (self.difference[0] + product[0], self.difference[1] + product[1])
+        if k == WINDOW_CHIPS - 1:
+            angle = vector_angle(*self.difference)
+            self.load_word = max(-FREQUENCY_LIMIT, min(FREQUENCY_LIMIT, angle << WORD_SHIFT))
+            self.load_pass = GATE_COHERENT * self.coherent > GATE_INCOHERENT * self.incoherent
+            self.load_countdown = LOAD_DELAY + 1
 
     # Timing loop
     def timing_update(self, y, rail):
@@ -207,8 +320,9 @@ class Channel:
                 self.hits = min(3, self.hits + 1)
             elif boundary and self.hits >= minimum_hits and self.hits >= 1 and above and aligned == 7 and same_polarity:
                 self.state = SFD_LOW
-            elif hit and (self.hits <= 1 or boundary):
+            elif hit and (boundary or self.hits == 0 or (self.hits == 1 and magnitude > self.peak)):
                 self.hits = 1
+                self.peak = magnitude
                 self.mask = symbol >> 3
                 self.negative = negative
                 self.count = 0
@@ -246,6 +360,8 @@ class Channel:
         rail = self.rail
         self.rail ^= 1
         chip = self.soft_chip(z, rail)
+        if self.acquire():
+            self.estimate(z, rail)
         self.carrier_update(z, rail)
         self.timing_update(z, rail)
         self.despread(chip)

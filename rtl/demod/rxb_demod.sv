@@ -41,6 +41,8 @@ module rxb_demod
   logic [15:0]                   sync_threshold;
   logic [3:0]                    acquire;
   logic [3:0]                    track;
+  logic [19:0]                   chip_count;
+  logic [3:0]                    preamble_mask;
 
   logic                          sample_valid;
   logic [1:0]                    sample_chan;
@@ -167,6 +169,8 @@ module rxb_demod
     .carrier_gain    (carrier_gain),
     .acquire         (acquire),
     .track           (track),
+    .chip_count      (chip_count),
+    .preamble_mask   (preamble_mask),
     .sample_valid    (sample_valid),
     .sample_chan     (sample_chan),
     .sample_i        (sample_i),
@@ -245,7 +249,9 @@ module rxb_demod
     .sym_value        (sym_value),
     .sym_quality      (sym_quality),
     .acquire          (acquire),
-    .track            (track)
+    .track            (track),
+    .chip_count       (chip_count),
+    .preamble_mask    (preamble_mask)
   );
 
   // frame side

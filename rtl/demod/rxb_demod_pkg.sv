@@ -28,6 +28,33 @@ package rxb_demod_pkg;
   localparam int FREQUENCY_LEAK  = 8;
   localparam int TABLE_WIDTH     = 8;
 
+  // Frequency estimate
+  localparam int ESTIMATE_WIDTH   = 4;
+  localparam int ESTIMATE_LIMIT   = 7;
+  localparam int ROTATION_WIDTH   = 5;
+  localparam int ROTATED_WIDTH    = 6;
+  localparam int BLOCK_WIDTH      = 9;
+  localparam int BLOCK_SHIFT      = 3;
+  localparam int REDUCED_WIDTH    = 6;
+  localparam int BALANCE_WIDTH    = 14;
+  localparam int DIFFERENCE_WIDTH = 13;
+  localparam int VECTOR_WIDTH     = 16;
+  localparam int ANGLE_WIDTH      = 13;
+  localparam int ANGLE_STEPS      = 9;
+  localparam int WORD_SHIFT       = 7;
+
+  // First quadrant of the coarse rotation table, 7 sin(2 pi (k + 0.5) / 32) in bits 3k + 2 to 3k
+  localparam logic [23:0] ROTATION_QUARTER = {
+    3'd7, 3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1
+  };
+
+  // Angles in units of 2^7 frequency word LSBs, where a turn per block of 8 chips is a
+  // frequency word of 2^24 / 20
+  localparam int QUARTER_TURN = 1638;
+  localparam logic [ANGLE_STEPS*ANGLE_WIDTH-1:0] ARCTANGENT = {
+    13'd4, 13'd8, 13'd16, 13'd33, 13'd65, 13'd130, 13'd256, 13'd484, 13'd819
+  };
+
   // Timing loop
   localparam int ETA_WIDTH        = 24;
   localparam int INTEGRATOR_WIDTH = 19;

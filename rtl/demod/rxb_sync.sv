@@ -1,8 +1,9 @@
 // Every soft chip shifts into its channel's 32-chip window, and while the channel searches
 // every chip is despread by the correlator bank. A run of preamble symbols one symbol apart
 // (sequence 0, or 8 when the loops settled a quarter turn off) followed by 7 and A marks the
-// SFD. After it only every 32nd chip is despread, and its symbol goes to the frame assembler
-// until the assembler reports the frame done.
+// SFD. While a run is one symbol long, only a stronger hit moves it, so the sidelobes beside a
+// preamble peak cannot pull the symbol boundary away. After the SFD only every 32nd chip is
+// despread, and its symbol goes to the frame assembler until the assembler reports the frame done.
 module rxb_sync
   import rxb_demod_pkg::*;
 (
@@ -31,18 +32,21 @@ module rxb_sync
   output logic [3:0]                 sym_value,
   output logic [7:0]                 sym_quality,
   output logic [3:0]                 acquire,
-  output logic [3:0]                 track
+  output logic [3:0]                 track,
+  output logic [19:0]                chip_count,
+  output logic [3:0]                 preamble_mask
 );
 
   // Per-channel context
-  logic [WINDOW_WIDTH-1:0] window    [4];
-  logic [1:0]              state     [4];
-  logic [1:0]              hits      [4];
-  logic                    mask      [4];
-  logic                    polarity  [4];
-  logic [4:0]              count     [4];
-  logic                    boundary  [4];
-  logic                    pending   [4];
+  logic [WINDOW_WIDTH-1:0]    window   [4];
+  logic [1:0]                 state    [4];
+  logic [1:0]                 hits     [4];
+  logic                       mask     [4];
+  logic                       polarity [4];
+  logic [MAGNITUDE_WIDTH-1:0] peak     [4];
+  logic [4:0]                 count    [4];
+  logic                       boundary [4];
+  logic                       pending  [4];
 
   // Despread requests, lowest channel first
   logic       request_any;
@@ -82,6 +86,7 @@ module rxb_sync
   logic [1:0] result_hits;
   logic       result_mask;
   logic       result_boundary;
+  logic       stronger;
   logic       above;
   logic       hit;
   logic       same_polarity;
@@ -92,6 +97,7 @@ module rxb_sync
   assign result_hits     = hits[result_chan];
   assign result_mask     = mask[result_chan];
   assign result_boundary = boundary[result_chan];
+  assign stronger        = result_magnitude > peak[result_chan];
   assign above           = 10'(result_magnitude) >= sync_threshold[9:0];
   assign hit             = above && result_symbol[2:0] == 3'd0;
   assign same_polarity   = result_negative == polarity[result_chan];
@@ -107,7 +113,8 @@ module rxb_sync
                      && result_symbol[3] == result_mask && same_polarity;
   assign found_seven  = result_boundary && result_hits >= minimum_hits && result_hits != 2'd0
                      && above && aligned == 4'h7 && same_polarity;
-  assign restart_run  = hit && (result_hits <= 2'd1 || result_boundary);
+  assign restart_run  = hit && (result_boundary || result_hits == 2'd0
+                             || (result_hits == 2'd1 && stronger));
   assign found_sfd    = above && aligned == 4'hA && same_polarity;
 
   logic searching;
@@ -199,6 +206,7 @@ module rxb_sync
         hits[c]     <= '0;
         mask[c]     <= 1'b0;
         polarity[c] <= 1'b0;
+        peak[c]     <= '0;
       end else if (done_here) begin
         state[c] <= STATE_SEARCH;
         hits[c]  <= '0;
@@ -211,6 +219,7 @@ module rxb_sync
           hits[c]     <= 2'd1;
           mask[c]     <= result_symbol[3];
           polarity[c] <= result_negative;
+          peak[c]     <= result_magnitude;
         end else if (result_boundary) begin
           hits[c] <= '0;
         end
@@ -224,8 +233,10 @@ module rxb_sync
       end
     end
 
-    assign acquire[c] = state[c] == STATE_SEARCH && hits[c] == 2'd1;
-    assign track[c]   = state[c] != STATE_SEARCH || hits[c] >= 2'd2;
+    assign acquire[c]           = state[c] == STATE_SEARCH && hits[c] == 2'd1;
+    assign track[c]             = state[c] != STATE_SEARCH || hits[c] >= 2'd2;
+    assign chip_count[5*c +: 5] = count[c];
+    assign preamble_mask[c]     = mask[c];
   end
 
 endmodule

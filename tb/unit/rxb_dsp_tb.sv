@@ -54,6 +54,8 @@ module rxb_dsp_tb
   logic [7:0]                   sym_quality;
   logic [3:0]                   acquire;
   logic [3:0]                   track;
+  logic [19:0]                  chip_count;
+  logic [3:0]                   preamble_mask;
 
   rxb_demod_in u_demod_in (
     .clk          (clk),
@@ -76,6 +78,8 @@ module rxb_dsp_tb
     .carrier_gain    (CARRIER_GAIN_RESET),
     .acquire         (acquire),
     .track           (track),
+    .chip_count      (chip_count),
+    .preamble_mask   (preamble_mask),
     .sample_valid    (sample_valid),
     .sample_chan     (sample_chan),
     .sample_i        (sample_i),
@@ -154,7 +158,9 @@ module rxb_dsp_tb
     .sym_value        (sym_value),
     .sym_quality      (sym_quality),
     .acquire          (acquire),
-    .track            (track)
+    .track            (track),
+    .chip_count       (chip_count),
+    .preamble_mask    (preamble_mask)
   );
 
   // Stimulus and expectations
