@@ -2,12 +2,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test cases unit bench feed-sweep model-report clean
+.PHONY: all test signoff cases unit bench feed-sweep model-report clean
 
 all: test
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/top.mk
 include flow/checks.mk
 include tb/bist/bist.mk
 
@@ -48,6 +49,25 @@ test:
 	  "shift_demod=$(MAKE) shift-demod" \
 	  "early_demod=$(MAKE) early-demod" \
 	  "early_top=$(MAKE) early-top"
+
+# Every level from its sources to GDS, then the whole sign-off of each level and
+# power variant and the own checks (hours)
+SIGNOFF_THREADS = 4
+signoff:
+	bash scripts/run_tests.sh \
+	  "build_levels=$(MAKE) gds-demod abstract-demod gds-top" \
+	  "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \
+	  "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
+	  "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_top-func" \
+	  "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
+	  "floorplans=$(MAKE) check-floorplan" \
+	  "chains=$(MAKE) check-chains" \
+	  "shift_top=$(MAKE) shift-top" \
+	  "shift_edges=$(MAKE) check-shift-edges LEVEL=rxb_top" \
+	  "hold_share_demod=$(MAKE) check-hold-share LEVEL=rxb_demod" \
+	  "hold_share_top=$(MAKE) check-hold-share LEVEL=rxb_top" \
+	  "flat_timing=$(MAKE) flat-timing LEVEL=rxb_top" \
+	  "bist_gates=$(MAKE) bist-gates"
 
 # Demodulator sensitivity figures of the model (minutes; not part of the tests)
 model-report:

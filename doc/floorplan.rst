@@ -154,6 +154,13 @@ outline is fixed at RTL freeze.
 The west strip is much emptier than its limit because the 3:2 outline, set by the partitions'
 height, leaves more width than the channelizer needs.
 
+The acquisition change of the demodulator (commit 81c711d) grew the partition to 31,800 cells
+after synthesis. Its floorplan, sized by the same rule, then has a core of 1028.16 um square at
+55.80% starting utilization and a die of 1051.20 x 1050.84 um, from the partition's placement in
+CI. The top's outline has not been derived again for it. With the same margins and channel, its
+height grows by twice the partition's 60.5 um and the 3:2 width follows, so we expect a die of
+about 3,476 x 2,317 um. That is an estimate, not a measured figure.
+
 Clock tree
 ----------
 

@@ -12,10 +12,15 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Clock gates come from placement as dont_touch, which stops the tree builder
-# from reconnecting their clock inputs. They are held again after the tree.
+# Clock gates and hub muxes come from placement as dont_touch, which stops
+# the tree builder from reconnecting their clock inputs. They are held again
+# after the tree.
 set clock_gates [get_cells -hier -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
+set hub_muxes [get_cells -quiet -hier -filter "ref_name == sg13g2_mux2_2" */u_mux]
+if {[llength $hub_muxes]} {
+  unset_dont_touch $hub_muxes
+}
 
 # Port buffers
 # Every port that switches gets a buffer of its own. buffer_ports skips inputs
@@ -97,13 +102,24 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 holds on clock nets too, so leaves get clusters
 # of 8 at most. The trunk runs without a non-default rule, which stops later
 # repair with ODB-0445.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set buffer_distance 100
+if {[file exists flow/$level/cts_tree_hook.tcl]} {
+  source flow/$level/cts_tree_hook.tcl
+}
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers $buffer_distance -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+
+# Long-wire repair on the tree can drop a buffer over a macro, several hundred
+# microns from the nearest row, so legalization may move cells that far here.
+if {[catch {detailed_placement -max_displacement {1000 500}} error]} {
+  write_db $build_dir/4_cts_failed.odb
+  stop "detailed placement after the tree failed: $error"
+}
 estimate_parasitics -placement
 
 # Early taps
@@ -145,7 +161,10 @@ proc tap_early {iterms name target tries} {
     if {![string match clkbuf_* [$inst getName]] || [string match *leaf* [$inst getName]]} continue
     set box [$inst getBBox]
     set distance [expr {double(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / $dbu / 1000}]
-    set arrival [arrival_ns [get_pins [$inst getName]/X] slow]
+    # Trunks of other clocks carry no clk arrival and are passed over.
+    if {[catch {arrival_ns [get_pins [$inst getName]/X] slow} arrival]} {
+      continue
+    }
     lappend candidates [list [expr {abs($arrival + 0.15 + 0.5 * $distance - $target)}] $inst]
   }
   set best {}
@@ -169,6 +188,11 @@ proc tap_early {iterms name target tries} {
   $input disconnect
   $input connect [[$inst findITerm X] getNet]
   return $sink
+}
+
+# Level's own clock steps
+if {[file exists flow/$level/cts_hook.tcl]} {
+  source flow/$level/cts_hook.tcl
 }
 
 set lead 0.7
@@ -212,12 +236,18 @@ unset_case_analysis [get_ports scan_en]
 # hold slack than the extracted layout, so repair aims 100 ps high.
 set hold_margin 0.1
 repair_design
+if {[info exists scan_enable_held] && $scan_enable_held} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Cells that keep their size
 # The clock gates are held only after repair_design, which must buffer
-# scan_en in front of their SCE pins.
-set_dont_touch $clock_gates
-set hub_muxes [get_cells -quiet -hier -filter "ref_name == sg13g2_mux2_2" */u_mux]
+# scan_en in front of their SCE pins. A level whose hold repair reaches a
+# gate's enable leaves them free, since insert_buffer stops with RSZ-3009 in
+# front of a held cell.
+if {![info exists clock_gates_free] || !$clock_gates_free} {
+  set_dont_touch $clock_gates
+}
 if {[llength $hub_muxes]} {
   set_dont_touch $hub_muxes
 }
@@ -255,7 +285,8 @@ if {[dict size $mode_sdc_files]} {
 }
 
 # Legalization
-if {[catch {detailed_placement} error]} {
+# repair_design's long-wire buffers can sit over a macro too.
+if {[catch {detailed_placement -max_displacement {1000 500}} error]} {
   write_db $build_dir/4_cts_failed.odb
   stop "detailed placement failed: $error"
 }

@@ -36,18 +36,18 @@ openroad_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports && 
 # the LEFs relative to the DEF's folder, or the signal vias are lost with only
 # a warning. The SRAMs' bit cells are empty in the kit's GDS, so they are
 # allowed to be.
-# Arguments: level, SRAM names.
+# Arguments: level, SRAM names, and for a top its blocks' LEFs and GDS files.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 DEMOD_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
 stream_out = mkdir -p $(FLOW_BUILD)/$(1)/objects && \
   python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
     --output $(FLOW_BUILD)/$(1)/objects/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1) \
-    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(2),$(SRAM_DIR)/lef/$(sram).lef) \
+    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(2),$(SRAM_DIR)/lef/$(sram).lef) $(3) \
     --map-files $(PLATFORM_DIR)/sg13g2.map && \
   GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
   klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/6_final.def \
-    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(2),$(SRAM_DIR)/gds/$(sram).gds)" \
+    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(2),$(SRAM_DIR)/gds/$(sram).gds) $(4)" \
     -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/$(1)/6_final.gds \
     -rd tech_file=$(FLOW_BUILD)/$(1)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
     >$(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1
@@ -57,15 +57,12 @@ PLACE_DENSITY_rxb_top = 0.60
 
 COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/facts.tcl
 DEMOD_SDC = $(wildcard constraints/rxb_demod/*.sdc)
-TOP_SDC = $(wildcard constraints/rxb_top/*.sdc)
 DEMOD_RTL = $(wildcard rtl/common/*.sv rtl/demod/*.sv)
-TOP_RTL = $(wildcard rtl/common/*.sv rtl/demod/*.sv rtl/top/*.sv)
 DEMOD_VIEWS = $(FLOW_BUILD)/rxb_demod/views
 
 .PHONY: synth-demod floorplan-demod place-demod abstract-demod early-demod
 .PHONY: cts-demod route-demod final-demod gds-demod
-.PHONY: synth-top floorplan-top place-top early-top
-.PHONY: check-floorplan check-floorplan-demod check-floorplan-top ci-flow
+.PHONY: check-floorplan check-floorplan-demod ci-flow
 
 # Partition
 synth-demod:
@@ -103,24 +100,6 @@ early-demod: place-demod
 
 check-floorplan-demod:
 	python3 scripts/check_floorplan.py rxb_demod $(FLOW_BUILD)/rxb_demod/reports/place.json
-
-# Top
-synth-top:
-	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/synth,$(TOP_RTL) flow/rxb_top/config.mk flow/rxb_top/blackbox.tcl,$(FLOW_BUILD)/rxb_top/results/1_2_yosys.v,$(call synthesize,rxb_top))
-
-floorplan-top: synth-top abstract-demod
-	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/floorplan,$(FLOW_BUILD)/rxb_top/results/1_2_yosys.v $(DEMOD_VIEWS)/rxb_demod.lef $(DEMOD_VIEWS)/rxb_demod_slow.lib $(DEMOD_VIEWS)/rxb_demod_fast.lib flow/rxb_top/floorplan.tcl $(COMMON_TCL) $(TOP_SDC),$(FLOW_BUILD)/rxb_top/2_floorplan.odb,$(call openroad_stage,rxb_top,flow/rxb_top/floorplan.tcl,2_floorplan))
-	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/pdn,$(FLOW_BUILD)/rxb_top/2_floorplan.odb flow/rxb_top/pdn.tcl $(COMMON_TCL),$(FLOW_BUILD)/rxb_top/3_pdn.odb,$(call openroad_stage,rxb_top,flow/rxb_top/pdn.tcl,2_pdn))
-
-place-top: floorplan-top
-	$(call run_stage,$(FLOW_BUILD)/rxb_top/stamps/place,$(FLOW_BUILD)/rxb_top/3_pdn.odb flow/place.tcl $(COMMON_TCL) $(TOP_SDC),$(FLOW_BUILD)/rxb_top/3_place.odb,$(call openroad_stage,rxb_top,flow/place.tcl,3_place))
-
-# CI does not place the top, so its early run reads the synthesized netlist.
-early-top: synth-top
-	$(SIGNOFF) run signoff/rxb_top.toml --early $(FLOW_BUILD)/rxb_top/results/1_2_yosys.v
-
-check-floorplan-top:
-	python3 scripts/check_floorplan.py rxb_top $(FLOW_BUILD)/rxb_top/reports/place.json
 
 check-floorplan: check-floorplan-demod check-floorplan-top
 

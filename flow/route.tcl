@@ -11,14 +11,23 @@ source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set reports $build_dir/reports
 
+# Level's own steps before routing
+if {[file exists flow/$level/route_hook.tcl]} {
+  source flow/$level/route_hook.tcl
+}
+
 # Global route
 # Metal2 carries most pin access, so global routing may fill only about a
-# third of its tracks and leaves the rest to the detailed router. Setting
-# GLOBAL_ROUTE_ONLY stops after the reports, to judge congestion first.
+# third of its tracks and leaves the rest to the detailed router. A level's
+# hook may set its own. Setting GLOBAL_ROUTE_ONLY stops after the reports, to
+# judge congestion first.
 set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.15
+if {![info exists layer_adjustments]} {
+  set layer_adjustments [list Metal2 0.65 Metal3 0.5 Metal4-$top_routing_layer 0.15]
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 

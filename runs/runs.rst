@@ -155,3 +155,51 @@ Routed partition
      - 0 (router)
      - 
      - :doc:`route_demod_first`
+   * - R2
+     - ``rxb_demod``
+     - routed, GDS, whole sign-off
+     - -0.054 (slow, ``scan_out``); +0.691 register to register
+     - -0.248 (6 ``scan_out`` ports)
+     - +0.038 (fast, signoff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 560,980 um², 65.2%
+     - :doc:`signoff_demod`
+
+R2 is the partition built by the flow of commit bef6d16, whose RTL predates the acquisition
+change of commit 81c711d. It was rebuilt from its floorplan with the lockup latches beside their
+pins, SRAM output and port buffers, and timing repair in every mode. Both power
+variants of its whole sign-off end SIGNOFF OPEN with 23 checks passed.
+
+Routed top
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area, utilization
+     - Record
+   * - T7
+     - ``rxb_top``
+     - routed (router stopped early), GDS
+     - -1.366 (slow, signoff)
+     - -14.9 (flow, extracted)
+     - -0.419 (signoff)
+     - 0
+     - 4,872 router markers, 1,757 of them shorts (router stopped after two iterations)
+     - 697,259 um² of the top's own cells, 70.1% with the macros
+     - :doc:`signoff_top`
+
+T7 is the top built from placement run T6's database with the views of R2, by the generic stage
+scripts as they stood before the partition's changes of R2 were merged with the top's hooks.
+A rebuild from a later commit also buffers the top's SRAM outputs and places the lockup latches
+beside the partitions' scan inputs, so it will not repeat T7 exactly.
+

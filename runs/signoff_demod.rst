@@ -187,3 +187,11 @@ Weak points
 - Repair in the other modes runs in one session by clearing the case values on every input and
   reading the mode's constraint files again. The top's modes bring clocks of their own, so the top
   still repairs its main mode only.
+
+Record
+------
+
+Both variants were run once more on the same database with ``--record``, and their figures stand
+in ``runs/signoff.csv``. Those runs repeated the verdicts above, with the same slack, power and
+area. The RTL changed after R2 (commit 81c711d), so the recorded figures move once the partition
+is built again.

@@ -157,6 +157,16 @@ from = ["u_adc_reset_sync.u_sync.q", "u_mbist.functional_release"]
 to = ["u_adc_fifo.u_write_reset_sync.stage1", "u_adc_capture.u_core_reset_sync.stage1"]
 reason = "reset state of one side of the ADC FIFO, seen by the other side"
 
+# Supply taps: three for each net on the north and south edges, where the
+# chip's ring meets the outermost TopMetal2 straps
 [power]
 workload = "$workload"
 mode = "$variant"
+sources.VDD = [
+  ["TopMetal2", 549.15, 31.34], ["TopMetal2", 1647.12, 31.34], ["TopMetal2", 2745.09, 31.34],
+  ["TopMetal2", 549.15, 2148.14], ["TopMetal2", 1647.12, 2148.14], ["TopMetal2", 2745.09, 2148.14],
+]
+sources.VSS = [
+  ["TopMetal2", 589.15, 69.14], ["TopMetal2", 1687.12, 69.14], ["TopMetal2", 2785.09, 69.14],
+  ["TopMetal2", 589.15, 2110.34], ["TopMetal2", 1687.12, 2110.34], ["TopMetal2", 2785.09, 2110.34],
+]

@@ -37,3 +37,19 @@ set_false_path -hold -from [get_clocks clk] -to $core_reset_seen -comment $resol
 set overflow_sync [get_pins u_axil_regs/u_slave/g_overflow_sync*/stage1*/D]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $overflow_sync
 set_false_path -hold -from [get_clocks adc_clk] -to $overflow_sync -comment $resolved
+
+# Scan hops between adc_clk and the core clocks
+# The top's chains run through flops of all three clocks, which the hub muxes
+# replace by scan_clk_top in shift. With scan_en low no scan data pin is
+# selected, so these hops carry nothing in the functional clocks; they keep the
+# crossing bound so that placement can't stretch them. The synthesized netlist
+# has no scan flops yet, hence the test.
+if {[llength [get_pins -quiet -hierarchical */SCD]]} {
+  set adc_scan_data [get_pins -of_objects [all_registers -clock [get_clocks adc_clk]] -filter "name == SCD"]
+  set core_scan_data [get_pins -of_objects [all_registers -clock [get_clocks {clk axil_clk}]] -filter "name == SCD"]
+  set hop "scan_en is low in this mode, so the scan data pin is never selected"
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks {clk axil_clk}] -to $adc_scan_data
+  set_false_path -hold -from [get_clocks {clk axil_clk}] -to $adc_scan_data -comment $hop
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $core_scan_data
+  set_false_path -hold -from [get_clocks adc_clk] -to $core_scan_data -comment $hop
+}

@@ -1,0 +1,173 @@
+# rxb_top clock tree: scan clock bundle, partition balance and axil_clk balance
+
+# Scan enable
+# It reaches the hub muxes' select pins, and as one net of several thousand
+# pins its slew of over 8 ns passes into every clock. It gets its buffer tree
+# here, before any arrival is measured, and its case value back after.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# Scan clock bundle
+# The scan clocks are no clocks in func, so the tree builder leaves them alone
+# and repair would buffer each one its own way. They get matched chains from
+# the south pins through the vertical channel to the hub, held as placed.
+set scan_clocks {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set column_east Inf
+set column_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rxb_demod"} continue
+  set box [$inst getBBox]
+  set column_east [expr {min($column_east, [$box xMax])}]
+  set column_west [expr {max($column_west, [$box xMin])}]
+}
+set channel_x [expr {double($column_east + $column_west) / 2 / $dbu}]
+set bundle_steps [list 40.0 300.0 560.0 820.0]
+
+set bundle_cells {}
+set index 0
+foreach port $scan_clocks {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set net [get_nets [[[$block findBTerm $port] getNet] getName]]
+  set load [get_pins -of_objects $net -filter "direction == input"]
+
+  # Built from the hub back to the pin, so that each new buffer drives the last.
+  set step [llength $bundle_steps]
+  foreach y [lreverse $bundle_steps] {
+    incr step -1
+    set x [expr {$step == 0 ? $port_x : $channel_x}]
+    set y [expr {$y + $index * $row_height}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -location [list $x $y] \
+      -buffer_name ${port}_bundle_buffer -net_name ${port}_bundle]
+    lappend bundle_cells $buffer
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  incr index
+}
+
+# Held cells are left out of global_connect, so supplies go on first.
+global_connect
+set_dont_touch $bundle_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $bundle_cells]]
+estimate_parasitics -placement
+
+# Clock arrival of one pin at the slow corner, in ns
+proc clock_ns {pin clock} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $found $clock slow] * 1e9}]
+}
+
+# Puts buffers in front of the loads of a clock net until the arrival at a
+# pin behind it comes within half a buffer of the target. The second buffer
+# gives the step, since the first also relieves the net's old driver. The
+# rest go in at once, and the last few one at a time.
+proc delay_clock {net location pin clock target name} {
+  set added {}
+  set now [clock_ns $pin $clock]
+  set step 0.0
+  set count 1
+  while {[llength $added] < 32 && $target - $now >= max(0.05, $step / 2)} {
+    for {set k 0} {$k < $count} {incr k} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lappend added [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name ${name}_buffer -net_name $name]
+    }
+    estimate_parasitics -placement
+    set last $now
+    set now [clock_ns $pin $clock]
+    set count 1
+    if {[llength $added] == 2} {
+      set step [expr {max(0.02, $now - $last)}]
+      set count [expr {max(1, min(30, int(($target - $now) / $step)))}]
+    }
+  }
+  puts [format "%s: %d buffers, %.3f ns against %.3f ns" $name [llength $added] $now $target]
+  return $added
+}
+
+# Partition latency
+# Partition flops sit behind the partition's own tree, whose latency its view
+# gives as max_clock_tree_path. The top's flops are balanced to those flops,
+# so a partition clock pin is due that much ahead of the top's mean.
+proc view_text {corner} {
+  global block_views
+  set file [open $block_views/rxb_demod_$corner.lib]
+  set text [read $file]
+  close $file
+  return $text
+}
+proc view_latency {corner} {
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [view_text $corner] -> value]} {
+    stop "no clock latency in the partition's $corner view"
+  }
+  return $value
+}
+set partition_latency [view_latency slow]
+set hub_box [[$block findInst u_clock_hub/u_mux_clk_top/u_mux] getBBox]
+set hub_location [list [expr {double([$hub_box xMin]) / $dbu}] [expr {double([$hub_box yMin]) / $dbu}]]
+set partition_pins [lsort [full_names [get_pins -of_objects [get_cells -filter "ref_name == rxb_demod" *] -filter "name == clk"]]]
+
+# A view written before the partition had its own tree shows the whole clock
+# net on its pin (several pF), and its arrivals mean nothing. Such a view is
+# not balanced against.
+regexp {pin\("clk"\)\s*\{[^\}]*capacitance : ([0-9.]+);} [view_text slow] -> clock_pin_load
+set balance_partitions [expr {$clock_pin_load < 0.2}]
+if {!$balance_partitions} {
+  puts "partition clock pin load $clock_pin_load pF: the view predates the partition's tree, no balance"
+}
+
+# The latest partition sets the top's delay, and the others are delayed to it.
+set latest 0.0
+foreach pin $partition_pins {
+  set latest [expr {max($latest, [clock_ns [get_pins $pin] clk])}]
+}
+puts [format "before balance at slow: clk mean %.3f ns, latest partition flops %.3f ns (latency %.3f ns)" \
+  [mean_clock_arrival clk slow] [expr {$latest + $partition_latency}] $partition_latency]
+# Each delay is aimed at the register nearest the mean.
+set balance_cells {}
+set top_mean [mean_clock_arrival clk slow]
+set top_reference [lindex [at_mean_arrival clk] 3]
+if {$balance_partitions && $latest + $partition_latency > $top_mean} {
+  set top_root [get_nets -of_objects [get_pins u_clock_hub/u_mux_clk_top/u_mux/X]]
+  lappend balance_cells {*}[delay_clock $top_root $hub_location $top_reference clk \
+    [expr {[clock_ns $top_reference clk] + $latest + $partition_latency - $top_mean}] top_clock_delay]
+  set top_mean [mean_clock_arrival clk slow]
+}
+foreach pin [expr {$balance_partitions ? $partition_pins : {}}] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  lappend balance_cells {*}[delay_clock $net $hub_location [get_pins $pin] clk \
+    [expr {$top_mean - $partition_latency}] [lindex [split $pin /] 0]_clock_delay]
+}
+
+# axil_clk follows clk's insertion delay, since its flops exchange data with
+# clk's without synchronizers.
+set axil_root [get_nets -of_objects [get_pins u_clock_hub/u_mux_axil_clk_top/u_mux/X]]
+set axil_mean [mean_clock_arrival axil_clk slow]
+set axil_reference [lindex [at_mean_arrival axil_clk] 3]
+puts [format "before balance at slow: axil_clk mean %.3f ns" $axil_mean]
+lappend balance_cells {*}[delay_clock $axil_root $hub_location $axil_reference axil_clk \
+  [expr {[clock_ns $axil_reference axil_clk] + $top_mean - $axil_mean}] axil_clock_delay]
+if {[llength $balance_cells]} {
+  global_connect
+  set_dont_touch $balance_cells
+}
+
+# Test modes get hold repair in sessions of their own, so func repair keeps
+# scan_en low. Left free, it would time the scan paths between clk, adc_clk
+# and axil_clk flops in func.
+set scan_enable_held 1
+
+# Hold repair reaches the clock gates' enables, so the gates stay free.
+set clock_gates_free 1
+
+foreach corner $corners {
+  puts [format "after balance at %s: clk mean %.3f ns, axil_clk mean %.3f ns, partition latency %.3f ns" \
+    $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axil_clk $corner] [view_latency $corner]]
+  foreach pin $partition_pins {
+    puts [format "  %s: %.3f ns" $pin [arrival_ns [get_pins $pin] $corner]]
+  }
+}

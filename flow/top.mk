@@ -1,0 +1,55 @@
+# Top-level flow targets, included by the top Makefile after flow/flow.mk
+
+TOP_SDC = $(wildcard constraints/rxb_top/*.sdc)
+TOP_RTL = $(wildcard rtl/common/*.sv rtl/demod/*.sv rtl/top/*.sv)
+TOP_BUILD = $(FLOW_BUILD)/rxb_top
+TOP_VIEWS = $(DEMOD_VIEWS)/rxb_demod.lef $(DEMOD_VIEWS)/rxb_demod_slow.lib $(DEMOD_VIEWS)/rxb_demod_fast.lib $(DEMOD_VIEWS)/rxb_demod_typ.lib
+TOP_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# The stages after placement run on 8 threads; the count is pinned so that a
+# rerun repeats them.
+TOP_CORES := 8
+top_stage = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && \
+  LEVEL=rxb_top openroad -exit -no_init -threads $(TOP_CORES) -log $(TOP_BUILD)/logs/$(2).log $(1)
+
+# Hold repair in the test modes, one session each, after the functional repair
+# of the clock tree stage
+top_test_modes = for mode in shift capture bist; do \
+    export MODE=$$mode; $(call top_stage,flow/rxb_top/mode_hold.tcl,4_hold_$$mode) || exit 1; \
+  done
+
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top
+.PHONY: cts-top route-top final-top gds-top
+
+synth-top:
+	$(call run_stage,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) flow/rxb_top/config.mk flow/rxb_top/blackbox.tcl,$(TOP_BUILD)/results/1_2_yosys.v,$(call synthesize,rxb_top))
+
+floorplan-top: synth-top abstract-demod
+	$(call run_stage,$(TOP_BUILD)/stamps/floorplan,$(TOP_BUILD)/results/1_2_yosys.v $(DEMOD_VIEWS)/rxb_demod.lef $(DEMOD_VIEWS)/rxb_demod_slow.lib $(DEMOD_VIEWS)/rxb_demod_fast.lib flow/rxb_top/floorplan.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/2_floorplan.odb,$(call openroad_stage,rxb_top,flow/rxb_top/floorplan.tcl,2_floorplan))
+	$(call run_stage,$(TOP_BUILD)/stamps/pdn,$(TOP_BUILD)/2_floorplan.odb flow/rxb_top/pdn.tcl $(COMMON_TCL),$(TOP_BUILD)/3_pdn.odb,$(call openroad_stage,rxb_top,flow/rxb_top/pdn.tcl,2_pdn))
+
+place-top: floorplan-top
+	$(call run_stage,$(TOP_BUILD)/stamps/place,$(TOP_BUILD)/3_pdn.odb flow/place.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/3_place.odb,$(call openroad_stage,rxb_top,flow/place.tcl,3_place))
+
+# Clock tree and repair in func, then hold in the test modes
+cts-top: scan-top
+	$(call run_stage,$(TOP_BUILD)/stamps/cts,$(TOP_BUILD)/3_scan.odb $(TOP_VIEWS) flow/cts.tcl flow/rxb_top/cts_tree_hook.tcl flow/rxb_top/cts_hook.tcl flow/rxb_top/mode_hold.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/4_cts.odb,\
+	  $(call top_stage,flow/cts.tcl,4_cts) && $(top_test_modes))
+
+route-top: cts-top
+	$(call run_stage,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) flow/route.tcl flow/rxb_top/route_hook.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_route.odb,$(call top_stage,flow/route.tcl,5_route))
+
+final-top: route-top
+	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,$(call top_stage,flow/finish.tcl,6_final))
+
+# The partition's own GDS replaces its abstract.
+gds-top: final-top
+	$(call run_stage,$(TOP_BUILD)/stamps/gds,$(TOP_BUILD)/6_final.def $(FLOW_BUILD)/rxb_demod/6_final.gds,$(TOP_BUILD)/6_final.gds,\
+	  $(call stream_out,rxb_top,$(TOP_SRAMS),$(DEMOD_VIEWS)/rxb_demod.lef,$(FLOW_BUILD)/rxb_demod/6_final.gds))
+
+# CI does not place the top, so its early run reads the synthesized netlist.
+early-top: synth-top
+	$(SIGNOFF) run signoff/rxb_top.toml --early $(TOP_BUILD)/results/1_2_yosys.v
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py rxb_top $(TOP_BUILD)/reports/place.json

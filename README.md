@@ -18,57 +18,81 @@ channels, the channelizer in the west strip, the four frame banks and the descri
 
 ## Status
 
-The RTL, the testbench, the scan chains and both levels through placement are in place, and
-the partition has been routed once to a GDS (run R1: no overflow, no router DRC, setup
-+0.708 ns extracted at slow, hold +0.008 ns at fast by the flow's own extraction). The design is
-not signed off: R1's timing and layout sign-off still fails on hold in the test modes, clock
-skew at the scan ports and two SRAM output loads, the top has no clock tree or routing yet, and
-RTL freeze has not been declared. The figures below come from commit 4b69d5f, from the
-placement runs P4 and T6 of the run table under `runs/` and from `tb/run_bench.sh` on the RTL. Timing is at
-the slow corner with OCV and uncertainty but ideal clocks and placement parasitics, so it is an
-estimate until the design is routed.
+The RTL, the testbench, the scan chains and both levels through placement are in place. The
+partition has been routed and taken through a whole `signoff` run in both power variants (run R2):
+both end SIGNOFF OPEN with 23 checks passed, among them DRC, LVS, antenna, IR drop, equivalence,
+crossings and every electrical check. Its one physical miss is the setup of six `scan_out` ports,
+by up to 54 ps at the slow corner. The top has been taken through its clock tree, routing, fill and a merged GDS once (run T7), but dirty: the router was stopped after two iterations with 1,757 shorts, hold repair of the test modes was not run, and its timing misses by -1.366 ns setup and -0.419 ns hold in func. Its timing and layout checks have been run, and a whole `signoff` run of it was started after.
+
+The design is not signed off, and RTL freeze has not been declared. The demodulator's acquisition
+changed in commit 81c711d, after R2 was built: R2 and the top's runs use the RTL before it, and the
+partition grows by about 15% in cells with it, so both levels must be built again on the new RTL.
+
+Figures name their run. The run table and the run records are under `runs/`. Placement figures
+(P4, T6) are at the slow corner with OCV and uncertainty but ideal clocks. R2's figures are from
+`signoff` on the routed partition at commit bef6d16. Bench figures are from `tb/run_bench.sh` at
+commit 81c711d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | WNS +0.531 ns (partition), +0.242 ns (top), TNS 0, after placement | P4, T6 |
-| Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; `signoff --early` sdc check passes on both levels | CI |
-| Hold at the fast corner | no violation | -0.512 ns (partition), -0.226 ns (top) before any hold repair; not closed | P4, T6 |
-| Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; `--early` passes | CI |
-| Partition starting utilization | 56% | 55.92% (scan-inserted netlist and SRAM over a 967.68 um square core) | P4 |
-| Partition outline | square | die 990.72 x 990.36 um | P4 |
-| Top outline | 3:2 rectangle | die 3294.24 x 2196.18 um | T6 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: register to register +0.691 ns, worst -0.054 ns (`scan_out`) at slow, extracted; top: -1.366 ns at slow in func (FFT twiddle into the multiplier) | R2, T7 |
+| Hold | no violation at any corner | partition +0.038 ns at fast in every mode; top: -0.419 ns in func and -4.25 ns in shift, test modes not repaired | R2, T7 |
+| Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R2 |
+| Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; `--early` passes on both levels | CI |
+| Partition starting utilization | 56% | 55.92% over a 967.68 um square core (R2); 55.80% over 1028.16 um with the RTL of commit 81c711d | P4, CI |
+| Partition outline | square | die 990.72 x 990.36 um (R2); 1051.20 x 1050.84 um with the RTL of commit 81c711d | R2, CI |
+| Top outline | 3:2 rectangle | die 3294.24 x 2196.18 um around the R2-sized partition | T6 |
 | Channels between partitions | at most 30 um | 30 um | T6 |
-| Partition size | 16,000 cells planned, 32,000 at most | 27,524 cells after synthesis with `CORRELATORS` = 4 | P4 |
+| Partition size | 16,000 cells planned, 32,000 at most | 27,523 after synthesis (R2); 31,800 with the RTL of commit 81c711d | R2, CI |
 | Top's own size | 18,000 cells planned, 36,000 at most | 30,024 cells after synthesis (channelizer about 17,000) | T6 |
-| Whole design | about 82,000 cells | about 140,100 (four partitions and the top) | P4, T6 |
-| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 533 to 534 (partition), 8 x 637 to 638 (top); shift simulation passes at both levels | P4, T6 |
-| Shift edge separation | at least 6 ns between groups | not measured: no clock tree yet | |
-| Static IR drop | 0.8% per level at the workload's power | not measured: no final layout | |
-| Hold buffers | under 8% of cell area | not measured: no hold repair yet | |
+| Whole design | about 82,000 cells | about 157,000 with the RTL of commit 81c711d (four partitions and the top) | CI |
+| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 533 to 534 (partition), 8 x 637 to 638 (top); shift simulation passes | P4, T6 |
+| Shift edge separation | at least 6 ns between groups | partition's own arrival spread 0.548 ns at slow (the plan leaves 2 ns); assembled top: see the open items | R2, T7 |
+| Static IR drop | 0.8% per level at the workload's power | partition 0.235% (func), 0.092% (shift); top: no figure yet (the workload fails on its final netlist) | R2, T7 |
+| Hold buffers | under 8% of cell area | partition 0.81% (279 delay cells); top: -0.419 ns in func and -4.25 ns in shift, test modes not repairedBUF | R2, T7 |
+| DRC, LVS | clean | partition: 0 markers, 0 LVS faults; top: 1,757 router shorts, deck not run yet | R2, T7 |
 | Workload frames delivered | at least 16 | 16 | bench `workload` |
 | Frames lost, ADC samples lost | 0, 0 | 0, 0 | bench `workload` |
-| Testbench runs | all pass | 9 of 10 pass; `reset_adc` misses two frames after the ADC reset | bench |
-| Line and branch coverage | 90% each | 97.9% of lines, 97.2% of branches (`signoff --only coverage` over nine runs, `reset_adc` left out because it fails) | coverage run at commit 4dcb620 |
+| Testbench runs | all pass | 9 of 10 pass; `bist` misses one frame after BIST | bench |
+| Feed-delay sweep of the workload | (own test) | 26 of 26 delays pass | `tb/run_feed_sweep.sh` |
+| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the R2 partition with the top's stitched netlist; on the routed top: see the open items | `make bist-gates` |
+| Line and branch coverage | 90% each | not taken while the `bist` run fails; 97.9% of lines and 97.2% of branches over nine runs at commit 4dcb620 | `signoff --only coverage` in CI |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` |
 
 Open items, each with its reason, are listed in `signoff/pending`. The main ones:
 
-- The demodulator's acquisition is not robust. In the model at +-100 kHz carrier offset it
-  receives 149 of 256 frames at Eb/N0 10 dB, 205 at 12 dB, 236 at 15 dB and 252 at 20 dB
-  (`make model-report`). On the RTL the `reset_adc` run misses the first frames of two channels
-  after the ADC reset. A frequency estimate over the known preamble is the likely fix.
-- The design is far over its planned size (about 140,000 cells against 82,000), mainly the
-  demodulator's timing and carrier loops and the channelizer's multipliers. Both levels are
-  within the specification's cell limits.
-- Mutation and coverage checks are not in CI yet: mutants need every testbench run to pass
-  first, and coverage joins at RTL freeze. A trial of `signoff --only mutants` without the
-  failing run stopped before drawing mutants: on the RTL as Yosys reads it, the `workload` run
-  misses the channel 7 frame. The demodulator units and the channelizer are bit-exact through
-  Yosys in their unit tests, so we take this for the same acquisition margin, but the cause
-  is not proven.
-- The top's clock tree, routing and GDS, the hand-off views, IR drop, DRC and LVS, shift-edge
-  separation, hold-buffer share, flat timing and the BIST simulation on the final netlist are
-  not done. The partition's route stages (`make gds-demod`) exist but are not in CI.
+- The `bist` run misses the channel 6 frame that follows BIST (15 dB, -60 kHz). The channelizer
+  restarts after BIST at another sampling phase, and the carrier slips half a turn inside that
+  frame's preamble. The model misses it too, fed the same samples: in a model sweep over 80
+  input phases, 7 of 1,280 frames are missed. Until every run passes, `signoff` takes neither
+  coverage nor mutants, and gatesim fails on that run.
+- The partition is 31,800 cells against a limit of 32,000, after the acquisition change. The
+  design is about twice its planned size, mainly the demodulator's loops and the channelizer's
+  multipliers.
+- The partition's six `scan_out` ports miss setup by up to 54 ps in func, capture and bist. The
+  lockup latch launches on the falling edge, so half a period, the latch, the port buffer and
+  the uncertainty fill the budget. The fix planned is a tap about 0.2 ns early for each latch,
+  well inside the 0.5 ns port-skew limit.
+- The partition's supply taps in `signoff/rxb_demod.toml` are placed for R2's strap positions
+  and must follow the larger partition.
+- The routed top (T7) is a first, dirty pass. The router was stopped after two iterations and left
+  1,757 shorts, mostly Metal2 against the rails, and 46 antenna nets; the partition abstract's
+  obstruction over its own pins is the suspected cause of the slow convergence, not yet checked.
+  Setup misses by -1.366 ns in the FFT multiplier, and hold in func (scan data pins) and in
+  shift, where the top's test modes were not repaired. The SRAM outputs, the `axil_clk` root and
+  the `axil_clk` reset synchronizer break the electrical limits.
+- On T7's final netlist the workload fails: every descriptor reads back as 0. The cause is not
+  known yet. The memory BIST simulation passes on the same netlists.
+- Shift edges at the top are 2.742 ns apart at slow between the top group and `u_demod0`, against
+  6 ns. In shift, `scan_clk_top` reaches the top's flops through the functional trees behind the
+  hub and their balancing delays, from 2.7 to 8.3 ns, while the partitions' groups arrive within
+  1 ns of each other.
+- The top's clock insertion is about 6.2 ns at slow, since the partitions bring 1.8 ns of their
+  own latency and the top's flops are balanced to them.
+- Timing at every corner comes from one nominal extraction in the flow and in the own flat
+  timing and shift-edge scripts; `signoff` extracts max and min RC for itself.
+- The bench's runs took 46 to 56 s together under a loaded machine, against the 40 s that
+  `signoff` asks for.
 
 ## Layout of the repository
 
@@ -76,12 +100,12 @@ Open items, each with its reason, are listed in `signoff/pending`. The main ones
 |---|---|
 | `rtl/common`, `rtl/demod`, `rtl/top` | SystemVerilog RTL, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
 | `model/` | Python reference model (PHY, bit-accurate channelizer, fixed-point demodulator) and the generators of `tests/cases/` |
-| `tb/` | top-level testbench (`rxb_top_tb`), unit testbenches (`tb/unit`), scan shift simulation (`tb/scan`), four-state reset check (`tb/fourstate`) |
+| `tb/` | top-level testbench (`rxb_top_tb`), unit testbenches (`tb/unit`), scan shift simulation (`tb/scan`), four-state reset check (`tb/fourstate`), memory BIST simulation (`tb/bist`), feed-delay sweep |
 | `tests/cases/` | stimulus and expected frames, generated by `model/gen_cases.py` and `model/gen_dsp_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan with scan flop swap, power grid, placement, scan stitching, abstracts |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan with scan flop swap, power grid, placement, scan stitching, clock tree with repair in every mode, routing, fill, GDS and the partition's views; OpenSTA scripts of the own checks (`flow/sta`) |
 | `signoff/` | `signoff` configurations, the locked limits, and `signoff/pending` |
-| `scripts/` | own checks: floorplan, scan chains; test runner; layout picture |
+| `scripts/` | own checks: floorplan, scan chains, shift-edge separation, hold-buffer share, flat timing; test runner; layout picture |
 | `doc/` | specification, interface, channelizer, demodulator, floorplan, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
 
@@ -91,18 +115,31 @@ The test command is
 
     make test
 
-which `.ci/run` calls. It runs the unit testbenches, `signoff run --only lock,design,bench` on
-both levels, the flow of `rxb_demod` through placement with its floorplan and chain checks, the
-scan shift simulation of the partition, the four-state reset check, and `signoff run --early` on
-both levels. It closes with a line `N passed, N failed`; a test whose name stands in
-`signoff/pending` is reported as a listed miss.
+which `.ci/run` calls. It runs the model's channelizer check, the unit testbenches, the
+four-state reset check, the feed-delay sweep of the workload, the memory BIST simulation on the
+RTL, `signoff run --only lock,design,bench,coverage` on both levels, the own checks against their
+bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain checks, the
+scan shift simulation of the partition, and `signoff run --early` on both levels. It closes with
+a line `N passed, N failed`; a test whose name stands in `signoff/pending` is reported as a
+listed miss.
 
-Other targets: `make place-top` (both levels through placement), `make scan-top` and
-`make check-chains` (scan stitching), `make shift-top` (scan shift of the assembled top),
-`make bench` (all testbench runs outside `signoff`), `make cases` (regenerate the stimulus).
+`make signoff` rebuilds both levels from the sources to GDS (`gds-demod`, `abstract-demod`,
+`gds-top`), runs the whole `signoff` on each level in both power variants (`func` with the
+workload, `shift` with the scan shift run), and then the own checks that `signoff` does not make:
+floorplans, chains, the scan shift of the assembled top, shift-edge separation, hold-buffer share,
+flat timing of the whole hierarchy in every mode, and the memory BIST simulation on the final
+netlists. It takes several hours.
+
+Other targets: `make place-top` (both levels through placement), `make gds-demod` and
+`make abstract-demod` (the routed partition and its views, one corner a session),
+`make gds-top`, `make scan-top` and `make check-chains` (scan stitching), `make shift-top`
+(scan shift of the assembled top), `make check-shift-edges`, `make check-hold-share LEVEL=...`
+and `make flat-timing`, `make bist-gates` (BIST on the final netlists), `make bench` (all
+testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus) and
+`make model-report` (the demodulator model's sensitivity).
 
 The project needs the machine's tools: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, and
-the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can be a link to a cache
-folder.
+`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, OpenSTA (`sta`),
+Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
+be a link to a cache folder.
