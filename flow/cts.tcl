@@ -82,20 +82,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Net at the head of a chain of buffers, such as a clock tree's root net
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 # SRAM clock pins
 # They leave the tree builder's sinks here and get their own early tap below.
+# Each keeps the name of its clock's root net, so that the tap stays on that
+# clock's own tree and never on a gated branch of it.
 set sram_clock_pins {}
+set sram_clock_roots {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $srams} continue
   set pins {}
+  set root ""
   foreach name {A_CLK A_BIST_CLK} {
     set iterm [$inst findITerm $name]
     if {[$iterm getNet] ne "NULL"} {
+      set root [clock_root [$iterm getNet]]
       $iterm disconnect
       lappend pins $iterm
     }
   }
   lappend sram_clock_pins $pins
+  lappend sram_clock_roots $root
 }
 
 # Clock tree
@@ -135,7 +158,7 @@ proc arrival_ns {pin corner} {
 # Hangs the pins on a new buffer fed from the trunk net that brings the first
 # pin closest to target. A first guess ranks the trunk buffers by their arrival
 # plus the tap buffer and about 0.5 ns/mm of wire, and the best few are tried.
-proc tap_early {iterms name target tries} {
+proc tap_early {iterms name target tries root} {
   global block db dbu
   set first [lindex $iterms 0]
   set pin_box [$first getBBox]
@@ -159,6 +182,7 @@ proc tap_early {iterms name target tries} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [string match *leaf* [$inst getName]]} continue
+    if {[clock_root [[$inst findITerm X] getNet]] ne $root} continue
     set box [$inst getBBox]
     set distance [expr {double(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / $dbu / 1000}]
     # Trunks of other clocks carry no clk arrival and are passed over.
@@ -182,11 +206,17 @@ proc tap_early {iterms name target tries} {
       set best [list [expr {abs($arrival - $target)}] $inst]
     }
   }
+  if {![llength $best]} {
+    stop "no trunk of $root to tap for $name"
+  }
   set inst [lindex $best 1]
   set box [$inst getBBox]
   $buffer setLocation [$box xMax] [$box yMin]
   $input disconnect
   $input connect [[$inst findITerm X] getNet]
+  if {[clock_root [$input getNet]] ne $root} {
+    stop "$name hangs on [clock_root [$input getNet]], not on $root"
+  }
   return $sink
 }
 
@@ -200,8 +230,8 @@ set flop_mean [mean_clock_arrival clk slow]
 set target [expr {$flop_mean - $lead}]
 set early_sinks {}
 set sram_index 0
-foreach pins $sram_clock_pins {
-  lappend early_sinks [tap_early $pins sram_clock_tap_$sram_index $target 6]
+foreach pins $sram_clock_pins root $sram_clock_roots {
+  lappend early_sinks [tap_early $pins sram_clock_tap_$sram_index $target 6 $root]
   incr sram_index
 }
 global_connect

@@ -159,3 +159,79 @@ misses, each now a row in ``signoff/pending``:
 
 Not run in this sign-off: the function, logic and project groups, the deck checks proper, and
 the shift variant. A whole run of every check on this database was started afterwards.
+
+Workload on the final netlist
+-----------------------------
+
+The workload's failure on the final netlist (every descriptor read as 0) came from the clock
+tree stage. ``tap_early`` took any trunk buffer that carried a ``clk`` arrival, and for the
+descriptor queue and frame bank 0 it chose ``clknet_1_1_0_u_channelizer/u_pfb/line_clk``, a
+branch behind the channelizer's delay-line clock gate, which opens at the ADC rate. A probe on
+the macro pins showed 10 of 15 descriptor writes and 6 of 15 reads clocked. Moving both macros'
+clock pins to the ungated ``clk_top`` in the simulated netlist clocked every access, and 15 of
+16 frames came through; the channel 7 frame is still missed there, because the channelizer's
+output on the netlist differs from the RTL's from the fourth sample on. That difference is not
+explained yet.
+
+``flow/cts.tcl`` now records the root net of each SRAM's clock before it takes the pins off the
+tree, offers ``tap_early`` only trunk buffers under that root, and stops the stage when a tap
+ends elsewhere. On T7's database the new check reads ``u_channelizer/u_pfb/line_clk`` for taps
+0 and 1 and ``clk_top`` for the other three, so it would have stopped this run. The top has not
+been rebuilt with it.
+
+Flat timing
+-----------
+
+``make flat-timing`` on T7 with R2's netlist and SPEF in each partition instance, every net
+annotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - func
+     - slow
+     - -0.816
+     - -18.08
+     - -0.491
+     - -23.56
+   * - func
+     - fast
+     - +0.114
+     - 0
+     - -0.201
+     - -9.90
+   * - shift
+     - slow
+     - -14.657
+     - -71.28
+     - -4.139
+     - -347.34
+   * - shift
+     - fast
+     - -10.604
+     - -10.60
+     - -1.837
+     - -150.01
+   * - capture
+     - slow
+     - -0.910
+     - -65.34
+     - -0.491
+     - -23.56
+   * - capture
+     - fast
+     - +0.114
+     - 0
+     - -0.201
+     - -9.90
+
+The bist mode's sessions had not finished when this record was written. The own shift-edge
+check on the same files reads 2.742 ns between ``scan_clk_top`` and ``scan_clk_p0`` at slow
+(limit 6 ns), and the hold buffers take 5.61% of the top's cell area.
+

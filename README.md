@@ -22,7 +22,11 @@ The RTL, the testbench, the scan chains and both levels through placement are in
 partition has been routed and taken through a whole `signoff` run in both power variants (run R2):
 both end SIGNOFF OPEN with 23 checks passed, among them DRC, LVS, antenna, IR drop, equivalence,
 crossings and every electrical check. Its one physical miss is the setup of six `scan_out` ports,
-by up to 54 ps at the slow corner. The top has been taken through its clock tree, routing, fill and a merged GDS once (run T7), but dirty: the router was stopped after two iterations with 1,757 shorts, hold repair of the test modes was not run, and its timing misses by -1.366 ns setup and -0.419 ns hold in func. Its timing and layout checks have been run, and a whole `signoff` run of it was started after.
+by up to 54 ps at the slow corner. The top has been taken through its clock tree, routing, fill
+and a merged GDS once (run T7), but dirty: the router was stopped after two iterations with 1,757
+shorts, hold repair of the test modes was not run, and its timing misses by -1.366 ns setup and
+-0.419 ns hold in func. Its timing and layout checks have been run, and a whole `signoff` run of
+it was started after.
 
 The design is not signed off, and RTL freeze has not been declared. The demodulator's acquisition
 changed in commit 81c711d, after R2 was built: R2 and the top's runs use the RTL before it, and the
@@ -48,14 +52,15 @@ commit 81c711d.
 | Whole design | about 82,000 cells | about 157,000 with the RTL of commit 81c711d (four partitions and the top) | CI |
 | Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 533 to 534 (partition), 8 x 637 to 638 (top); shift simulation passes | P4, T6 |
 | Shift edge separation | at least 6 ns between groups | partition's own arrival spread 0.548 ns at slow (the plan leaves 2 ns); assembled top: see the open items | R2, T7 |
+| Flat timing of the whole hierarchy | no violation in any mode | func: setup -0.816 ns, hold -0.491 ns at slow; shift: setup -14.66 ns, hold -4.14 ns; capture: setup -0.910 ns (bist not finished) | T7 with R2, `make flat-timing` |
 | Static IR drop | 0.8% per level at the workload's power | partition 0.235% (func), 0.092% (shift); top: no figure yet (the workload fails on its final netlist) | R2, T7 |
-| Hold buffers | under 8% of cell area | partition 0.81% (279 delay cells); top: -0.419 ns in func and -4.25 ns in shift, test modes not repairedBUF | R2, T7 |
+| Hold buffers | under 8% of cell area | partition 0.81% (279 delay cells); top 5.61% (2,395 cells) | R2, T7 |
 | DRC, LVS | clean | partition: 0 markers, 0 LVS faults; top: 1,757 router shorts, deck not run yet | R2, T7 |
 | Workload frames delivered | at least 16 | 16 | bench `workload` |
 | Frames lost, ADC samples lost | 0, 0 | 0, 0 | bench `workload` |
 | Testbench runs | all pass | 9 of 10 pass; `bist` misses one frame after BIST | bench |
 | Feed-delay sweep of the workload | (own test) | 26 of 26 delays pass | `tb/run_feed_sweep.sh` |
-| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the R2 partition with the top's stitched netlist; on the routed top: see the open items | `make bist-gates` |
+| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the routed netlists of R2 and T7 | `make bist-gates`, `make bist-rtl` |
 | Line and branch coverage | 90% each | not taken while the `bist` run fails; 97.9% of lines and 97.2% of branches over nine runs at commit 4dcb620 | `signoff --only coverage` in CI |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` |
 
@@ -81,8 +86,14 @@ Open items, each with its reason, are listed in `signoff/pending`. The main ones
   Setup misses by -1.366 ns in the FFT multiplier, and hold in func (scan data pins) and in
   shift, where the top's test modes were not repaired. The SRAM outputs, the `axil_clk` root and
   the `axil_clk` reset synchronizer break the electrical limits.
-- On T7's final netlist the workload fails: every descriptor reads back as 0. The cause is not
-  known yet. The memory BIST simulation passes on the same netlists.
+- On T7's final netlist the workload fails: every descriptor reads back as 0. The clock tree
+  stage had tapped the SRAM clocks of the descriptor queue and frame bank 0 on the channelizer's
+  gated delay-line clock, a branch of `clk` that runs at the ADC rate. The stage now keeps each
+  tap on its SRAM's own clock root and stops otherwise (on T7's database its check finds the
+  gated root for both taps), but the top has not been rebuilt with it. With those two clocks moved by hand in simulation, one frame is
+  still missed because the channelizer's output on the netlist differs from the RTL's, which is
+  not explained yet. The memory BIST simulation passes on the same netlists; why the wrong
+  tap does not show there was not examined.
 - Shift edges at the top are 2.742 ns apart at slow between the top group and `u_demod0`, against
   6 ns. In shift, `scan_clk_top` reaches the top's flops through the functional trees behind the
   hub and their balancing delays, from 2.7 to 8.3 ns, while the partitions' groups arrive within
