@@ -26,13 +26,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # under the 35 um at which the kit asks for slits.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+# The channels between the partitions, from their outlines
 set west_column_east Inf
 set east_column_west 0
+set south_row_north Inf
+set north_row_south 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rxb_demod"} continue
   set box [$inst getBBox]
   set west_column_east [expr {min($west_column_east, [$box xMax])}]
   set east_column_west [expr {max($east_column_west, [$box xMin])}]
+  set south_row_north [expr {min($south_row_north, [$box yMax])}]
+  set north_row_south [expr {max($north_row_south, [$box yMin])}]
 }
 set channel_middle [expr {double($west_column_east + $east_column_west) / 2 / $dbu}]
 set trunk_pitch 75.6
@@ -42,7 +47,16 @@ set trunk_offset [expr {fmod($channel_middle - ($trunk_width + $trunk_spacing) /
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $trunk_spacing -pitch $trunk_pitch -offset $trunk_offset -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 75.6 -offset 20.0 -starts_with POWER
+# The straps' offset centres the gap between two of them on the channel
+# between the partition rows, so that each net's strap reaches into it. With
+# no strap of one net there, pdngen repaired the channel with a 2.5 um strap
+# 4.09 um from the next 20 um one, where the kit wants 5.0 um beside lines
+# wider than 5 um (TM2.bR, run T10).
+set strap_width 20.0
+set strap_pitch 75.6
+set row_channel_middle [expr {double($south_row_north + $north_row_south) / 2 / $dbu}]
+set strap_offset [expr {round(100 * fmod($row_channel_middle - $strap_pitch / 4 - double([$core yMin]) / $dbu, $strap_pitch / 2)) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -118,7 +132,8 @@ foreach {net_name offset} {VDD 0.0 VSS 40.0} {
   foreach strap [list [lindex $straps 0] [lindex $straps end]] {
     lassign $strap y_low y_high
     foreach fraction {0.1667 0.5 0.8333} {
-      set x [expr {round([$die xMin] + $fraction * [$die dx] + $offset * $dbu)}]
+      # On the 10 nm grid: a tap off the kit's 5 nm grid fails its deck (run T10).
+      set x [expr {10 * round(([$die xMin] + $fraction * [$die dx] + $offset * $dbu) / 10.0)}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_layer [expr {$x - $tap_width / 2}] $y_low [expr {$x + $tap_width / 2}] $y_high
       $pin setPlacementStatus FIRM
