@@ -77,7 +77,7 @@ place-demod: floorplan-demod
 
 # Views of the routed partition, one OpenROAD session a corner
 abstract-demod: final-demod
-	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/abstract,$(FLOW_BUILD)/rxb_demod/6_final.odb $(FLOW_BUILD)/rxb_demod/6_final.spef flow/abstract.tcl $(COMMON_TCL) $(DEMOD_SDC),$(DEMOD_VIEWS)/rxb_demod_typ.lib,\
+	$(call run_stage,$(FLOW_BUILD)/rxb_demod/stamps/abstract,$(FLOW_BUILD)/rxb_demod/6_final.odb $(FLOW_BUILD)/rxb_demod/6_final.spef flow/abstract.tcl flow/common/spef.tcl $(COMMON_TCL) $(DEMOD_SDC),$(DEMOD_VIEWS)/rxb_demod_typ.lib,\
 	  mkdir -p $(DEMOD_VIEWS) && for corner in slow fast typ; do \
 	    CORNER=$$corner LEVEL=rxb_demod $(OPENROAD) -log $(FLOW_BUILD)/rxb_demod/logs/4_abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	  done)
