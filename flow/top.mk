@@ -29,7 +29,7 @@ floorplan-top: synth-top abstract-demod
 	$(call run_stage,$(TOP_BUILD)/stamps/pdn,$(TOP_BUILD)/2_floorplan.odb flow/rxb_top/pdn.tcl $(COMMON_TCL),$(TOP_BUILD)/3_pdn.odb,$(call openroad_stage,rxb_top,flow/rxb_top/pdn.tcl,2_pdn))
 
 place-top: floorplan-top
-	$(call run_stage,$(TOP_BUILD)/stamps/place,$(TOP_BUILD)/3_pdn.odb flow/place.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/3_place.odb,$(call openroad_stage,rxb_top,flow/place.tcl,3_place))
+	$(call run_stage,$(TOP_BUILD)/stamps/place,$(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS) flow/place.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/3_place.odb,$(call openroad_stage,rxb_top,flow/place.tcl,3_place))
 
 # Clock tree and repair in func. The tree is built against the functional
 # constraints only, so that a change to a test mode's constraints redoes only
@@ -48,13 +48,16 @@ hold-top: cts-top
 route-top: hold-top
 	$(call run_stage,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) flow/route.tcl flow/rxb_top/route_hook.tcl flow/rxb_top/global_route_hook.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_route.odb,$(call top_stage,flow/route.tcl,5_route))
 
-# ECO on the routed top against its extracted wires: setup sizing and hold in
-# func, then hold in scan shift, each with its own extraction and routing
+# ECO on the routed top against its extracted wires: two rounds in func
+# (electrical repair, setup sizing and hold), since a repeater of the first is
+# judged only on the second's extraction, then hold in scan shift, each round
+# with its own extraction and routing
 TOP_ECO = $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && export ECO_MODE=$(2) ECO_OUTPUT=$(3) && $(call top_stage,flow/eco.tcl,$(3))
 eco-top: route-top
-	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
+	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
 	  export ECO_INPUT=5_route && $(call TOP_ECO,5_route,func,5_eco_func) && \
-	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,shift,5_eco))
+	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,func,5_eco_func2) && \
+	  export ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,shift,5_eco))
 
 final-top: eco-top
 	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco.odb && $(call top_stage,flow/finish.tcl,6_final))

@@ -1,14 +1,207 @@
 # rxb_top ECO repair, one mode a session
 
-# No new long wires on the routed top: repair_design's wire buffers there ended
-# up as sg13g2_buf_1 cells driving 0.52 pF after legalization (run T9), so
-# setup is mended by sizing alone, and hold by buffers beside the endpoint.
+source flow/common/spef.tcl
+
+# Corners as sign-off reads them
+# The stage reads the nominal extraction at every corner. Sign-off scales its
+# capacitance by corner, and on the nominal wires T10's repair here saw
+# +0.330 ns of setup slack where sign-off found -0.059 ns, so it changed
+# nothing. The repair below reads the scaled copies.
+foreach corner $corners {
+  read_corner_spef $corner $build_dir/objects/$eco_input.spef
+}
+report_eco $reports/${eco_output}_scaled.rpt
+
+# Pins that miss a limit, by check: slew, capacitance or fanout
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::teeStringEnd]
+  set found [dict create max_slew {} max_capacitance {} max_fanout {}]
+  set check ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> name]} {
+      set check max_$name
+    } elseif {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$check eq ""} {
+        stop "a violation outside any check in the report: $line"
+      }
+      dict lappend found $check $pin
+    }
+  }
+  return $found
+}
+
+# The cell one drive strength up in the same family, or "" if none is allowed
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    if {[regexp {^(.*)_(\d+)$} [get_name $cell] -> name_family size] && $name_family eq $family
+        && $size > $drive && "${family}_$size" ni $::eco_barred_cells} {
+      lappend sizes $size
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  return ${family}_[lindex [lsort -integer -unique $sizes] 0]
+}
+
+# Where a pin sits, in database units
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The mean location of some pins, in database units
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# A violating pin's signal net, its driver pin and its load pins, by the
+# timer's objects: the database escapes the brackets in its names.
+proc net_ends {pin_name} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || [llength $loads] == 0} {
+    return {}
+  }
+  return [list $net $driver $loads]
+}
+
+# Cells that keep their size: clock gates, hold delay cells, lockup latches,
+# diodes, ties and fill
+set eco_fixed_size {^sg13g2_(lgcp|slgcp|dlygate|dllrq|dlhq|antenna|tie|fill|decap|sighold)}
+
+# Nets that miss the slew or capacitance limit, with their driver and loads
+proc electrical_nets {} {
+  set violators [electrical_violators]
+  set nets [dict create]
+  foreach check {max_slew max_capacitance} {
+    foreach pin [dict get $violators $check] {
+      set ends [net_ends $pin]
+      if {[llength $ends] == 3} {
+        dict set nets [get_full_name [lindex $ends 0]] [lrange $ends 1 2]
+      }
+    }
+  }
+  return $nets
+}
+
+# The net's driver one size up, if its family has a stronger cell
+proc size_up_driver {driver} {
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE" || [regexp $::eco_fixed_size $master]} {
+    return 0
+  }
+  set stronger [stronger_cell $master]
+  if {$stronger eq ""} {
+    return 0
+  }
+  replace_cell $cell $stronger
+  return 1
+}
+
+# Only a resized driver can be judged in the same session: a new net has no
+# extracted wires, and the net that it splits keeps all of its old ones. So
+# the drivers grow one size a round while their nets still miss, and a net
+# whose driver cannot grow gets one repeater, which the next round's
+# extraction judges.
+proc repair_electrical {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  set repeaters 0
+  set split 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    dict for {net_name ends} [electrical_nets] {
+      incr changed [size_up_driver [lindex $ends 0]]
+    }
+    incr resized $changed
+    if {$changed == 0} break
+  }
+  dict for {net_name ends} [electrical_nets] {
+    lassign $ends driver loads
+    lassign [pin_location $driver] dx dy
+    lassign [pins_centre $loads] cx cy
+    set x [expr {($dx + $cx) / 2.0 / $dbu}]
+    set y [expr {($dy + $cy) / 2.0 / $dbu}]
+    incr repeaters
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+  }
+
+  # Fanout: the farthest loads beyond eight move to a new buffer among them.
+  set violators [electrical_violators]
+  foreach pin [dict get $violators max_fanout] {
+    set ends [net_ends $pin]
+    if {[llength $ends] != 3} continue
+    lassign $ends net driver loads
+    if {[llength $loads] <= 8} continue
+    lassign [pin_location $driver] dx dy
+    set ranked {}
+    foreach load $loads {
+      lassign [pin_location $load] lx ly
+      lappend ranked [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load]
+    }
+    set pins {}
+    foreach load [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] - 8}]] {
+      lappend pins [lindex $load 1]
+    }
+    lassign [pins_centre $pins] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_fanout_$split -net_name eco_fanout_net_$split
+  }
+  puts "ECO electrical: $resized drivers sized up, $repeaters repeaters, $split nets split for fanout"
+}
+
 # No cell wider than the 10 um rows of the vertical channel
-set_dont_use sg13g2_buf_16
+set eco_barred_cells {sg13g2_buf_16 sg13g2_dfrbp_2}
+set_dont_use $eco_barred_cells
 
 switch $eco_mode {
   func {
-    repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning
+    # Slew, capacitance and fanout, without repair_design: on this routed
+    # database it judges the nets that it rebuilds by wire load models
+    # (EST-0027), and its wire buffers on T9's routed top ended up as
+    # sg13g2_buf_1 cells driving 0.52 pF after legalization. Tried on T10's
+    # routed top with the weakest buffers barred, it still left 32 of 101
+    # violations and took 0.04 ns of setup slack. Here the driver of a net
+    # that misses is sized up where its family has a stronger cell, else the
+    # net gets an sg13g2_buf_8 repeater halfway to its loads, and a net with
+    # too many loads gets one buffer for its farthest ones.
+    repair_electrical
+    report_eco $reports/${eco_output}_design.rpt
+    # Setup by sizing alone, so that no new long wire comes in, then hold by
+    # buffers beside the endpoint. The margin covers what the new wires of
+    # the touched nets may add.
+    repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
   }
   default {
