@@ -22,9 +22,10 @@ proc electrical_violators {} {
   foreach line [split $text "\n"] {
     if {[regexp {^max (slew|capacitance|fanout)} $line -> name]} {
       set check max_$name
-    } elseif {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      if {$check eq ""} {
-        stop "a violation outside any check in the report: $line"
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      # The fanout check prints no slack for a miss by one load.
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+(\s+[-0-9.]+)? +\(VIOLATED\)$} $line -> pin] || $check eq ""} {
+        stop "unread line in the limit report: $line"
       }
       dict lappend found $check $pin
     }
