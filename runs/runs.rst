@@ -282,6 +282,18 @@ Routed top
      - 
      - 
      - :doc:`route_top_t10`
+   * - T12
+     - ``rxb_top``
+     - T10's flow with the grid offset, corner-scaled views with derated input constraints, and
+       the ECO's electrical repair in two func rounds, from placement to GDS around R6, whole
+       sign-off in both variants
+     - +0.101 (slow, signoff)
+     - 0 (signoff)
+     - +0.012 (fast, signoff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 655,931 um² of standard cells
+     - :doc:`route_top_t12`
 
 T7 is the top built from placement run T6's database with the views of R2, by the generic stage
 scripts as they stood before the partition's changes of R2 were merged with the top's hooks.
