@@ -55,7 +55,7 @@ test:
 SIGNOFF_THREADS = 4
 signoff:
 	bash scripts/run_tests.sh \
-	  "build_levels=$(MAKE) gds-demod abstract-demod gds-top" \
+	  "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
 	  "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
 	  "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
 	  "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \

@@ -249,6 +249,13 @@ figure. Signoff's own check of the first top routed with this grid (run T10) giv
 workload's 150.2 mW and 0.397% in scan shift, both under the 0.8% share. Every strap stays under 35 um, the width above which the kit's
 rules ask for slits, and the trunks stop at the partitions' outlines.
 
+The straps' offset puts the gap between two of them in the middle of the channel between the
+partition rows, so that a strap of each net reaches into that channel. With T10's offset only
+a VDD strap did, and pdngen added a 2.5 um VSS strap 4.09 um from it, where the kit wants 5 um
+beside lines over 5 um wide over a run of 50 um (TM2.bR). The supply taps sit on a 10 nm grid.
+With these (run T12), the deck finds no marker, and the drop is 0.46% at 150.0 mW and 0.39% in
+scan shift.
+
 Checks
 ------
 

@@ -19,8 +19,9 @@ The Makefile builds all views from a clean checkout. The chip team gets, for ``r
      - Layout, partitions included
    * - LEF
      - Abstract for chip placement and routing, with the supply pins on TopMetal2
-   * - Liberty, slow (1.08 V, 125 C) and fast corners
-     - Timing model, one file per corner
+   * - Liberty, slow (1.08 V, 125 C), typical and fast corners
+     - Timing model, one file per corner, each written in a session with that corner alone
+       (``make abstract-top``), from the extraction with the corner's capacitance scale
    * - Verilog netlist
      - Final netlist with scan chains stitched, for gate-level simulation and LVS
    * - SPEF
@@ -28,7 +29,11 @@ The Makefile builds all views from a clean checkout. The chip team gets, for ``r
    * - SDC, one per mode
      - The block's own constraints for ``func``, ``shift``, ``capture`` and ``bist``
 
-The partition's views exist as well, but are needed only to rebuild the top.
+The partition's views exist as well, but are needed only to rebuild the top. Each of its
+Liberty files is written in a session with that corner alone, from the extraction with the
+corner's capacitance scale (12% more at slow, 12% less at fast). ``write_timing_model`` leaves
+the OCV derates out of an input's setup and hold constraints, so each of those is raised by what
+the derates take from the input's worst slack in the partition.
 
 Clocks
 ------

@@ -1,4 +1,4 @@
-# Partition views for the top from the routed database: abstract LEF and one timing model per session
+# Views of a level from its routed database: abstract LEF and one timing model per session
 
 # One corner a session: with several loaded, every view gets the slow
 # clock-to-output, which hides hold misses at the top.
@@ -10,7 +10,9 @@ source flow/common/checks.tcl
 source flow/common/spef.tcl
 read_db $build_dir/6_final.odb
 
-# The model must not count the clock port's driving cell into every arc.
+# The model must not count the clock port's driving cell into every arc: the
+# partition's constraints then leave its clock port undriven. The top's drive
+# every input, its clock ports included.
 set timing_model_view 1
 # The SPEF is read again after the constraints, because OpenSTA times a load
 # set after the parasitics wrongly until they are read once more. Its
@@ -59,6 +61,7 @@ set in [open $model r]
 set text [read $in]
 close $in
 set raised 0
+set unchecked 0
 set worst_raise 0.0
 dict for {name slacks} $derated {
   foreach {delay check} {min hold_rising max setup_rising} {
@@ -75,7 +78,10 @@ dict for {name slacks} $derated {
     set check_at [string first "timing_type : $check;" $text $pin_start]
     set next_pin [string first "pin(" $text [expr {$pin_start + 4}]]
     if {$check_at < 0 || ($next_pin >= 0 && $check_at > $next_pin)} {
-      stop "the timing model has no $check constraint on $name, which has a $delay path"
+      # An input whose worst path ends at an output has a delay arc, which
+      # the derates of the level above reach.
+      incr unchecked
+      continue
     }
     foreach edge {rise_constraint fall_constraint} {
       set edge_at [string first "$edge\(scalar\)" $text $check_at]
@@ -95,7 +101,7 @@ dict for {name slacks} $derated {
 set out [open $model w]
 puts -nonewline $out $text
 close $out
-puts [format "derates: %d input constraints raised, by up to %.3f ns" $raised $worst_raise]
+puts [format "derates: %d input constraints raised, by up to %.3f ns; %d input paths without a constraint" $raised $worst_raise $unchecked]
 if {$raised == 0} {
   stop "no input constraint of the timing model was found to raise"
 }

@@ -19,7 +19,7 @@ top_test_modes = for mode in shift capture bist; do \
   done
 
 .PHONY: synth-top floorplan-top place-top early-top check-floorplan-top
-.PHONY: cts-top hold-top route-top eco-top final-top gds-top
+.PHONY: cts-top hold-top route-top eco-top final-top gds-top abstract-top
 
 synth-top:
 	$(call run_stage,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) flow/rxb_top/config.mk flow/rxb_top/blackbox.tcl,$(TOP_BUILD)/results/1_2_yosys.v,$(call synthesize,rxb_top))
@@ -66,6 +66,15 @@ final-top: eco-top
 gds-top: final-top
 	$(call run_stage,$(TOP_BUILD)/stamps/gds,$(TOP_BUILD)/6_final.def $(FLOW_BUILD)/rxb_demod/6_final.gds,$(TOP_BUILD)/6_final.gds,\
 	  $(call stream_out,rxb_top,$(TOP_SRAMS),$(DEMOD_VIEWS)/rxb_demod.lef,$(FLOW_BUILD)/rxb_demod/6_final.gds))
+
+# The top's hand-off views: abstract LEF and a timing model per corner, each
+# corner in a session of its own
+TOP_VIEWS_OUT = $(TOP_BUILD)/views
+abstract-top: final-top
+	$(call run_stage,$(TOP_BUILD)/stamps/abstract,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_VIEWS) flow/abstract.tcl flow/common/spef.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_VIEWS_OUT)/rxb_top_typ.lib,\
+	  mkdir -p $(TOP_VIEWS_OUT) && for corner in slow fast typ; do \
+	    CORNER=$$corner LEVEL=rxb_top openroad -exit -no_init -threads $(TOP_CORES) -log $(TOP_BUILD)/logs/6_abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	  done)
 
 # CI does not place the top, so its early run reads the synthesized netlist.
 early-top: synth-top

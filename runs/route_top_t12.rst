@@ -169,3 +169,12 @@ nets after it left 1.03 ns, which the shift round's extraction and sign-off both
 Other figures of the func run: 38,318 placed cells, 655,931 um² of standard cells (68.6% of the
 core with the macros), 2.79 m of wire, clock skew 0.674 ns across the top's registers and port
 skew 0.204 ns, clock slew 112.7 ps.
+
+Hand-off views
+--------------
+
+``make abstract-top``, new with this record, wrote the top's abstract LEF and its slow, fast and
+typical timing models from T12's routed database, one corner a session, with the same derate
+raise as the partition's: 143 input constraints, by up to 0.546 ns at slow, 0.338 ns at typical
+and 0.222 ns at fast. Every input path that the views see ends at a register. The partition's
+views written again with the changed script came out byte for byte as those that T12 read.

@@ -131,7 +131,7 @@ a line `N passed, N failed`; a test whose name stands in `signoff/pending` is re
 listed miss.
 
 `make signoff` rebuilds both levels from the sources to GDS (`gds-demod`, `abstract-demod`,
-`gds-top`), runs the whole `signoff` on each level in both power variants (`func` with the
+`gds-top`), builds the top's views (`abstract-top`), runs the whole `signoff` on each level in both power variants (`func` with the
 workload, `shift` with the scan shift run), and then the own checks that `signoff` does not make:
 floorplans, chains, the scan shift of the assembled top on the stitched and on the final netlists, shift-edge separation, hold-buffer share,
 flat timing of the whole hierarchy in every mode, and the memory BIST simulation on the final
@@ -139,7 +139,7 @@ netlists. It takes several hours.
 
 Other targets: `make place-top` (both levels through placement), `make gds-demod` and
 `make abstract-demod` (the routed partition and its views, one corner a session),
-`make gds-top`, `make scan-top` and `make check-chains` (scan stitching), `make shift-final` (scan shift of the final netlists), `make shift-top`
+`make gds-top` and `make abstract-top` (the routed top and its LEF and Liberty views), `make scan-top` and `make check-chains` (scan stitching), `make shift-final` (scan shift of the final netlists), `make shift-top`
 (scan shift of the assembled top), `make check-shift-edges`, `make check-hold-share LEVEL=...`
 and `make flat-timing`, `make bist-gates` (BIST on the final netlists), `make bench` (all
 testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus) and
