@@ -38,15 +38,16 @@ the top's die is 3475.68 x 2317.14 um.
 
 Figures name their run. The run table and the run records are under `runs/`. R6's figures come
 from its `signoff --record` runs on the sources of commit 589a7f5, and T12's from its whole
-`signoff --record` runs in both variants on the sources of commit 14fb75b with the list of open items of the commit that records them,
-whose reasons were reworded after the runs had started.
-Both commits hold the RTL of commit 3074d8d, and the flow that built T12 is described in its
-record. The partition's views that T12 read were written again from R6's routed database.
+`signoff --record` runs in both variants on the sources of commit 14fb75b, with the list of open
+items of the commit that records them, whose reasons were reworded after the runs had started.
+The top's LEF and Liberty views come from `make abstract-top` on T12's database. Commits
+589a7f5 and 14fb75b both hold the RTL of commit 3074d8d, and the flow that built T12 is
+described in its record. The partition's views that T12 read were written again from R6's routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture), extracted; top: setup passes in every mode at every corner (signoff's slack check, 78 of 78 items) | R6, T12 |
-| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: passes in every mode at every corner | R6, T12 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture), extracted; top: +0.101 ns at slow in func, capture and bist, +2.702 ns in shift, extracted (signoff's slack check passes, 78 of 78 items) | R6, T12 |
+| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.036 ns at fast in func, capture and bist, +0.012 ns in shift | R6, T12 |
 | Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T12 |
 | Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; signoff's sdc check passes | R6, T12 |
 | Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.85% with the freeze RTL | R3, R4 |
