@@ -37,7 +37,7 @@ place-top: floorplan-top
 TOP_FUNC_SDC = constraints/rxb_top/clocks.sdc constraints/rxb_top/func.sdc constraints/rxb_top/electrical.sdc \
   constraints/rxb_top/resets.sdc constraints/rxb_top/crossings.sdc constraints/rxb_top/interfaces.sdc
 cts-top: scan-top
-	$(call run_stage,$(TOP_BUILD)/stamps/cts,$(TOP_BUILD)/3_scan.odb $(TOP_VIEWS) flow/cts.tcl flow/rxb_top/cts_tree_hook.tcl flow/rxb_top/cts_hook.tcl $(COMMON_TCL) $(TOP_FUNC_SDC),$(TOP_BUILD)/4_cts_func.odb,\
+	$(call run_stage,$(TOP_BUILD)/stamps/cts,$(TOP_BUILD)/3_scan.odb $(TOP_VIEWS) flow/cts.tcl flow/rxb_top/cts_tree_hook.tcl flow/rxb_top/cts_hook.tcl flow/rxb_top/regions.tcl $(COMMON_TCL) $(TOP_FUNC_SDC),$(TOP_BUILD)/4_cts_func.odb,\
 	  $(call top_stage,flow/cts.tcl,4_cts) && cp $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts_func.odb)
 
 # Hold repair in the test modes, on a copy of the functional tree stage's database
@@ -46,7 +46,7 @@ hold-top: cts-top
 	  cp $(TOP_BUILD)/4_cts_func.odb $(TOP_BUILD)/4_cts.odb && $(top_test_modes))
 
 route-top: hold-top
-	$(call run_stage,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) flow/route.tcl flow/rxb_top/route_hook.tcl flow/rxb_top/global_route_hook.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_route.odb,$(call top_stage,flow/route.tcl,5_route))
+	$(call run_stage,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) flow/route.tcl flow/rxb_top/route_hook.tcl flow/rxb_top/global_route_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_route.odb,$(call top_stage,flow/route.tcl,5_route))
 
 # ECO on the routed top against its extracted wires: two rounds in func
 # (electrical repair, setup sizing and hold), since a repeater of the first is
@@ -54,7 +54,7 @@ route-top: hold-top
 # with its own extraction and routing
 TOP_ECO = $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && export ECO_MODE=$(2) ECO_OUTPUT=$(3) && $(call top_stage,flow/eco.tcl,$(3))
 eco-top: route-top
-	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
+	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
 	  export ECO_INPUT=5_route && $(call TOP_ECO,5_route,func,5_eco_func) && \
 	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,func,5_eco_func2) && \
 	  export ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,shift,5_eco))

@@ -1,6 +1,10 @@
 # rxb_top ECO repair, one mode a session
 
 source flow/common/spef.tcl
+source flow/rxb_top/regions.tcl
+source flow/rxb_top/electrical.tcl
+set regions [top_regions]
+set dbu [$block getDbUnitsPerMicron]
 
 # Corners as sign-off reads them
 # The stage reads the nominal extraction at every corner. Sign-off scales its
@@ -11,27 +15,6 @@ foreach corner $corners {
   read_corner_spef $corner $build_dir/objects/$eco_input.spef
 }
 report_eco $reports/${eco_output}_scaled.rpt
-
-# Pins that miss a limit, by check: slew, capacitance or fanout
-proc electrical_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set text [utl::teeStringEnd]
-  set found [dict create max_slew {} max_capacitance {} max_fanout {}]
-  set check ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> name]} {
-      set check max_$name
-    } elseif {[string match "*(VIOLATED)*" $line]} {
-      # The fanout check prints no slack for a miss by one load.
-      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+(\s+[-0-9.]+)? +\(VIOLATED\)$} $line -> pin] || $check eq ""} {
-        stop "unread line in the limit report: $line"
-      }
-      dict lappend found $check $pin
-    }
-  }
-  return $found
-}
 
 # The cell one drive strength up in the same family, or "" if none is allowed
 proc stronger_cell {master} {
@@ -51,63 +34,9 @@ proc stronger_cell {master} {
   return ${family}_[lindex [lsort -integer -unique $sizes] 0]
 }
 
-# Where a pin sits, in database units
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-# The mean location of some pins, in database units
-proc pins_centre {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_location $pin] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-}
-
-# A violating pin's signal net, its driver pin and its load pins, by the
-# timer's objects: the database escapes the brackets in its names.
-proc net_ends {pin_name} {
-  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-  if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
-    return {}
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $driver] != 1 || [llength $loads] == 0} {
-    return {}
-  }
-  return [list $net $driver $loads]
-}
-
 # Cells that keep their size: clock gates, hold delay cells, lockup latches,
 # diodes, ties and fill
 set eco_fixed_size {^sg13g2_(lgcp|slgcp|dlygate|dllrq|dlhq|antenna|tie|fill|decap|sighold)}
-
-# Nets that miss the slew or capacitance limit, with their driver and loads
-proc electrical_nets {} {
-  set violators [electrical_violators]
-  set nets [dict create]
-  foreach check {max_slew max_capacitance} {
-    foreach pin [dict get $violators $check] {
-      set ends [net_ends $pin]
-      if {[llength $ends] == 3} {
-        dict set nets [get_full_name [lindex $ends 0]] [lrange $ends 1 2]
-      }
-    }
-  }
-  return $nets
-}
 
 # The net's driver one size up, if its family has a stronger cell
 proc size_up_driver {driver} {
@@ -130,9 +59,14 @@ proc size_up_driver {driver} {
 # the drivers grow one size a round while their nets still miss, and a net
 # whose driver cannot grow gets one repeater, which the next round's
 # extraction judges.
+#
+# The nets are judged against 0.9 ns, not the limit of 1 ns itself, because
+# the routing after a round can lengthen a repaired net again. In run T12 the
+# second round sized up the driver of a net at 1.16 ns, and the net came out
+# of the routing at 1.03 ns.
 proc repair_electrical {} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
+  global block dbu
+  set_max_transition 0.9 [current_design]
   set resized 0
   set repeaters 0
   set split 0
@@ -146,6 +80,11 @@ proc repair_electrical {} {
   }
   dict for {net_name ends} [electrical_nets] {
     lassign $ends driver loads
+    set added [region_repeaters $driver $loads sg13g2_buf_8 eco_region_repeater]
+    if {[llength $added]} {
+      incr repeaters [llength $added]
+      continue
+    }
     lassign [pin_location $driver] dx dy
     lassign [pins_centre $loads] cx cy
     set x [expr {($dx + $cx) / 2.0 / $dbu}]
@@ -179,6 +118,7 @@ proc repair_electrical {} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
       -buffer_name eco_fanout_$split -net_name eco_fanout_net_$split
   }
+  set_max_transition 1.0 [current_design]
   puts "ECO electrical: $resized drivers sized up, $repeaters repeaters, $split nets split for fanout"
 }
 

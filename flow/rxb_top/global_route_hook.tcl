@@ -12,6 +12,23 @@ estimate_parasitics -global_routing
 set_dont_use sg13g2_buf_16
 repair_design -slew_margin 20 -cap_margin 20
 
+# Repeaters at region entries
+# repair_design buffers along straight lines, so a net from a column to a
+# partition's far edge kept one driver for the whole detour (run T12:
+# place13356/A at 1.73 ns and place13354/A at 1.43 ns after this repair).
+# Each net still over a limit gets a repeater where each other region of its
+# loads begins.
+source flow/rxb_top/regions.tcl
+source flow/rxb_top/electrical.tcl
+set regions [top_regions]
+set dbu [$block getDbUnitsPerMicron]
+set region_added {}
+dict for {net_name ends} [electrical_nets] {
+  lassign $ends driver loads
+  lappend region_added {*}[region_repeaters $driver $loads sg13g2_buf_8 route_region_repeater]
+}
+puts "global-route region repeaters: [llength $region_added]"
+
 # Our extraction reads about 0.17 ns more setup slack than sign-off's slow
 # corner with its largest RC (run T8), so repair aims that much higher.
 repair_timing -setup -setup_margin 0.2 -skip_gate_cloning

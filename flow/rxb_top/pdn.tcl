@@ -106,13 +106,62 @@ foreach keepout $keepouts {
 
 # Supply taps
 # Three VDD and three VSS taps on each of the north and south edges, where the
-# chip's ring feeds the grid. Each tap is a pin on its net's outermost
-# TopMetal2 strap on that edge; a stub out to the die edge would cross the
-# other net's strap.
+# chip's ring feeds the grid. Each tap is a TopMetal2 stub from the die edge
+# to its net's strap nearest that edge. The other net's strap lies between
+# the edge and the inner net's taps, so it is cut round their stubs: a pin on
+# the inner strap itself could not be reached from the ring, since TopMetal2
+# is the kit's top metal (run T12 had six such taps). The gap leaves 6 um
+# beside the stub, over the 5 um that the kit asks beside lines wider than
+# 5 um (TM2.bR), and the outer strap's vias inside it go with it.
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
 set die [$block getDieArea]
 set tap_width [expr {round(10.0 * $dbu)}]
-foreach {net_name offset} {VDD 0.0 VSS 40.0} {
+set tap_clearance [expr {round(6.0 * $dbu)}]
+
+# Horizontal TopMetal2 straps of a net, lowest first
+proc edge_straps {net_name} {
+  global block top_layer
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $top_layer && [$sbox getDX] > [$sbox getDY]} {
+        lappend straps [list [$sbox yMin] [$sbox yMax] $sbox]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $straps]
+}
+
+# Cuts a gap from x_low to x_high into the piece of a strap that spans it,
+# with the strap's own vias under the gap
+proc cut_strap {net_name y_low x_low x_high} {
+  foreach strap [edge_straps $net_name] {
+    set sbox [lindex $strap 2]
+    if {[$sbox yMin] != $y_low || [$sbox xMin] >= $x_low || [$sbox xMax] <= $x_high} continue
+    set swire [$sbox getSWire]
+    set layer [$sbox getTechLayer]
+    lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+    foreach net_wire [[$swire getNet] getSWires] {
+      foreach via [$net_wire getWires] {
+        if {![$via isVia] || [$via xMax] <= $x_low || [$via xMin] >= $x_high || [$via yMax] <= $y0 || [$via yMin] >= $y1} continue
+        set definition [$via getTechVia]
+        if {$definition eq "NULL"} {
+          set definition [$via getBlockVia]
+        }
+        if {[$definition getTopLayer] eq $layer} {
+          odb::dbSBox_destroy $via
+        }
+      }
+    }
+    odb::dbSBox_destroy $sbox
+    odb::dbSBox_create $swire $layer $x0 $y0 $x_low $y1 STRIPE
+    odb::dbSBox_create $swire $layer $x_high $y0 $x1 $y1 STRIPE
+    return
+  }
+  stop "no $net_name strap at [expr {$y_low / 1000.0}] um spans the gap for a tap"
+}
+
+foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -120,22 +169,41 @@ foreach {net_name offset} {VDD 0.0 VSS 40.0} {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  set straps {}
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox getTechLayer] eq $top_layer && [$sbox getDX] > [$sbox getDY]} {
-        lappend straps [list [$sbox yMin] [$sbox yMax] $swire]
-      }
-    }
+}
+
+set tap_offsets {VDD 0.0 VSS 40.0}
+foreach edge {south north} {
+  set nearest {}
+  foreach net_name {VDD VSS} {
+    dict set nearest $net_name [lindex [edge_straps $net_name] [expr {$edge eq "south" ? 0 : "end"}]]
   }
-  set straps [lsort -integer -index 0 $straps]
-  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
-    lassign $strap y_low y_high
+  if {$edge eq "south"} {
+    set outer_net [expr {[lindex [dict get $nearest VDD] 0] < [lindex [dict get $nearest VSS] 0] ? "VDD" : "VSS"}]
+  } else {
+    set outer_net [expr {[lindex [dict get $nearest VDD] 0] > [lindex [dict get $nearest VSS] 0] ? "VDD" : "VSS"}]
+  }
+  set outer_low [lindex [dict get $nearest $outer_net] 0]
+  foreach net_name {VDD VSS} {
+    lassign [dict get $nearest $net_name] y_low y_high
+    if {$edge eq "south"} {
+      set stub_low [$die yMin]
+      set stub_high $y_high
+    } else {
+      set stub_low $y_low
+      set stub_high [$die yMax]
+    }
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
     foreach fraction {0.1667 0.5 0.8333} {
       # On the 10 nm grid: a tap off the kit's 5 nm grid fails its deck (run T10).
-      set x [expr {10 * round(([$die xMin] + $fraction * [$die dx] + $offset * $dbu) / 10.0)}]
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $top_layer [expr {$x - $tap_width / 2}] $y_low [expr {$x + $tap_width / 2}] $y_high
+      set x [expr {10 * round(([$die xMin] + $fraction * [$die dx] + [dict get $tap_offsets $net_name] * $dbu) / 10.0)}]
+      set x_low [expr {$x - $tap_width / 2}]
+      set x_high [expr {$x + $tap_width / 2}]
+      if {$net_name ne $outer_net} {
+        cut_strap $outer_net $outer_low [expr {$x_low - $tap_clearance}] [expr {$x_high + $tap_clearance}]
+      }
+      odb::dbSBox_create $swire $top_layer $x_low $stub_low $x_high $stub_high STRIPE
+      set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+      odb::dbBox_create $pin $top_layer $x_low $stub_low $x_high $stub_high
       $pin setPlacementStatus FIRM
     }
   }
