@@ -40,3 +40,7 @@ after ABC's buffers are removed.
 
 The side of 968 um replaces the plan's 870 um estimate, and the top grows with it. The cell
 count is over the plan, but within the limit of 32,000 cells that the specification allows.
+
+The reports of P1 and P2 were overwritten by later runs of the same stages, so this record
+quotes no report lines. P1's scan flop count, starting utilization, TNS and hold were not kept
+and cannot be recovered.

@@ -56,3 +56,6 @@ a row in ``signoff/pending``:
   tap buffer had its net's name. The clock tree script now names the buffers apart.
 
 Not run: DRC and LVS on the GDS, and the function and logic groups on the final netlist.
+
+R1's own reports were overwritten when R2 was built. The sign-off lines that led to each change
+are quoted in :doc:`signoff_demod`.

@@ -1,14 +1,9 @@
-Top on the guarded partition (R6, T10, T11)
-===========================================
+Top on the guarded partition (T10)
+==================================
 
-R6 is the partition rebuilt from its sources after the carrier's loop assertions were guarded by
-``test_mode`` (commit 3074d8d), on the flow of commit 589a7f5. Synthesis gave 31,801 cells
-against R5's 31,723, so the rebuild is not R5 again, although no synthesized logic changed in
-the RTL. Both recorded runs end SIGNOFF PASS: func at +0.124 ns setup and +0.024 ns hold,
-25.5 mW, and shift at 12.5 mW (``runs/signoff.csv``).
-
-T10 built ``rxb_top`` from its sources to GDS around R6 with ``make gds-top`` at 8 threads. The
-stages up to the test-mode hold repair ran on the flow of commit 589a7f5, routing and the ECO
+T10 built ``rxb_top`` from its sources to GDS around R6 (:doc:`route_demod_r6`), the partition
+rebuilt on the guarded carrier RTL, with ``make gds-top`` at 8 threads. The stages up to the
+test-mode hold repair ran on the flow of commit 589a7f5, routing and the ECO
 stage with the repair fix of commit 78bb1b3, and the final stage with the net rename of commit
 231c59c. Against T8 it adds buffer trees for the test controls ahead of the clock tree, a buffer
 beside each far clock sink, the wider power grid, repair against the global routes, and the ECO
@@ -52,13 +47,22 @@ the vertical channel up to ``sg13g2_buf_16``, which is 12 um wide, and the chann
 
 The repair at global route and the ECO now leave that cell out. Global routing then ended with no
 overflow at 12.3% of the resources and 3.53 m of wire. Its repair took the slew misses from 135
-to 36 pins, setup from -0.453 to +0.205 ns against its margin of 0.2 ns, and hold from -0.694 to
--0.109 ns (84 endpoints, RSZ-0064 on the rest). Most of the hold misses were on
+to 36 pins, setup from -0.453 to +0.106 ns, and hold from -0.694 to -0.109 ns (84 endpoints,
+RSZ-0064 on the rest)::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.453 |     -305.9 |       -2.9 |     22 | u_channelizer/u_fft/u_multiply/partial_low_ir\[18\]$_DFF_PN0_/D
+    final |       0 |      13 |       14 |      0 |     5 |    +0.0% |    0.106 |     -303.6 |        0.0 |      1 | u_demod2/scan_in[1]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+One endpoint (``u_demod2/scan_in[1]``) stayed under the repair's margin of 0.2 ns. The first
+attempt, with ``sg13g2_buf_16`` still allowed, had reached +0.205 ns before its legalization
+failed. Most of the hold misses were on
 ``u_axil_regs/rdata_in``, whose clock reaches the south margin through a long leaf wire (below).
 
-The detailed router went from 19,611 violations to 0 in 17 iterations, with 2.80 m of wire.
-Antenna repair found 90 nets and then 3, and left 2 in the channelizer's distribution buffers
+The detailed router went from 19,611 violations to 0 in 16 iterations, with 2.80 m of wire.
+Antenna repair found 90 nets, then 5 and 3, and left 2 in the channelizer's distribution buffers
 (``u_channelizer/u_dist/place12183`` and ``place12187``, Metal2 ratios 583 and 407 against 200).
+The antenna rounds of the ECO stage then found 2 nets, then 1, and ended with none.
 
 The func ECO read setup +0.330 ns and hold +0.051 ns from the nominal extraction, both inside
 its margins, so it changed no cell. 34 pins stay over the 1 ns slew limit (up to 1.20 ns) and
@@ -79,11 +83,8 @@ tree saw 2.1 ns of slew. Their driver, ``clkbuf_4_1_0``, was legalized into the 
 channel at (1304, 1153) um, and the leaves sit in the south margin at y = 64 to 76 um, so the
 wire runs round ``u_demod3``. The far-sink step skips buffers, so it did not catch them.
 
-T11 tried one fix at global route only: the hub's middle region split into the channels and the
-north and south margins, each margin with its own buffer at the end of the vertical channel.
-Its tree needed ``sg13g2_buf_16`` to be left out as well (a wire buffer over ``u_demod1`` could
-not be legalized), and at global route it had 256 hold endpoints against T10's 84, and 17 hold
-buffers that could not be legalized in the crowded channel. It was not adopted.
+One fix was tried at global route in run T11 (:doc:`route_top_t11`), which split the hub's
+middle region between the margins. It made hold worse and was not adopted.
 
 Own checks
 ----------
@@ -166,9 +167,9 @@ worst func drop is at ``clkbuf_4_1_0`` beside the hub, in the horizontal channel
 The stricter copy of the kit's antenna deck from signoff's closing notes, run by hand on T10's
 GDS (about 40 minutes), flags two gates: one inside frame bank 3's SRAM at (3017.6, 877.0) um,
 whose cumulative ratio from Metal1 to Metal5 is 249.5 against 200, and the channelizer's delay
-cell ``u_dist/hold17131`` at 202.4, within the 220 that the notes let stand. OpenROAD's own check
-after routing still lists two nets of ``u_dist`` (Metal2 ratios of 583 and 407), which neither
-signoff's antenna check nor the stricter deck flags.
+cell ``u_dist/hold17131`` at 202.4, within the 220 that the notes let stand. The two ``u_dist``
+nets that OpenROAD's own check had listed at the end of the routing stage (Metal2 ratios of 583
+and 407) are flagged by neither, and the ECO stage's antenna rounds had ended with no net left.
 
 The deck was still running at the end of this record. Its back-end part had finished with 33
 markers: one TM2.bR, two TopMetal2 shapes 4.09 um apart over 2.28 mm at y = 1151.25 to

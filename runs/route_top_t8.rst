@@ -116,3 +116,49 @@ shift edges are at least 6.556 ns apart at slow, 7.085 ns at typical and 7.341 n
 timing with each level's extracted corners gives setup -0.329 ns and hold +0.039 ns at slow in
 func, hold -0.075 ns at fast in func, hold -0.111 ns at slow and -0.080 ns at fast in shift, and
 setup -0.329 ns at slow and hold -0.075 ns at fast in capture; bist had not finished.
+
+T7 and T8 compared
+------------------
+
+Both columns come from each run's own sign-off (T7's timing and layout groups, T8's stopped
+whole run) and own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T8
+   * - Setup at slow, func
+     - -1.366 ns
+     - -0.329 ns (6 endpoints)
+   * - Hold at fast, func
+     - -0.419 ns
+     - -0.013 ns
+   * - Setup and hold in shift
+     - -14.95 ns, -4.25 ns
+     - -1.616 ns (``scan_out``), -0.111 ns
+   * - ``clk`` mean arrival at slow after balancing
+     - 6.211 ns
+     - 3.873 ns
+   * - Clock slew at typical
+     - 313 ps (limit 150 ps)
+     - 5 of 5,106 pins over, worst 332 ps
+   * - Detailed routing
+     - stopped after two iterations, 1,757 shorts
+     - 0 violations after 13 iterations
+   * - Antenna nets over the rule
+     - 46
+     - 0
+   * - IR drop, func
+     - no figure (the workload failed on the netlist)
+     - 1.61% (VSS), 1.55% (VDD)
+   * - Shift edge separation at slow
+     - 2.742 ns
+     - 6.556 ns
+   * - Hold buffers
+     - 5.61% of the top's cell area
+     - 1.27% (506 cells)
+
+T8's IR drop is twice the 0.8% limit, and its slew and shift misses are listed above. T10 is the
+run that followed them up.

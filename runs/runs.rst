@@ -1,24 +1,28 @@
 Runs
 ====
 
-Every run of the flow that decided something, in order. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV derates and 0.25 ns setup uncertainty, with ideal clocks and
-placement parasitics, so it comes before any clock tree or hold repair. Hold is the fast
-corner's, before hold repair. Nothing has been routed yet, so overflow and DRC counts do not
-exist. Area is the standard-cell area with the placed utilization of the core.
+Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
+R6, whose recorded runs end SIGNOFF PASS in both power variants. The latest top is T12, built
+around R6, whose recorded runs end SIGNOFF OPEN with two checks open. Partition runs are named P
+while they stop at placement and R once they are routed, and top runs are named T. Each series
+is numbered in the order of its runs.
+
+The table holds every run of the flow that decided something, failed ones included. New runs
+are added at the end.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Level
-     - Stage
-     - WNS (ns)
+     - Stage reached
+     - Setup WNS (ns)
      - TNS (ns)
      - Hold (ns)
      - Overflow
      - DRC
-     - Cell area, utilization
+     - Area, utilization
+     - Sign-off verdict
      - Record
    * - P1
      - ``rxb_demod``
@@ -29,6 +33,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 603,323 um², 59.4%
+     - not run
      - :doc:`place_demod_size`
    * - P2
      - ``rxb_demod``
@@ -39,6 +44,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 531,099 um², 57.6%
+     - not run
      - :doc:`place_demod_size`
    * - T1
      - ``rxb_top``
@@ -49,6 +55,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 4,800,197 um², 68.4%
+     - not run
      - :doc:`place_top_arbiter`
    * - T2
      - ``rxb_top``
@@ -59,6 +66,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 4,793,360 um², 68%
+     - not run
      - :doc:`place_top_arbiter`
    * - T3
      - ``rxb_top``
@@ -69,6 +77,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 4,874,005 um², 68%
+     - not run
      - :doc:`place_top_multipliers`
    * - T4
      - ``rxb_top``
@@ -79,6 +88,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 4,885,407 um², 69%
+     - not run
      - :doc:`place_top_multipliers`
    * - T5
      - ``rxb_top``
@@ -89,6 +99,7 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 4,893,864 um², 69%
+     - not run
      - :doc:`place_top_multipliers`
    * - P3
      - ``rxb_demod``
@@ -99,8 +110,8 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 538,268 um², 57.5%
+     - not run
      - :doc:`place_top_multipliers`
-
    * - P4
      - ``rxb_demod``
      - scan stitched
@@ -110,7 +121,8 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 539,230 um², 57.6%
-     - this table
+     - not run
+     - :doc:`place_scan`
    * - T6
      - ``rxb_top``
      - scan stitched
@@ -120,183 +132,184 @@ exist. Area is the standard-cell area with the placed utilization of the core.
      - 
      - 
      - 4,897,870 um², 68.8%
-     - this table
-
-P4 and T6 are the runs of commit 4b69d5f, after the demodulator's acquisition changes and the
-clock gates that open during reset. They place the same floorplans as P3 and T5, and their
-chains are 8 x 533 to 534 flops in the partition and 8 x 637 to 638 at the top.
-
-The top's area includes the four partitions as macros. Its own standard cells are 599,817 um²
-in T5 and 603,823 um² in T6.
-
-Routed partition
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Level
-     - Stage
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Cell area, utilization
-     - Record
+     - not run
+     - :doc:`place_scan`
    * - R1
      - ``rxb_demod``
      - routed, GDS
-     - +0.708 (slow, extracted)
-     - 0
-     - +0.008 (fast, flow); -0.002 (signoff)
+     - -0.964 (capture); func +0.708 (flow)
+     - 0 (func, flow)
+     - -0.040 (shift); func -0.002
      - 0
      - 0 (router)
      - 
+     - failed checks (timing and layout groups only)
      - :doc:`route_demod_first`
    * - R2
      - ``rxb_demod``
      - routed, GDS, whole sign-off
-     - -0.054 (slow, ``scan_out``); +0.691 register to register
-     - -0.248 (6 ``scan_out`` ports)
-     - +0.038 (fast, signoff)
+     - -0.054 (``scan_out``)
+     - -0.248
+     - +0.038
      - 0
      - 0 (router), 0 (KLayout deck), LVS clean
      - 560,980 um², 65.2%
+     - OPEN in both variants, 23 checks passed
      - :doc:`signoff_demod`
-
+   * - T7
+     - ``rxb_top``
+     - routed (router stopped early), GDS
+     - -14.95 (shift); func -1.366
+     - -14.9 (func, flow)
+     - -4.25 (shift); func -0.419
+     - 0
+     - 4,872 router markers, 1,757 of them shorts
+     - 697,259 um², 70.1%
+     - FAIL (timing and layout groups only)
+     - :doc:`signoff_top`
    * - R3
      - ``rxb_demod``
      - routed, GDS, views
-     - +0.498 (slow, flow, extracted)
-     - 0
-     - +0.039 (fast, flow)
+     - +0.498 (flow)
+     - 0 (flow)
+     - +0.039 (flow)
      - 0
      - 0 (router)
-     - 685,574 um², 65%
+     - 685,574 um² with the SRAM, 65%
+     - not run
      - :doc:`signoff_demod_freeze`
    * - R4
      - ``rxb_demod``
-     - routed, GDS, views, sign-off stopped after the layout checks
-     - +0.416 (slow, flow, extracted)
-     - 0
-     - +0.034 (fast, flow)
+     - routed, GDS, views, sign-off stopped after the layout and timing checks
+     - +0.416 (flow)
+     - 0 (flow)
+     - +0.034 (flow)
      - 0
      - 0 (router)
-     - 687,745 um², 65%
+     - 687,745 um² with the SRAM, 65%
+     - stopped, slew and ``scan_out`` budget failed
      - :doc:`signoff_demod_freeze`
    * - R5
      - ``rxb_demod``
      - R4 with the ECO stage, whole sign-off
-     - +0.184 (slow, signoff, capture)
+     - +0.184 (capture); func +0.312
      - 0
-     - +0.034 (fast, signoff)
+     - +0.034
      - 0
      - 0 (router), 0 (KLayout deck), LVS clean
-     - 638,264 um² of cells, 65.1%
+     - 638,264 um², 65.1%
+     - PASS in both variants
      - :doc:`signoff_demod_freeze`
-
-R3 fixed the partition's outline, R4 is the freeze RTL inside it and R5 is R4 after the ECO stage;
-R5 is the partition that the top uses.
-
-R2 is the partition built by the flow of commit bef6d16, whose RTL predates the acquisition
-change of commit 81c711d. It was rebuilt from its floorplan with the lockup latches beside their
-pins, SRAM output and port buffers, and timing repair in every mode. Both power
-variants of its whole sign-off end SIGNOFF OPEN with 23 checks passed.
-
-Routed top
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Level
-     - Stage
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Cell area, utilization
-     - Record
-   * - T7
-     - ``rxb_top``
-     - routed (router stopped early), GDS
-     - -1.366 (slow, signoff)
-     - -14.9 (flow, extracted)
-     - -0.419 (signoff)
-     - 0
-     - 4,872 router markers, 1,757 of them shorts (router stopped after two iterations)
-     - 697,259 um² of the top's own cells, 70.1% with the macros
-     - :doc:`signoff_top`
-
    * - T8
      - ``rxb_top``
-     - routed, GDS, whole sign-off
-     - -0.329 (slow, signoff, FFT multiplier)
-     - -0.929 (6 endpoints)
-     - -0.013 (fast, signoff)
+     - routed, GDS, whole sign-off stopped
+     - -1.616 (shift, ``scan_out``); func -0.329
+     - -0.929 (func)
+     - -0.111 (shift); func -0.013
      - 0
      - 0 (router), 0 antenna nets
-     - 649,550 um² of the top's own cells, 69% with the macros
+     - 649,550 um², 69%
+     - stopped before its verdict
      - :doc:`route_top_t8`
    * - T9
      - ``rxb_top``
      - T8 with the ECO stage, dropped
-     - -1.075 (slow, flow, extracted)
+     - -1.075 (flow)
      - -2.727 (flow)
      - -0.014 (flow)
      - 0
      - 0 (router)
      - 
+     - not run
      - :doc:`route_top_t8`
    * - R6
      - ``rxb_demod``
      - rebuilt from the sources on the guarded carrier RTL, whole sign-off
-     - +0.124 (slow, signoff, capture recovery)
+     - +0.124 (capture); func +0.405
      - 0
-     - +0.024 (fast, signoff)
+     - +0.024
      - 0
      - 0 (router), 0 (KLayout deck), LVS clean
-     - 636,976 um² of cells
-     - :doc:`route_top_t10`
+     - 636,976 um², 64.9%
+     - PASS in both variants
+     - :doc:`route_demod_r6`
    * - T10
      - ``rxb_top``
-     - from the sources to GDS around R6, with repair at global route and the ECO stage, whole sign-off started
-     - -0.059 (slow, signoff, 3 endpoints)
-     - -0.130 (signoff)
-     - +0.009 (fast, signoff, shift)
+     - from the sources to GDS around R6, whole sign-off started
+     - -0.059
+     - -0.130
+     - +0.009 (shift)
      - 0
      - 0 (router), LVS clean, deck not finished
-     - 655,639 um² of standard cells
+     - 655,639 um²
+     - none, the deck and levels checks had not ended
      - :doc:`route_top_t10`
    * - T11
      - ``rxb_top``
-     - T10's placement with the margins split from the channels in the tree, to global route only, dropped
+     - T10's placement with margin clock regions, stopped at global route
+     - -1.866 (flow, global route)
      - 
-     - 
-     - 
+     - -2.436 (flow, global route)
      - 0
      - 
      - 
-     - :doc:`route_top_t10`
+     - not run
+     - :doc:`route_top_t11`
    * - T12
      - ``rxb_top``
-     - T10's flow with the grid offset, corner-scaled views with derated input constraints, and
-       the ECO's electrical repair in two func rounds, from placement to GDS around R6, whole
-       sign-off in both variants
-     - +0.101 (slow, signoff)
-     - 0 (signoff)
-     - +0.012 (fast, signoff)
+     - from placement to GDS around R6, whole sign-off
+     - +0.101
+     - 0
+     - +0.012 (shift); func +0.036
      - 0
      - 0 (router), 0 (KLayout deck), LVS clean
-     - 655,931 um² of standard cells
+     - 655,931 um², 68.6%
+     - OPEN in both variants (mutants, electrical)
      - :doc:`route_top_t12`
 
-T7 is the top built from placement run T6's database with the views of R2, by the generic stage
-scripts as they stood before the partition's changes of R2 were merged with the top's hooks.
-A rebuild from a later commit also buffers the top's SRAM outputs and places the lockup latches
-beside the partitions' scan inputs, so it will not repeat T7 exactly.
+Reading the table
+-----------------
 
+For the placement runs (P1 to P4 and T1 to T6) the timing is the flow's own at placement. Setup
+is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 0.25 ns setup uncertainty, ideal
+clocks and placement parasitics, and hold is at the fast corner before any hold repair. Their
+area is the standard-cell area with the placed utilization of the core, and the top's area
+includes the four partitions as macros. The top's own standard cells are 599,817 um² in T5 and
+603,823 um² in T6.
+
+For the routed runs the timing is sign-off's, setup at the slow corner and hold at the fast corner
+with extracted parasitics, taken as the worst over every mode. The mode is named where it is not
+func, and the func figure follows it where it was recorded. Figures marked (flow) are the flow's
+own, from its nominal extraction or, at global route, from estimated wires. A routed run's area is
+its level's standard-cell area, and the utilization counts the macros. R3 and R4 give the flow's
+design area, which includes the SRAM, so their 65% compares with the others. DRC is the detailed
+router's count, with the KLayout deck and LVS wherever sign-off ran them.
+
+How the runs build on each other
+--------------------------------
+
+R1 was routed from P4's stitched placement, and T7 from T6's database with the partition views of
+R2. R3 fixed the partition outline, R4 put the freeze RTL inside it, and R5 is R4 after the ECO
+stage. T8 and T9 read R4's partition views, and R5's from T8's final stage on, since the two
+abstracts are identical. R6 rebuilt the partition after the carrier's loop assertions were guarded
+by test mode, and T10, T11 and T12 were all built around R6.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   place_demod_size
+   place_top_arbiter
+   place_top_multipliers
+   place_scan
+   route_demod_first
+   signoff_demod
+   signoff_top
+   signoff_demod_freeze
+   route_top_t8
+   route_demod_r6
+   route_top_t10
+   route_top_t11
+   route_top_t12

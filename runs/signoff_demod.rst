@@ -169,7 +169,7 @@ from the latches to ``scan_out`` in func, capture and bist, where ``scan_en`` is
 ``scan_out`` in the specification.
 
 Function. The ``reset_adc`` and ``bist`` bench runs fail on the RTL, as before, so bench,
-coverage, mutants and gatesim stay open under the shared rows.
+coverage, mutants and gatesim stay open under their common rows in ``signoff/pending``.
 
 Record. ``runs/signoff.csv`` has no row for the partition yet.
 

@@ -1,5 +1,5 @@
 Partition on the freeze RTL (R3 to R5)
-=====================================
+======================================
 
 R3 fixed the outline, R4 built the freeze RTL inside it, and R5 is R4 after an ECO on the routed
 database. Each was built with ``make gds-demod abstract-demod`` at 4 threads, R5 with the stages

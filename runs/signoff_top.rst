@@ -1,11 +1,16 @@
 First routed top (T7)
 =======================
 
-T7 took ``rxb_top`` from its stitched placement through the clock tree, routing, fill and
+T7 took ``rxb_top`` from its stitched placement (T6) through the clock tree, routing, fill and
 stream-out, on the partition views written from the routed partition. The stages ran at 8
 threads. The clock tree stage was finished by hand after its last legalization failed (see
 below), so the stamps of ``flow/top.mk`` do not cover this database, and ``make cts-top`` will
 build the tree again.
+
+The partition views are R2's, and the stage scripts were the generic ones as they stood before
+R2's partition changes were merged with the top's hooks. A rebuild from a later commit also
+buffers the top's SRAM outputs and places the lockup latches beside the partitions' scan inputs,
+so it will not repeat T7 exactly.
 
 Clock tree
 ----------
