@@ -97,7 +97,8 @@
       "+test=errors",
       "+test=bist",
       "+test=registers",
-      "+test=scan_shift"
+      "+test=scan_shift",
+      "+test=low_threshold"
     ]
   },
   "spec": "doc/interface.rst",

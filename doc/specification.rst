@@ -403,7 +403,11 @@ directly. It clears its read pointer synchronously from a copy of the ADC reset 
 ``clk`` through two flops, which keeps the asynchronous edge out of the read pointer's logic. The
 Gray pointers cross through three flops and the reset states through two, so each side learns of
 the other's reset before it can see that side's pointer jump to zero. Without this order the read
-side could take the jump for new entries and pop stale samples. While the ADC side is in reset the
+side could take the jump for new entries and pop stale samples. A sample written before the
+second-to-last rising ``clk`` edge ahead of the fall of ``adc_rst_n`` still reaches the channelizer,
+because the ``clk`` side takes every write that has crossed until it sees the reset, while the sample
+in the capture register and any later write are lost. After the release the first sample taken is
+the one on the pins at the fourth rising ``adc_clk`` edge. While the ADC side is in reset the
 channelizer gets no samples. A frame that was being received is lost, and frames that start after
 the release are received normally.
 
@@ -500,15 +504,21 @@ that each one checks are listed below. The carrier loop assertion is active in a
      - All chains shifting random data with the clock gates open. Gives the activity for the
        shift-mode power and IR drop.
 
-Two more testbench runs reach behaviour that the runs above leave alone. ``low_threshold``
-repeats the workload with partition 1's ``SYNC_THRESHOLD`` at 0x850, low enough that the
-correlation sidelobes beside a preamble peak are hits, so the rule that only a stronger hit
-moves a one-symbol run decides where its symbols start. The expected qualities come from the
-model at that threshold. ``rxb_top_march_tb`` runs the memory BIST with a coupling fault in one
-SRAM model at a time (a 0 written to one bit of the lowest word sets that bit of the highest
-word), which March C- finds only with its last read, and checks ``mbist_fail``, ``STATUS`` and
-each partition's ``MBIST_STATUS``. Both count for coverage and mutants only, since a release
-counts the design's own testbench alone.
+``low_threshold`` repeats the workload with partition 1's ``SYNC_THRESHOLD`` at 0x850, low
+enough that the correlation sidelobes beside a preamble peak are hits, so the rule that only a
+stronger hit moves a one-symbol run decides where its symbols start. The expected qualities come
+from the model at that threshold. ``reset_adc`` also counts the samples lost across the ADC reset
+and holds the frame in flight to one capture delay of the quality table, so one sample more or
+less fails it. ``reset_core`` checks ``m_axis_tvalid``, ``irq``, ``mbist_done`` and
+``mbist_fail`` in the first cycle after each reset ends, and closes with six ``rst_n`` pulses in
+``test_mode`` with ``clk`` stopped.
+
+One more bench, ``rxb_top_march_tb``, runs the memory BIST with a coupling fault in one SRAM model
+at a time (a 0 written to one bit of the lowest word sets that bit of the highest word), which
+March C- finds only with its last read, and checks ``mbist_fail``, ``STATUS`` and each
+partition's ``MBIST_STATUS``. It binds into the SRAM model, which the design's own testbench must
+not do, so it counts for coverage and mutants only, since a release counts the design's own
+testbench alone.
 
 The rest is checked by our own scripts on the final netlist and layout: a scan shift simulation
 through all chains, the chain count and length, a four-state simulation in which no control output

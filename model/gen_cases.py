@@ -84,7 +84,8 @@ def errors(rng):
         start_s = LEAD_S + rng.uniform(0.0, STAGGER_S)
         for index in range(len(kinds)):
             kind = kinds[(index + g) % len(kinds)]
-            length = int(rng.integers(5, 13))
+            # 5 to 8 bytes end a PSDU in each byte lane and keep the run short
+            length = int(rng.integers(5, 9))
             if kind == "good":
                 frame = channels.frame(g, start_s, channels.good_psdu(length))
             elif kind == "bad":
@@ -147,7 +148,10 @@ def write_case(directory, name):
 # LQI of the first pass after a core reset. The bench takes sample 0 on the PASS_EDGE-th rising
 # adc_clk edge after the core leaves reset. The ADC crossing may miss up to CAPTURE_DELAYS of the
 # first edges, and CONTROL.ENABLE may miss up to ENABLE_ITEMS of the channelizer's first outputs,
-# so each frame gets one LQI for each of these alignments. Only zeros come before sample 0.
+# so each frame gets one LQI for each of these alignments. Only zeros come before sample 0. An
+# ADC reset among those zeros drops exactly the samples that the specification's ADC reset rule
+# gives, so a pass that the bench pins after one reads the same table. What counts is how many
+# zeros reach the channelizer before sample 0, on either side of the reset.
 PASS_EDGE = 96
 CAPTURE_DELAYS = 8
 ENABLE_ITEMS = 64

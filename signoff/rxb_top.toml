@@ -19,7 +19,8 @@ odb = "$database"
 gds = "build/flow/rxb_top/6_final.gds"
 
 # Memory BIST with a coupling fault in one SRAM model at a time, which March C- finds only with
-# its last read, so the result must wait for every read in flight
+# its last read, so the result must wait for every read in flight. The fault is bound into the
+# SRAM model, which the design's own testbench may not reach, so this stays an extra bench.
 [[extra_bench]]
 top = "rxb_top_march_tb"
 files = ["tb/rxb_sram_coupling_fault.sv", "tb/rxb_top_march_tb.sv"]
@@ -35,13 +36,6 @@ plusargs = [
   "+fault=bank3 +fault_bit=31",
   "+fault=queue +fault_bit=63",
 ]
-
-# The workload with partition 1's preamble threshold lowered, checked against the model's LQI
-# table for that setting. It stays out of the design's bench, whose runs already take over 40 s.
-[[extra_bench]]
-top = "rxb_top_tb"
-files = ["tb/rxb_axis_monitor.sv", "tb/rxb_axil_monitor.sv", "tb/rxb_top_tb.sv"]
-plusargs = ["+test=low_threshold"]
 
 # Port budgets that the specification leaves at 40% of the port's clock:
 # m_axis_tready, irq, the BIST result and scan_in in the functional clocks,

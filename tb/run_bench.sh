@@ -7,7 +7,7 @@ cd "$root"
 out=build/bench
 mkdir -p "$out/logs"
 
-runs=(workload collisions reset_core reset_axil reset_adc ring_full errors bist registers scan_shift)
+runs=(workload collisions reset_core reset_axil reset_adc ring_full errors bist registers scan_shift low_threshold)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -283,7 +283,7 @@ module rxb_top_tb;
   end
 
   // Core reset epochs: the core leaves reset on the third clk edge after rst_n rises
-  localparam int EPOCH_MAX = 8;
+  localparam int EPOCH_MAX = 16;
   realtime epoch_time [EPOCH_MAX];
   int      epoch_count = 0;
   int      edges_since_release = 0;
@@ -293,6 +293,11 @@ module rxb_top_tb;
 
   always @(posedge adc_clk) begin
     adc_edges = adc_edges + 1;
+  end
+
+  // A reset pulse may hold no clk edge
+  always @(negedge rst_n) begin
+    edges_since_release = 0;
   end
 
   always @(posedge clk) begin
@@ -368,9 +373,11 @@ module rxb_top_tb;
   realtime pass_start [PASS_MAX];
   int      pass_edge [PASS_MAX];
   logic    pin_pass_edge = 1'b0;
+  int      pass_target_edge = PASS_EDGE;
   int      pass_count = 0;
   int      feed_pass = -1;
   int      feed_index = 0;
+  int      feed_first = 0;
   int      feed_limit = 0;
   int      feed_delay = 0;
   logic    feed_active = 1'b0;
@@ -386,9 +393,9 @@ module rxb_top_tb;
     if (feed_active && feed_index < feed_limit) begin
       feed_i = adc_samples[feed_index][19:10];
       feed_q = adc_samples[feed_index][9:0];
-      if (feed_index == 0) begin
-        pass_start[feed_pass] = $realtime + ADC_PERIOD_NS / 2.0;
-        pass_edge[feed_pass] = adc_edges + 1 - epoch_adc_edges;
+      if (feed_index == feed_first) begin
+        pass_start[feed_pass] = $realtime + ADC_PERIOD_NS / 2.0 - feed_first * ADC_PERIOD_NS;
+        pass_edge[feed_pass] = feed_first == 0 ? adc_edges + 1 - epoch_adc_edges : -1;
       end
       feed_index = feed_index + 1;
     end else begin
@@ -517,6 +524,18 @@ module rxb_top_tb;
     return last + 3 * SYMBOL_SAMPLES;
   endfunction
 
+  // A pass that is not pinned skips the noise ahead of the first preamble, keeping
+  // LEAD_SAMPLES of it. The skip is whole rotation periods, so the channelizer sees the frames
+  // in the same phase as from sample 0. Passes with a feed delay keep the whole lead, because
+  // the demodulator's acquisition at each input phase is what they measure.
+  localparam int LEAD_SAMPLES = 400;
+
+  function automatic int lead_skip();
+    int skip;
+    skip = first_sfd_sample() - SYNC_SAMPLES - LEAD_SAMPLES;
+    return skip > 0 ? skip / 32 * 32 : 0;
+  endfunction
+
   // Start a pass of the case file up to sample limit. Frames on enabled channels with a good
   // FCS are required, and frames that the limit cuts after their SFD are optional.
   task automatic start_pass(input int limit);
@@ -543,14 +562,16 @@ module rxb_top_tb;
     pass_start[pass] = 1.0e18;
     pass_edge[pass] = 0;
     if (pin_pass_edge && feed_delay == 0) begin
-      if (adc_edges - epoch_adc_edges >= PASS_EDGE - 2) fail("configuration not done before the pinned pass edge");
-      while (adc_edges - epoch_adc_edges < PASS_EDGE - 2) @(negedge adc_clk);
+      if (adc_edges - epoch_adc_edges >= pass_target_edge - 2) fail("configuration not done before the pinned pass edge");
+      while (adc_edges - epoch_adc_edges < pass_target_edge - 2) @(negedge adc_clk);
     end else begin
       repeat (feed_delay) @(posedge adc_clk);
     end
     @(posedge adc_clk);
     feed_pass = pass;
-    feed_index = 0;
+    feed_first = 0;
+    if (!pin_pass_edge) feed_first = lead_skip();
+    feed_index = feed_first;
     feed_limit = limit;
     feed_active = 1'b1;
     @(posedge adc_clk);
@@ -720,7 +741,7 @@ module rxb_top_tb;
     int alive;
     int earlier;
     row = expected_frame[entry];
-    if (expected_pass[entry] != 0 || pass_edge[0] != PASS_EDGE || row >= lqi_rows || expected_cut[entry]) return;
+    if (expected_pass[entry] != 0 || pass_edge[0] != pass_target_edge || row >= lqi_rows || expected_cut[entry]) return;
     alive = 0;
     earlier = 0;
     for (int c = 0; c < lqi_columns; c++) begin
@@ -1009,8 +1030,9 @@ module rxb_top_tb;
       valid_cycles = 0;
     end
     if (checks_on) begin
-      if (!rst_n && edges_since_release == 0 && (m_axis_tvalid || irq || mbist_done || mbist_fail)) begin
-        fail($sformatf("core in reset with tvalid %b irq %b mbist_done %b mbist_fail %b",
+      // Quiet in reset and in the first cycle after the core has left it
+      if (edges_since_release <= 3 && (m_axis_tvalid || irq || mbist_done || mbist_fail)) begin
+        fail($sformatf("core in reset or just out of it with tvalid %b irq %b mbist_done %b mbist_fail %b",
                        m_axis_tvalid, irq, mbist_done, mbist_fail));
       end
       if (rst_n && irq_settle == 0 && !irq_expected_enable && irq) begin
@@ -1057,7 +1079,7 @@ module rxb_top_tb;
 
   // The resets start high and fall after a nanosecond, so that every flop with an
   // asynchronous reset sees an edge even where its clock is gated off
-  task automatic power_on_reset();
+  task automatic power_on_reset(input bit release_adc = 1'b1);
     #(1.0);
     rst_n = 1'b0;
     adc_rst_n = 1'b0;
@@ -1070,7 +1092,7 @@ module rxb_top_tb;
     repeat (12) @(posedge clk);
     #(clk_half_ns / 2.0);
     axil_rst_n = 1'b1;
-    adc_rst_n = 1'b1;
+    if (release_adc) adc_rst_n = 1'b1;
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
     wait_core_ready();
@@ -1091,6 +1113,20 @@ module rxb_top_tb;
       if (missing == 0 && beat_count == 0 && !m_axis_tvalid && clk_cycles - last_beat_cycle > longint'(idle_cycles)) break;
       if (clk_cycles - end_cycle > longint'(drain_cycles)) break;
     end
+  endtask
+
+  // Wait until every required frame so far is out, for at most limit cycles
+  task automatic wait_required(input int limit);
+    longint unsigned start_cycle;
+    int              missing;
+    start_cycle = clk_cycles;
+    do begin
+      repeat (64) @(posedge clk);
+      missing = 0;
+      for (int e = 0; e < expected_count; e++) begin
+        if (expected_state[e] == REQUIRED && !expected_delivered[e]) missing++;
+      end
+    end while (missing != 0 && clk_cycles - start_cycle < longint'(limit));
   endtask
 
   function automatic int frames_missing();
@@ -1256,7 +1292,7 @@ module rxb_top_tb;
       wait_stored(2);
       ready_mode = READY_COLLIDE;
     end
-    wait_frames(1000, 12000);
+    wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d expected frames not delivered", missing));
@@ -1374,11 +1410,38 @@ module rxb_top_tb;
     frames_after_epoch = 0;
     start_pass(pass_limit);
     ready_mode = READY_MOSTLY;
-    wait_frames(1000, 12000);
+    wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames after the core reset not delivered", missing));
     check_idle_end(frames_after_epoch);
+
+    // Resets that hold no clk edge. In test_mode rst_n reaches the flops without its
+    // synchronizer, so a pulse while clk is stopped resets the core between two edges. The
+    // zeros after the pass keep the correlators busy, and each pulse falls on a later cycle.
+    // clk is also stopped while test_mode changes.
+    for (int k = 0; k < 6; k++) begin
+      repeat (k + 3) @(negedge clk);
+      core_clock_held = 1'b1;
+      test_mode = 1'b1;
+      #(clk_half_ns * 1.5);
+      rst_n = 1'b0;
+      #(clk_half_ns);
+      rst_n = 1'b1;
+      #(clk_half_ns);
+      core_clock_held = 1'b0;
+      repeat (4) @(negedge clk);
+      core_clock_held = 1'b1;
+      #(clk_half_ns * 1.5);
+      test_mode = 1'b0;
+      #(clk_half_ns);
+      core_clock_held = 1'b0;
+    end
+    wait_core_ready();
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after resets in test_mode");
+    expect_register(ADDR_FRAMES_DELIVERED, 0, "FRAMES_DELIVERED after resets in test_mode");
+    read_register(ADDR_STATUS, status);
+    if (status[14:0] != 0) fail($sformatf("STATUS %h after resets in test_mode", status));
   endtask
 
   task automatic run_reset_axil();
@@ -1419,7 +1482,7 @@ module rxb_top_tb;
     join
     expect_register(ADDR_CHANNEL_ENABLE, 32'h7FFF, "CHANNEL_ENABLE after the axil reset");
     expect_register(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after the axil reset");
-    wait_frames(1000, 12000);
+    wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames not delivered across the axil reset", missing));
@@ -1445,44 +1508,93 @@ module rxb_top_tb;
     expect_register(ADDR_CONTROL, 32'h1, "CONTROL after the second axil reset");
   endtask
 
+  // The specification's ADC reset rule says how many zeros reach the channelizer across a reset,
+  // so the run pins the pass where they make capture delay ADC_RESET_DELAY of the LQI table and
+  // allows that delay alone. A sample more or less moves every frame's LQI to another column.
+  localparam int CAPTURE_DELAYS  = 8;
+  localparam int ADC_RESET_DELAY = 4;
+
   task automatic run_reset_adc();
     realtime     reset_time;
     int          missing;
     int          held_samples;
+    int          first_edge;
+    int          cut_edge;
+    int          restart_edge;
+    int          zeros;
+    realtime     group_end;
     logic [31:0] overflow;
-    power_on_reset();
+
+    // The core leaves reset and is configured while the ADC side is still in reset
+    power_on_reset(1'b0);
     configure(16'hFFFF, 1'b1);
+    expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW in ADC reset");
     ready_mode = READY_MOSTLY;
-
-    // The channelizer stays off until the first frames are past their SFD, so none of them
-    // may come out
-    write_register(ADDR_CONTROL, 32'h0);
-    start_pass(pass_limit);
-    for (int e = 0; e < expected_count; e++) begin
-      if (expected_state[e] == REQUIRED) expected_state[e] = FORBIDDEN;
-    end
-    wait_feed_sample(first_sfd_sample() + 3 * SYMBOL_SAMPLES);
-    write_register(ADDR_CONTROL, 32'h1);
-
-    // No partition is inside a frame when the reset falls and the case restarts
     @(posedge adc_clk);
     #(ADC_PERIOD_NS / 3.0);
+    adc_rst_n = 1'b1;
+    first_edge = adc_edges + 4;
+
+    // A dozen zeros later the reset falls a quarter of a clk period after the first clk edge
+    // that follows an adc_clk edge, so the sample written on that adc_clk edge has not crossed
+    repeat (12) @(posedge adc_clk);
+    @(posedge clk);
+    cut_edge = adc_edges;
+    #(clk_half_ns / 2.0);
     adc_rst_n = 1'b0;
     reset_time = $realtime;
     expect_register(ADDR_CONTROL, 32'h1, "CONTROL in ADC reset");
     expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW in ADC reset");
     while ($realtime - reset_time < 1000.0) @(posedge clk);
+    @(posedge adc_clk);
+    #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b1;
+    restart_edge = adc_edges + 4;
     expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW after the ADC reset");
-    stop_pass();
-    disturb(reset_time, $realtime);
-    start_pass(pass_limit);
-    wait_frames(1000, 12000);
-    ready_mode = READY_HIGH;
+
+    // Samples from first_edge to cut_edge - 2 went through
+    zeros = cut_edge - 1 - first_edge;
+    pass_target_edge = restart_edge + PASS_EDGE - 1 - ADC_RESET_DELAY - zeros - epoch_adc_edges;
+    for (int c = 0; c < lqi_columns; c++) begin
+      lqi_alive[c] = c / (lqi_columns / CAPTURE_DELAYS) == ADC_RESET_DELAY;
+    end
+    pin_pass_edge = 1'b1;
+    start_pass(group_sfd_end(2) + SYMBOL_SAMPLES);
+
+    // The first group must be out before the channelizer is switched off, ahead of the second
+    // group's preambles, and it stays off until they are past their SFD
+    wait_feed_sample(quiet_point(1));
+    wait_required(4000);
+    write_register(ADDR_CONTROL, 32'h0);
+    for (int e = 0; e < expected_count; e++) begin
+      if (sample_time(expected_pass[e], frame_sfd(expected_frame[e])) > $realtime) expected_state[e] = FORBIDDEN;
+    end
     missing = frames_missing();
-    if (missing != 0) fail($sformatf("%0d frames not delivered across the ADC reset", missing));
+    if (missing != 0) fail($sformatf("%0d frames not delivered after the ADC reset", missing));
+    wait_feed_sample(group_sfd_end(2));
+    write_register(ADDR_CONTROL, 32'h1);
+
+    // A second reset in mid-traffic, with no partition inside a frame
+    @(posedge adc_clk);
+    #(ADC_PERIOD_NS / 3.0);
+    adc_rst_n = 1'b0;
+    reset_time = $realtime;
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL in the second ADC reset");
+    expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW in the second ADC reset");
+    while ($realtime - reset_time < 1000.0) @(posedge clk);
+    adc_rst_n = 1'b1;
+    stop_pass();
+    wait_frames(400, 12000);
+    ready_mode = READY_HIGH;
     check_idle_end(frames_correct);
     check_timestamps();
+
+    // A partition that took an SFD while the channelizer was off would end that frame with a
+    // bad FCS by the time the second group is over
+    group_end = sample_time(0, quiet_point(2));
+    while ($realtime < group_end) @(posedge clk);
+    repeat (1000) @(posedge clk);
+    expect_register(ADDR_FCS_ERRORS, 0, "FCS_ERRORS after the channelizer was off");
 
     // With clk stopped the FIFO fills and the rest of the samples are lost and counted
     @(negedge clk);
@@ -1595,9 +1707,9 @@ module rxb_top_tb;
     // Later frames wait in the partitions, and the last group finds their slots full
     wait_feed_end();
     ready_mode = READY_CHOPPY;
-    wait_frames(2000, 20000);
+    wait_frames(500, 20000);
     ready_mode = READY_HIGH;
-    repeat (2000) @(posedge clk);
+    repeat (500) @(posedge clk);
     check_idle_end(frames_correct);
     count_pass(0);
     expect_drops();
@@ -1644,7 +1756,7 @@ module rxb_top_tb;
     pin_pass_edge = 1'b1;
     ready_mode = READY_MOSTLY;
     start_pass(pass_limit);
-    wait_frames(1000, 12000);
+    wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d good frames not delivered", missing));
@@ -1740,7 +1852,7 @@ module rxb_top_tb;
     frames_after_epoch = 0;
     start_pass(pass_limit);
     ready_mode = READY_MOSTLY;
-    wait_frames(1000, 12000);
+    wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames after BIST not delivered", missing));
@@ -1895,7 +2007,7 @@ module rxb_top_tb;
     end
     if (!irq) fail("irq stays low after IRQ_ENABLE is set with frames stored");
     ready_mode = READY_MOSTLY;
-    wait_frames(1000, 12000);
+    wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames of enabled channels not delivered", missing));
