@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test signoff cases unit bench feed-sweep model-report clean
+.PHONY: all test signoff handoff cases unit bench feed-sweep model-report clean
 
 all: test
 
@@ -30,47 +30,72 @@ bench:
 feed-sweep:
 	bash tb/run_feed_sweep.sh
 
-# The README's test command: everything CI runs
+# Threads that the steps of make test and make signoff may use together
+THREADS = 15
+
+# The README's test command: everything CI runs. Steps run side by side, the
+# longest first, each counted at the threads it uses. The top's signoff run is
+# the longest, almost all of it in its mutants, so it gets the most cores. The
+# signoff runs write to folders of their own so that they leave the whole runs'
+# reports alone. The partition's flow steps stay in a row, because each of them
+# would rebuild the same stages after a failed one.
+CI_TOP_THREADS = 7
+CI_DEMOD_THREADS = 4
 test:
-	bash scripts/run_tests.sh \
-	  "model_channelizer=$(PYTHON) model/check_channelizer.py" \
-	  "unit_chan=bash tb/unit/run_chan.sh" \
-	  "unit_dsp=bash tb/unit/run_dsp.sh" \
-	  "unit_frame=bash tb/unit/run_frame.sh" \
-	  "unit_top=bash tb/unit/run_top.sh" \
+	bash scripts/run_tests.sh -j $(THREADS) \
+	  --threads $(CI_TOP_THREADS) "signoff_top=signoff run signoff/rxb_top.toml -j $(CI_TOP_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-rxb_top" \
+	  --threads $(CI_DEMOD_THREADS) "signoff_demod=signoff run signoff/rxb_demod.toml -j $(CI_DEMOD_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-rxb_demod" \
+	  --threads 4 "flow_demod=$(MAKE) ci-flow" \
+	  --threads 4 --after flow_demod "chains_demod=$(MAKE) check-chains-demod" \
+	  --threads 4 --after chains_demod "shift_demod=$(MAKE) shift-demod" \
+	  --threads 4 --after shift_demod "early_demod=$(MAKE) early-demod" \
+	  --threads 4 "early_top=$(MAKE) early-top" \
+	  --threads 4 "feed_sweep=bash tb/run_feed_sweep.sh" \
+	  --threads 4 "unit_chan=bash tb/unit/run_chan.sh" \
 	  "fourstate=bash tb/fourstate/run_x.sh" \
-	  "feed_sweep=bash tb/run_feed_sweep.sh" \
-	  "checks_bad_inputs=$(MAKE) checks-bad-inputs" \
-	  "bist_rtl=$(MAKE) bist-rtl" \
-	  "signoff_demod=signoff run signoff/rxb_demod.toml -j 4 --only lock,design,bench,coverage,mutants" \
-	  "signoff_top=signoff run signoff/rxb_top.toml -j 4 --only lock,design,bench,coverage,mutants" \
-	  "flow_demod=$(MAKE) ci-flow" \
-	  "chains_demod=$(MAKE) check-chains-demod" \
-	  "shift_demod=$(MAKE) shift-demod" \
-	  "early_demod=$(MAKE) early-demod" \
-	  "early_top=$(MAKE) early-top"
+	  --threads 4 "unit_top=bash tb/unit/run_top.sh" \
+	  --threads 4 "unit_dsp=bash tb/unit/run_dsp.sh" \
+	  --threads 4 "unit_frame=bash tb/unit/run_frame.sh" \
+	  --threads 3 "bist_rtl=$(MAKE) bist-rtl" \
+	  "model_channelizer=$(PYTHON) model/check_channelizer.py" \
+	  "checks_bad_inputs=$(MAKE) checks-bad-inputs"
 
 # Every level from its sources to GDS, then the whole sign-off of each level and
-# power variant and the own checks (hours)
+# power variant and the own checks (hours). The feed points are written into the
+# configurations before the runs read them, and the top's runs read the
+# partition's func report, so they wait for that run. The checks that read
+# parasitics wait for the run that extracts them, and shift_top waits for chains
+# because both build on the scan stages. Flat timing runs its four modes side by
+# side, each a session at slow and one at fast of about 20 minutes.
 SIGNOFF_THREADS = 4
 signoff:
-	bash scripts/run_tests.sh \
-	  "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
-	  "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
-	  "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
-	  "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \
-	  "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
-	  "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_top-func" \
-	  "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
-	  "floorplans=$(MAKE) check-floorplan" \
-	  "chains=$(MAKE) check-chains" \
-	  "shift_top=$(MAKE) shift-top" \
-	  "shift_final=$(MAKE) shift-final" \
-	  "shift_edges=$(MAKE) check-shift-edges LEVEL=rxb_top" \
-	  "hold_share_demod=$(MAKE) check-hold-share LEVEL=rxb_demod" \
-	  "hold_share_top=$(MAKE) check-hold-share LEVEL=rxb_top" \
-	  "flat_timing=$(MAKE) flat-timing LEVEL=rxb_top" \
-	  "bist_gates=$(MAKE) bist-gates"
+	bash scripts/run_tests.sh -j $(THREADS) \
+	  --threads 8 "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
+	  --after build_levels "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
+	  --after build_levels "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_top-func" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
+	  --after build_levels "floorplans=$(MAKE) check-floorplan" \
+	  --after build_levels "chains=$(MAKE) check-chains" \
+	  --threads 4 --after chains "shift_top=$(MAKE) shift-top" \
+	  --threads 4 --after build_levels "shift_final=$(MAKE) shift-final" \
+	  --after signoff_top_func "shift_edges=$(MAKE) check-shift-edges LEVEL=rxb_top" \
+	  --after build_levels "hold_share_demod=$(MAKE) check-hold-share LEVEL=rxb_demod" \
+	  --after build_levels "hold_share_top=$(MAKE) check-hold-share LEVEL=rxb_top" \
+	  --after signoff_top_func "flat_func=$(MAKE) flat-timing-mode LEVEL=rxb_top FLAT_MODE=func" \
+	  --after signoff_top_func "flat_capture=$(MAKE) flat-timing-mode LEVEL=rxb_top FLAT_MODE=capture" \
+	  --after signoff_top_func "flat_bist=$(MAKE) flat-timing-mode LEVEL=rxb_top FLAT_MODE=bist" \
+	  --after signoff_top_func "flat_shift=$(MAKE) flat-timing-mode LEVEL=rxb_top FLAT_MODE=shift" \
+	  --after flat_func,flat_capture,flat_bist,flat_shift "flat_timing=$(MAKE) flat-timing-check LEVEL=rxb_top" \
+	  --threads 3 --after build_levels "bist_gates=$(MAKE) bist-gates" \
+	  --after signoff_demod_func,signoff_demod_shift,signoff_top_func,signoff_top_shift "ir_sum=$(MAKE) check-ir-sum"
+
+# Views, constraints and reports of both levels for chip integration, with a
+# MANIFEST of sha1 sums, from the last make signoff
+handoff:
+	$(PYTHON) scripts/handoff.py --out build/handoff
 
 # Demodulator sensitivity figures of the model (minutes; not part of the tests)
 model-report:

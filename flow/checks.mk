@@ -50,6 +50,19 @@ flat-timing:
 	done
 	python3 scripts/check_flat_timing.py $(FLAT_REPORTS) --summary $(CHECK_DIR)/flat_timing.txt
 
+# The same sessions one mode at a time, so that make signoff can run the modes
+# side by side, and the check over all of them once they have ended
+.PHONY: flat-timing-mode flat-timing-check
+flat-timing-mode:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/flat_$(FLAT_MODE)_$(corner).txt)
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call sta_session,$(FLAT_MODE),$$corner,flow/sta/flat_timing.tcl,$(CHECK_DIR)/flat_$(FLAT_MODE)_$$corner.txt,PATHS=$(CHECK_DIR)/flat_$(FLAT_MODE)_$${corner}_paths.rpt); \
+	done
+
+flat-timing-check:
+	python3 scripts/check_flat_timing.py $(FLAT_REPORTS) --summary $(CHECK_DIR)/flat_timing.txt
+
 # Netlist and placement estimates of a level that is not routed yet, to time it
 # flat before routing with NETLIST=build/checks/LEVEL/estimated.v and
 # SPEF=build/checks/LEVEL/estimated.spef
@@ -57,6 +70,13 @@ estimated-spef:
 	@mkdir -p $(CHECK_DIR)
 	DATABASE=$(DATABASE) NETLIST=$(CHECK_DIR)/estimated.v SPEF=$(CHECK_DIR)/estimated.spef openroad -no_init -no_splash -exit -threads 1 \
 	  flow/sta/estimate_spef.tcl >$(CHECK_DIR)/estimated_spef.log 2>&1
+
+# Static IR drop of the partition and the top added per rail and workload
+IR_REPORTS = $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func rxb_top-shift,build/signoff/$(run)/report.json)
+.PHONY: check-ir-sum
+check-ir-sum:
+	@mkdir -p build/checks
+	python3 scripts/check_ir_sum.py $(IR_REPORTS) --summary build/checks/ir_sum.txt
 
 # Each check must fail on its bad input from tests/cases
 .PHONY: checks-bad-inputs
@@ -67,6 +87,8 @@ checks-bad-inputs:
 	! python3 scripts/check_flat_timing.py $(wildcard tests/cases/checks_flat_timing/*.txt) --summary build/checks/bad_flat_timing.txt
 	cp signoff/rxb_demod.toml build/checks/bad_power_sources.toml
 	! python3 scripts/power_sources.py tests/cases/checks_power_sources.txt build/checks/bad_power_sources.toml
+	! python3 scripts/check_ir_sum.py $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func rxb_top-shift_over,tests/cases/checks_ir_sum/$(run).json)
+	! python3 scripts/check_ir_sum.py $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func_no_vss rxb_top-shift,tests/cases/checks_ir_sum/$(run).json)
 	@echo "every check failed on its bad input"
 
 # Supply feed points of a level, written into its signoff configuration
