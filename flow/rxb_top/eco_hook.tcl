@@ -38,6 +38,28 @@ proc stronger_cell {master} {
 # diodes, ties and fill
 set eco_fixed_size {^sg13g2_(lgcp|slgcp|dlygate|dllrq|dlhq|antenna|tie|fill|decap|sighold)}
 
+# Clock nets over a limit, with their driver and loads
+# The tree builder's nets come here too once routed. In run T13 a delay
+# buffer's input lay 770 um from its driver across the channel crossing
+# (1.21 ns), and an SRAM's clock pins behind their tap buffer read 0.61 ns
+# against their 0.6 ns limit.
+proc clock_electrical_nets {} {
+  set violators [electrical_violators]
+  set nets [dict create]
+  foreach check {max_slew max_capacitance} {
+    foreach pin [dict get $violators $check] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $driver] == 1 && [llength $loads]} {
+        dict set nets [get_full_name $net] [list $driver $loads]
+      }
+    }
+  }
+  return $nets
+}
+
 # The net's driver one size up, if its family has a stronger cell
 proc size_up_driver {driver} {
   set cell [get_cells -of_objects $driver]
@@ -72,13 +94,13 @@ proc repair_electrical {} {
   set split 0
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
-    dict for {net_name ends} [electrical_nets] {
+    dict for {net_name ends} [dict merge [electrical_nets] [clock_electrical_nets]] {
       incr changed [size_up_driver [lindex $ends 0]]
     }
     incr resized $changed
     if {$changed == 0} break
   }
-  dict for {net_name ends} [electrical_nets] {
+  dict for {net_name ends} [dict merge [electrical_nets] [clock_electrical_nets]] {
     lassign $ends driver loads
     set added [region_repeaters $driver $loads sg13g2_buf_8 eco_region_repeater]
     if {[llength $added]} {
