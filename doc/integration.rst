@@ -1,39 +1,106 @@
 Busiaro-RXB integration notes
 =============================
 
-``rxb_top`` is delivered as one hard block that contains its four demodulator partitions. It needs
-three functional clocks, three resets, a 1.2 V supply from the chip's ring, and the test pins
-routed to the tester. Ports, registers and formats are defined in *Busiaro-RXB interface*.
+``rxb_top`` is delivered as one hard block, 3475.68 x 2317.14 um, that contains its four
+demodulator partitions and nine SRAMs. It needs three functional clocks, three resets, a 1.2 V
+supply from the chip's ring at twelve TopMetal2 taps, and the test pins routed to the tester.
+Ports, registers and formats are defined in *Busiaro-RXB interface*. The block as built now is
+the top's run T13 with the partition's run R6 inside. Each figure below names the run that
+measured it, and a few come from T12, the run before T13, where they were not measured again.
+The block is not signed off yet, and section "Open items" lists what is missing.
 
-Views
------
+Placement
+---------
 
-The Makefile builds all views from a clean checkout. The chip team gets, for ``rxb_top``:
+The block is placed in R0 as the tables below give it. Data flows from west to east. The ADC
+pins are on the west edge, the AXI4-Stream and AXI4-Lite pins on the east edge, and the test pins
+on the south edge, with the five scan clocks side by side near the middle. The north edge has no
+pins. Every signal pin is a small shape on the die edge, on Metal3 on the west and east edges and
+on Metal4 on the south edge, so the chip reaches it on that layer from outside the outline.
+
+.. include:: rxb_top_pins.inc
+
+The table is generated from the top's abstract LEF by ``scripts/pin_table.py`` and must be
+generated again whenever the views are rebuilt.
+
+Keep-outs and halos
+^^^^^^^^^^^^^^^^^^^
+
+The chip must not route over the block. The abstract obstructs Metal1 to TopMetal2 over the whole
+outline up to 2306.43 um, and the layout uses every one of those layers. The strip of 10.71 um
+under the north edge is left out of the obstruction and holds no cells or wiring of the block.
+
+Inside the outline, the block keeps its own margins. The standard-cell rows end 9.6 um inside the
+west and east edges and 11.34 um inside the north and south edges, and the cells' own layers
+reach less than 0.4 um past them. The metal that comes closest to the edges is listed below, for
+the chip's spacing to its own shapes.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
-     - Layout, partitions included
-   * - LEF
-     - Abstract for chip placement and routing, with the supply pins on TopMetal2
-   * - Liberty, slow (1.08 V, 125 C), typical and fast corners
-     - Timing model, one file per corner, each written in a session with that corner alone
-       (``make abstract-top``), from the extraction with the corner's capacitance scale
-   * - Verilog netlist
-     - Final netlist with scan chains stitched, for gate-level simulation and LVS
-   * - SPEF
-     - Parasitics of the final routing, per corner
-   * - SDC, one per mode
-     - The block's own constraints for ``func``, ``shift``, ``capture`` and ``bist``
+   * - Layer
+     - Shapes
+     - Extent
+   * - Metal3, Metal4
+     - Signal pins
+     - On the west, east and south edges
+   * - TopMetal1
+     - Supply trunks, vertical
+     - From 10.71 um above the south edge to 10.71 um below the north edge, x from 55.0 to
+       3467.0 um
+   * - TopMetal2
+     - Supply straps, horizontal
+     - VDD from x = 55.0 to 3467.0 um (8.68 um from the east edge), VSS from 67.0 to 3403.4 um,
+       y from 32.08 to 2282.28 um
 
-The partition's views exist as well, but are needed only to rebuild the top. Each of its
-Liberty files is written in a session with that corner alone, from the extraction with the
-corner's capacitance scale (12% more at slow, 12% less at fast). ``write_timing_model`` leaves
-the OCV derates out of an input's setup and hold constraints, so each of those is raised by what
-the derates take from the input's worst slack in the partition.
+The block's own halos concern only its own placement. The SRAMs have a 10 um halo in which no
+standard cell is placed, and the 30 um channels between the partitions carry soft placement
+blockages that keep the placer out and leave room for repair buffers and the clock hub. The deck
+was run on the block's GDS alone, so shapes that the chip draws near the edge are checked only by
+the chip's own run.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.2 V, with no isolation, level shifters or switched
+domains. Supply enters on TopMetal2 at three VDD and three VSS taps on each of the north and
+south edges, whose shapes are in the table of supply taps above. Connect all twelve taps to the
+chip's ring.
+
+The grid behind the taps is built for current that enters only at the north and south edges.
+Horizontal TopMetal2 straps, 20 um wide, alternate between VDD and VSS at a pitch of 75.6 um over
+the whole block and are joined to the partitions' TopMetal1 supply pins by vias. Vertical TopMetal1
+trunks, 10 um wide in VDD and VSS pairs every 75.6 um, run through the west strip, the central
+channel and the east strip and carry the current to the middle rows. Each tap is a TopMetal2 pin
+10 um wide that runs from the die edge to its net's strap nearest that edge, one VDD and VSS pair
+above each of the three groups of trunks. On each edge the other net's strap lies between the edge
+and the inner net's taps, so that strap is cut 6 um either side of those taps' stubs, and every tap
+can be reached from the ring on TopMetal2 (since T13; in T12 six taps lay behind the other net's
+strap).
+
+The requirements allow a static drop of 2% per rail at 1.25 times the workload's power, shared as
+1.0% for the top and 1.0% for the partition. Each level is therefore checked at its workload's own
+power against 0.8%. The signoff runs fed the grid at the twelve taps.
+
+.. list-table:: Static IR drop, worst point of each level, at the workload's power
+   :header-rows: 1
+
+   * - Workload
+     - Top (T13)
+     - Partition (R6)
+     - Sum, times 1.25
+   * - func, 149.2 mW (top)
+     - 0.698% VDD, 0.659% VSS
+     - 0.251% VDD, 0.268% VSS
+     - 1.19% VDD, 1.16% VSS
+   * - shift, 124.4 mW (top)
+     - 0.575% VDD, 0.571% VSS
+     - 0.095% VDD, 0.104% VSS
+     - 0.84% VDD, 0.84% VSS
+
+The sum adds the two levels' worst points even where they lie apart, so it is pessimistic. The
+drop in the chip's ring and package comes on top of it. Note that these figures hold only while
+every tap is fed. ``make check-ir-sum`` computes the sum from the four signoff runs.
 
 Clocks
 ------
@@ -52,8 +119,9 @@ Clocks
    * - ``axil_clk``
      - 17.0212 ns
      - East
-     - ``clk`` divided by two from the same root, rising edges aligned with every other ``clk``
-       rising edge at the block's pins
+     - ``clk`` divided by two from the same root. Its rising edges must coincide with every other
+       ``clk`` rising edge at the block's pins. The block was timed with it high for one ``clk``
+       period.
    * - ``adc_clk``
      - 12.5 ns
      - West
@@ -61,77 +129,121 @@ Clocks
    * - ``scan_clk_top``, ``scan_clk_p0`` to ``scan_clk_p3``
      - 40 ns
      - South, middle
-     - From the tester in shift, rising at 0, 8, 16, 24 and 32 ns, held low otherwise
+     - From the tester in shift, rising at 0, 8, 16, 24 and 32 ns, high for 20 ns, held low
+       otherwise
 
-The ``axil_clk`` to ``clk`` crossing is synchronous and timed without synchronizers. The block is
-timed with the two clocks aligned at its pins, so any skew between the ``clk`` and ``axil_clk``
-pins, which are on opposite edges, must be counted in the chip's own timing of that crossing. The
-``adc_clk`` crossing is an asynchronous FIFO and puts no constraint on the phase of ``adc_clk``.
+The ``axil_clk`` to ``clk`` crossing is synchronous and timed without synchronizers, both ways,
+so the block relies on the aligned rising edges. It was timed with the two clocks aligned at its
+pins (``related_clocks`` in its signoff configuration). The pins are on opposite edges, and the
+chip must count any skew between the ``clk`` and ``axil_clk`` pins against the crossing paths.
+A flat OpenSTA session in ``func`` on T12 with R6 (the session of ``make flat-timing``, run for
+these notes) gives the slack of those paths:
 
-Port budgets
-------------
-
-External delays are given against the port's clock at the block's pins, maximum and minimum.
-
-.. list-table::
+.. list-table:: Worst slack between ``axil_clk`` and ``clk``, in ns (T12 with R6, flat)
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Direction
-     - Delay
-   * - ``adc_data_i``, ``adc_data_q``
-     - ``adc_clk``
-     - in
-     - 5.0 ns, min 0
-   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
+   * - Paths
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``axil_clk`` to ``clk``
+     - +2.342
+     - +0.226
+     - +5.813
+     - +0.088
+   * - ``clk`` to ``axil_clk``
+     - +3.753
+     - +2.286
+     - +6.508
+     - +0.842
+
+The worst ``clk`` to ``axil_clk`` paths are the release of the core's functional reset into the
+slave's crossing registers, so their figures are recovery and removal. A late ``axil_clk`` eats the
+slack of those removal checks, and an early one the hold slack of the ``axil_clk`` to ``clk`` paths
+(the slave's write data into the ``clk``-side registers). The ``axil_clk`` edge at its pin may
+therefore come at most 0.088 ns before and 0.842 ns after the ``clk`` edge at its pin, on top of the
+uncertainty that the block already counts. The chip should aim the ``axil_clk`` edge a little after
+the ``clk`` edge rather than before it. The ``adc_clk`` crossing is an asynchronous FIFO with Gray
+pointers and puts no constraint on the phase of ``adc_clk``.
+
+The chip should balance its tree to the block's insertion delay. The port budgets count from the
+mean arrival of each clock at the block's registers, so the block assumes that the chip's
+registers on the other side of a port are clocked at that same moment. The arrivals that signoff
+measured on T13 are:
+
+.. list-table:: Mean clock arrival at the block's registers after the clock pin, in ns (T13)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 3.808
+     - 2.378
+     - 1.576
+   * - ``axil_clk``
+     - 3.877
+     - 2.414
+     - 1.602
+   * - ``adc_clk``
+     - 3.583
+     - 2.223
+     - 1.477
+   * - ``scan_clk_top`` (shift)
+     - 3.864
+     - 2.377
+     - 1.557
+
+Take ``adc_data_i`` as an example. Its budget is 5.0 ns and its minimum delay 0, so a new sample
+may arrive up to 5.0 ns after ``adc_clk`` reaches the block's registers, and must not change
+before then. At slow that is a window from 3.6 ns to 8.6 ns after the ``adc_clk`` edge at the pin (T13).
+The timing models give what the block itself needs at the pin, which is looser than the budget. At
+slow, ``adc_data_i[0]`` had a setup constraint of -1.36 ns and a hold constraint of 2.21 ns in T12's model, so
+the sample must be stable from 1.36 ns to 2.21 ns after the edge that captures it. A front end
+that changes its samples sooner than that after the edge needs a hold fix in the chip.
+
+Resets
+------
+
+There is one reset per clock domain, each active low. A reset is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, so the chip needs no timing relation
+between a reset's release and the clocks. Each domain leaves reset within three rising edges of its
+own clock after its reset input rises. While ``test_mode`` is high the synchronizers are bypassed
+and the tester drives the resets directly, changing them only while every clock is stopped.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - What it does alone
+   * - ``rst_n``
      - ``clk``
-     - out
-     - 4.3 ns, min 0
-   * - ``m_axis_tready``
-     - ``clk``
-     - in
-     - 3.4 ns (40%), min 0
-   * - ``s_axil_*``
+     - Resets the channelizer, the partitions, the arbiter, the frame buffer, the stream and the
+       ``clk``-side registers. Stored frames are lost, ``m_axis_tvalid``, ``irq``, ``mbist_done``
+       and ``mbist_fail`` fall, and a frame cut in mid-stream is never completed. The AXI4-Lite
+       slave holds ``s_axil_awready`` and ``s_axil_arready`` low for every address but ``ID`` and
+       ``STATUS``, and answers with ``SLVERR`` an access behind the core that it had accepted and
+       not yet answered. The ADC side writes nothing into the FIFO and counts no overflow, and
+       ``ADC_OVERFLOW`` keeps its value.
+   * - ``axil_rst_n``
      - ``axil_clk``
-     - in and out
-     - 8.5 ns, min 0
-   * - ``irq``, ``mbist_done``, ``mbist_fail``
-     - ``clk``
-     - out
-     - 3.4 ns (40%), min 0
-   * - ``scan_in``
-     - ``scan_clk_top``
-     - in
-     - 16 ns (40%), min 0
-   * - ``scan_out``
-     - ``scan_clk_p3``
-     - out
-     - 10 ns (25%), min 0
-   * - ``rst_n``, ``axil_rst_n``, ``adc_rst_n``, ``mbist_en``
-     - none
-     - in
-     - Asynchronous, synchronized inside
-   * - ``test_mode``, ``scan_en``
-     - none
-     - in
-     - Static during a pattern
+     - The slave accepts nothing. Reception, the stream and ``irq`` go on, and the configuration
+       and counters are kept. A write that the reset cuts leaves its register at either the old
+       or the new value.
+   * - ``adc_rst_n``
+     - ``adc_clk``
+     - Clears the capture registers, the FIFO and ``ADC_OVERFLOW``. The channelizer gets no
+       samples, so a frame that was being received is lost. Registers, stream and ``irq`` go on.
 
-All ports are timed with an ``sg13g2_buf_2`` driver and a 15 fF load. Each chain ends in a lockup
-latch that opens on the falling edge, so ``scan_out`` changes half a period after its clock rises
-and keeps 25% of the period outside. Outside scan shift the scan channels run on ``clk``:
-``scan_in`` is timed at 3.4 ns (40%) and ``scan_out`` at 2.1 ns (25%).
+The exact port behaviour, and what an access in the first cycle after each reset does, is given
+in *Busiaro-RXB interface*, section "Reset behaviour".
 
-Resets and start-up
--------------------
-
-Assert ``rst_n``, ``axil_rst_n`` and ``adc_rst_n`` together at power-up, with the clocks running.
-They may be released in any order. Each domain leaves reset within three edges of its own clock
-after its reset input rises, and software sees the core's state in ``STATUS.CORE_RESET``. Each
-reset may later be asserted on its own. What the block does then is specified in *Busiaro-RXB
-interface*, section "Reset behaviour".
-
-Software starts the receiver like this:
+Assert all three resets together at power-up, with the clocks running. They may be released in
+any order, and software sees the core's state in ``STATUS.CORE_RESET``. Software then starts the
+receiver like this:
 
 #. Poll ``STATUS`` until ``CORE_RESET`` reads 0.
 #. Write ``CHANNEL_ENABLE`` if fewer than sixteen channels are wanted, and the partition gains
@@ -142,8 +254,209 @@ Software starts the receiver like this:
 After a core reset or a BIST the configuration is back at its reset values, and the same sequence
 must run again.
 
-Test pins
----------
+Port budgets
+------------
+
+These are the external delays that the block was closed to. Each counts from the mean arrival of the
+port's clock at the block's registers, as explained under "Clocks", and every minimum is 0. The ADC,
+stream and AXI4-Lite budgets come from the specification. The others are 40% of the clock's period,
+except ``scan_out``. Each chain ends in a lockup latch that opens on the falling edge, so
+``scan_out`` changes half a period after its clock rises and keeps 25% of the period outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Maximum delay
+   * - ``adc_data_i``, ``adc_data_q``
+     - ``adc_clk``
+     - in
+     - 5.0 ns
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - ``clk``
+     - out
+     - 4.3 ns
+   * - ``m_axis_tready``
+     - ``clk``
+     - in
+     - 3.4 ns (40%)
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - in and out
+     - 8.5 ns
+   * - ``irq``, ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - out
+     - 3.4 ns (40%)
+   * - ``scan_in`` (func, capture, bist)
+     - ``clk``
+     - in
+     - 3.4 ns (40%)
+   * - ``scan_out`` (func, capture, bist)
+     - ``clk``
+     - out
+     - 2.1 ns (25%)
+   * - ``scan_in`` (shift)
+     - ``scan_clk_top``
+     - in
+     - 16 ns (40%)
+   * - ``scan_out`` (shift)
+     - ``scan_clk_p3``
+     - out
+     - 10 ns (25%)
+   * - Every other data port (shift)
+     - ``scan_clk_top``
+     - in and out
+     - 16 ns (40%)
+
+Every port is timed with an ``sg13g2_buf_2`` driver and a 15 fF load, 5% OCV derates and the
+specification's uncertainty of 250 ps for setup and 50 ps for hold. The asynchronous inputs carry
+no external delay. ``rst_n``, ``adc_rst_n`` and ``axil_rst_n`` are bounded inside the block to one
+period of their domain (the tester's 40 ns in shift and capture), and ``mbist_en`` to one ``clk``
+period into its synchronizer. ``test_mode`` and ``scan_en`` are static during a pattern.
+
+Test
+----
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, ``adc_clk``, ``axil_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - The five scan clocks, functional clocks held low
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - Functional clocks at speed
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - Functional clocks
+
+The tester holds every clock low while ``scan_en``, ``test_mode`` or a reset changes. The muxes of
+the clock hub pass each group's scan clock while ``scan_en`` is high and the functional clock
+otherwise, so the tester must drive ``clk``, ``adc_clk`` and ``axil_clk`` in capture. In shift the
+top's three functional clocks all become ``scan_clk_top``.
+
+Scan
+^^^^
+
+All flops are muxed scan flops, and the clock gates are transparent while ``scan_en`` is high.
+Shift runs in five groups, the top and each partition, each on its own scan clock, with shift
+edges 8 ns apart in the order top, ``u_demod0``, ``u_demod1``, ``u_demod2``, ``u_demod3``. There
+are eight scan channels. Channel k runs from ``scan_in[k]`` through the top's chain k and then
+chain k of each partition in that order to ``scan_out[k]``. A lockup latch (``sg13g2_dllrq_1``,
+transparent while its group's clock is low) ends every group's chain, so each hop goes to a group
+that shifts 8 ns later and captures the previous bit. The latches add no shift cycle.
+
+.. list-table:: One shift cycle of 40 ns
+   :header-rows: 1
+
+   * - Time
+     - Tester
+   * - 0 ns
+     - ``scan_clk_top`` rises (falls at 20 ns)
+   * - 8, 16, 24, 32 ns
+     - ``scan_clk_p0``, ``scan_clk_p1``, ``scan_clk_p2``, ``scan_clk_p3`` rise, each high for 20 ns
+   * - 4.1 to 17.5 ns
+     - ``scan_in`` changes
+   * - just before 32 ns
+     - ``scan_out`` is strobed
+
+The ``scan_in`` window is where the shift budget holds at every corner. It starts at the mean
+arrival of ``scan_clk_top`` at slow (4.01 ns) and ends 16 ns after its arrival at fast
+(1.59 ns). ``scan_out`` comes from the lockup latch at the end of ``u_demod3``'s chain and changes
+only after ``scan_clk_p3`` falls, so the strobe just before ``scan_clk_p3`` rises sits in the
+middle of its stable window. Note that the shift flush below changes ``scan_in`` at 20 ns, because
+it is a zero-delay simulation, and the tester program should not copy that.
+
+.. list-table:: Scan channels (T13 with R6)
+   :header-rows: 1
+
+   * - Channel
+     - Top chain
+     - Each partition's chain
+     - Shift cycles
+   * - 0, 2, 4, 7
+     - 637 flops
+     - 604
+     - 3,053
+   * - 1
+     - 638
+     - 605
+     - 3,058
+   * - 3, 6
+     - 637
+     - 605
+     - 3,057
+   * - 5
+     - 638
+     - 604
+     - 3,054
+
+A load or unload therefore takes 3,058 cycles, 122.3 us at 25 MHz. A pattern goes like this:
+
+#. With every clock low and ``mbist_en`` low, raise ``test_mode``, hold ``rst_n``, ``adc_rst_n``
+   and ``axil_rst_n`` high, and raise ``scan_en``. In test mode the resets act on the flops
+   directly, so a low reset would hold its flops while they shift.
+#. Shift 3,058 cycles on the five scan clocks as above.
+#. Stop the scan clocks low and lower ``scan_en``.
+#. Pulse the functional clocks (``clk``, ``adc_clk``, ``axil_clk``) for the capture and stop them
+   low.
+#. Raise ``scan_en`` and shift again, which unloads the capture while the next pattern loads.
+
+The ``capture`` mode was timed with all three functional clocks
+at their own periods and the crossings bounded as in ``func``, so patterns should not rely on a
+capture across the asynchronous ``adc_clk`` crossing. The project has generated no test patterns.
+The only scan simulation is the shift flush on the final netlists (``make shift-final``), which
+shifts a random stream through all eight channels and compares ``scan_out`` (T13 with R6: 6,148
+cycles, 24,746 bits compared, none wrong).
+
+Memory BIST
+^^^^^^^^^^^
+
+BIST runs March C- at speed on ``clk`` on all nine SRAMs at once, through their BIST ports. It
+needs the functional clocks running, ``test_mode`` and ``scan_en`` low, and ``rst_n`` released.
+
+#. Raise ``mbist_en`` and hold it high. It is a level, synchronized to ``clk``, and the core is held
+   in reset from at most six ``clk`` cycles later. ``STATUS.MBIST_RUNNING`` reads 1 from three
+   cycles after ``mbist_en`` rises.
+#. Wait for ``mbist_done``. The 512-word banks take longest at 10 accesses a word, so it rises about
+   5,130 cycles (44 us) after ``mbist_en`` (5,131 on the final netlists of T13 and R6).
+#. Read ``mbist_fail`` with ``mbist_done`` high. It is 1 if any read miscompared in any SRAM, and
+   the BIST simulation checks that it never rises before ``mbist_done``. The same bits are
+   ``STATUS.MBIST_DONE`` and ``STATUS.MBIST_FAIL``. Each partition's ``MBIST_STATUS`` (address
+   ``0x480`` + ``0x100`` p, bit 0 done, bit 1 fail) tells which partition's SRAM failed, and a fail
+   with all four partitions passing is in a frame bank or the descriptor queue.
+#. Lower ``mbist_en``. The core leaves its BIST reset four ``clk`` cycles later, and the result
+   holds until the next BIST or a core reset. The memories hold test patterns, the stored frames are
+   gone, and the configuration is back at its reset values.
+
+The details, including a ``mbist_en`` that falls early and a core reset during BIST, are in
+*Busiaro-RXB interface*, sections "Collisions and ordering" and "BIST timing and result". The BIST
+simulation on the final netlists (``make bist-gates``) runs a clean case and a stuck bit in each
+of the nine SRAMs, and checks that every SRAM's memory enables stay low around each change of
+``A_BIST_EN``. On T13 with R6 the clean case ends ``BIST PASS`` and each fault ``BIST FAULT
+DETECTED``.
+
+Test pins outside test
+^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -170,18 +483,90 @@ Test pins
      - Leave open, or read
      - Result, held until the next BIST or a core reset
 
-Capture runs on the functional clocks at speed, so the tester must drive ``clk``, ``adc_clk`` and
-``axil_clk`` in capture. A BIST discards the stored frames.
-
-Power
+Views
 -----
 
-Supply enters on TopMetal2 at three VDD and three VSS taps on each of the north and south edges,
-one VDD and VSS pair above each of the block's three vertical trunks (west strip, central channel,
-east strip). Connect all twelve taps to the chip's ring. The block's own grid, from the taps to
-the cells, may drop 2% per rail at 1.25 times its workload power (1.0% in its top and 1.0% in its
-partitions), so the drop in the chip's ring must be budgeted on top of that. The block has no
-isolation, level shifters or switched domains.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - Layout, with the partitions' and SRAMs' own GDS merged in
+   * - LEF
+     - Abstract for chip placement and routing, with the supply taps on TopMetal2
+   * - Liberty, slow (1.08 V, 125 C), typical and fast corners
+     - Timing model of the ``func`` mode, one file per corner
+   * - Verilog netlist
+     - Final netlist with the scan chains stitched, for gate-level simulation and LVS
+   * - SPEF
+     - Parasitics of the final routing at each corner, as signoff extracted them
+   * - SDC, one per mode
+     - The block's own constraints for ``func``, ``shift``, ``capture`` and ``bist``
+
+The LEF and Liberty files are written by ``make abstract-top`` from T13's routed database, each
+corner in a session of its own with the extraction scaled to that corner as signoff scales it. The
+partition's views, which the top read while it was built, were written the same way from R6's
+routed database.
+
+What the abstract views leave out or fold in:
+
+- The timing models describe ``func`` only. The test modes have no model, and ``test_mode``,
+  ``scan_en``, the scan clocks and ``mbist_en`` have no arcs. Neither have the inputs that the block
+  ignores (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wstrb``) and the outputs that
+  are always 0 (``s_axil_bresp[0]``, ``s_axil_rresp[0]``). In ``func`` the scan channels are
+  modelled on ``clk``. The chip times the test modes with the netlist, the SPEF and the SDC of the
+  mode.
+- ``write_timing_model`` leaves the OCV derates out of the setup and hold constraints that it writes
+  for an input. ``flow/abstract.tcl`` raises each input's constraints by what the derates take from
+  that input's worst slack, so the derates are folded into them. On T13 it raised 143 input
+  constraints, by up to 0.597 ns at slow, 0.367 ns at typical and 0.239 ns at fast.
+- The reset inputs have only a setup arc on their own clock, from the bound on their release, and no
+  hold arc.
+- The constraints in the timing models are scalar, so they do not follow the slew of the chip's wire
+  at an input.
+- The models' clock tree path values disagreed with each other and with signoff's mean arrival on
+  T12 (for ``clk`` at slow, 2.656 ns maximum and 3.109 ns minimum against 3.779 ns). This was not
+  traced, so balance the chip's tree to the table under "Clocks", not to the models.
+- The LEF obstructs every layer over the whole outline, as described under "Keep-outs and halos",
+  and carries no antenna information for the pins. Antennas on the chip's wires into the block are
+  found only by the chip's own antenna check on the merged GDS.
+
+Hand-off package
+----------------
+
+``make handoff`` collects the block's views and reports into ``build/handoff/``, one folder for
+each level, for ``rxb_demod`` and ``rxb_top``. It runs after ``make signoff`` and reads that build,
+and it stops without writing the package if any piece is missing, if a view differs from the file
+that the signoff runs judged, or if a simulation log is older than the netlist that it ran on. A
+``MANIFEST`` lists every file with its SHA-1 sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Taken from
+   * - GDS, LEF, final Verilog netlist
+     - The level's routed database and ``make abstract-top`` or ``make abstract-demod``
+   * - Liberty at slow, typical and fast
+     - The same views
+   * - SPEF for each corner
+     - The extraction of the level's ``func`` signoff run
+   * - SDC for ``func``, ``shift``, ``capture`` and ``bist``
+     - One standalone file per mode in ``sdc/``, written by OpenSTA's ``write_sdc`` from the
+       level's final database with that mode's constraints (``flow/sta/write_sdc.tcl``), with plain
+       numbers in place of the procedures that the constraint files call. The original files, whose
+       comments give the reason for every exception, are in ``constraints/``.
+   * - Setup and hold reports at slow and fast in every mode, with the worst paths
+     - The level's ``func`` signoff run
+   * - Static IR drop of each rail in ``func`` and ``shift``
+     - The level's two signoff runs
+   * - Sum of the two levels' IR drop at 1.25 times the power, against 2%
+     - ``scripts/check_ir_sum.py`` on the four signoff runs
+   * - Scan shift flush and memory BIST logs on the final netlists
+     - ``make shift-final`` and ``make bist-gates``
+   * - Signoff verdict and every open item of each level
+     - The signoff runs' reports
 
 What to connect
 ---------------
@@ -203,3 +588,56 @@ What to connect
      - The chip's test controller, or tie-offs as above
    * - VDD, VSS
      - The chip's ring, at all twelve taps
+
+Open items
+----------
+
+The top's whole signoff runs of T13 end with their slack check failing in both power variants, so
+the block is not signed off. Each item below has its row in ``signoff/pending`` or its run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for the chip
+   * - Setup inside the top (signoff slack)
+     - Run T13: -0.172 ns at slow in func, capture and bist, from the FFT's twiddle registers in
+       the north margin to the multiplier registers in the west strip (3 endpoints, -0.310 ns in
+       all). The top's region clock trees reach their registers at means that spread over 0.78 ns
+       once routed.
+     - The block does not meet 117.5 MHz at the slow corner on this path until the trees are
+       balanced again.
+   * - Scan hop into ``u_demod2`` (signoff slack, flat timing)
+     - Run T13: -0.120 ns at slow in func against the partition's view, -0.036 ns in the flat
+       session, on the hop from ``u_demod1``'s last lockup latch to ``u_demod2/scan_in[5]``.
+     - The hop carries nothing while ``scan_en`` is low. In shift it passes with 1.5 ns to spare.
+   * - ``scan_out`` output budget (signoff slack)
+     - Run T13: -0.101 ns at slow in func, capture and bist at ``scan_out[6]`` from ``u_demod3``
+       through the port buffer that T13 added (2 ports, -0.193 ns in all).
+     - The budget holds in shift, where ``scan_out`` is used. In func the port carries nothing.
+   * - Shift hold (signoff slack, flat timing)
+     - Run T13: -0.063 ns at fast in shift at ``u_adc_fifo/g_entry[1].data[5]`` (SCD), one
+       endpoint.
+     - A shift at the fast corner may lose the bit that this flop shifts on.
+   * - Mutants at a release (signoff)
+     - Run T13: the design's own testbench catches 25 of 30 drawn mutants against 26, 26 with
+       the coupling-fault bench, control 19 of 20. The partition's catches 27 of 30.
+     - None on the layout. It is a verification gap.
+   * - Test patterns
+     - None generated. The scan chains are shown to shift on the final netlists (T13 with R6), and
+       no capture has been simulated.
+     - The chip's pattern generation starts from the netlist and the modes above.
+   * - Clock tree path values in the timing models
+     - T12, slow: 2.656 ns maximum and 3.109 ns minimum for ``clk``, rising, against a mean arrival
+       of 3.779 ns in signoff
+     - Balance to the arrivals under "Clocks", not to the models' values.
+   * - Bench run time
+     - Run T13: the bench's eleven runs take 70 s together in the partition's signoff run,
+       against the 40 s that ``signoff`` asks for.
+     - None.
+   * - Demodulator model
+     - ``make model-report``: the model misses 3 of 1,280 frames at 15 dB in a sweep of the
+       input phase, and its sensitivity at 10 dB is one frame lower (151 of 256) than before the
+       second frequency estimate. The bench's frames all arrive.
+     - None for integration.

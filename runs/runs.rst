@@ -2,8 +2,8 @@ Runs
 ====
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
-R6, whose recorded runs end SIGNOFF PASS in both power variants. The latest top is T12, built
-around R6, whose recorded runs end SIGNOFF OPEN with two checks open. Partition runs are named P
+R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
+top is T13, built around R6, whose recorded runs end with the slack check failing. Partition runs are named P
 while they stop at placement and R once they are routed, and top runs are named T. Each series
 is numbered in the order of its runs.
 
@@ -266,6 +266,17 @@ are added at the end.
      - 655,931 um², 68.6%
      - OPEN in both variants (mutants, electrical)
      - :doc:`route_top_t12`
+   * - T13
+     - ``rxb_top``
+     - from the power grid to GDS around R6, whole sign-off
+     - -0.172 (func, capture, bist)
+     - -0.310
+     - -0.063 (shift)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 656,900 um², 68.7%
+     - FAIL in both variants (slack; electrical passes, its row was still listed)
+     - :doc:`route_top_t13`
 
 Reading the table
 -----------------
@@ -292,7 +303,7 @@ R1 was routed from P4's stitched placement, and T7 from T6's database with the p
 R2. R3 fixed the partition outline, R4 put the freeze RTL inside it, and R5 is R4 after the ECO
 stage. T8 and T9 read R4's partition views, and R5's from T8's final stage on, since the two
 abstracts are identical. R6 rebuilt the partition after the carrier's loop assertions were guarded
-by test mode, and T10, T11 and T12 were all built around R6.
+by test mode, and T10 to T13 were all built around R6. T13 rebuilt the top from its power grid.
 
 Records
 -------
@@ -313,3 +324,4 @@ Records
    route_top_t10
    route_top_t11
    route_top_t12
+   route_top_t13

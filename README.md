@@ -10,112 +10,73 @@ them out on a 32-bit AXI4-Stream. Control and status use AXI4-Lite. The design i
 SG13G2 at 117.5 MHz, with full scan in five staggered shift groups and March C- BIST on all nine
 SRAMs.
 
-![Routed top level](runs/rxb_top_route.png)
+![Floorplan of the routed top level, run T13](runs/rxb_top_route.png)
 
-*Routed top level (run T12): the four partitions as a 2x2 block with 30 um channels, the
-channelizer in the west strip, the four frame banks and the descriptor queue (turned R90) in the
-east strip, and the top's own logic in the routing margins. Filler cells fill the rest.*
+*Routed top level of run T13, 3475.68 x 2317.14 um, drawn from its GDS without filler cells. The
+four partitions (orange, each with its SRAM in grey) form a 2x2 block with 30 um channels. The
+ADC capture, FIFO and channelizer fill the west strip, and the frame banks and the descriptor
+queue (turned R90) stand in the east strip beside the arbiter, stream and register logic. The
+top's own cells are blue.*
 
-## Status
+## Targets and results
 
-Both levels are built by `make` from the sources to GDS, routed clean, with hand-off views. The
-partition (run R6) is signed off: its whole `signoff` runs end SIGNOFF PASS in both power
-variants (func with the workload, shift with the scan shift run). The top (run T12) has whole
-recorded runs in both variants, and both end SIGNOFF OPEN: 28 checks pass, among them slack
-(setup +0.101 ns, hold +0.012 ns), the deck, LVS, levels, clocks, power and IR, and two are
-open, with their rows in `signoff/pending`. In electrical, two pins of one net exceed the slew
-limit by 0.032 ns at slow, and 38 of the top's ports meet logic with no buffer between. In
-mutants, the benches catch 25 of 30 against 26. The top is not signed off.
-
-RTL freeze is declared at commit 6edddf8. From there an RTL change needs a reason from a
-report, a review or a failing test. One change has been made since: the carrier's two internal
-loop assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d), because
-T8's scan shift run drove the partitions' RTL with random scan data and fired the first one. The
-assertions are not synthesized, but the rebuilt partition (R6) came out of synthesis with
-31,801 cells against R5's 31,723, which has not been traced. The outline joins the limits with
-the freeze: the partition's core is fixed at 1028.16 um square (die 1051.20 x 1050.84 um) and
-the top's die is 3475.68 x 2317.14 um.
-
-Figures name their run. The run table and the run records are under `runs/`. R6's figures come
-from its `signoff --record` runs on the sources of commit 589a7f5, and T12's from its whole
-`signoff --record` runs in both variants on the sources of commit 14fb75b, with the list of open
-items of the commit that records them, whose reasons were reworded after the runs had started.
-The top's LEF and Liberty views come from `make abstract-top` on T12's database. Commits
-589a7f5 and 14fb75b both hold the RTL of commit 3074d8d, and the flow that built T12 is
-described in its record. The partition's views that T12 read were written again from R6's routed database.
+R6 is the partition built from the sources of commit 589a7f5, and T13 the top built around it on
+the flow of commit 9210a8d. Their figures come from whole `signoff --record` runs of commit
+c3126f8 (the partition's on 9210a8d, whose sources are the same for it), which `runs/signoff.csv`
+holds, and from the own checks on the same databases. The run records under `runs/` give the
+reports behind each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture), extracted; top: +0.101 ns at slow in func, capture and bist, +2.702 ns in shift, extracted (signoff's slack check passes, 78 of 78 items) | R6, T12 |
-| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.036 ns at fast in func, capture and bist, +0.012 ns in shift | R6, T12 |
-| Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T12 |
-| Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; signoff's sdc check passes | R6, T12 |
-| Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.85% with the freeze RTL | R3, R4 |
-| Partition outline | square | die 1051.20 x 1050.84 um | R6 |
-| Top outline | 3:2 rectangle | die 3475.68 x 2317.14 um | T12 |
-| Channels between partitions | at most 30 um | 30 um | T12 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture); top: **-0.172 ns** at slow in func, capture and bist (3 endpoints), +1.643 ns in shift, extracted | R6, T13 |
+| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.032 ns at fast in func, capture and bist, **-0.063 ns** at fast in shift (one endpoint) | R6, T13 |
+| Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T13 |
+| Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; signoff's sdc check passes; `scan_out[6]` misses its func budget by 0.101 ns | R6, T13 |
+| Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.88% with the freeze RTL | R3, R6 |
+| Partition outline | square, at most 1,104,700 um² | die 1051.20 x 1050.84 um, 1,104,643 um² | R6 |
+| Top outline | 3:2 rectangle, at most 8,053,700 um² | die 3475.68 x 2317.14 um | T13 |
+| Channels between partitions | at most 30 um | 30 um | T13 |
 | Partition size | 16,000 cells planned, 32,000 at most | 31,801 after synthesis | R6 |
-| Top's own size | 18,000 cells planned, 36,000 at most | 30,017 cells after synthesis (channelizer about 17,000) | T12 |
-| Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T12 |
-| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 638 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,746 bits) | R6, T12, `make check-chains`, `make shift-final` |
-| Shift edge separation | at least 6 ns between groups | 6.561 ns at slow, 7.107 ns typical, 7.364 ns fast | T12 with R6, `make check-shift-edges` |
-| Flat timing of the whole hierarchy | no violation in any mode | func, capture and bist: setup -0.013 ns at slow on one endpoint (a scan path between partitions); hold passes at both corners in every mode (+0.025 ns in func at fast, +0.012 ns in shift); shift passes | T12 with R6, `make flat-timing` |
-| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.46% (VDD and VSS) in func at 150.0 mW, 0.38% (VDD) and 0.39% (VSS) in shift at 124.6 mW | R6, T12 |
-| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 1.66% (669 cells) | R6, T12, `make check-hold-share` |
-| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T12 |
-| Workload frames delivered | at least 16 | 16 | `signoff` bench |
-| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench |
-| Testbench runs | all pass | 10 of 10, on the RTL and on both netlists from every start, at both levels | R6, T12 |
-| Line and branch coverage | 90% each | partition 98.3% of lines and 97.7% of branches; top 98.2% and 97.8% by its own bench | R6, T12 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 18 of 20; top 25 of 30 and 19 of 20 with its two extra benches, 24 of 30 by its own bench | R6, T12 |
-| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T12: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
-| Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` |
+| Top's own size | 18,000 cells planned, 36,000 at most | 30,017 cells after synthesis (channelizer about 17,000) | T13 |
+| Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T13 |
+| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 638 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,746 bits) | R6, T13, `make check-chains`, `make shift-final` |
+| Shift edge separation | at least 6 ns between groups | 6.235 ns at slow, 6.898 ns typical, 7.261 ns fast | T13 with R6, `make check-shift-edges` |
+| Flat timing of the whole hierarchy | no violation in any mode | **func, capture and bist: setup -0.172 ns at slow** (the top's own miss, and -0.036 ns on a scan hop into `u_demod2`); hold +0.017 ns at fast; **shift: hold -0.063 ns at fast** | T13 with R6, `make flat-timing` |
+| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.70% (VDD) and 0.66% (VSS) in func at 149.2 mW, 0.57% on both nets in shift at 124.4 mW | R6, T13 |
+| IR drop of both levels | 2% per rail at 1.25 times the power | 1.19% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T13, `make check-ir-sum` |
+| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 1.74% (702 cells) | R6, T13, `make check-hold-share` |
+| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit, every switching port buffered | R6, T13 |
+| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T13 |
+| Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T13 |
+| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T13 |
+| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T13 |
+| Line and branch coverage | 90% each | partition 98.3% of lines and 97.7% of branches; top 98.3% and 97.9% by its own bench | R6, T13 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20 by its own bench; top 26 of 30 and 19 of 20 with the coupling-fault bench, 25 of 30 by its own bench | R6, T13 |
+| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T13: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
+| Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
-Open items, each with its reason and figure, are listed in `signoff/pending`. The main ones:
+## Status
 
-- Two pins of one net in the top exceed the 1 ns slew limit at slow by 0.032 ns (`place13440/A`
-  and the diode beside it). The ECO's second round read the net at 1.16 ns and sized its driver
-  up, and the net came out of the routing after it at 1.03 ns; the repair judges a net against
-  the limit itself, with no margin for the wires that rerouting adds.
-- 38 of the top's ports (among them `rst_n`, `adc_rst_n`, `axil_rst_n`, `mbist_en` and
-  `m_axis_tready`) meet logic with no buffer between. The partition buffers every switching port
-  before its clock tree, and the top does not. T10's netlist has the same ports unbuffered.
-- Flat timing of the whole hierarchy misses setup by 0.013 ns at slow on one scan path between
-  partitions, from `u_demod1`'s last lockup latch into `u_demod2`'s first scan flop, which the
-  top's own timing, with the partition's scalar view, passes. Hold passes flat everywhere.
-- In T10 a clock leaf wire of the top's register tree ran 1.1 mm round `u_demod3` to the south
-  margin. In T12 four leaf buffers of that tree (`clkbuf_leaf_56` to `59`) again saw 2.0 ns of
-  slew at global route, which was not traced to its wire. The sign-off clock checks pass, but
-  the `u_axil_regs/rdata_in` registers' hold depends on the route (-0.656 ns before repair at
-  global route). One fix tried at global route (run T11) made hold worse and was not adopted.
-- The mutants of the top catch 25 of 30 against 26 with two extra benches (a memory BIST run
-  with a coupling fault in one SRAM, and a workload run at a low preamble threshold), and 24 of
-  30 by the design's own bench, which is what counts at a release. Four of the five left cannot
-  show at the ports by the specification (registers reloaded from held signals during every
-  reset, a header bit written before it is read, an equivalent compare); the fifth needs 1,024
-  good frames on one channel, about an hour of simulation a run.
-- The demodulator model still misses 3 of 1,280 frames at 15 dB in a sweep of the input phase,
-  and its sensitivity at 10 dB is one frame lower (151 of 256) than before the second frequency
-  estimate. The bench's frames all arrive.
-- The bench's ten runs take 70 s together (top, run T12), against the 40 s that `signoff`
-  asks for.
-- While the ring is full a partition can still move one short frame into the arbiter's skid
-  buffer, which the documents now describe; the bench accepts one such frame per partition.
+The partition is signed off. R6's whole `signoff` runs end SIGNOFF PASS in both power variants
+(func with the workload, shift with the scan shift run), and `signoff run --release` on it ends
+SIGNOFF PASS.
 
-## Layout of the repository
+The top is not signed off. T13's whole runs end SIGNOFF FAIL in both variants: 28 checks pass, and slack and electrical fail.
+Its slack check misses setup by 0.172 ns at slow on the FFT's path from the north margin to the
+west strip, whose clock trees T13 split by region and whose routed arrivals then spread over
+0.78 ns; a scan hop and a `scan_out` budget in func; and hold by 0.063 ns at one shift endpoint.
+The electrical check now passes (T12: 2 slew pins and 38 unbuffered ports), but the runs still
+read its old row in `signoff/pending`, which fails a check that nothing else fails. `signoff run
+--release` on the top fails as well: no, not yet: it was started beside the recorded runs and stopped before its end to leave them the machine, so its verdict is not recorded. Every open item stands with its figure and
+cause in `signoff/pending`, and the integration notes (`doc/integration.rst`, section "Open
+items") say what each means for the chip. T13 makes all twelve supply taps reachable from the
+chip's ring on TopMetal2 (in T12 six lay behind a strap of the other net).
 
-| Path | Contents |
-|---|---|
-| `rtl/common`, `rtl/demod`, `rtl/top` | SystemVerilog RTL, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
-| `model/` | Python reference model (PHY, bit-accurate channelizer, fixed-point demodulator) and the generators of `tests/cases/` |
-| `tb/` | top-level testbench (`rxb_top_tb`), unit testbenches (`tb/unit`), scan shift simulation (`tb/scan`), four-state reset check (`tb/fourstate`), memory BIST simulation (`tb/bist`), feed-delay sweep |
-| `tests/cases/` | stimulus and expected frames, generated by `model/gen_cases.py` and `model/gen_dsp_cases.py` |
-| `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages: floorplan with scan flop swap, power grid, placement, scan stitching, clock tree with repair in every mode, routing, fill, GDS and the partition's views; OpenSTA scripts of the own checks (`flow/sta`) |
-| `signoff/` | `signoff` configurations, the locked limits, and `signoff/pending` |
-| `scripts/` | own checks: floorplan, scan chains, shift-edge separation, hold-buffer share, flat timing; test runner; layout picture |
-| `doc/` | specification, interface, channelizer, demodulator, floorplan, integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+RTL freeze is declared at commit 6edddf8. One RTL change has been made since: the carrier's two
+internal loop assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d),
+because T8's scan shift run drove the partitions' RTL with random scan data and fired the first
+one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
+R5's 31,723, which has not been traced.
 
 ## Building and testing
 
@@ -125,29 +86,45 @@ The test command is
 
 which `.ci/run` calls. It runs the model's channelizer check, the unit testbenches, the
 four-state reset check, the feed-delay sweep of the workload, the memory BIST simulation on the
-RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks against their
-bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain checks, the
-scan shift simulation of the partition, and `signoff run --early` on both levels. It closes with
-a line `N passed, N failed`; a test whose name stands in `signoff/pending` is reported as a
-listed miss.
+RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks
+against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
+checks, the scan shift simulation of the partition, and `signoff run --early` on both levels. It
+closes with a line `N passed, N failed`, and a test whose name stands in `signoff/pending` is
+reported as a listed miss.
 
-`make signoff` rebuilds both levels from the sources to GDS (`gds-demod`, `abstract-demod`,
-`gds-top`), builds the top's views (`abstract-top`), runs the whole `signoff` on each level in both power variants (`func` with the
-workload, `shift` with the scan shift run), and then the own checks that `signoff` does not make:
-floorplans, chains, the scan shift of the assembled top on the stitched and on the final netlists, shift-edge separation, hold-buffer share,
-flat timing of the whole hierarchy in every mode, and the memory BIST simulation on the final
-netlists. It takes several hours.
+`make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
+`signoff` on each level in both power variants, and then the own checks that `signoff` does not
+make: floorplans, chains, the scan shift of the assembled top on the stitched and on the final
+netlists, shift-edge separation, hold-buffer share, flat timing of the whole hierarchy in every
+mode, the memory BIST simulation on the final netlists, and the static IR drop of both levels
+added together. It takes several hours.
+`make handoff` then collects the hand-off package described in the integration notes.
 
 Other targets: `make place-top` (both levels through placement), `make gds-demod` and
-`make abstract-demod` (the routed partition and its views, one corner a session),
-`make gds-top` and `make abstract-top` (the routed top and its LEF and Liberty views), `make scan-top` and `make check-chains` (scan stitching), `make shift-final` (scan shift of the final netlists), `make shift-top`
-(scan shift of the assembled top), `make check-shift-edges`, `make check-hold-share LEVEL=...`
-and `make flat-timing`, `make bist-gates` (BIST on the final netlists), `make bench` (all
+`make abstract-demod` (the routed partition and its views), `make gds-top` and
+`make abstract-top` (the routed top and its LEF and Liberty views), `make scan-top` and
+`make check-chains`, `make shift-final`, `make shift-top`, `make check-shift-edges`,
+`make check-hold-share LEVEL=...`, `make flat-timing`, `make bist-gates`, `make bench` (all
 testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus) and
-`make model-report` (the demodulator model's sensitivity).
+`make model-report` (the demodulator model's sensitivity). The layout picture above is drawn by
+`python3 scripts/layout_picture.py build/flow/rxb_top/6_final.gds runs/rxb_top_route.png`, and
+the pin table of the integration notes by
+`python3 scripts/pin_table.py build/flow/rxb_top/views/rxb_top.lef doc/rxb_top_pins.inc`.
 
-The project needs the machine's tools: the `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+The documents start at `doc/index.rst`, and `runs/runs.rst` holds the table of runs.
+
+## Tools
+
+The project needs the machine's tools: the `signoff` command, which is the project's sign-off
+(only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, OpenSTA (`sta`),
 Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
 be a link to a cache folder.
+
+## Release
+
+Release 1.0 has not been made. It is to be cut from a commit on which one `make signoff` from a
+clean checkout has run to its end, followed by `signoff run --release` on both levels, and its
+figures will be those of that run. The runs above were started by hand, stage by stage, on the
+databases of this build, so they do not stand in for it. `make handoff` already collects the
+package that a release hands over (described in the integration notes).
