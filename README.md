@@ -61,16 +61,18 @@ The partition is signed off. R6's whole `signoff` runs end SIGNOFF PASS in both 
 (func with the workload, shift with the scan shift run), and `signoff run --release` on it ends
 SIGNOFF PASS.
 
-The top is not signed off. T13's whole runs end SIGNOFF FAIL in both variants: 28 checks pass, and slack and electrical fail.
-Its slack check misses setup by 0.172 ns at slow on the FFT's path from the north margin to the
-west strip, whose clock trees T13 split by region and whose routed arrivals then spread over
-0.78 ns; a scan hop and a `scan_out` budget in func; and hold by 0.063 ns at one shift endpoint.
-The electrical check now passes (T12: 2 slew pins and 38 unbuffered ports), but the runs still
-read its old row in `signoff/pending`, which fails a check that nothing else fails. `signoff run
---release` on the top fails as well: no, not yet: it was started beside the recorded runs and stopped before its end to leave them the machine, so its verdict is not recorded. Every open item stands with its figure and
-cause in `signoff/pending`, and the integration notes (`doc/integration.rst`, section "Open
-items") say what each means for the chip. T13 makes all twelve supply taps reachable from the
-chip's ring on TopMetal2 (in T12 six lay behind a strap of the other net).
+The top is not signed off. T13's whole runs end SIGNOFF FAIL in both variants: 28 checks pass,
+and slack and electrical fail. The slack check misses setup by 0.172 ns at slow on the FFT's path
+from the north margin to the west strip, whose clock trees T13 split by region and whose routed
+arrivals then spread over 0.78 ns. It also misses on a scan hop and a `scan_out` budget in func,
+and on hold by 0.063 ns at one shift endpoint. The electrical check itself now passes (T12: 2 slew
+pins and 38 unbuffered ports), but the runs still read its old row in `signoff/pending`, and a
+row with nothing failing under it fails. A `signoff run --release` on the top was started beside
+the recorded runs and stopped before its end to leave them the machine, so no release verdict of
+the top is recorded. Every open item stands with its figure and cause in `signoff/pending`, and
+the integration notes (`doc/integration.rst`, section "Open items") say what each means for the
+chip. T13 makes all twelve supply taps reachable from the chip's ring on TopMetal2 (in T12 six lay
+behind a strap of the other net).
 
 RTL freeze is declared at commit 6edddf8. One RTL change has been made since: the carrier's two
 internal loop assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d),
