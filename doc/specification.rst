@@ -495,7 +495,9 @@ that each one checks are listed below. The carrier loop assertion is active in a
    * - ``bist``
      - BIST started during readout. ``mbist_done`` within its bound, ``mbist_fail`` low,
        ``STATUS`` bits, the stream cut at BIST entry, no old frame after BIST, configuration at
-       reset values, new frames delivered.
+       reset values, new frames delivered. Then BIST cut short by ``mbist_en`` at cycle counts
+       searched around the partitions' end of test: ``mbist_done`` and ``mbist_fail`` low,
+       ``STATUS`` clear, and the four partitions' ``MBIST_STATUS`` equal at every cut.
    * - ``registers``
      - Reset values, read-back, read-only and unmapped addresses, broadcast writes,
        ``DEMOD_ID``, ``TIMESTAMP`` against the partitions' ``TIMESTAMP_LO`` and

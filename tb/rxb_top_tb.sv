@@ -1775,11 +1775,89 @@ module rxb_top_tb;
     check_partition_counters();
   endtask
 
+  // BIST cut after a number of clk cycles. The four partitions test equal SRAMs from one request,
+  // so their MBIST_STATUS must agree at every cut, while the top's result stays low because the
+  // banks are far from done.
+  task automatic cut_bist(input int cycles, output logic done);
+    logic [31:0] status;
+    logic [31:0] first;
+    logic [31:0] result;
+    @(negedge clk);
+    #(clk_half_ns / 2.0);
+    mbist_en = 1'b1;
+    irq_expected_enable = 1'b0;
+    // An earlier result holds until the new test has started, at most six cycles in
+    for (int k = 1; k <= cycles; k++) begin
+      @(posedge clk);
+      if (k > 6 && (mbist_done || mbist_fail)) begin
+        fail($sformatf("mbist_done %b mbist_fail %b %0d cycles into a BIST cut after %0d cycles", mbist_done, mbist_fail, k, cycles));
+      end
+    end
+    @(negedge clk);
+    #(clk_half_ns / 2.0);
+    mbist_en = 1'b0;
+    wait_core_ready();
+    if (mbist_done || mbist_fail) fail($sformatf("mbist_done %b mbist_fail %b after a BIST cut after %0d cycles", mbist_done, mbist_fail, cycles));
+    read_register(ADDR_STATUS, status);
+    if (status[3:0] != 4'b0000 || status[14:8] != 0) fail($sformatf("STATUS %h after a BIST cut after %0d cycles", status, cycles));
+    first = '0;
+    for (int p = 0; p < 4; p++) begin
+      read_register(partition_address(p, REG_MBIST_STATUS), result);
+      if (p == 0) begin
+        first = result;
+      end else if (result != first) begin
+        fail($sformatf("BIST cut after %0d cycles: MBIST_STATUS %h in partition %0d but %h in partition 0", cycles, result, p, first));
+      end
+    end
+    if (first[31:1] != 0) fail($sformatf("MBIST_STATUS %h after a BIST cut after %0d cycles", first, cycles));
+    done = first[0];
+  endtask
+
+  // A partition's SRAM has 256 words against the banks' 512, so its test ends 10 * 256 cycles
+  // before theirs, give or take the partition's boundary registers. The search narrows the cut to
+  // the last cycle before the partitions report done and the first one after.
+  task automatic check_bist_cuts(input int full_cycles);
+    int   earliest;
+    int   latest;
+    int   low;
+    int   high;
+    int   middle;
+    logic done;
+    earliest = 10 * 256;
+    latest = 10 * 256 + 128;
+    low = full_cycles - 10 * 256 - 4;
+    high = full_cycles - 10 * 256 + 4;
+    if (low < earliest) low = earliest;
+    if (high > latest) high = latest;
+    cut_bist(low, done);
+    while (done && low > earliest) begin
+      high = low;
+      low = low - 16 < earliest ? earliest : low - 16;
+      cut_bist(low, done);
+    end
+    if (done) fail($sformatf("partitions report BIST done after a cut at %0d cycles", low));
+    cut_bist(high, done);
+    while (!done && high < latest) begin
+      low = high;
+      high = high + 16 > latest ? latest : high + 16;
+      cut_bist(high, done);
+    end
+    if (!done) fail($sformatf("partitions report no BIST done after a cut at %0d cycles", high));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      cut_bist(middle, done);
+      if (done) high = middle;
+      else low = middle;
+    end
+    $display("partition BIST done with a cut at %0d cycles, not at %0d", high, low);
+  endtask
+
   task automatic run_bist();
     logic [31:0]     status;
     longint unsigned start_cycle;
     int              bound;
     int              missing;
+    int              full_cycles;
     power_on_reset();
     configure(16'hFFFF, 1'b1);
 
@@ -1821,7 +1899,8 @@ module rxb_top_tb;
     end
     if (!mbist_done) fail($sformatf("mbist_done not set %0d cycles after mbist_en", bound));
     if (clk_cycles - start_cycle < 10 * 512) fail($sformatf("mbist_done after %0d cycles, too soon for March C-", clk_cycles - start_cycle));
-    $display("BIST done after %0d cycles (bound %0d)", clk_cycles - start_cycle, bound);
+    full_cycles = int'(clk_cycles - start_cycle);
+    $display("BIST done after %0d cycles (bound %0d)", full_cycles, bound);
     repeat (40) @(posedge clk);
     if (mbist_fail) fail("mbist_fail set");
     read_register(ADDR_STATUS, status);
@@ -1857,6 +1936,9 @@ module rxb_top_tb;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames after BIST not delivered", missing));
     check_idle_end(frames_after_epoch, 4'b0100);
+
+    // BIST cut before the end, with the stream idle
+    check_bist_cuts(full_cycles);
   endtask
 
   task automatic run_registers();
