@@ -27,32 +27,127 @@ foreach bterm [$block getBTerms] {
 }
 puts "input port buffers: [llength $port_buffers]"
 
-# Partition scan inputs
-# The partition's view gives scan_in one setup and one hold value, good for
-# the slew of an sg13g2_buf_2 beside the pin. The hop from one partition's
-# last lockup latch to the next partition runs round a partition, and its
-# 0.29 ns of slew at the pin cost flat timing 13 ps against the view (run
-# T12). Each scan_in gets that buffer just outside the partition's edge.
-set scan_in_buffers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rxb_demod"} continue
-  set edge [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set pin [$iterm getBBox]
-    set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
-    if {[$pin yMin] > [$edge yMin] + [$edge getDY] / 2} {
-      set y [expr {double([$edge yMax]) / $dbu + 2.0}]
-    } else {
-      set y [expr {double([$edge yMin]) / $dbu - 6.0}]
+# Scan hops
+# A hop from a partition's last lockup latch to the next partition is half a
+# cycle, and the one from u_demod1 on the north edge to u_demod2 on the south
+# edge runs 2.8 mm round the partitions. Repair buffered it along straight
+# lines, so after routing its last repeater drove 0.53 pF and the hop took
+# 1.95 ns (run T13: -0.120 ns against u_demod2's view). u_demod3's scan_out
+# drove the 0.27 pF to its port buffer 0.9 mm away itself (-0.101 ns). Each
+# hop into a partition's scan_in, and each from a partition's scan_out to a
+# top load, now gets a chain of repeaters along its path through the margins
+# and the vertical channel: one beside the partition's output pin, one every
+# 500 um, and one beside the load. The last, an sg13g2_buf_4 within 15 um of
+# a scan_in pin, gives the pin the sharp slew that the partition's view
+# assumes, for its scan_in constraint is a single value.
+set hop_step [expr {500 * $dbu}]
+set hop_inset [expr {15 * $dbu}]
+proc partition_pin {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "rxb_demod"}]
+}
+proc hop_chain {driver load} {
+  global block dbu regions hop_step hop_inset hop_count
+  lassign [$driver getAvgXY] - ax ay
+  lassign [$load getAvgXY] - bx by
+  set path [channel_path $regions $ax $ay $bx $by $hop_inset]
+  set length [path_length $path]
+  # Distances along the path, from the load back to the driver
+  set stops [list [expr {max($length - $hop_inset, $length / 2)}]]
+  for {set at [expr {[lindex $stops 0] - $hop_step}]} {$at > $hop_step / 2} {set at [expr {$at - $hop_step}]} {
+    lappend stops $at
+  }
+  if {[partition_pin $driver] && [lindex $stops end] > 4 * $hop_inset} {
+    lappend stops $hop_inset
+  }
+  set pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  set cell sg13g2_buf_4
+  set added 0
+  foreach at $stops {
+    lassign [path_point $path $at] x y
+    if {[region_of $regions $x $y] eq "partition"} continue
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hop_[incr hop_count] -net_name scan_hop_net_$hop_count]
+    set pins [get_pins -of_objects $buffer -filter "direction == input"]
+    set cell sg13g2_buf_8
+    incr added
+  }
+  return [list $added [expr {double($length) / $dbu}]]
+}
+# The placement's long-wire buffers on these hops go first, so that each
+# chain spans its whole hop.
+proc hop_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    set name [string map {[ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
-    lappend scan_in_buffers [insert_buffer -buffer_cell sg13g2_buf_2 \
-      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
-      -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_in]
+  }
+  return ""
+}
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+# The partitions' connected scan pins, as a list of pin name and instance terminal
+proc partition_scan_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxb_demod"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[string match scan_in* $pin] || [string match scan_out* $pin]} {
+        lappend pins $pin $iterm
+      }
+    }
+  }
+  return $pins
+}
+set wire_buffers_removed 0
+foreach {pin iterm} [partition_scan_pins $block] {
+  set net [$iterm getNet]
+  if {[string match scan_in* $pin]} {
+    while {[set driver [hop_net_driver $net]] ne "" && [single_load $net] ne ""
+           && [regexp {^wire\d+$} [[$driver getInst] getName]]} {
+      set net [bypass_buffer [$driver getInst]]
+      incr wire_buffers_removed
+    }
+  } else {
+    while {[set load [single_load $net]] ne "" && [regexp {^wire\d+$} [[$load getInst] getName]]} {
+      set net [bypass_buffer [$load getInst]]
+      incr wire_buffers_removed
+    }
   }
 }
-puts "partition scan_in buffers: [llength $scan_in_buffers]"
+puts "scan hops: $wire_buffers_removed long-wire buffers removed"
+
+set hop_count 0
+set hops {}
+foreach {pin iterm} [partition_scan_pins $block] {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[string match scan_in* $pin] && [$other isOutputSignal]} {
+      lappend hops $other $iterm
+    } elseif {[string match scan_out* $pin] && [$other isInputSignal] && ![partition_pin $other]} {
+      lappend hops $iterm $other
+    }
+  }
+}
+set hop_buffers 0
+foreach {driver load} $hops {
+  lassign [hop_chain $driver $load] added length
+  incr hop_buffers $added
+  puts [format "scan hop %s/%s to %s/%s: %.0f um, %d repeaters" [[$driver getInst] getName] \
+    [[$driver getMTerm] getName] [[$load getInst] getName] [[$load getMTerm] getName] $length $added]
+}
+puts "scan hops: [expr {[llength $hops] / 2}], $hop_buffers repeaters"
+if {[llength $hops] / 2 < 32} {
+  error "expected at least 32 scan hops into the partitions, found [expr {[llength $hops] / 2}]"
+}
 detailed_placement
 estimate_parasitics -placement
 

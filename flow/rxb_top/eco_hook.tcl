@@ -144,6 +144,126 @@ proc repair_electrical {} {
   puts "ECO electrical: $resized drivers sized up, $repeaters repeaters, $split nets split for fanout"
 }
 
+# Region trees
+# The hub drives one buffer per region, and the tree builder balanced the
+# regions' trees with its own estimates. Routed, their mean arrivals at slow
+# spread over 0.78 ns (run T13: west 3.641, east 4.098, north 4.035 and south
+# 4.420 ns), 11 of the builder's delay buffers stood ahead of the north
+# margin's tree, and the twiddle registers there missed setup into the west
+# strip by 0.172 ns. Only the extracted wires give these arrivals, so each
+# func round measures them here and moves every region's mean to the mean of
+# all the registers behind that hub output: a late region loses the delay
+# buffers in the single-fanout chain ahead of its buffer, and an early one
+# gets sg13g2_buf_8 cells there. New cells have no extracted wires yet, so the
+# next round measures again.
+
+# Registers clocked through a net, past buffers, inverters and clock gates
+proc clock_registers {net} {
+  set registers {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set name [$master getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $registers
+}
+
+# Latest arrival over the corners, in ns
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc balance_region_trees {} {
+  global block dbu
+  set tolerance 0.06
+  set step 0.12
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.+?)_(west|east|south|north|channel_west|channel_east|channel_south|channel_north|partition)_buffer\d*$} \
+        [$inst getName] -> hub region]} {
+      dict set groups $hub $region $inst
+    }
+  }
+  set removed 0
+  set added 0
+  dict for {hub regions} $groups {
+    set sum 0.0
+    set count 0
+    set means [dict create]
+    dict for {region inst} $regions {
+      set arrivals [lmap pin [clock_registers [[$inst findITerm X] getNet]] {late_arrival $pin}]
+      if {![llength $arrivals]} continue
+      dict set means $region [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
+      incr count [llength $arrivals]
+    }
+    if {$count == 0} continue
+    set target [expr {$sum / $count}]
+    dict for {region mean} $means {
+      set inst [dict get $regions $region]
+      set gap [expr {$mean - $target}]
+      set action ""
+      if {$gap > $tolerance} {
+        # Delay buffers upstream in the single-fanout chain, nearest first
+        set cut 0.0
+        set driver [$inst findITerm A]
+        while {$cut + $tolerance < $gap} {
+          set net [$driver getNet]
+          set source ""
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set source [$iterm getInst]
+            } else {
+              incr loads
+            }
+          }
+          if {$source eq "" || $loads != 1 || ![regexp {^(delaybuf_|region_delay_buffer)} [$source getName]]} break
+          set delay [expr {[late_arrival [get_pins [$source getName]/X]] - [late_arrival [get_pins [$source getName]/A]]}]
+          if {$cut + $delay > $gap + $tolerance} break
+          set driver [$source findITerm A]
+          bypass_buffer $source
+          set cut [expr {$cut + $delay}]
+          incr removed
+          set driver [$inst findITerm A]
+        }
+        set action [format "%.3f ns of delay buffers removed" $cut]
+      } elseif {$gap < -$tolerance} {
+        set count [expr {int(round(-$gap / $step))}]
+        set box [$inst getBBox]
+        for {set k 0} {$k < $count} {incr k} {
+          insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name region_delay_buffer -net_name region_delay
+        }
+        incr added $count
+        set action "$count sg13g2_buf_8 added"
+      }
+      puts [format "region tree %s %s: mean %.3f ns, target %.3f ns %s" $hub $region $mean $target $action]
+    }
+  }
+  puts "region trees: $removed delay buffers removed, $added added"
+}
+
 # No cell wider than the 10 um rows of the vertical channel
 set eco_barred_cells {sg13g2_buf_16 sg13g2_dfrbp_2}
 set_dont_use $eco_barred_cells
@@ -158,7 +278,10 @@ switch $eco_mode {
     # violations and took 0.04 ns of setup slack. Here the driver of a net
     # that misses is sized up where its family has a stronger cell, else the
     # net gets an sg13g2_buf_8 repeater halfway to its loads, and a net with
-    # too many loads gets one buffer for its farthest ones.
+    # too many loads gets one buffer for its farthest ones. The region trees
+    # are balanced first, so that repair sees the clocks that stay.
+    balance_region_trees
+    report_eco $reports/${eco_output}_regions.rpt
     repair_electrical
     report_eco $reports/${eco_output}_design.rpt
     # Setup by sizing alone, so that no new long wire comes in, then hold by
@@ -170,8 +293,11 @@ switch $eco_mode {
   default {
     # The scan shift crossings from adc_clk's to axil_clk's registers read
     # 0.16 ns less hold slack extracted than with placement estimates (run T8).
+    # In run T13 this round repaired u_adc_fifo/g_entry[1].data[5], and the
+    # routing after it left the path at -0.063 ns at fast: the margin in this
+    # last round is 0.06 ns.
     set clock_gates [get_cells -hier -filter "ref_name == sg13g2_slgcp_1" *]
     unset_dont_touch $clock_gates
-    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
   }
 }

@@ -72,3 +72,69 @@ proc region_near {regions x y reach} {
   }
   return partition
 }
+
+# A Manhattan path between two points that keeps to the margins and the
+# vertical channel: a point in the north or south margin first steps to its
+# lane, an inset into that margin; a path between the two margins runs down
+# the middle of the vertical channel. Other pairs take an L, horizontal first.
+# Points are in database units; the result includes both ends.
+proc channel_path {regions ax ay bx by inset} {
+  lassign [dict get $regions north] - north_y0
+  lassign [dict get $regions south] - - - south_y1
+  lassign [dict get $regions channel_north] channel_x0 - channel_x1
+  set channel_x [expr {($channel_x0 + $channel_x1) / 2}]
+  set reach [expr {$inset / 4}]
+  set lanes [dict create north [expr {$north_y0 + $inset}] south [expr {$south_y1 - $inset}]]
+  set a_region [region_near $regions $ax $ay $reach]
+  set b_region [region_near $regions $bx $by $reach]
+  if {![dict exists $lanes $a_region] || ![dict exists $lanes $b_region]} {
+    return [list [list $ax $ay] [list $bx $ay] [list $bx $by]]
+  }
+  set a_lane [dict get $lanes $a_region]
+  set b_lane [dict get $lanes $b_region]
+  if {$a_region eq $b_region} {
+    return [list [list $ax $ay] [list $ax $a_lane] [list $bx $a_lane] [list $bx $by]]
+  }
+  return [list [list $ax $ay] [list $ax $a_lane] [list $channel_x $a_lane] \
+    [list $channel_x $b_lane] [list $bx $b_lane] [list $bx $by]]
+}
+
+# Length of a Manhattan path, and the point at a distance along it
+proc path_length {path} {
+  set length 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+proc path_point {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $span} {
+      set t [expr {$span ? double($distance) / $span : 0.0}]
+      return [list [expr {round($x0 + $t * ($x1 - $x0))}] [expr {round($y0 + $t * ($y1 - $y0))}]]
+    }
+    set distance [expr {$distance - $span}]
+  }
+  return [lindex $path end]
+}
+
+# Removes a buffer from a single-fanout chain: its loads move to its input net, and any routing
+# of that net goes, since the net now reaches new pins. Returns the input net.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  return $input
+}
