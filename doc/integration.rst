@@ -594,6 +594,9 @@ Open items
 
 The top's whole signoff runs of T13 end with their slack check failing in both power variants, so
 the block is not signed off. Each item below has its row in ``signoff/pending`` or its run record.
+The figures are T13's. The flow that follows T13 (run T14) repeats the scan hops along the
+channels and balances the region clock trees in the ECO. At global route it had setup at
+-0.008 ns and hold at -0.098 ns, but it has not been routed to its end or signed off.
 
 .. list-table::
    :header-rows: 1

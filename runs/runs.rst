@@ -3,7 +3,8 @@ Runs
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
 R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
-top is T13, built around R6, whose recorded runs end with the slack check failing. Partition runs are named P
+top with sign-off runs is T13, built around R6, whose recorded runs end with the slack check
+failing. T14 reached detailed routing and was lost before its ECO. Partition runs are named P
 while they stop at placement and R once they are routed, and top runs are named T. Each series
 is numbered in the order of its runs.
 
@@ -277,6 +278,17 @@ are added at the end.
      - 656,900 um², 68.7%
      - FAIL in both variants (slack; electrical passes, its row was still listed)
      - :doc:`route_top_t13`
+   * - T14
+     - ``rxb_top``
+     - from placement to detailed routing around R6; the build was lost before the ECO
+     - -0.008 (global route)
+     - 
+     - -0.098 (global route)
+     - 0
+     - 
+     - 
+     - not run
+     - :doc:`route_top_t14`
 
 Reading the table
 -----------------
@@ -325,3 +337,4 @@ Records
    route_top_t11
    route_top_t12
    route_top_t13
+   route_top_t14

@@ -74,6 +74,13 @@ the integration notes (`doc/integration.rst`, section "Open items") say what eac
 chip. T13 makes all twelve supply taps reachable from the chip's ring on TopMetal2 (in T12 six lay
 behind a strap of the other net).
 
+The top's flow on main has moved on from T13's. Commit 656f520 gives each partition scan hop a
+repeater chain along the channels, and makes each ECO round balance the region clock trees on
+their routed arrivals. At global route these changes took setup from -0.263 ns to -0.008 ns and
+hold from -0.365 ns to -0.098 ns, with no overflow (run T14, `runs/route_top_t14.rst`). T14 was
+lost with its machine during detailed routing, before its ECO, so nothing after global route has
+been measured. The table above stays T13's, and a `make signoff` on main builds T14.
+
 RTL freeze is declared at commit 6edddf8. One RTL change has been made since: the carrier's two
 internal loop assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d),
 because T8's scan shift run drove the partitions' RTL with random scan data and fired the first
