@@ -624,8 +624,10 @@ channels and balances the region clock trees in the ECO. At global route it had 
        endpoint.
      - A shift at the fast corner may lose the bit that this flop shifts on.
    * - Mutants at a release (signoff)
-     - Run T13: the design's own testbench catches 25 of 30 drawn mutants against 26, 26 with
-       the coupling-fault bench, control 19 of 20. The partition's catches 27 of 30.
+     - The ``signoff`` mutants run of ``make test`` on commit 656f520: the design's own testbench
+       catches 26 of 30 drawn mutants against 26, control 19 of 20 (T13: 25 of 30). The
+       partition's catches 27 of 30. The survivors are listed with the tests tried in
+       *Busiaro-RXB specification*, section "Verification".
      - None on the layout. It is a verification gap.
    * - Test patterns
      - None generated. The scan chains are shown to shift on the final netlists (T13 with R6), and

@@ -522,6 +522,22 @@ partition's ``MBIST_STATUS``. It binds into the SRAM model, which the design's o
 not do, so it counts for coverage and mutants only, since a release counts the design's own
 testbench alone.
 
+Five of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
+run of ``make test`` on commit 656f520: 26 of 30 caught, 19 of 20 in control logic). No run
+was dropped or weakened because of them, and the design is not changed to remove them:
+
+- 5, bit 10 of partition 0's ``FRAMES_OK`` counter stuck at 0. The bit first sets at the
+  1,024th good frame, about 42 million cycles of traffic, and no run of the bench is that long.
+- 16, the ``FETCH`` state's decode inverted in the logic of ``u_axis_out.release_pointer``. The
+  stream's fetch of a frame starts only after the last beat of the one before, and no port
+  sequence found puts the release and the fetch in the same cycle. This rests on reading the
+  RTL: the mutant has not been shown to be equivalent.
+- 2, 12 and 97, registers whose reset is removed (``total_valid`` in the correlator bank,
+  ``fcs_good`` of a header in the PSDU store, ``sym_valid`` in the SFD search). ``reset_core``
+  checks the outputs in the first cycle after each reset ends and the bist run after the
+  partitions' reset. Reading the RTL, each stale value is written over before any output uses
+  it, but that has not been shown by a proof.
+
 The rest is checked by our own scripts on the final netlist and layout: a scan shift simulation
 through all chains, the chain count and length, a four-state simulation in which no control output
 is unknown after reset, flat timing of the whole hierarchy in all modes, the BIST simulation,

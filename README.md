@@ -50,8 +50,8 @@ reports behind each figure.
 | Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T13 |
 | Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T13 |
 | Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T13 |
-| Line and branch coverage | 90% each | partition 98.3% of lines and 97.7% of branches; top 98.3% and 97.9% by its own bench | R6, T13 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20 by its own bench; top 26 of 30 and 19 of 20 with the coupling-fault bench, 25 of 30 by its own bench | R6, T13 |
+| Line and branch coverage | 90% each | partition 98.3% of lines and 97.7% of branches; top 98.6% and 98.1% by its own bench | R6; top: `make test` on commit 656f520 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20 by its own bench; top 26 of 30 and 19 of 20 by its own bench (T13: 25 of 30) | R6; top: the `signoff` mutants run of `make test` on commit 656f520 |
 | Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T13: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
