@@ -75,6 +75,14 @@ north and east regions are late and the west early. The east region has no delay
 of its region buffer to remove, so a late east region can only be met by delaying the others.
 That session did not route its changes, and nothing from it is in T13's figures.
 
+Rebuild on the replacement machine
+----------------------------------
+
+The partition was rebuilt from its sources on commit 656f520 at 4 threads, and its logs repeat
+R6's: 1,906,516 um of wire at global route, 6,529 violations after the detailed router's first
+pass, and 1.298 m of wire at the end. The top's rebuild was started from synthesis after it, and
+had not reached global routing when this record was written, so it gives no figure here.
+
 What is left
 ------------
 

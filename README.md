@@ -99,7 +99,10 @@ RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
 checks, the scan shift simulation of the partition, and `signoff run --early` on both levels. It
 closes with a line `N passed, N failed`, and a test whose name stands in `signoff/pending` is
-reported as a listed miss.
+reported as a listed miss. On commit 656f520, `.ci/run` from a clean clone with an empty HOME
+took 48.7 minutes at `CI_THREADS=6`, with the partition's flow running beside it. Its longest
+steps were the top's `signoff` subset (1,334 s, most of it mutants), the partition's (798 s) and
+the partition's flow (222 s). That is still more than the aim of 20 minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
