@@ -5,9 +5,11 @@ Busiaro-RXB integration notes
 demodulator partitions and nine SRAMs. It needs three functional clocks, three resets, a 1.2 V
 supply from the chip's ring at twelve TopMetal2 taps, and the test pins routed to the tester.
 Ports, registers and formats are defined in *Busiaro-RXB interface*. The block as built now is
-the top's run T13 with the partition's run R6 inside. Each figure below names the run that
-measured it, and a few come from T12, the run before T13, where they were not measured again.
-The block is not signed off yet, and section "Open items" lists what is missing.
+the top's run T14 with the partition's run R6 inside. Each figure below names the run that
+measured it, and some come from T12 or T13, the runs before T14, where they were not measured
+again. Both levels pass ``signoff`` (SIGNOFF PASS in both power variants), but flat timing of the
+whole hierarchy misses two port budgets, and section "Open items" lists that and what else is
+missing.
 
 Placement
 ---------
@@ -86,13 +88,13 @@ power against 0.8%. The signoff runs fed the grid at the twelve taps.
    :header-rows: 1
 
    * - Workload
-     - Top (T13)
+     - Top (T14)
      - Partition (R6)
      - Sum, times 1.25
-   * - func, 149.2 mW (top)
-     - 0.698% VDD, 0.659% VSS
+   * - func, 149.3 mW (top)
+     - 0.658% VDD, 0.659% VSS
      - 0.251% VDD, 0.268% VSS
-     - 1.19% VDD, 1.16% VSS
+     - 1.14% VDD, 1.16% VSS
    * - shift, 124.4 mW (top)
      - 0.575% VDD, 0.571% VSS
      - 0.095% VDD, 0.104% VSS
@@ -170,7 +172,9 @@ pointers and puts no constraint on the phase of ``adc_clk``.
 The chip should balance its tree to the block's insertion delay. The port budgets count from the
 mean arrival of each clock at the block's registers, so the block assumes that the chip's
 registers on the other side of a port are clocked at that same moment. The arrivals that signoff
-measured on T13 are:
+measured on T13 are below. T14's ECO moved the top's region trees (see the run record of T14),
+and this table was not measured again on it: in a flat OpenSTA session on T14 at slow, ``clk``
+reaches the top's own registers at 4.130 ns on average and the partitions' registers at 4.854 ns.
 
 .. list-table:: Mean clock arrival at the block's registers after the clock pin, in ns (T13)
    :header-rows: 1
@@ -425,8 +429,8 @@ The ``capture`` mode was timed with all three functional clocks
 at their own periods and the crossings bounded as in ``func``, so patterns should not rely on a
 capture across the asynchronous ``adc_clk`` crossing. The project has generated no test patterns.
 The only scan simulation is the shift flush on the final netlists (``make shift-final``), which
-shifts a random stream through all eight channels and compares ``scan_out`` (T13 with R6: 6,148
-cycles, 24,746 bits compared, none wrong).
+shifts a random stream through all eight channels and compares ``scan_out`` (T14 with R6, in the ``make signoff``
+of commit 6d8bf18: 6,148 cycles, 24,746 bits compared, none wrong).
 
 Memory BIST
 ^^^^^^^^^^^
@@ -438,7 +442,7 @@ needs the functional clocks running, ``test_mode`` and ``scan_en`` low, and ``rs
    in reset from at most six ``clk`` cycles later. ``STATUS.MBIST_RUNNING`` reads 1 from three
    cycles after ``mbist_en`` rises.
 #. Wait for ``mbist_done``. The 512-word banks take longest at 10 accesses a word, so it rises about
-   5,130 cycles (44 us) after ``mbist_en`` (5,131 on the final netlists of T13 and R6).
+   5,130 cycles (44 us) after ``mbist_en`` (5,131 on the final netlists of T14 and R6).
 #. Read ``mbist_fail`` with ``mbist_done`` high. It is 1 if any read miscompared in any SRAM, and
    the BIST simulation checks that it never rises before ``mbist_done``. The same bits are
    ``STATUS.MBIST_DONE`` and ``STATUS.MBIST_FAIL``. Each partition's ``MBIST_STATUS`` (address
@@ -504,7 +508,7 @@ Views
    * - SDC, one per mode
      - The block's own constraints for ``func``, ``shift``, ``capture`` and ``bist``
 
-The LEF and Liberty files are written by ``make abstract-top`` from T13's routed database, each
+The LEF and Liberty files are written by ``make abstract-top`` from T14's routed database, each
 corner in a session of its own with the extraction scaled to that corner as signoff scales it. The
 partition's views, which the top read while it was built, were written the same way from R6's
 routed database.
@@ -519,8 +523,8 @@ What the abstract views leave out or fold in:
   mode.
 - ``write_timing_model`` leaves the OCV derates out of the setup and hold constraints that it writes
   for an input. ``flow/abstract.tcl`` raises each input's constraints by what the derates take from
-  that input's worst slack, so the derates are folded into them. On T13 it raised 143 input
-  constraints, by up to 0.597 ns at slow, 0.367 ns at typical and 0.239 ns at fast.
+  that input's worst slack, so the derates are folded into them. On T14 it raised 143 input
+  constraints, by up to 0.616 ns at slow, 0.379 ns at typical and 0.249 ns at fast.
 - The reset inputs have only a setup arc on their own clock, from the bound on their release, and no
   hold arc.
 - The constraints in the timing models are scalar, so they do not follow the slew of the chip's wire
@@ -592,11 +596,10 @@ What to connect
 Open items
 ----------
 
-The top's whole signoff runs of T13 end with their slack check failing in both power variants, so
-the block is not signed off. Each item below has its row in ``signoff/pending`` or its run record.
-The figures are T13's. The flow that follows T13 (run T14) repeats the scan hops along the
-channels and balances the region clock trees in the ECO. At global route it had setup at
--0.008 ns and hold at -0.098 ns, but it has not been routed to its end or signed off.
+Both levels pass ``signoff``: R6's and T14's whole runs end SIGNOFF PASS in both power variants.
+The closure is still incomplete, because flat timing of the whole hierarchy misses two port
+budgets. Each item below has its row in ``signoff/pending`` or its run record, and its figures
+are T14's where not named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -604,33 +607,26 @@ channels and balances the region clock trees in the ECO. At global route it had 
    * - Item
      - Figure
      - What it means for the chip
-   * - Setup inside the top (signoff slack)
-     - Run T13: -0.172 ns at slow in func, capture and bist, from the FFT's twiddle registers in
-       the north margin to the multiplier registers in the west strip (3 endpoints, -0.310 ns in
-       all). The top's region clock trees reach their registers at means that spread over 0.78 ns
-       once routed.
-     - The block does not meet 117.5 MHz at the slow corner on this path until the trees are
-       balanced again.
-   * - Scan hop into ``u_demod2`` (signoff slack, flat timing)
-     - Run T13: -0.120 ns at slow in func against the partition's view, -0.036 ns in the flat
-       session, on the hop from ``u_demod1``'s last lockup latch to ``u_demod2/scan_in[5]``.
-     - The hop carries nothing while ``scan_en`` is low. In shift it passes with 1.5 ns to spare.
-   * - ``scan_out`` output budget (signoff slack)
-     - Run T13: -0.101 ns at slow in func, capture and bist at ``scan_out[6]`` from ``u_demod3``
-       through the port buffer that T13 added (2 ports, -0.193 ns in all).
-     - The budget holds in shift, where ``scan_out`` is used. In func the port carries nothing.
-   * - Shift hold (signoff slack, flat timing)
-     - Run T13: -0.063 ns at fast in shift at ``u_adc_fifo/g_entry[1].data[5]`` (SCD), one
-       endpoint.
-     - A shift at the fast corner may lose the bit that this flop shifts on.
+   * - Flat timing of the port budgets (own check, ``make flat-timing``)
+     - Run T14 with R6: setup -0.228 ns at slow in func, capture and bist from ``scan_in[5]`` into
+       the top's first scan flop ``u_arbiter/g_skid[3].u_skid/count[2]`` (SCD), and output hold
+       -0.018 ns at fast at ``m_axis_tdata[5]`` with more ``m_axis_tdata`` bits behind it. The
+       top's own signoff timing passes both (+0.360 ns and +0.233 ns). The budgets count from the
+       mean arrival of ``clk`` at the registers, which is 4.130 ns at the top's registers and
+       4.854 ns at the partitions' in the flat session at slow. The top's trees are balanced to
+       the top's registers only, and ``scan_in[5]`` carries 3.1 ns of hold buffers that sign-off
+       does not need. Shift passes (setup +0.744 ns, hold +0.023 ns at fast).
+     - If the chip clocks its side of the ports to the mean over all the block's registers, a
+       ``scan_in`` bit in func and the ``m_axis_tdata`` hold have no margin left; the chip's
+       registers at the stream should then be clocked no later than the top's own mean (4.130 ns
+       after the pin at slow on T14, in the flat session). ``scan_in`` carries nothing while ``scan_en`` is low.
    * - Mutants at a release (signoff)
-     - The ``signoff`` mutants run of ``make test`` on commit 656f520: the design's own testbench
-       catches 26 of 30 drawn mutants against 26, control 19 of 20 (T13: 25 of 30). The
-       partition's catches 27 of 30. The survivors are listed with the tests tried in
-       *Busiaro-RXB specification*, section "Verification".
+     - T14's whole signoff runs: the design's own testbench catches 26 of 30 drawn mutants against
+       26, control 19 of 20, with no margin left. The partition's catches 27 of 30. The survivors
+       are listed with the tests tried in *Busiaro-RXB specification*, section "Verification".
      - None on the layout. It is a verification gap.
    * - Test patterns
-     - None generated. The scan chains are shown to shift on the final netlists (T13 with R6), and
+     - None generated. The scan chains are shown to shift on the final netlists (T14 with R6), and
        no capture has been simulated.
      - The chip's pattern generation starts from the netlist and the modes above.
    * - Clock tree path values in the timing models

@@ -1,14 +1,17 @@
 Top with repeated scan hops and region trees balanced in the ECO (T14)
 =====================================================================
 
-T14 builds ``rxb_top`` around R6 from T13's placement, with two changes that answer T13's
-sign-off report. It reached detailed routing and was then cut off: the machine it ran on was
-replaced, and its build folder went with it before the ECO had run. Its figures below are those
-of the flow's logs and of own STA sessions on its global-route database, read before the build
-was lost. None of its stages after global routing has a figure, and it has no sign-off run. The
-flow of commit 656f520 is T14's, with one change that does not alter what the flow builds: the
-buffer-removal procedure, once in the CTS hook and once in the ECO hook, is now one procedure
-shared by both.
+T14 builds ``rxb_top`` around R6 with two changes that answer T13's sign-off report. Its first
+build reached detailed routing and was lost with its machine before the ECO. It was built again
+from the sources of commit c879fbd (the flow of commit 656f520), with ``make gds-demod
+abstract-demod`` at 4 threads and then ``make gds-top abstract-top`` at 8 threads, and that
+build went through the ECO, the final stages and whole sign-off runs. Its global-route figures
+repeat the first build's exactly. The flow of 656f520 differs from the first build's in one
+procedure that does not alter what the flow builds: the buffer removal, once in the CTS hook and
+once in the ECO hook, is now one procedure shared by both.
+
+T14 is the first top whose whole ``signoff`` runs end **SIGNOFF PASS**, in both power
+variants. Flat timing of the whole hierarchy still fails (see "Own checks").
 
 Changes
 -------
@@ -34,9 +37,10 @@ Changes
 Clock tree and global route
 ---------------------------
 
-The clock tree came out as T13's, since the hooks' clock-tree steps did not change: the mean arrival of ``clk``
-is 4.018 ns at slow, and the partitions' about 2.74 ns. Global routing ended with no overflow.
-After repair at global route (own STA on the global-route database):
+The clock tree came out as T13's, since the hooks' clock-tree steps did not change: the mean
+arrival of ``clk`` is 4.018 ns at slow, and the partitions' about 2.74 ns. Global routing ended
+with no overflow, at 12.09% of the resources and 3.49 m of wire, and its repair added two region
+repeaters. After repair at global route (the flow's own STA on estimated wires):
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +61,161 @@ After repair at global route (own STA on the global-route database):
      - FFT twiddle registers to the multiplier
      - the ``scan_out[*]`` output budgets, -0.008 to +0.17 ns
 
-The ``scan_out`` budgets are now the worst setup paths. The partition's clock reaches its
-registers at 2.892 ns, and clock to ``scan_out`` takes 2.477 ns. The hop chain takes 0.71 ns for
-935 um, and the reference register's clock (in ``u_axis_out``) arrives at 4.194 ns. The
-twiddle-to-multiplier path is no longer among the worst at global route, but the ECO's region
-balance, which acts on the routed arrivals, has not run on T14. The input of the CTS delay buffer
-``delaybuf_19_clk`` had 2.21 ns of slew at global route, which the ECO's repair of clock nets is
-there to mend.
+The detailed router ended with 0 violations and 2.77 m of wire. Three antenna rounds found 98, 10
+and 3 nets and put in 152, 17 and 3 diodes.
+
+ECO
+---
+
+Each round reads its own extraction scaled to sign-off's corners (``5_eco_func*.rpt`` and
+``5_eco_*.rpt`` of the build, and the rounds' logs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Region trees (mean arrival of the ``clk_top`` registers at slow, target)
+     - Repair
+     - After, in the same session
+   * - func 1
+     - setup -0.128 ns, hold -0.175 ns
+     - east 4.260 ns, north 4.284 ns, south 3.882 ns, west 3.874 ns, target 4.041 ns: 0.211 ns of
+       delay buffers removed ahead of the north margin, one ``sg13g2_buf_8`` added ahead of south
+       and of west; the east region has no delay buffer to remove
+     - 42 drivers sized up, 10 repeaters, 5 nets split for fanout; setup sizing; hold buffers
+     - setup +0.093 ns, hold +0.031 ns
+   * - func 2
+     - setup -0.029 ns, hold -0.009 ns
+     - east 4.254 ns, north 4.080 ns, south 4.023 ns, west 3.971 ns, target 4.073 ns: one
+       ``sg13g2_buf_8`` ahead of west
+     - 2 drivers sized up, 2 repeaters, 1 net split
+     - setup +0.012 ns, hold +0.041 ns
+   * - shift
+     - hold -0.085 ns
+     - not run in shift
+     - hold buffers to +0.06 ns (8 new cells)
+     - hold +0.061 ns
+
+So the balance brought the regions from a spread of 0.41 ns to 0.28 ns. The east region stays
+the latest, as in the scratch session on T13 below. The flow's own report of the final database
+(nominal extraction) reads setup +0.103 ns and hold +0.068 ns. It also lists
+``u_adc_reset_sync/_7_/Y`` at a fanout of 9 against 8: the split of the second round left it 8
+loads, and the router's antenna repair then added a diode to the net. Sign-off counts antenna
+diodes as capacitance and not as fanout, and reads 7 there.
+
+Sign-off of T14
+---------------
+
+``signoff run signoff/rxb_top.toml -j 4 --record`` (func, with the workload) and the same with
+``-D variant=shift -D workload=test=scan_shift`` (shift, with the scan shift run), side by side
+on this build, with the sources of commit 6d8bf18 and R6 rebuilt inside. Both end **SIGNOFF
+PASS**: 30 checks pass, and frozen, rebuilt, faults and record have nothing to judge. A first
+pair of runs on commit c879fbd found every slack item passing, and failed its slack check only
+because ``signoff/pending`` still listed the top's slack. They were stopped there, the row was
+removed (commit 6d8bf18) and the runs were started again. The partition's runs on the same build,
+made on commit c879fbd before that change, end SIGNOFF PASS in both variants, as R6's did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T13
+     - T14
+   * - slack, setup at slow
+     - **-0.172 ns** (func, capture, bist), output setup **-0.101 ns** at ``scan_out[6]``
+     - +0.108 ns (func, capture, bist; the multiplier path from ``u_fft/u_stage2`` to
+       ``u_multiply/partial_low_ir[18]``), output setup +0.137 ns at ``scan_out[1]``; +0.873 ns
+       in shift
+   * - slack, hold
+     - +0.032 ns in func at fast, **-0.063 ns** in shift at fast
+     - +0.061 ns in func, capture and bist at fast (``u_axis_out/fifo_count[0]``, SCD); +0.024 ns
+       in shift at fast (``u_adc_fifo/g_entry[1].data[5]``, SCD)
+   * - scan hop into ``u_demod2``
+     - -0.120 ns at slow in func
+     - passes; the worst hop at fast is ``u_demod1/scan_out[2]`` to ``u_demod2/scan_in[2]`` at
+       +2.484 ns
+   * - electrical
+     - passes (its old row failed the run)
+     - passes: worst slew 0.564 ns against 0.595 ns at an SRAM address pin, fanout 7 of 8, every
+       switching port buffered
+   * - clocks
+     - passes
+     - passes; port skew of ``clk`` 0.261 ns at slow against 0.5 ns
+   * - drc, lvs, routing
+     - passes, 0 markers
+     - passes: 862 KLayout rules, 0 markers; LVS compares 216,798 instances and 38,371 nets with
+       no fault; 0 router violations
+   * - power
+     - 149.2 mW (func), 124.4 mW (shift)
+     - 149.3 mW (func), 124.4 mW (shift)
+   * - IR
+     - 0.70% VDD, 0.66% VSS (func); 0.57% (shift)
+     - 0.658% VDD and 0.659% VSS (7.9 mV, func); 0.575% VDD and 0.571% VSS (shift)
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30 (86.7%, the same by the design's own bench), control 19 of 20
+   * - coverage
+     - 98.6% lines, 98.1% branches
+     - 98.6% lines, 98.1% branches (98.5% and 98.0% by the design's own bench)
+   * - wire, cells
+     - 2.79 m, 656,900 um²
+     - 2.77 m, 659,957 um² of standard cells
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Hold buffers (``make check-hold-share``)
+     - top 1.94% of the standard-cell area (784 cells: 780 delay cells and 4 ``sg13g2_buf_2``);
+       partition 0.88% (344 delay cells)
+   * - Floorplan (``make check-floorplan``)
+     - passes at both levels
+   * - Chains (``make check-chains``)
+     - passes: partition 8 x 604 to 605 flops, top 8 x 637 to 638
+   * - Shift edges (``make check-shift-edges``, on the top's extracted corners)
+     - passes: at least 6.560 ns apart at slow, 7.102 ns at typical, 7.371 ns at fast (T13:
+       6.235, 6.898 and 7.261 ns)
+   * - IR sum (``make check-ir-sum``)
+     - passes: 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift, at 1.25 times
+       the power against 2%
+   * - Flat timing (``make flat-timing-mode`` for each mode and ``flat-timing-check``, each
+       level's extracted corners from its signoff run)
+     - **fails**: func, capture and bist setup -0.228 ns at slow, hold -0.018 ns at fast; shift
+       passes (setup +0.744 ns at slow, hold +0.023 ns at fast)
+
+The scan shift on the final netlists and the memory BIST on the final netlists were run by the
+``make signoff`` of the release build (see the README), not on this build by hand.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat session's setup miss is the path from ``scan_in[5]`` into the top's first scan flop,
+``u_arbiter/g_skid[3].u_skid/count[2]`` (SCD), which the top's own sign-off timing passes at
++0.360 ns. Its hold miss is the output hold of ``m_axis_tdata[5]`` at fast (+0.233 ns in the top's
+own timing), with more ``m_axis_tdata`` bits behind it. Both are port budgets, and both launch or
+capture against the budget's reference, the mean arrival of ``clk`` at the registers. In the
+top's own timing that mean counts only the top's registers, since the partitions are timing
+views. In the flat session it counts all of them. An own STA session on this build, flat at slow
+in func, read the mean arrival of ``clk`` as 4.130 ns at the top's 4,685 registers and 4.854 ns
+at the partitions' 19,736 registers, 4.715 ns over all. So the partitions' registers are clocked
+0.72 ns later than the top's, and the flat budgets start about 0.59 ns later than the top's own.
+The top's trees are balanced to its own registers (the ECO's region balance aims at their
+weighted mean), not to the partitions' registers behind each boundary.
+
+The ``scan_in[5]`` path also carries five hold buffers (``sg13g2_dlygate4sd3_1``, 3.1 ns). They
+came from global route's hold repair in func, which read -1.125 ns of hold at that flop, while
+sign-off reads +3.1 ns of hold slack there in every mode. So they are left over from a repair
+that estimated wires, and they are what turns the later reference into a setup miss.
+
+Not tried in this run: aiming the region balance at the partitions' register arrival (each
+partition's clock pin arrival plus the view's latency), and removing hold buffers whose slack
+sign-off reads far above the margin. Either changes the routed database and needs a new ECO and
+sign-off.
 
 Region balance tried on T13
 ---------------------------
@@ -74,19 +226,3 @@ it took about 10 s. The measured mean arrivals of the ``clk_top`` registers were
 north and east regions are late and the west early. The east region has no delay buffer ahead
 of its region buffer to remove, so a late east region can only be met by delaying the others.
 That session did not route its changes, and nothing from it is in T13's figures.
-
-Rebuild on the replacement machine
-----------------------------------
-
-The partition was rebuilt from its sources on commit 656f520 at 4 threads, and its logs repeat
-R6's: 1,906,516 um of wire at global route, 6,529 violations after the detailed router's first
-pass, and 1.298 m of wire at the end. The top's rebuild was started from synthesis after it, and
-had not reached global routing when this record was written, so it gives no figure here.
-
-What is left
-------------
-
-T14 is to be rebuilt to GDS on commit 656f520 or later. Then come its ECO rounds and the whole
-sign-off runs in both variants, with the own checks. Its regions report will show whether the
-balance brings the routed arrivals within 0.06 ns of each other. Until then the top's figures in
-the README are T13's.

@@ -3,10 +3,10 @@ Runs
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
 R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
-top with sign-off runs is T13, built around R6, whose recorded runs end with the slack check
-failing. T14 reached detailed routing and was lost before its ECO. Partition runs are named P
-while they stop at placement and R once they are routed, and top runs are named T. Each series
-is numbered in the order of its runs.
+top is T14, built around R6, whose recorded runs end SIGNOFF PASS in both power variants; flat
+timing of the whole hierarchy still fails on it. Partition runs are named P while they stop at
+placement and R once they are routed, and top runs are named T. Each series is numbered in the
+order of its runs.
 
 The table holds every run of the flow that decided something, failed ones included. New runs
 are added at the end.
@@ -280,14 +280,14 @@ are added at the end.
      - :doc:`route_top_t13`
    * - T14
      - ``rxb_top``
-     - from placement to detailed routing around R6; the build was lost before the ECO
-     - -0.008 (global route)
-     - 
-     - -0.098 (global route)
+     - from placement to GDS around R6 (rebuilt), whole sign-off
+     - +0.108 (func, capture, bist)
      - 0
-     - 
-     - 
-     - not run
+     - +0.024 (shift); func +0.061
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 659,957 um²
+     - PASS in both variants; flat timing fails (-0.228 setup, -0.018 hold)
      - :doc:`route_top_t14`
 
 Reading the table
@@ -315,7 +315,8 @@ R1 was routed from P4's stitched placement, and T7 from T6's database with the p
 R2. R3 fixed the partition outline, R4 put the freeze RTL inside it, and R5 is R4 after the ECO
 stage. T8 and T9 read R4's partition views, and R5's from T8's final stage on, since the two
 abstracts are identical. R6 rebuilt the partition after the carrier's loop assertions were guarded
-by test mode, and T10 to T13 were all built around R6. T13 rebuilt the top from its power grid.
+by test mode, and T10 to T14 were all built around R6. T13 rebuilt the top from its power grid, and
+T14 from placement, with R6 rebuilt from the same sources on a new machine.
 
 Records
 -------
