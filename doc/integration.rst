@@ -614,8 +614,8 @@ are T14's where not named otherwise.
        top's own signoff timing passes both (+0.360 ns and +0.233 ns). The budgets count from the
        mean arrival of ``clk`` at the registers, which is 4.130 ns at the top's registers and
        4.854 ns at the partitions' in the flat session at slow. The top's trees are balanced to
-       the top's registers only, and ``scan_in[5]`` carries 3.1 ns of hold buffers that sign-off
-       does not need. Shift passes (setup +0.744 ns, hold +0.023 ns at fast).
+       the top's registers only, and ``scan_in[5]`` carries five hold buffers (3.1 ns at slow),
+       more than its hold needs (+1.27 ns of hold slack at fast). Shift passes (setup +0.744 ns, hold +0.023 ns at fast).
      - If the chip clocks its side of the ports to the mean over all the block's registers, a
        ``scan_in`` bit in func and the ``m_axis_tdata`` hold have no margin left; the chip's
        registers at the stream should then be clocked no later than the top's own mean (4.130 ns

@@ -115,6 +115,8 @@ pair of runs on commit c879fbd found every slack item passing, and failed its sl
 because ``signoff/pending`` still listed the top's slack. They were stopped there, the row was
 removed (commit 6d8bf18) and the runs were started again. The partition's runs on the same build,
 made on commit c879fbd before that change, end SIGNOFF PASS in both variants, as R6's did.
+``signoff run signoff/rxb_top.toml -j 4 --release`` on this build, with the sources of commit
+6d8bf18, ends **SIGNOFF PASS** with 31 checks (its mutants: 26 of 30 by the design's own bench).
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +190,10 @@ Own checks
      - **fails**: func, capture and bist setup -0.228 ns at slow, hold -0.018 ns at fast; shift
        passes (setup +0.744 ns at slow, hold +0.023 ns at fast)
 
-The scan shift on the final netlists and the memory BIST on the final netlists were run by the
-``make signoff`` of the release build (see the README), not on this build by hand.
+The scan shift on the final netlists (``make shift-final``: 5,101 bits through the partition and
+24,746 through the assembled top, none wrong) and the memory BIST on the final netlists (``make
+bist-gates``: all nine SRAMs pass, a stuck bit in each is reported) pass on this build, and
+passed again in the ``make signoff`` of commit 6d8bf18 from a clean clone (see the README).
 
 Flat timing
 ~~~~~~~~~~~
@@ -208,9 +212,10 @@ The top's trees are balanced to its own registers (the ECO's region balance aims
 weighted mean), not to the partitions' registers behind each boundary.
 
 The ``scan_in[5]`` path also carries five hold buffers (``sg13g2_dlygate4sd3_1``, 3.1 ns). They
-came from global route's hold repair in func, which read -1.125 ns of hold at that flop, while
-sign-off reads +3.1 ns of hold slack there in every mode. So they are left over from a repair
-that estimated wires, and they are what turns the later reference into a setup miss.
+first appear in the route stage's database, whose only hold repair is global route's in func; that
+repair read -1.125 ns of hold at this flop on estimated wires. Sign-off reads +3.10 ns of hold
+slack there at slow and +1.27 ns at fast in func, so the path carries more delay than its hold
+needs, and that delay is what turns the later flat reference into a setup miss.
 
 Not tried in this run: aiming the region balance at the partitions' register arrival (each
 partition's clock pin arrival plus the view's latency), and removing hold buffers whose slack

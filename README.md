@@ -62,7 +62,8 @@ records under `runs/` (`runs/route_top_t14.rst` for T14) give the reports behind
 **Both levels pass `signoff`.** R6's whole `signoff` runs end SIGNOFF PASS in both power variants
 (func with the workload, shift with the scan shift run), and `signoff run --release` on it ends
 SIGNOFF PASS. T14's whole runs of the top end SIGNOFF PASS in both variants as well, with 30
-checks passing.
+checks passing, and `signoff run --release` on T14 ends SIGNOFF PASS with 31. `make handoff` on
+this build collects its package (94 files).
 
 **Flat timing of the whole hierarchy fails**, so the closure is not complete. The flat session
 misses setup by 0.228 ns at slow from `scan_in[5]` into the top's first scan flop, and output hold
@@ -70,8 +71,9 @@ by 0.018 ns at fast at `m_axis_tdata[5]`, in func, capture and bist. Both are po
 count from the mean arrival of `clk` at the registers. That mean is 4.130 ns over the top's own
 registers and 4.854 ns over the partitions' (flat, at slow), so the flat budgets start later than
 the top's own. The top's region trees are balanced to the top's registers, not to the partitions'
-registers behind each boundary, and the `scan_in[5]` path carries 3.1 ns of hold buffers that
-global route's repair added and that sign-off does not need. The item stands with its figures in
+registers behind each boundary, and the `scan_in[5]` path carries five hold buffers (3.1 ns at
+slow) from the route stage, more than its hold needs (sign-off reads +1.27 ns of hold slack there
+at fast). The item stands with its figures in
 `signoff/pending` and in the integration notes (`doc/integration.rst`, section "Open items").
 
 T14 gives each partition scan hop a repeater chain along the channels and makes each ECO round
@@ -99,7 +101,8 @@ closes with a line `N passed, N failed`, and a test whose name stands in `signof
 reported as a listed miss. On commit 656f520, `.ci/run` from a clean clone with an empty HOME
 took 48.7 minutes at `CI_THREADS=6` on this machine, with the partition's flow running beside it.
 Its longest steps were the top's `signoff` subset (1,334 s, most of it mutants), the partition's
-(798 s) and the partition's flow (222 s). The CI run that landed commit c879fbd took 1,411 s.
+(798 s) and the partition's flow (222 s). The CI run that landed commit c879fbd took 1,411 s, and a local `.ci/run` of commit 4687931
+took 1,907 s at `CI_THREADS=6` beside the sign-off runs (16 passed, 0 failed).
 Both are more than the aim of 20 minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
@@ -140,6 +143,7 @@ and rebuilt both levels to netlists, DEF and views byte-identical to the build w
 are recorded above; its floorplan, chain, hold-share, scan-shift (stitched and final netlists)
 and memory BIST steps passed, and the session ended before its sign-off runs and flat timing
 had finished, so it did not run to its end. `signoff run --release` ended SIGNOFF PASS on the
-partition in that clone; on the top it has not ended (see its run record). When 1.0 is cut, its flat timing stays open as listed
-under "Status", unless it is closed first. `make handoff` collects the package that a release
+partition in that clone, and on the top on the by-hand build of the same sources, whose
+databases are byte-identical to the clone's. When 1.0 is cut, its flat timing stays open as
+listed under "Status", unless it is closed first. `make handoff` collects the package that a release
 hands over (described in the integration notes).
