@@ -339,3 +339,4 @@ Records
    route_top_t12
    route_top_t13
    route_top_t14
+   handoff_t14

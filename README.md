@@ -63,7 +63,7 @@ records under `runs/` (`runs/route_top_t14.rst` for T14) give the reports behind
 (func with the workload, shift with the scan shift run), and `signoff run --release` on it ends
 SIGNOFF PASS. T14's whole runs of the top end SIGNOFF PASS in both variants as well, with 30
 checks passing, and `signoff run --release` on T14 ends SIGNOFF PASS with 31. `make handoff` on
-this build collects its package (94 files).
+this build collects its package (94 files), whose figures `runs/handoff_t14.rst` quotes.
 
 **Flat timing of the whole hierarchy fails**, so the closure is not complete. The flat session
 misses setup by 0.228 ns at slow from `scan_in[5]` into the top's first scan flop, and output hold
