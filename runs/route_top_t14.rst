@@ -222,6 +222,27 @@ partition's clock pin arrival plus the view's latency), and removing hold buffer
 sign-off reads far above the margin. Either changes the routed database and needs a new ECO and
 sign-off.
 
+Release attempt on commit 6d8bf18
+---------------------------------
+
+``make signoff`` was run from a clean clone of commit 6d8bf18 with a build folder of its own.
+Its ``build_levels`` step (3,632 s, beside the recorded runs) rebuilt both levels to netlists,
+DEF and views byte-identical (SHA-1) to this build's. Floorplans, chains, both hold shares, the
+scan shift on the stitched and the final netlists, the memory BIST on the final netlists and the
+partition's two signoff runs passed. The top's func run ended **SIGNOFF FAIL** on the record
+check alone, with 30 checks passing::
+
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 17900, recorded as 17904 (within 0.02)
+            fail setup_slack_ns: 0.10815, recorded as -0.17225 (within 0.17)
+
+The cause is the commit, not the design: 6d8bf18's ``runs/signoff.csv`` still held T13's
+recorded figures, because T14's ``--record`` runs wrote theirs into the working copy and they
+were committed afterwards (commit 4687931). A run without ``--record`` compares its figures with
+the recorded ones. So a release commit must carry the recorded figures of the runs it repeats.
+The build was stopped before the top's shift run and flat timing had ended. ``signoff run
+--release`` in the same clone ended SIGNOFF PASS on the partition (30 checks).
+
 Region balance tried on T13
 ---------------------------
 

@@ -137,13 +137,22 @@ be a link to a cache folder.
 ## Release
 
 Release 1.0 has not been made. It is to be cut from a commit on which one `make signoff` from a
-clean checkout has run to its end, followed by `signoff run --release` on both levels. The
-candidate is commit 6d8bf18 (T14 with R6). A `make signoff` from a clean clone of it was started
-and rebuilt both levels to netlists, DEF and views byte-identical to the build whose whole runs
-are recorded above; its floorplan, chain, hold-share, scan-shift (stitched and final netlists)
-and memory BIST steps passed, and the session ended before its sign-off runs and flat timing
-had finished, so it did not run to its end. `signoff run --release` ended SIGNOFF PASS on the
-partition in that clone, and on the top on the by-hand build of the same sources, whose
-databases are byte-identical to the clone's. When 1.0 is cut, its flat timing stays open as
-listed under "Status", unless it is closed first. `make handoff` collects the package that a release
-hands over (described in the integration notes).
+clean checkout has run to its end, followed by `signoff run --release` on both levels.
+
+Commit 6d8bf18 (T14 with R6) was tried as the release commit, and cannot be it. A `make signoff`
+from a clean clone of it rebuilt both levels to netlists, DEF and views byte-identical to the
+build whose recorded runs the table above quotes, and its floorplan, chain, hold-share,
+scan-shift (stitched and final netlists) and memory BIST steps passed, as did the partition's
+signoff runs. The top's func run ended SIGNOFF FAIL on its record check alone (30 checks passed):
+that commit's `runs/signoff.csv` still held T13's recorded figures (setup -0.172 ns), since
+T14's were recorded and committed after it, and a run that does not record compares its figures
+with the recorded ones. The build was stopped before its top shift run and flat timing had
+ended. `signoff run --release` ended SIGNOFF PASS on the partition in that clone, and on the top
+on the by-hand build of the same sources, whose databases are byte-identical to the clone's.
+
+The next candidate is a commit that carries T14's recorded figures, such as this README's. On it
+a `make signoff` from a clean checkout rebuilds everything and is expected to take about three hours on
+this machine (builds about 1 hour, the partition's and then the top's signoff runs about 40 and
+55 minutes, flat timing about 20). Flat timing stays open as listed under "Status" unless it is
+closed first. `make handoff` collects the package that a release hands over (described in the
+integration notes).
