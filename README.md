@@ -101,9 +101,9 @@ closes with a line `N passed, N failed`, and a test whose name stands in `signof
 reported as a listed miss. On commit 656f520, `.ci/run` from a clean clone with an empty HOME
 took 48.7 minutes at `CI_THREADS=6` on this machine, with the partition's flow running beside it.
 Its longest steps were the top's `signoff` subset (1,334 s, most of it mutants), the partition's
-(798 s) and the partition's flow (222 s). The CI run that landed commit c879fbd took 1,411 s, and a local `.ci/run` of commit 4687931
-took 1,907 s at `CI_THREADS=6` beside the sign-off runs (16 passed, 0 failed).
-Both are more than the aim of 20 minutes.
+(798 s) and the partition's flow (222 s). The CI run that landed commit c879fbd took 1,411 s. A local `.ci/run` of commit 4687931 took
+1,907 s at `CI_THREADS=6` beside the sign-off runs, and one of commit dfea17f took 742 s at the
+default of one thread a core (15) on an otherwise idle machine; both ended 16 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
