@@ -50,14 +50,16 @@ route-top: hold-top
 
 # ECO on the routed top against its extracted wires: two rounds in func
 # (electrical repair, setup sizing and hold), since a repeater of the first is
-# judged only on the second's extraction, then hold in scan shift, each round
-# with its own extraction and routing
+# judged only on the second's extraction, then one on the port budgets of clk
+# against the reference that flat timing reads (flow/rxb_top/ports.tcl), then
+# hold in scan shift, each round with its own extraction and routing
 TOP_ECO = $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && export ECO_MODE=$(2) ECO_OUTPUT=$(3) && $(call top_stage,flow/eco.tcl,$(3))
 eco-top: route-top
-	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
-	  export ECO_INPUT=5_route && $(call TOP_ECO,5_route,func,5_eco_func) && \
+	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/ports.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
+	  export ECO_STEP=repair ECO_INPUT=5_route && $(call TOP_ECO,5_route,func,5_eco_func) && \
 	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,func,5_eco_func2) && \
-	  export ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,shift,5_eco))
+	  export ECO_STEP=ports ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,func,5_eco_ports) && \
+	  export ECO_STEP=repair ECO_INPUT=5_eco_ports && $(call TOP_ECO,5_eco_ports,shift,5_eco))
 
 final-top: eco-top
 	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco.odb && $(call top_stage,flow/finish.tcl,6_final))

@@ -2,8 +2,9 @@
 """Holds the area of the hold-repair buffers under 8% of the standard-cell area of each level.
 
 repair_timing -hold names every buffer it inserts hold<N>, also under a module's
-path, and no other step of our flow uses that name. Fill and macros are not
-standard-cell area.
+path, and no other step of our flow uses that name. The top's ECO round on the
+port budgets names its output delay cells port_hold_delay<N>, and they count
+too. Fill and macros are not standard-cell area.
 """
 
 import argparse
@@ -11,7 +12,7 @@ import re
 import sys
 
 LIMIT = 0.08
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+HOLD_NAME = re.compile(r"(^|/)(hold|port_hold_delay)\d+$")
 HOLD_MASTER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 LINE = {
     "design": re.compile(r"design (\w+)$"),

@@ -268,6 +268,15 @@ proc balance_region_trees {} {
 set eco_barred_cells {sg13g2_buf_16 sg13g2_dfrbp_2}
 set_dont_use $eco_barred_cells
 
+# The round on the port budgets (flow/rxb_top/ports.tcl) reads the func
+# constraints too, and runs alone.
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$eco_step eq "ports"} {
+  source flow/rxb_top/ports.tcl
+  report_eco $reports/${eco_output}_ports.rpt
+  return
+}
+
 switch $eco_mode {
   func {
     # Slew, capacitance and fanout, without repair_design: on this routed
