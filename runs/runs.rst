@@ -3,8 +3,9 @@ Runs
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
 R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
-top is T14, built around R6, whose recorded runs end SIGNOFF PASS in both power variants; flat
-timing of the whole hierarchy still fails on it. Partition runs are named P while they stop at
+top is T15, built around R6, whose recorded runs end SIGNOFF PASS in both power variants and
+whose flat timing of the whole hierarchy passes. Release 1.0 is T14 with R6 (see
+:doc:`release_1_0`). Partition runs are named P while they stop at
 placement and R once they are routed, and top runs are named T. Each series is numbered in the
 order of its runs.
 
@@ -289,6 +290,17 @@ are added at the end.
      - 659,957 um²
      - PASS in both variants; flat timing fails (-0.228 setup, -0.018 hold)
      - :doc:`route_top_t14`
+   * - T15
+     - ``rxb_top``
+     - T14's routed database with an ECO round on the port budgets, to GDS, whole sign-off
+     - +0.108 (func, capture, bist)
+     - 0
+     - +0.024 (shift); func +0.061
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 660,550 um²
+     - PASS in both variants; flat timing passes (+0.108 setup, +0.023 hold)
+     - :doc:`route_top_t15`
 
 Reading the table
 -----------------
@@ -340,3 +352,5 @@ Records
    route_top_t13
    route_top_t14
    handoff_t14
+   route_top_t15
+   release_1_0

@@ -10,9 +10,9 @@ them out on a 32-bit AXI4-Stream. Control and status use AXI4-Lite. The design i
 SG13G2 at 117.5 MHz, with full scan in five staggered shift groups and March C- BIST on all nine
 SRAMs.
 
-![Floorplan of the routed top level, run T14](runs/rxb_top_route.png)
+![Floorplan of the routed top level, run T15](runs/rxb_top_route.png)
 
-*Routed top level of run T14, 3475.68 x 2317.14 um, drawn from its GDS without filler cells. The
+*Routed top level of run T15, 3475.68 x 2317.14 um, drawn from its GDS without filler cells. The
 four partitions (orange, each with its SRAM in grey) form a 2x2 block with 30 um channels. The
 ADC capture, FIFO and channelizer fill the west strip, and the frame banks and the descriptor
 queue (turned R90) stand in the east strip beside the arbiter, stream and register logic. The
@@ -21,64 +21,75 @@ top's own cells are blue.*
 ## Targets and results
 
 R6 is the partition built from the sources of commit 589a7f5, rebuilt from the same sources on
-commit c879fbd with the same result. T14 is the top built around it on the flow of commit
-656f520. Their figures come from whole `signoff --record` runs, which `runs/signoff.csv` holds:
-the partition's on commit c879fbd and the top's on commit 6d8bf18, whose sources and flow are the
-same. They also come from the own checks on the same databases. A `make signoff` from a clean
-checkout of commit 6d8bf18 rebuilt both levels to byte-identical netlists, DEF and views. The run
-records under `runs/` (`runs/route_top_t14.rst` for T14) give the reports behind each figure.
+commit c879fbd with the same result. T15 is the top built around it on the flow of commit
+c4df59c: T14's database (the flow of commit 656f520) with one more ECO round, on the port budgets
+of `clk`. Their figures come from whole `signoff --record` runs, which `runs/signoff.csv` holds:
+the partition's on commit c879fbd and the top's on commit c4df59c. They also come from the own
+checks on the same databases. T15 was built by hand (`make eco-top final-top gds-top
+abstract-top` from T14's routed database); no `make signoff` from a clean checkout has run on it
+yet. Release 1.0 is T14 with R6 (see "Release"). The run records under `runs/`
+(`runs/route_top_t15.rst` for T15, `runs/route_top_t14.rst` for T14) give the reports behind
+each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture); top: +0.108 ns at slow in func, capture and bist, +0.873 ns in shift, extracted | R6, T14 |
-| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.061 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R6, T14 |
-| Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T14 |
-| Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; met in the top's own timing (worst `scan_out[1]` at +0.137 ns); **missed in flat timing** (see below) | R6, T14 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture); top: +0.108 ns at slow in func, capture and bist, +0.873 ns in shift, extracted | R6, T15 |
+| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.061 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R6, T15 |
+| Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T15 |
+| Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; met in the top's own timing (worst `scan_out[1]` at +0.137 ns setup at slow, output hold +0.278 ns at fast) and flat (`scan_in[5]` +0.522 ns setup at slow, `m_axis_tdata[1]` +0.063 ns hold at fast) | R6, T15 |
 | Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.88% with the freeze RTL | R3, R6 |
 | Partition outline | square, at most 1,104,700 um² | die 1051.20 x 1050.84 um, 1,104,643 um² | R6 |
-| Top outline | 3:2 rectangle, at most 8,053,700 um² | die 3475.68 x 2317.14 um, 8,053,637 um² | T14 |
-| Channels between partitions | at most 30 um | 30 um | T14 |
+| Top outline | 3:2 rectangle, at most 8,053,700 um² | die 3475.68 x 2317.14 um, 8,053,637 um² | T15 |
+| Channels between partitions | at most 30 um | 30 um | T15 |
 | Partition size | 16,000 cells planned, 32,000 at most | 31,801 after synthesis | R6 |
-| Top's own size | 18,000 cells planned, 36,000 at most | 30,017 cells after synthesis (channelizer about 17,000) | T14 |
-| Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T14 |
-| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 638 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,746 bits, 0 wrong) | R6, T14, `make check-chains`, `make shift-final` in the `make signoff` of commit 6d8bf18 |
-| Shift edge separation | at least 6 ns between groups | 6.560 ns at slow, 7.102 ns typical, 7.371 ns fast | T14 with R6, `make check-shift-edges` |
-| Flat timing of the whole hierarchy | no violation in any mode | **func, capture and bist: setup -0.228 ns at slow** (`scan_in[5]` into the top's first scan flop), **hold -0.018 ns at fast** (`m_axis_tdata[5]` output hold); shift passes (+0.744 ns, +0.023 ns) | T14 with R6, `make flat-timing` |
-| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R6, T14 |
-| IR drop of both levels | 2% per rail at 1.25 times the power | 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T14, `make check-ir-sum` |
-| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 1.94% (784 cells) | R6, T14, `make check-hold-share` |
-| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 7 of 8), every switching port buffered | R6, T14 |
-| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T14 |
-| Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T14 |
-| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T14 |
-| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T14 |
-| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.1% (98.5% and 98.0% by the design's own bench) | R6, T14 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20, both by the design's own bench | R6, T14 |
-| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T14: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates` in the `make signoff` of commit 6d8bf18, `make bist-rtl` |
+| Top's own size | 18,000 cells planned, 36,000 at most | 30,017 cells after synthesis (channelizer about 17,000) | T15 |
+| Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T15 |
+| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 638 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,746 bits, 0 wrong) | R6, T15, `make check-chains`, `make shift-final` |
+| Shift edge separation | at least 6 ns between groups | 6.560 ns at slow, 7.102 ns typical, 7.371 ns fast | T15 with R6, `make check-shift-edges` |
+| Flat timing of the whole hierarchy | no violation in any mode | passes: func, capture and bist setup +0.108 ns at slow, hold +0.023 ns at fast; shift +0.744 ns and +0.023 ns (T14: setup -0.228 ns at `scan_in[5]`, hold -0.018 ns at `m_axis_tdata[5]`) | T15 with R6, `make flat-timing-mode` and `flat-timing-check` |
+| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R6, T15 |
+| IR drop of both levels | 2% per rail at 1.25 times the power | 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T15, `make check-ir-sum` |
+| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 2.02% (825 cells, the 42 output delay cells of the port round among them) | R6, T15, `make check-hold-share` |
+| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 7 of 8), every switching port buffered | R6, T15 |
+| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T15 |
+| Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T15 |
+| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T15 |
+| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T15 |
+| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.1% (98.5% and 98.0% by the design's own bench) | R6, T15 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20, both by the design's own bench | R6, T15 |
+| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T15: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
 ## Status
 
-**Both levels pass `signoff`.** R6's whole `signoff` runs end SIGNOFF PASS in both power variants
-(func with the workload, shift with the scan shift run), and `signoff run --release` on it ends
-SIGNOFF PASS. T14's whole runs of the top end SIGNOFF PASS in both variants as well, with 30
-checks passing, and `signoff run --release` on T14 ends SIGNOFF PASS with 31. `make handoff` on
-this build collects its package (94 files), whose figures `runs/handoff_t14.rst` quotes.
+**Both levels pass `signoff`, and flat timing of the whole hierarchy passes.** R6's whole
+`signoff` runs end SIGNOFF PASS in both power variants (func with the workload, shift with the
+scan shift run), and `signoff run --release` on it ends SIGNOFF PASS. T15's whole runs of the top
+end SIGNOFF PASS in both variants, with 30 checks passing. The own checks on T15 with R6 pass:
+flat timing in every mode at slow and fast, shift edges, hold share, floorplans, chains, the
+scan shift and the memory BIST on the final netlists, and the IR sum. `signoff/pending` lists
+nothing.
 
-**Flat timing of the whole hierarchy fails**, so the closure is not complete. The flat session
-misses setup by 0.228 ns at slow from `scan_in[5]` into the top's first scan flop, and output hold
-by 0.018 ns at fast at `m_axis_tdata[5]`, in func, capture and bist. Both are port budgets, which
-count from the mean arrival of `clk` at the registers. That mean is 4.130 ns over the top's own
-registers and 4.854 ns over the partitions' (flat, at slow), so the flat budgets start later than
-the top's own. The top's region trees are balanced to the top's registers, not to the partitions'
-registers behind each boundary, and the `scan_in[5]` path carries five hold buffers (3.1 ns at
-slow) from the route stage, more than its hold needs (sign-off reads +1.27 ns of hold slack there
-at fast). The item stands with its figures in
-`signoff/pending` and in the integration notes (`doc/integration.rst`, section "Open items").
+What is still open:
 
-T14 gives each partition scan hop a repeater chain along the channels and makes each ECO round
-balance the region clock trees on their routed arrivals (commit 656f520). That took the top from
-T13's setup miss of 0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
+- T15 has been built and signed off by hand from T14's routed database. No `make signoff` from a
+  clean checkout has run on commit c4df59c or later, and `signoff run --release` has not run on
+  T15, so T15 is not released. Release 1.0 is T14 with R6, where flat timing is a listed miss.
+- The bench's runs take 70 to 90 s in a signoff run, against the 40 s that `signoff` asks for.
+  `.ci/run` took 742 s locally on an idle machine, but 1,907 s locally beside other runs and
+  1,411 s on the landing of commit c879fbd, against its aim of 20 minutes.
+- The integration notes (`doc/integration.rst`, section "Open items") list the rest: no test
+  patterns, the mutants at a release with no margin, and the timing models' clock path values.
+
+T15 closes flat timing with an ECO round on the port budgets of `clk` (commit c4df59c). The
+budgets count from the register nearest the mean arrival of `clk`; flat, that mean takes in the
+partitions' registers, which are clocked later than the top's, so each budget starts 0.588 ns
+later at slow and 0.251 ns later at fast than in the top's own timing. The round holds every
+`clk` port to both references: it removed one of the five hold cells on `scan_in[5]` and put 42
+`sg13g2_dlygate4sd1_1` cells ahead of the AXI4-Stream output buffers. T14 gave each partition
+scan hop a repeater chain along the channels and made each ECO round balance the region clock
+trees on their routed arrivals (commit 656f520), which took the top from T13's setup miss of
+0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
 
 RTL freeze is declared at commit 6edddf8. One RTL change has been made since: the carrier's two
 internal loop assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d),
@@ -136,23 +147,31 @@ be a link to a cache folder.
 
 ## Release
 
-Release 1.0 has not been made. It is to be cut from a commit on which one `make signoff` from a
-clean checkout has run to its end, followed by `signoff run --release` on both levels.
+**Release 1.0 is commit 31dd537**: the partition R6 and the top T14, with the sources, flow,
+constraints, benches and the recorded figures of their signoff runs. From a clean clone of that
+commit, with a build folder of its own, `make signoff` ran to its end, and `signoff run
+--release` ran on both levels in the same clone. `runs/release_1_0.rst` holds the record.
 
-Commit 6d8bf18 (T14 with R6) was tried as the release commit, and cannot be it. A `make signoff`
-from a clean clone of it rebuilt both levels to netlists, DEF and views byte-identical to the
-build whose recorded runs the table above quotes, and its floorplan, chain, hold-share,
-scan-shift (stitched and final netlists) and memory BIST steps passed, as did the partition's
-signoff runs. The top's func run ended SIGNOFF FAIL on its record check alone (30 checks passed):
-that commit's `runs/signoff.csv` still held T13's recorded figures (setup -0.172 ns), since
-T14's were recorded and committed after it, and a run that does not record compares its figures
-with the recorded ones. The build was stopped before its top shift run and flat timing had
-ended. `signoff run --release` ended SIGNOFF PASS on the partition in that clone, and on the top
-on the by-hand build of the same sources, whose databases are byte-identical to the clone's.
+- `make signoff`: 20 steps passed, 0 failed, 1 listed miss (flat timing), 12,963 s. The
+  signoff runs of both levels end SIGNOFF PASS in func and shift (30 checks at the partition,
+  31 at the top, each top run's record check included), and every own check but flat timing
+  passes. The builds are byte-identical to T14's by-hand build.
+- `signoff run --release`: partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks).
+- `make handoff` after it collects the package that the integration notes describe.
 
-The next candidate is a commit that carries T14's recorded figures, such as this README's. On it
-a `make signoff` from a clean checkout rebuilds everything and is expected to take about three hours on
-this machine (builds about 1 hour, the partition's and then the top's signoff runs about 40 and
-55 minutes, flat timing about 20). Flat timing stays open as listed under "Status" unless it is
-closed first. `make handoff` collects the package that a release hands over (described in the
-integration notes).
+Not signed off in 1.0: flat timing of the whole hierarchy, a listed miss in that commit's
+`signoff/pending`. Flat, the setup of `scan_in[5]` into the top's first scan flop misses by
+0.228 ns at slow and the output hold of `m_axis_tdata[5]` by 0.018 ns at fast, in func, capture
+and bist, because flat timing counts the port budgets from the mean arrival of `clk` over all
+registers, the partitions' included, which lies later than the top's own. The top's own signoff
+passes both paths. T15 (commit c4df59c) closes it, but is not released (see "Status").
+
+An earlier attempt on commit 6d8bf18 rebuilt both levels byte-identically, but the top's func
+run failed its record check, because that commit's `runs/signoff.csv` still held T13's figures
+(see `runs/route_top_t14.rst`). A release commit must carry the recorded figures of the runs it
+repeats.
+
+The next release is to be cut from a commit at or after T15's records: one `make signoff` from a
+clean checkout (about three hours on this machine: builds about 1 to 2 hours with other work
+beside them, the partition's and then the top's signoff runs about 40 and 55 minutes, flat
+timing about 20), then `signoff run --release` on both levels.
