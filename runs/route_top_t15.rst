@@ -129,4 +129,5 @@ Own checks
        the power against 2% (as T14)
 
 The flat sessions read the parasitics of the first func run, which the second run extracts
-again from the same database.
+again from the same database; they were not run again on the second run's files. ``make
+handoff`` on this build ends HANDOFF DONE with 94 files.

@@ -68,7 +68,8 @@ scan shift run), and `signoff run --release` on it ends SIGNOFF PASS. T15's whol
 end SIGNOFF PASS in both variants, with 30 checks passing. The own checks on T15 with R6 pass:
 flat timing in every mode at slow and fast, shift edges, hold share, floorplans, chains, the
 scan shift and the memory BIST on the final netlists, and the IR sum. `signoff/pending` lists
-nothing.
+nothing. `make handoff` on this build collects the package that the integration
+notes describe (94 files; `runs/handoff_t14.rst` quotes T14's).
 
 What is still open:
 
@@ -76,7 +77,7 @@ What is still open:
   clean checkout has run on commit c4df59c or later, and `signoff run --release` has not run on
   T15, so T15 is not released. Release 1.0 is T14 with R6, where flat timing is a listed miss.
 - The bench's runs take 70 to 90 s in a signoff run, against the 40 s that `signoff` asks for.
-  `.ci/run` took 742 s locally on an idle machine, but 1,907 s locally beside other runs and
+  `.ci/run` took 727 to 742 s locally on an idle machine, but 1,907 s locally beside other runs and
   1,411 s on the landing of commit c879fbd, against its aim of 20 minutes.
 - The integration notes (`doc/integration.rst`, section "Open items") list the rest: no test
   patterns, the mutants at a release with no margin, and the timing models' clock path values.
@@ -115,6 +116,7 @@ Its longest steps were the top's `signoff` subset (1,334 s, most of it mutants),
 (798 s) and the partition's flow (222 s). The CI run that landed commit c879fbd took 1,411 s. A local `.ci/run` of commit 4687931 took
 1,907 s at `CI_THREADS=6` beside the sign-off runs, and one of commit dfea17f took 742 s at the
 default of one thread a core (15) on an otherwise idle machine; both ended 16 passed, 0 failed.
+One of commit 9bc7437 at the default took 727 s on an idle machine: 16 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
