@@ -640,8 +640,9 @@ figures are T15's where not named otherwise.
        of 3.779 ns in signoff
      - Balance to the arrivals under "Clocks", not to the models' values.
    * - Bench run time
-     - Run T13: the bench's eleven runs take 70 s together in the partition's signoff run,
-       against the 40 s that ``signoff`` asks for.
+     - The eleven runs' own CPU times add up to 33.8 s in T15's func signoff run and 33.4 s in
+       R6's, under the 40 s that ``signoff`` asks for; beside other runs their wall time has been
+       70 to 90 s (T13).
      - None.
    * - Demodulator model
      - ``make model-report``: the model misses 3 of 1,280 frames at 15 dB in a sweep of the

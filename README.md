@@ -76,9 +76,10 @@ What is still open:
 - T15 has been built and signed off by hand from T14's routed database. No `make signoff` from a
   clean checkout has run on commit c4df59c or later, and `signoff run --release` has not run on
   T15, so T15 is not released. Release 1.0 is T14 with R6, where flat timing is a listed miss.
-- The bench's runs take 70 to 90 s in a signoff run, against the 40 s that `signoff` asks for.
-  `.ci/run` took 727 to 742 s locally on an idle machine, but 1,907 s locally beside other runs and
-  1,411 s on the landing of commit c879fbd, against its aim of 20 minutes.
+- Run time beside other work. The bench's eleven runs take 33.8 s of CPU time together in T15's
+  func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but their wall time
+  in a signoff run beside other runs has been 70 to 90 s. `.ci/run` took 721 to 742 s from a clean
+  clone on an idle machine, under its aim of 20 minutes, but 1,907 s beside other runs.
 - The integration notes (`doc/integration.rst`, section "Open items") list the rest: no test
   patterns, the mutants at a release with no margin, and the timing models' clock path values.
 
