@@ -139,10 +139,11 @@ The ``axil_clk`` to ``clk`` crossing is synchronous and timed without synchroniz
 so the block relies on the aligned rising edges. It was timed with the two clocks aligned at its
 pins (``related_clocks`` in its signoff configuration). The pins are on opposite edges, and the
 chip must count any skew between the ``clk`` and ``axil_clk`` pins against the crossing paths.
-A flat OpenSTA session in ``func`` on T12 with R6 (the session of ``make flat-timing``, run for
-these notes) gives the slack of those paths:
+Flat OpenSTA sessions in ``func`` on T15 with R6 (``make crossings``, the session of flat timing
+with ``flow/sta/crossings.tcl``, run for these notes on the parasitics of T15's func signoff run)
+give the slack of those paths:
 
-.. list-table:: Worst slack between ``axil_clk`` and ``clk``, in ns (T12 with R6, flat)
+.. list-table:: Worst slack between ``axil_clk`` and ``clk``, in ns (T15 with R6, flat)
    :header-rows: 1
 
    * - Paths
@@ -151,21 +152,21 @@ these notes) gives the slack of those paths:
      - Setup, fast
      - Hold, fast
    * - ``axil_clk`` to ``clk``
-     - +2.342
-     - +0.226
-     - +5.813
-     - +0.088
+     - +2.172
+     - +0.512
+     - +5.824
+     - +0.200
    * - ``clk`` to ``axil_clk``
-     - +3.753
-     - +2.286
-     - +6.508
-     - +0.842
+     - +3.928
+     - +2.042
+     - +6.568
+     - +0.761
 
 The worst ``clk`` to ``axil_clk`` paths are the release of the core's functional reset into the
 slave's crossing registers, so their figures are recovery and removal. A late ``axil_clk`` eats the
 slack of those removal checks, and an early one the hold slack of the ``axil_clk`` to ``clk`` paths
 (the slave's write data into the ``clk``-side registers). The ``axil_clk`` edge at its pin may
-therefore come at most 0.088 ns before and 0.842 ns after the ``clk`` edge at its pin, on top of the
+therefore come at most 0.200 ns before and 0.761 ns after the ``clk`` edge at its pin, on top of the
 uncertainty that the block already counts. The chip should aim the ``axil_clk`` edge a little after
 the ``clk`` edge rather than before it. The ``adc_clk`` crossing is an asynchronous FIFO with Gray
 pointers and puts no constraint on the phase of ``adc_clk``.
@@ -173,9 +174,9 @@ pointers and puts no constraint on the phase of ``adc_clk``.
 The chip should balance its tree to the block's insertion delay. The port budgets count from the
 mean arrival of each clock at the block's registers, so the block assumes that the chip's
 registers on the other side of a port are clocked at that same moment. The arrivals that signoff
-measured on T13 are below. T14's ECO moved the top's region trees (see the run record of T14),
-and this table was not measured again on it: in a flat OpenSTA session on T14 at slow, ``clk``
-reaches the top's own registers at 4.130 ns on average and the partitions' registers at 4.854 ns.
+measured on T15 (its func run) are below. In a flat OpenSTA session on T14 at slow, ``clk``
+reaches the top's own registers at 4.130 ns on average and the partitions' registers at 4.854 ns;
+that session was not repeated on T15.
 
 So the block's port budgets hold against two references. In the top's own timing, with the
 partitions' views, the mean counts the top's registers only; flat, it counts the partitions'
@@ -186,7 +187,7 @@ and in the top's own timing the worst output hold at fast is +0.278 ns (``s_axil
 ``axil_clk``). A chip that clocks its side of a ``clk`` port anywhere between the two means meets
 the budgets.
 
-.. list-table:: Mean clock arrival at the block's registers after the clock pin, in ns (T13)
+.. list-table:: Mean clock arrival at the block's registers after the clock pin, in ns (T15)
    :header-rows: 1
 
    * - Clock
@@ -194,28 +195,28 @@ the budgets.
      - Typical
      - Fast
    * - ``clk``
-     - 3.808
-     - 2.378
-     - 1.576
+     - 3.938
+     - 2.455
+     - 1.627
    * - ``axil_clk``
-     - 3.877
-     - 2.414
-     - 1.602
+     - 4.066
+     - 2.542
+     - 1.702
    * - ``adc_clk``
-     - 3.583
-     - 2.223
-     - 1.477
+     - 3.613
+     - 2.243
+     - 1.490
    * - ``scan_clk_top`` (shift)
-     - 3.864
-     - 2.377
-     - 1.557
+     - 4.077
+     - 2.506
+     - 1.634
 
 Take ``adc_data_i`` as an example. Its budget is 5.0 ns and its minimum delay 0, so a new sample
 may arrive up to 5.0 ns after ``adc_clk`` reaches the block's registers, and must not change
-before then. At slow that is a window from 3.6 ns to 8.6 ns after the ``adc_clk`` edge at the pin (T13).
+before then. At slow that is a window from 3.6 ns to 8.6 ns after the ``adc_clk`` edge at the pin (T15).
 The timing models give what the block itself needs at the pin, which is looser than the budget. At
-slow, ``adc_data_i[0]`` had a setup constraint of -1.36 ns and a hold constraint of 2.21 ns in T12's model, so
-the sample must be stable from 1.36 ns to 2.21 ns after the edge that captures it. A front end
+slow, ``adc_data_i[0]`` has a setup constraint of -1.50 ns and a hold constraint of 2.44 ns in T15's model, so
+the sample must be stable from 1.50 ns to 2.44 ns after the edge that captures it. A front end
 that changes its samples sooner than that after the edge needs a hold fix in the chip.
 
 Resets
@@ -394,13 +395,13 @@ that shifts 8 ns later and captures the previous bit. The latches add no shift c
      - ``scan_out`` is strobed
 
 The ``scan_in`` window is where the shift budget holds at every corner. It starts at the mean
-arrival of ``scan_clk_top`` at slow (4.01 ns) and ends 16 ns after its arrival at fast
-(1.59 ns). ``scan_out`` comes from the lockup latch at the end of ``u_demod3``'s chain and changes
+arrival of ``scan_clk_top`` at slow (4.08 ns in T15) and ends 16 ns after its arrival at fast
+(1.63 ns); the table keeps 4.1 to 17.5 ns, inside that. ``scan_out`` comes from the lockup latch at the end of ``u_demod3``'s chain and changes
 only after ``scan_clk_p3`` falls, so the strobe just before ``scan_clk_p3`` rises sits in the
 middle of its stable window. Note that the shift flush below changes ``scan_in`` at 20 ns, because
 it is a zero-delay simulation, and the tester program should not copy that.
 
-.. list-table:: Scan channels (T13 with R6)
+.. list-table:: Scan channels (T15 with R6, unchanged since T13)
    :header-rows: 1
 
    * - Channel
@@ -467,7 +468,7 @@ The details, including a ``mbist_en`` that falls early and a core reset during B
 *Busiaro-RXB interface*, sections "Collisions and ordering" and "BIST timing and result". The BIST
 simulation on the final netlists (``make bist-gates``) runs a clean case and a stuck bit in each
 of the nine SRAMs, and checks that every SRAM's memory enables stay low around each change of
-``A_BIST_EN``. On T13 with R6 the clean case ends ``BIST PASS`` and each fault ``BIST FAULT
+``A_BIST_EN``. On T15 with R6 the clean case ends ``BIST PASS`` and each fault ``BIST FAULT
 DETECTED``.
 
 Test pins outside test
@@ -540,8 +541,8 @@ What the abstract views leave out or fold in:
   hold arc.
 - The constraints in the timing models are scalar, so they do not follow the slew of the chip's wire
   at an input.
-- The models' clock tree path values disagreed with each other and with signoff's mean arrival on
-  T12 (for ``clk`` at slow, 2.656 ns maximum and 3.109 ns minimum against 3.779 ns). This was not
+- The models' clock tree path values disagree with each other and with signoff's mean arrival
+  (T15, ``clk`` at slow: 2.954 ns maximum and 3.335 ns minimum against 3.938 ns). This was not
   traced, so balance the chip's tree to the table under "Clocks", not to the models.
 - The LEF obstructs every layer over the whole outline, as described under "Keep-outs and halos",
   and carries no antenna information for the pins. Antennas on the chip's wires into the block are
@@ -636,8 +637,8 @@ figures are T15's where not named otherwise.
        no capture has been simulated.
      - The chip's pattern generation starts from the netlist and the modes above.
    * - Clock tree path values in the timing models
-     - T12, slow: 2.656 ns maximum and 3.109 ns minimum for ``clk``, rising, against a mean arrival
-       of 3.779 ns in signoff
+     - T15, slow: 2.954 ns maximum and 3.335 ns minimum for ``clk``, rising, against a mean arrival
+       of 3.938 ns in signoff
      - Balance to the arrivals under "Clocks", not to the models' values.
    * - Bench run time
      - The eleven runs' own CPU times add up to 33.8 s in T15's func signoff run and 33.4 s in

@@ -63,6 +63,18 @@ flat-timing-mode:
 flat-timing-check:
 	python3 scripts/check_flat_timing.py $(FLAT_REPORTS) --summary $(CHECK_DIR)/flat_timing.txt
 
+# Slack of the axil_clk and clk crossings, flat in func at slow and fast, for
+# the integration notes (a report, not a check)
+.PHONY: crossings
+crossings:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/crossings_$(corner).txt $(CHECK_DIR)/crossings_$(corner)_paths.rpt)
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call sta_session,func,$$corner,flow/sta/crossings.tcl,$(CHECK_DIR)/crossings_$$corner.txt,PATHS=$(CHECK_DIR)/crossings_$${corner}_paths.rpt); \
+	  grep -q '^end$$' $(CHECK_DIR)/crossings_$$corner.txt 2>/dev/null || { echo "no crossing report at $$corner"; exit 1; }; \
+	  cat $(CHECK_DIR)/crossings_$$corner.txt; \
+	done
+
 # Netlist and placement estimates of a level that is not routed yet, to time it
 # flat before routing with NETLIST=build/checks/LEVEL/estimated.v and
 # SPEF=build/checks/LEVEL/estimated.spef

@@ -131,7 +131,8 @@ Other targets: `make place-top` (both levels through placement), `make gds-demod
 `make abstract-demod` (the routed partition and its views), `make gds-top` and
 `make abstract-top` (the routed top and its LEF and Liberty views), `make scan-top` and
 `make check-chains`, `make shift-final`, `make shift-top`, `make check-shift-edges`,
-`make check-hold-share LEVEL=...`, `make flat-timing`, `make bist-gates`, `make bench` (all
+`make check-hold-share LEVEL=...`, `make flat-timing`, `make crossings` (the slack of the
+`axil_clk` and `clk` crossings that the integration notes quote), `make bist-gates`, `make bench` (all
 testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus) and
 `make model-report` (the demodulator model's sensitivity). The layout picture above is drawn by
 `python3 scripts/layout_picture.py build/flow/rxb_top/6_final.gds runs/rxb_top_route.png`, and
