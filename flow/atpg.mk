@@ -1,6 +1,6 @@
 # Stuck-at fault coverage of the capture cycle; included after flow/checks.mk
 
-.PHONY: fault-coverage atpg-cases atpg-bad-inputs
+.PHONY: fault-coverage fault-crosscheck atpg-cases atpg-bad-inputs
 
 ATPG_DIR = build/atpg
 ATPG_TOOL = $(ATPG_DIR)/bin/rxb_atpg
@@ -44,16 +44,42 @@ fault-coverage: $(ATPG_TOOL) $(ATPG_CELLS)
 	  $$(sha1sum < $(ATPG_DIR)/$(LEVEL)/netlist.v | cut -c1-40) >> $(ATPG_DIR)/$(LEVEL)/report.txt
 	cat $(ATPG_DIR)/$(LEVEL)/report.txt
 
+# Good-machine capture of a few kept patterns against Icarus with the cell models
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ATPG_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(SRAM_MODELS)/$(sram).v)
+ATPG_CROSSCHECK_rxb_demod = --clock clk
+ATPG_CROSSCHECK_rxb_top = --clock clk --clock adc_clk --clock axil_clk --black-box rxb_demod $(ATPG_DIR)/$(LEVEL)/crosscheck/partition.v
+crosscheck = python3 scripts/atpg_crosscheck.py $(1) $(2) $(3) --liberty $(word 1,$(ATPG_LIBERTY)) \
+  $(foreach model,$(ATPG_MODELS),--model $(model)) --netlist $(4) $(5)
+fault-crosscheck: $(ATPG_TOOL) $(ATPG_CELLS)
+	@test -n "$(ATPG_SETTINGS_$(LEVEL))" || { echo "CROSSCHECK FAIL: no capture settings for level $(LEVEL)"; exit 1; }
+	@mkdir -p $(ATPG_DIR)/$(LEVEL)/crosscheck
+	cp $(NETLIST) $(ATPG_DIR)/$(LEVEL)/crosscheck/netlist.v
+	$(if $(filter rxb_top,$(LEVEL)),cp $(PARTITION_NETLIST) $(ATPG_DIR)/$(LEVEL)/crosscheck/partition.v)
+	$(ATPG_TOOL) --cells $(ATPG_CELLS) --top $(LEVEL) --netlist $(ATPG_DIR)/$(LEVEL)/crosscheck/netlist.v \
+	  $(subst $(ATPG_DIR)/$(LEVEL)/partition.v,$(ATPG_DIR)/$(LEVEL)/crosscheck/partition.v,$(ATPG_SETTINGS_$(LEVEL))) \
+	  --patterns 640 --sat-seconds 0 --report $(ATPG_DIR)/$(LEVEL)/crosscheck/report.txt \
+	  --dump-patterns 8 $(ATPG_DIR)/$(LEVEL)/crosscheck/patterns.txt > $(ATPG_DIR)/$(LEVEL)/crosscheck/run.log 2>&1 \
+	  || { tail -5 $(ATPG_DIR)/$(LEVEL)/crosscheck/run.log; exit 1; }
+	$(call crosscheck,$(ATPG_DIR)/$(LEVEL)/crosscheck/patterns.txt,$(LEVEL),$(ATPG_DIR)/$(LEVEL)/crosscheck,\
+	  $(ATPG_DIR)/$(LEVEL)/crosscheck/netlist.v,$(ATPG_CROSSCHECK_$(LEVEL)))
+
 # Small netlists whose fault counts were worked out by hand
 ATPG_CASE_SETTINGS = --clock clk --reset rst_n=1 --scan-enable scan_en=0 --scan-port scan_in --scan-port scan_out \
   --black-box partition
 atpg-cases: $(ATPG_TOOL) $(ATPG_CELLS)
 	@mkdir -p $(ATPG_DIR)/cases
 	@for case in redundant gated blackbox; do \
-	  $(ATPG_TOOL) --cells $(ATPG_CELLS) --top $$case --netlist tests/cases/atpg/$$case.v $(ATPG_CASE_SETTINGS) \
-	    --report $(ATPG_DIR)/cases/$$case.txt > $(ATPG_DIR)/cases/$$case.log 2>&1 || { cat $(ATPG_DIR)/cases/$$case.log; exit 1; }; \
+	  netlists="tests/cases/atpg/$$case.v $$(test $$case = blackbox && echo tests/cases/atpg/blackbox_partition.v)"; \
+	  $(ATPG_TOOL) --cells $(ATPG_CELLS) --top $$case $$(printf -- '--netlist %s ' $$netlists) $(ATPG_CASE_SETTINGS) \
+	    --report $(ATPG_DIR)/cases/$$case.txt --dump-patterns 2 $(ATPG_DIR)/cases/$$case.patterns \
+	    > $(ATPG_DIR)/cases/$$case.log 2>&1 || { cat $(ATPG_DIR)/cases/$$case.log; exit 1; }; \
 	  python3 scripts/check_atpg_report.py $(ATPG_DIR)/cases/$$case.txt tests/cases/atpg/$$case.expect || exit 1; \
 	done
+	$(call crosscheck,$(ATPG_DIR)/cases/gated.patterns,gated,$(ATPG_DIR)/cases/gated,tests/cases/atpg/gated.v,--clock clk)
+	$(call crosscheck,$(ATPG_DIR)/cases/blackbox.patterns,blackbox,$(ATPG_DIR)/cases/blackbox,tests/cases/atpg/blackbox.v,\
+	  --clock clk --black-box partition tests/cases/atpg/blackbox_partition.v)
 
 atpg-bad-inputs: atpg-cases
 	@for case in bad_unknown_cell bad_statement bad_floating bad_loop missing; do \
@@ -67,5 +93,10 @@ atpg-bad-inputs: atpg-cases
 	$(ATPG_TOOL) --cells $(ATPG_CELLS) --top redundant --netlist tests/cases/atpg/redundant.v --clock clk \
 	  --report $(ATPG_DIR)/cases/unset.txt > $(ATPG_DIR)/cases/unset.log 2>&1
 	! python3 scripts/check_atpg_report.py $(ATPG_DIR)/cases/unset.txt tests/cases/atpg/redundant.expect
+	awk '!done && /^capture u_flop [01]$$/ { $$3 = 1 - $$3; done = 1 } 1' \
+	  $(ATPG_DIR)/cases/gated.patterns > $(ATPG_DIR)/cases/gated_wrong.patterns
+	! cmp -s $(ATPG_DIR)/cases/gated.patterns $(ATPG_DIR)/cases/gated_wrong.patterns
+	! $(call crosscheck,$(ATPG_DIR)/cases/gated_wrong.patterns,gated,$(ATPG_DIR)/cases/gated_wrong,tests/cases/atpg/gated.v,--clock clk)
+	@echo "the fault simulator and its checks failed on every bad input"
 
 checks-bad-inputs: atpg-bad-inputs

@@ -258,9 +258,13 @@ void dump_patterns(const Frame& frame, const std::vector<std::vector<Value>>& bl
         int state = frame.flop_state[l];
         if (state < 0) continue;
         const Leaf& leaf = design.leaves[l];
-        out << "load " << leaf.name << " " << text(simulator.good[state], b) << "\n";
+        out << "load " << leaf.name << " " << frame.library->cells[leaf.cell].name << " " << text(simulator.good[state], b) << "\n";
         out << "capture " << leaf.name << " " << text(simulator.good[frame.gates[frame.leaf_gate[l]].out], b) << "\n";
       }
+      for (const Leaf& leaf : design.leaves)
+        for (const BoxPin& pin : leaf.box_pins)
+          if (!leaf.box_module.empty() && pin.output && pin.net >= 0)
+            out << "drive " << leaf.name << " " << pin.name << " " << text(simulator.good[pin.net], b) << "\n";
       for (const Port& port : design.ports)
         if (port.output && frame.observed[port.net]) out << "output " << port.name << " " << text(simulator.good[port.net], b) << "\n";
     }

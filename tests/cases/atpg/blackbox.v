@@ -1,11 +1,4 @@
 // A black-box partition and an SRAM beside a scan flop
-module partition (data_in, scan_in, data_out, scan_out);
-  input data_in;
-  input scan_in;
-  output data_out;
-  output scan_out;
-endmodule
-
 module blackbox (clk, rst_n, scan_en, scan_in, a, b, y, scan_out);
   input clk;
   input rst_n;
