@@ -25,7 +25,7 @@ NETLIST ?= $(FLOW_BUILD)/$(LEVEL)/6_final.v
 PARTITION_NETLIST ?= $(FLOW_BUILD)/rxb_demod/6_final.v
 ATPG_SETTINGS_rxb_demod = --clock clk --tie test_mode=1 --tie mbist_en=0 --reset rst_n=1 --scan-enable scan_en=0 \
   --scan-port scan_in --scan-port scan_out
-ATPG_SETTINGS_rxb_top = --clock clk --clock adc_clk --clock axil_clk \
+ATPG_SETTINGS_rxb_top = --clock clk,axil_clk --clock adc_clk \
   --held-clock scan_clk_top --held-clock scan_clk_p0 --held-clock scan_clk_p1 --held-clock scan_clk_p2 --held-clock scan_clk_p3 \
   --tie test_mode=1 --tie mbist_en=0 --reset rst_n=1 --reset adc_rst_n=1 --reset axil_rst_n=1 --scan-enable scan_en=0 \
   --scan-port scan_in --scan-port scan_out --black-box rxb_demod --netlist $(ATPG_DIR)/$(LEVEL)/partition.v
@@ -66,20 +66,23 @@ fault-crosscheck: $(ATPG_TOOL) $(ATPG_CELLS)
 	  $(ATPG_DIR)/$(LEVEL)/crosscheck/netlist.v,$(ATPG_CROSSCHECK_$(LEVEL)))
 
 # Small netlists whose fault counts were worked out by hand
-ATPG_CASE_SETTINGS = --clock clk --reset rst_n=1 --scan-enable scan_en=0 --scan-port scan_in --scan-port scan_out \
-  --black-box partition
+ATPG_CASE_SETTINGS = --reset rst_n=1 --scan-enable scan_en=0 --scan-port scan_in --scan-port scan_out --black-box partition
+ATPG_DOMAINS_CLOCKS = --clock clk --clock adc_clk --held-clock scan_clk
 atpg-cases: $(ATPG_TOOL) $(ATPG_CELLS)
 	@mkdir -p $(ATPG_DIR)/cases
-	@for case in redundant gated blackbox; do \
+	@for case in redundant gated blackbox domains; do \
 	  netlists="tests/cases/atpg/$$case.v $$(test $$case = blackbox && echo tests/cases/atpg/blackbox_partition.v)"; \
-	  $(ATPG_TOOL) --cells $(ATPG_CELLS) --top $$case $$(printf -- '--netlist %s ' $$netlists) $(ATPG_CASE_SETTINGS) \
-	    --report $(ATPG_DIR)/cases/$$case.txt --dump-patterns 2 $(ATPG_DIR)/cases/$$case.patterns \
+	  clocks="$$(test $$case = domains && echo '$(ATPG_DOMAINS_CLOCKS)' || echo --clock clk)"; \
+	  $(ATPG_TOOL) --cells $(ATPG_CELLS) --top $$case $$(printf -- '--netlist %s ' $$netlists) $$clocks $(ATPG_CASE_SETTINGS) \
+	    --report $(ATPG_DIR)/cases/$$case.txt --dump-patterns 4 $(ATPG_DIR)/cases/$$case.patterns \
 	    > $(ATPG_DIR)/cases/$$case.log 2>&1 || { cat $(ATPG_DIR)/cases/$$case.log; exit 1; }; \
 	  python3 scripts/check_atpg_report.py $(ATPG_DIR)/cases/$$case.txt tests/cases/atpg/$$case.expect || exit 1; \
 	done
 	$(call crosscheck,$(ATPG_DIR)/cases/gated.patterns,gated,$(ATPG_DIR)/cases/gated,tests/cases/atpg/gated.v,--clock clk)
 	$(call crosscheck,$(ATPG_DIR)/cases/blackbox.patterns,blackbox,$(ATPG_DIR)/cases/blackbox,tests/cases/atpg/blackbox.v,\
 	  --clock clk --black-box partition tests/cases/atpg/blackbox_partition.v)
+	$(call crosscheck,$(ATPG_DIR)/cases/domains.patterns,domains,$(ATPG_DIR)/cases/domains,tests/cases/atpg/domains.v,\
+	  --clock clk --clock adc_clk)
 
 atpg-bad-inputs: atpg-cases
 	@for case in bad_unknown_cell bad_statement bad_floating bad_loop missing; do \

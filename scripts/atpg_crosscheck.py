@@ -19,7 +19,7 @@ def read_patterns(path):
             if not fields:
                 continue
             if fields[0] == "pattern":
-                patterns.append({"input": [], "load": [], "capture": [], "output": [], "drive": []})
+                patterns.append({"input": [], "load": [], "capture": [], "output": [], "drive": [], "pulse": []})
             elif fields[0] in ("load", "drive"):
                 patterns[-1][fields[0]].append((fields[1], fields[2], fields[3]))
             else:
@@ -108,9 +108,12 @@ def testbench(top, patterns, states, clocks):
         for name, value in pattern["output"]:
             if value != "x":
                 lines.append(f"    check(\"{name}\", {name}, 1'b{value});")
-        lines.append("    " + " ".join(f"{clock} = 1'b1;" for clock in clocks))
+        pulsed = clocks
+        if pattern["pulse"]:
+            pulsed = [clock for group, value in pattern["pulse"] if value == "1" for clock in group.split(",")]
+        lines.append("    " + " ".join(f"{clock} = 1'b1;" for clock in pulsed))
         lines.append("    #5;")
-        lines.append("    " + " ".join(f"{clock} = 1'b0;" for clock in clocks))
+        lines.append("    " + " ".join(f"{clock} = 1'b0;" for clock in pulsed))
         lines.append("    #5;")
         cells = {name: cell for name, cell, _ in pattern["load"]}
         for name, value in pattern["capture"]:

@@ -416,6 +416,20 @@ Frame build_frame(const Design& design, const Library& library, const Settings& 
     throw Failure("clock net " + design.net_names[net] + " has no driver on the clock network");
   };
 
+  // With more than one clock group, each pattern pulses exactly one of them.
+  int groups = 0;
+  for (int group : settings.clock_group) groups = std::max(groups, group + 1);
+  frame.group_names.assign(groups, "");
+  for (size_t k = 0; k < settings.clocks.size(); k++) {
+    std::string& name = frame.group_names[settings.clock_group[k]];
+    name += (name.empty() ? "" : ",") + settings.clocks[k];
+  }
+  for (int group = 0; group < groups && groups > 1; group++) {
+    frame.pulse.push_back(add_node("pulse " + frame.group_names[group]));
+    frame.source.push_back(kPulse);
+    frame.origin.push_back(0);
+  }
+
   // Capture gate of every flop: cleared, set, captured or held
   std::unordered_map<int, Path> traced;
   for (size_t l = 0; l < design.leaves.size(); l++) {
@@ -438,21 +452,26 @@ Frame build_frame(const Design& design, const Library& library, const Settings& 
     const Path& path = found->second;
     if (path.inverted != cell.clock_inverted) frame.falling_edge_flops++;
     int enable;
+    std::vector<int> enables = path.enables;
+    if (!path.stopped && groups > 1) {
+      size_t k = std::find(settings.clocks.begin(), settings.clocks.end(), path.port) - settings.clocks.begin();
+      enables.push_back(frame.pulse[settings.clock_group[k]]);
+    }
     if (path.stopped) {
       frame.held_flops++;
       enable = design.const0;
-    } else if (path.enables.empty()) {
+    } else if (enables.empty()) {
       frame.clocked_flops++;
       enable = design.const1;
     } else {
       frame.clocked_flops++;
-      frame.gated_flops++;
-      enable = path.enables[0];
-      if (path.enables.size() > 1) {
+      frame.gated_flops += !path.enables.empty();
+      enable = enables[0];
+      if (enables.size() > 1) {
         FrameGate both;
-        both.in = path.enables;
-        both.pin.assign(path.enables.size(), -1);
-        for (size_t k = 0; k < path.enables.size(); k++) {
+        both.in = enables;
+        both.pin.assign(enables.size(), -1);
+        for (size_t k = 0; k < enables.size(); k++) {
           both.program.code.push_back(static_cast<int>(k));
           if (k) both.program.code.push_back(kAnd);
         }
@@ -825,9 +844,17 @@ std::vector<Value> random_sources(const Frame& frame, Random& random) {
         values[node] = {word, ~word};
         break;
       }
+      case kPulse: break;
       case kFixed0: values[node] = kZero; break;
       case kFixed1: values[node] = kOne; break;
       default: break;
+    }
+  }
+  for (int bit = 0; bit < 64 && !frame.pulse.empty(); bit++) {
+    size_t group = random.next() % frame.pulse.size();
+    for (size_t k = 0; k < frame.pulse.size(); k++) {
+      Value& v = values[frame.pulse[k]];
+      (k == group ? v.one : v.zero) |= 1ull << bit;
     }
   }
   return values;

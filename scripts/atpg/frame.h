@@ -9,6 +9,7 @@
 struct Settings {
   std::vector<std::pair<std::string, int>> tied, resets, scan_enables;
   std::vector<std::string> clocks, held_clocks, scan_ports;
+  std::vector<int> clock_group;  // group of each pulsed clock, one group pulsed per pattern
 };
 
 struct FrameGate {
@@ -20,7 +21,7 @@ struct FrameGate {
   int level = 0;
 };
 
-enum Source : char { kDriven, kFree, kFixed0, kFixed1, kUnknownSource };
+enum Source : char { kDriven, kFree, kFixed0, kFixed1, kUnknownSource, kPulse };
 
 // Where a constant under the test settings comes from
 enum Origin : int { kFromTie = 1, kFromScanEnable = 2, kFromReset = 4 };
@@ -70,6 +71,8 @@ struct Frame {
   std::vector<int> origin;
   std::vector<int> leaf_gate;  // frame gate of a comb, latch or flop capture, or gate enable
   std::vector<int> flop_state;  // state node of each flop leaf, -1 otherwise
+  std::vector<int> pulse;  // node that tells whether a clock group pulses, when there are several
+  std::vector<std::string> group_names;
   int levels = 0;
 
   // Counts for the report

@@ -62,7 +62,17 @@ int main(int argc, char** argv) {
       else if (option == "--top") top = value();
       else if (option == "--netlist") netlists.push_back(value());
       else if (option == "--black-box") black_boxes.push_back(value());
-      else if (option == "--clock") settings.clocks.push_back(value());
+      else if (option == "--clock") {
+        // PORT[,PORT...] is one group of clocks that pulse together
+        std::string group = value();
+        int index = settings.clock_group.empty() ? 0 : settings.clock_group.back() + 1;
+        for (size_t start = 0; start <= group.size();) {
+          size_t comma = std::min(group.find(',', start), group.size());
+          settings.clocks.push_back(group.substr(start, comma - start));
+          settings.clock_group.push_back(index);
+          start = comma + 1;
+        }
+      }
       else if (option == "--held-clock") settings.held_clocks.push_back(value());
       else if (option == "--tie") settings.tied.push_back(setting(value()));
       else if (option == "--reset") settings.resets.push_back(setting(value()));
@@ -186,8 +196,8 @@ int main(int argc, char** argv) {
     for (auto& [name, value] : settings.tied) out << " " << name << "=" << value;
     for (auto& [name, value] : settings.resets) out << " " << name << "=" << value;
     for (auto& [name, value] : settings.scan_enables) out << " " << name << "=" << value;
-    out << ", pulsed";
-    for (auto& name : settings.clocks) out << " " << name;
+    out << (frame.group_names.size() > 1 ? ", one group pulsed per pattern:" : ", pulsed");
+    for (auto& name : frame.group_names) out << " " << name;
     if (!settings.held_clocks.empty()) {
       out << ", held low";
       for (auto& name : settings.held_clocks) out << " " << name;

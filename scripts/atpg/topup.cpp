@@ -92,7 +92,7 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
     Rails rails(low, low);
     if (frame.source[node] == kFixed0) rails = Rails(low, high);
     else if (frame.source[node] == kFixed1) rails = Rails(high, low);
-    else if (frame.source[node] == kFree || !unknown_sram) {
+    else if (frame.source[node] == kFree || frame.source[node] == kPulse || !unknown_sram) {
       z3::expr v = context.bool_const(("n" + std::to_string(node)).c_str());
       variables.emplace(node, v);
       rails = Rails(v, !v);
@@ -129,6 +129,13 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
   if (differences.empty()) return kNone;
 
   z3::solver solver(context);
+  if (!frame.pulse.empty()) {
+    z3::expr_vector pulses(context);
+    for (int node : frame.pulse) pulses.push_back(good_of(node).first);
+    solver.add(z3::mk_or(pulses));
+    for (unsigned a = 0; a < pulses.size(); a++)
+      for (unsigned b = a + 1; b < pulses.size(); b++) solver.add(!(pulses[a] && pulses[b]));
+  }
   z3::params params(context);
   params.set("timeout", static_cast<unsigned>(seconds * 1000));
   solver.set(params);
@@ -140,7 +147,7 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
   assigned.clear();
   bits.clear();
   for (auto& [node, e] : variables) {
-    if (frame.source[node] != kFree) continue;
+    if (frame.source[node] != kFree && frame.source[node] != kPulse) continue;
     assigned.push_back(node);
     bits.push_back(model.eval(e, true).is_true());
   }
@@ -228,7 +235,7 @@ TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<i
     result.detected++;
     uint64_t bit = 1ull << pending;
     for (int node = 0; node < frame.nodes; node++) {
-      if (frame.source[node] != kFree) continue;
+      if (frame.source[node] != kFree && frame.source[node] != kPulse) continue;
       bool one = sources[node].one & 1;
       pending_sources[node].one = (pending_sources[node].one & ~bit) | (one ? bit : 0);
       pending_sources[node].zero = (pending_sources[node].zero & ~bit) | (one ? 0 : bit);
@@ -254,6 +261,8 @@ void dump_patterns(const Frame& frame, const std::vector<std::vector<Value>>& bl
       out << "pattern " << written++ << "\n";
       for (const Port& port : design.ports)
         if (!port.output) out << "input " << port.name << " " << text(simulator.good[port.net], b) << "\n";
+      for (size_t k = 0; k < frame.pulse.size(); k++)
+        out << "pulse " << frame.group_names[k] << " " << text(simulator.good[frame.pulse[k]], b) << "\n";
       for (size_t l = 0; l < design.leaves.size(); l++) {
         int state = frame.flop_state[l];
         if (state < 0) continue;
