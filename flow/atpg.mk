@@ -70,11 +70,11 @@ ATPG_CASE_SETTINGS = --reset rst_n=1 --scan-enable scan_en=0 --scan-port scan_in
 ATPG_DOMAINS_CLOCKS = --clock clk --clock adc_clk --held-clock scan_clk
 atpg-cases: $(ATPG_TOOL) $(ATPG_CELLS)
 	@mkdir -p $(ATPG_DIR)/cases
-	@for case in redundant gated blackbox domains; do \
+	@for case in redundant gated blackbox domains clear; do \
 	  netlists="tests/cases/atpg/$$case.v $$(test $$case = blackbox && echo tests/cases/atpg/blackbox_partition.v)"; \
 	  clocks="$$(test $$case = domains && echo '$(ATPG_DOMAINS_CLOCKS)' || echo --clock clk)"; \
 	  $(ATPG_TOOL) --cells $(ATPG_CELLS) --top $$case $$(printf -- '--netlist %s ' $$netlists) $$clocks $(ATPG_CASE_SETTINGS) \
-	    --report $(ATPG_DIR)/cases/$$case.txt --dump-patterns 4 $(ATPG_DIR)/cases/$$case.patterns \
+	    --report $(ATPG_DIR)/cases/$$case.txt --dump-patterns 2 $(ATPG_DIR)/cases/$$case.patterns \
 	    > $(ATPG_DIR)/cases/$$case.log 2>&1 || { cat $(ATPG_DIR)/cases/$$case.log; exit 1; }; \
 	  python3 scripts/check_atpg_report.py $(ATPG_DIR)/cases/$$case.txt tests/cases/atpg/$$case.expect || exit 1; \
 	done

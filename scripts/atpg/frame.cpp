@@ -41,6 +41,7 @@ Frame build_frame(const Design& design, const Library& library, const Settings& 
   frame.names = design.net_names;
   frame.leaf_gate.assign(design.leaves.size(), -1);
   frame.flop_state.assign(design.leaves.size(), -1);
+  frame.held_gate.assign(design.leaves.size(), -1);
   frame.clock_leaf.assign(design.leaves.size(), 0);
 
   auto add_node = [&](const std::string& name) {
@@ -209,11 +210,41 @@ Frame build_frame(const Design& design, const Library& library, const Settings& 
       frame.flops++;
       int state = add_node(leaf.name + "/state");
       frame.flop_state[l] = state;
+      int output = state;
+      if (!cell.clear.empty() || !cell.preset.empty()) {
+        FrameGate held;
+        held.leaf = static_cast<int>(l);
+        map.assign(cell.pins.size(), -1);
+        for (const Program* program : {&cell.clear, &cell.preset}) {
+          for (int op : program->code) {
+            if (op < 0 || map[op] >= 0) continue;
+            map[op] = static_cast<int>(held.in.size());
+            held.in.push_back(leaf.nets[op]);
+            held.pin.push_back(op);
+          }
+        }
+        int state_input = static_cast<int>(held.in.size());
+        held.in.push_back(state);
+        held.pin.push_back(-1);
+        held.program.code = {state_input};
+        if (!cell.preset.empty()) {
+          held.program = append_program(held.program, cell.preset, map);
+          held.program.code.push_back(kOr);
+        }
+        if (!cell.clear.empty()) {
+          held.program = append_program(held.program, cell.clear, map);
+          held.program.code.push_back(kNot);
+          held.program.code.push_back(kAnd);
+        }
+        held.out = output = add_node(leaf.name + "/held");
+        frame.held_gate[l] = static_cast<int>(frame.gates.size());
+        frame.gates.push_back(held);
+      }
       for (size_t p = 0; p < cell.pins.size(); p++) {
         if (!cell.output[p] || leaf.nets[p] < 0) continue;
         FrameGate gate;
         gate.leaf = -1;
-        gate.in = {state};
+        gate.in = {output};
         gate.pin = {-1};
         gate.program.code = {0};
         if (cell.state[p] == 1) gate.program.code.push_back(kNot);
@@ -313,6 +344,8 @@ Frame build_frame(const Design& design, const Library& library, const Settings& 
     }
     frame.gates = std::move(sorted);
     for (int& g : frame.leaf_gate)
+      if (g >= 0) g = position[g];
+    for (int& g : frame.held_gate)
       if (g >= 0) g = position[g];
     frame.driver.assign(frame.nodes, -1);
     frame.levels = 0;
@@ -489,7 +522,7 @@ Frame build_frame(const Design& design, const Library& library, const Settings& 
     gate.in.push_back(enable);
     gate.pin.push_back(-1);
     int state_input = static_cast<int>(gate.in.size());
-    gate.in.push_back(frame.flop_state[l]);
+    gate.in.push_back(frame.held_gate[l] >= 0 ? frame.gates[frame.held_gate[l]].out : frame.flop_state[l]);
     gate.pin.push_back(-1);
     // captured = en & next | ~en & state | next & state, the last term keeps an unknown enable harmless
     Program& program = gate.program;
@@ -571,6 +604,15 @@ std::vector<Fault> list_faults(const Frame& frame) {
           if (found == frame_gate.pin.end()) throw Failure(leaf.name + ": pin " + cell.pins[p] + " is not in the frame");
           fault.gate = gate;
           fault.input = static_cast<int>(found - frame_gate.pin.begin());
+          if (frame.held_gate[l] >= 0) {
+            const FrameGate& held = frame.gates[frame.held_gate[l]];
+            const Program& program = held.program;
+            int input = static_cast<int>(std::find(held.pin.begin(), held.pin.end(), static_cast<int>(p)) - held.pin.begin());
+            if (std::find(program.code.begin(), program.code.end(), input) != program.code.end()) {
+              fault.other_gate = frame.held_gate[l];
+              fault.other_input = input;
+            }
+          }
         }
         faults.push_back(fault);
       }
@@ -700,6 +742,8 @@ void classify(const Frame& frame, std::vector<Fault>& faults) {
     } else {
       bool seen = fault.node >= 0 ? observable[fault.node]
                                   : !blocked[fault.gate][fault.input] && observable[frame.gates[fault.gate].out];
+      if (fault.other_gate >= 0)
+        seen |= !blocked[fault.other_gate][fault.other_input] && observable[frame.gates[fault.other_gate].out];
       bool sram = fault.node >= 0 ? to_sram[fault.node] : to_sram[frame.gates[fault.gate].out];
       int load = fault.node >= 0 ? fault.node : frame.gates[fault.gate].out;
       if (!seen) fault.cls = sram ? kSramOnly : other_sink[load] ? kClockTree : kTied;
@@ -806,27 +850,26 @@ uint64_t Simulator::detect(const Fault& fault) {
     schedule(node);
   };
 
-  int start;
+  int level = 0;
   if (fault.node >= 0) {
     if (stuck == good[fault.node]) return 0;
     set(fault.node, stuck);
-    start = fault.node;
+    if (frame.driver[fault.node] >= 0) level = frame.gates[frame.driver[fault.node]].level;
   } else {
-    const FrameGate& gate = frame.gates[fault.gate];
-    for (size_t i = 0; i < gate.in.size(); i++) inputs[i] = good[gate.in[i]];
-    inputs[fault.input] = stuck;
-    Value out = evaluate(gate.program, inputs);
-    if (out == good[gate.out]) return 0;
-    set(gate.out, out);
-    start = gate.out;
+    for (int g : {fault.gate, fault.other_gate}) {
+      if (g < 0) continue;
+      scheduled[g] = epoch;
+      buckets[frame.gates[g].level].push_back(g);
+    }
+    level = frame.gates[fault.other_gate >= 0 ? std::min(fault.gate, fault.other_gate) : fault.gate].level;
   }
-  int level = frame.driver[start] >= 0 ? frame.gates[frame.driver[start]].level : 0;
   for (; level < static_cast<int>(buckets.size()); level++) {
     std::vector<int>& bucket = buckets[level];
     for (size_t k = 0; k < bucket.size(); k++) {
       const FrameGate& gate = frame.gates[bucket[k]];
       for (size_t i = 0; i < gate.in.size(); i++) inputs[i] = value(gate.in[i]);
       if (fault.gate == bucket[k]) inputs[fault.input] = stuck;
+      if (fault.other_gate == bucket[k]) inputs[fault.other_input] = stuck;
       Value out = evaluate(gate.program, inputs);
       if (out != value(gate.out)) set(gate.out, out);
     }

@@ -49,6 +49,8 @@ struct Fault {
   int node = -1;  // stem fault on this node, or
   int gate = -1;  // the input of this gate
   int input = -1;
+  int other_gate = -1;  // a clear or set pin also acts on the flop's output
+  int other_input = -1;
   int cls = kTestable;
   int representative = -1;
   bool detected = false;
@@ -70,6 +72,7 @@ struct Frame {
   std::vector<int> constant;  // 0, 1 or -1
   std::vector<int> origin;
   std::vector<int> leaf_gate;  // frame gate of a comb, latch or flop capture, or gate enable
+  std::vector<int> held_gate;  // output of a flop with a clear or set, as the clear or set leaves it
   std::vector<int> flop_state;  // state node of each flop leaf, -1 otherwise
   std::vector<int> pulse;  // node that tells whether a clock group pulses, when there are several
   std::vector<std::string> group_names;

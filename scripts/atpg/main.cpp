@@ -49,7 +49,7 @@ int main(int argc, char** argv) {
   int idle_blocks = 16;
   int dump_count = 0;
   uint64_t seed = 1;
-  double sat_seconds = 600, fault_seconds = 2;
+  double sat_seconds = 600, fault_seconds = 10;
 
   try {
     for (int i = 1; i < argc; i++) {
@@ -230,10 +230,14 @@ int main(int argc, char** argv) {
     std::snprintf(times, sizeof times, "run time             %.1f s (read and classify %.1f s, random %.1f s, deterministic %.1f s)\n",
                   build_seconds + random_seconds + topup_seconds, build_seconds, random_seconds, topup_seconds);
     out << times;
-    out << "\nEach level is a frame of its own: its ports are primary inputs and outputs, and a black-box\n"
-           "instance's outputs are primary inputs and its inputs primary outputs. SRAM outputs are unknown\n"
-           "and SRAM inputs are not observed. Flops capture once with every pulsed clock, and a flop behind\n"
-           "a clock gate captures only when the gate's enable is 1.\n";
+    out << "\nThe capture cycle is one frame of the level alone. Its ports are primary inputs and outputs, and a\n"
+           "black-box instance's outputs are primary inputs and its inputs primary outputs. Scan ports and the\n"
+           "black boxes' scan pins are left to the chain flush. SRAM outputs are unknown and SRAM inputs are not\n"
+           "observed. Each pattern pulses one clock group once, and a flop behind a clock gate captures only\n"
+           "when the gate's enable is 1. Lockup latches are open, as their clock is low before the edge. An\n"
+           "asynchronous clear or set acts on the captured value only, not on the flop's output during the\n"
+           "cycle. A stuck select of a clock mux counts as clock tree, although capture would also see the\n"
+           "select stuck at the scan clock. Test coverage counts undetected and aborted faults as testable.\n";
 
     std::ofstream report(report_path);
     if (!report) throw Failure("cannot write " + report_path);

@@ -46,11 +46,17 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
               std::vector<char>& bits) {
   int site = fault.node >= 0 ? fault.node : frame.gates[fault.gate].out;
   std::vector<char> in_cone(frame.gates.size(), 0), needed(frame.gates.size(), 0);
-  std::vector<int> cone;
   std::vector<int> work = {site};
   std::vector<char> node_in_cone(frame.nodes, 0);
   node_in_cone[site] = 1;
   bool observed = frame.observed[site];
+  if (fault.other_gate >= 0) {
+    int other = frame.gates[fault.other_gate].out;
+    work.push_back(other);
+    node_in_cone[other] = 1;
+    observed |= frame.observed[other] != 0;
+  }
+  auto faulty_gate = [&](int g) { return g == fault.gate || g == fault.other_gate; };
   while (!work.empty()) {
     int node = work.back();
     work.pop_back();
@@ -72,7 +78,8 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
   for (size_t g = 0; g < frame.gates.size(); g++)
     if (in_cone[g]) work.push_back(static_cast<int>(g));
   if (fault.gate >= 0) work.push_back(fault.gate);
-  else if (frame.driver[site] >= 0) work.push_back(frame.driver[site]);
+  if (fault.other_gate >= 0) work.push_back(fault.other_gate);
+  if (fault.node >= 0 && frame.driver[site] >= 0) work.push_back(frame.driver[site]);
   while (!work.empty()) {
     int g = work.back();
     work.pop_back();
@@ -115,13 +122,14 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
   };
   if (fault.node >= 0) bad.emplace(site, stuck);
   z3::expr_vector differences(context);
-  if (frame.observed[site]) differences.push_back(differ(good_of(site), bad_of(site)));
+  if (fault.node >= 0 && frame.observed[site]) differences.push_back(differ(good_of(site), bad_of(site)));
   for (size_t g = 0; g < frame.gates.size(); g++) {
-    if (!in_cone[g] && static_cast<int>(g) != fault.gate) continue;
+    if (!in_cone[g] && !faulty_gate(static_cast<int>(g))) continue;
     const FrameGate& gate = frame.gates[g];
     std::vector<Rails> inputs;
     for (int node : gate.in) inputs.push_back(bad_of(node));
     if (static_cast<int>(g) == fault.gate) inputs[fault.input] = stuck;
+    if (static_cast<int>(g) == fault.other_gate) inputs[fault.other_input] = stuck;
     Rails out = encode(context, gate.program, inputs);
     bad.emplace(gate.out, out);
     if (frame.observed[gate.out]) differences.push_back(differ(good_of(gate.out), out));
