@@ -26,9 +26,11 @@ std::pair<std::string, int> setting(const std::string& text) {
   return {text.substr(0, equal), text[equal + 1] - '0'};
 }
 
+// Rounded down, so that 100.00% means that nothing is missing
 std::string percent(long long part, long long whole) {
   char text[32];
-  std::snprintf(text, sizeof text, "%.2f%%", whole ? 100.0 * part / whole : 0.0);
+  long long hundredths = whole ? part * 10000 / whole : 0;
+  std::snprintf(text, sizeof text, "%lld.%02lld%%", hundredths / 100, hundredths % 100);
   return text;
 }
 
@@ -223,7 +225,8 @@ int main(int argc, char** argv) {
         << " collapsed), detected over all but the untestable classes\n";
     out << "patterns             " << random_kept + topup.kept << " kept (" << random_kept << " of " << random_patterns
         << " random, " << topup.kept << " deterministic)\n";
-    out << "deterministic        " << topup.tried << " faults tried, " << topup.detected << " detected, "
+    out << "deterministic        " << topup.tried << " faults tried (" << topup.untried << " left untried when the time ran out), "
+        << topup.detected << " detected, "
         << topup.redundant << " proven redundant, " << topup.sram_data << " need SRAM read data, " << topup.aborted
         << " aborted\n";
     char times[160];
@@ -234,10 +237,9 @@ int main(int argc, char** argv) {
            "black-box instance's outputs are primary inputs and its inputs primary outputs. Scan ports and the\n"
            "black boxes' scan pins are left to the chain flush. SRAM outputs are unknown and SRAM inputs are not\n"
            "observed. Each pattern pulses one clock group once, and a flop behind a clock gate captures only\n"
-           "when the gate's enable is 1. Lockup latches are open, as their clock is low before the edge. An\n"
-           "asynchronous clear or set acts on the captured value only, not on the flop's output during the\n"
-           "cycle. A stuck select of a clock mux counts as clock tree, although capture would also see the\n"
-           "select stuck at the scan clock. Test coverage counts undetected and aborted faults as testable.\n";
+           "when the gate's enable is 1. Lockup latches are open, as their clock is low before the edge. A\n"
+           "stuck select of a clock mux counts as clock tree, although capture would also see the select\n"
+           "stuck at the scan clock. Test coverage counts undetected and aborted faults as testable.\n";
 
     std::ofstream report(report_path);
     if (!report) throw Failure("cannot write " + report_path);

@@ -199,8 +199,7 @@ TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<i
     if (fault.detected) continue;
     double used = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     if (used > seconds) {
-      fault.aborted = true;
-      result.aborted++;
+      result.untried++;
       continue;
     }
     result.tried++;

@@ -7,7 +7,7 @@
 #include "frame.h"
 
 struct TopUp {
-  long long tried = 0, detected = 0, redundant = 0, sram_data = 0, aborted = 0, kept = 0;
+  long long tried = 0, untried = 0, detected = 0, redundant = 0, sram_data = 0, aborted = 0, kept = 0;
 };
 
 TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<int>& targets, double seconds,
