@@ -85,7 +85,7 @@ atpg-cases: $(ATPG_TOOL) $(ATPG_CELLS)
 	  --clock clk --clock adc_clk)
 
 atpg-bad-inputs: atpg-cases
-	@for case in bad_unknown_cell bad_statement bad_floating bad_loop missing; do \
+	@for case in bad_unknown_cell bad_statement bad_floating bad_loop bad_no_flops missing; do \
 	  if $(ATPG_TOOL) --cells $(ATPG_CELLS) --top $$case --netlist tests/cases/atpg/$$case.v --clock clk \
 	    --report $(ATPG_DIR)/cases/$$case.txt > $(ATPG_DIR)/cases/$$case.log 2>&1; then \
 	    echo "ATPG passed on bad input $$case"; exit 1; \

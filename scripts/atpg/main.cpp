@@ -100,6 +100,7 @@ int main(int argc, char** argv) {
     library.read(cells_path);
     Design design = read_design(netlists, top, black_boxes, library);
     Frame frame = build_frame(design, library, settings);
+    if (frame.clocked_flops == 0) throw Failure("no flop captures in " + top + ", so there is nothing to observe");
     std::vector<Fault> faults = list_faults(frame);
     classify(frame, faults);
     int collapsed = collapse(frame, faults);

@@ -133,8 +133,10 @@ Other targets: `make place-top` (both levels through placement), `make gds-demod
 `make check-chains`, `make shift-final`, `make shift-top`, `make check-shift-edges`,
 `make check-hold-share LEVEL=...`, `make flat-timing`, `make crossings` (the slack of the
 `axil_clk` and `clk` crossings that the integration notes quote), `make bist-gates`, `make bench` (all
-testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus) and
-`make model-report` (the demodulator model's sensitivity). The layout picture above is drawn by
+testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus),
+`make model-report` (the demodulator model's sensitivity), `make fault-coverage LEVEL=...`
+(the stuck-at fault coverage of a level's capture cycle, see `runs/fault_coverage.rst`) and
+`make fault-crosscheck LEVEL=...` (the fault simulator's capture against Icarus). The layout picture above is drawn by
 `python3 scripts/layout_picture.py build/flow/rxb_top/6_final.gds runs/rxb_top_route.png`, and
 the pin table of the integration notes by
 `python3 scripts/pin_table.py build/flow/rxb_top/views/rxb_top.lef doc/rxb_top_pins.inc`.
@@ -146,7 +148,8 @@ The documents start at `doc/index.rst`, and `runs/runs.rst` holds the table of r
 The project needs the machine's tools: the `signoff` command, which is the project's sign-off
 (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, OpenSTA (`sta`),
-Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
+Python 3 with NumPy, g++ with the z3 library (`libz3-dev`, which `.ci/run` installs when it is
+missing) for the fault simulator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
 be a link to a cache folder.
 
 ## Release
