@@ -17,7 +17,7 @@ const char* kUsage =
     "usage: rxb_atpg --cells TABLE --top MODULE --netlist FILE [--netlist FILE] [--black-box MODULE]\n"
     "  [--clock PORT] [--held-clock PORT] [--tie PORT=V] [--reset PORT=V] [--scan-enable PORT=V]\n"
     "  [--scan-port NAME] [--patterns N] [--idle-blocks N] [--seed N] [--sat-seconds S]\n"
-    "  [--fault-seconds S] [--dump-patterns N FILE] --report FILE [--faults FILE]\n";
+    "  [--fault-seconds S] [--fault-effort N] [--dump-patterns N FILE] --report FILE [--faults FILE]\n";
 
 std::pair<std::string, int> setting(const std::string& text) {
   size_t equal = text.find('=');
@@ -51,7 +51,8 @@ int main(int argc, char** argv) {
   int idle_blocks = 16;
   int dump_count = 0;
   uint64_t seed = 1;
-  double sat_seconds = 600, fault_seconds = 10;
+  double sat_seconds = 600, fault_seconds = 60;
+  unsigned effort = 20000000;
 
   try {
     for (int i = 1; i < argc; i++) {
@@ -85,6 +86,7 @@ int main(int argc, char** argv) {
       else if (option == "--seed") seed = std::stoull(value());
       else if (option == "--sat-seconds") sat_seconds = std::stod(value());
       else if (option == "--fault-seconds") fault_seconds = std::stod(value());
+      else if (option == "--fault-effort") effort = static_cast<unsigned>(std::stoul(value()));
       else if (option == "--report") report_path = value();
       else if (option == "--faults") faults_path = value();
       else if (option == "--dump-patterns") {
@@ -142,7 +144,7 @@ int main(int argc, char** argv) {
     auto simulated = std::chrono::steady_clock::now();
 
     // Deterministic patterns for what random patterns left
-    TopUp topup = top_up(frame, faults, targets, sat_seconds, fault_seconds, random);
+    TopUp topup = top_up(frame, faults, targets, sat_seconds, fault_seconds, effort, random);
     auto finished = std::chrono::steady_clock::now();
 
     // Members of a collapsed group take the result of their representative
@@ -229,7 +231,7 @@ int main(int argc, char** argv) {
     out << "deterministic        " << topup.tried << " faults tried (" << topup.untried << " left untried when the time ran out), "
         << topup.detected << " detected, "
         << topup.redundant << " proven redundant, " << topup.sram_data << " need SRAM read data, " << topup.aborted
-        << " aborted\n";
+        << " aborted at z3's limit of " << effort << " resource units a fault\n";
     char times[160];
     std::snprintf(times, sizeof times, "run time             %.1f s (read and classify %.1f s, random %.1f s, deterministic %.1f s)\n",
                   build_seconds + random_seconds + topup_seconds, build_seconds, random_seconds, topup_seconds);

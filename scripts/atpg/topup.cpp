@@ -42,8 +42,8 @@ Rails encode(z3::context& context, const Program& program, const std::vector<Rai
 enum Outcome { kFound, kNone, kUndecided };
 
 // One fault: good and faulty copies of its fanout cone over the cone's support
-Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double seconds, std::vector<int>& assigned,
-              std::vector<char>& bits) {
+Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double seconds, unsigned effort,
+              std::vector<int>& assigned, std::vector<char>& bits) {
   int site = fault.node >= 0 ? fault.node : frame.gates[fault.gate].out;
   std::vector<char> in_cone(frame.gates.size(), 0), needed(frame.gates.size(), 0);
   std::vector<int> work = {site};
@@ -145,6 +145,9 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
       for (unsigned b = a + 1; b < pulses.size(); b++) solver.add(!(pulses[a] && pulses[b]));
   }
   z3::params params(context);
+  // The resource limit decides, so that a run gives the same classes on any machine, and the
+  // time limit only guards against a solver that stops counting.
+  params.set("rlimit", effort);
   params.set("timeout", static_cast<unsigned>(seconds * 1000));
   solver.set(params);
   solver.add(z3::mk_or(differences));
@@ -165,7 +168,7 @@ Outcome solve(const Frame& frame, const Fault& fault, bool unknown_sram, double 
 }  // namespace
 
 TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<int>& targets, double seconds,
-             double fault_seconds, Random& random) {
+             double fault_seconds, unsigned effort, Random& random) {
   TopUp result;
   auto start = std::chrono::steady_clock::now();
   Simulator check(frame), block(frame);
@@ -206,7 +209,7 @@ TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<i
     // Unknown SRAM outputs are free variables first, which proves redundancy, and
     // unknown only when a pattern found that way fails on them.
     double limit = std::min(fault_seconds, seconds - used);
-    Outcome outcome = solve(frame, fault, false, limit, assigned, bits);
+    Outcome outcome = solve(frame, fault, false, limit, effort, assigned, bits);
     if (outcome == kNone) {
       fault.cls = kRedundant;
       result.redundant++;
@@ -220,7 +223,7 @@ TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<i
       check.load(sources);
       confirmed = check.detect(fault) & 1;
       if (!confirmed && frame.unknown_sources) {
-        outcome = solve(frame, fault, true, limit, assigned, bits);
+        outcome = solve(frame, fault, true, limit, effort, assigned, bits);
         if (outcome == kNone) {
           fault.cls = kSramData;
           result.sram_data++;

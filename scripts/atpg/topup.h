@@ -11,7 +11,7 @@ struct TopUp {
 };
 
 TopUp top_up(const Frame& frame, std::vector<Fault>& faults, const std::vector<int>& targets, double seconds,
-             double fault_seconds, Random& random);
+             double fault_seconds, unsigned effort, Random& random);
 
 void dump_patterns(const Frame& frame, const std::vector<std::vector<Value>>& blocks,
                    const std::vector<uint64_t>& masks, int count, const std::string& path);
