@@ -65,7 +65,7 @@ fault-crosscheck: $(ATPG_TOOL) $(ATPG_CELLS)
 	$(call crosscheck,$(ATPG_DIR)/$(LEVEL)/crosscheck/patterns.txt,$(LEVEL),$(ATPG_DIR)/$(LEVEL)/crosscheck,\
 	  $(ATPG_DIR)/$(LEVEL)/crosscheck/netlist.v,$(ATPG_CROSSCHECK_$(LEVEL)))
 
-# Small netlists whose fault counts were worked out by hand
+# Small netlists with known fault counts
 ATPG_CASE_SETTINGS = --reset rst_n=1 --scan-enable scan_en=0 --scan-port scan_in --scan-port scan_out --black-box partition
 ATPG_DOMAINS_CLOCKS = --clock clk --clock adc_clk --held-clock scan_clk
 atpg-cases: $(ATPG_TOOL) $(ATPG_CELLS)
