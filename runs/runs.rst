@@ -10,7 +10,8 @@ placement and R once they are routed, and top runs are named T. Each series is n
 order of its runs.
 
 The table holds every run of the flow that decided something, failed ones included. New runs
-are added at the end.
+are added at the end. The stuck-at fault coverage of both levels' final netlists is recorded in
+:doc:`fault_coverage`.
 
 .. list-table::
    :header-rows: 1
