@@ -1,7 +1,7 @@
 Stuck-at fault coverage of the release build of commit adb85e8
 ==============================================================
 
-Until this run the project had no test patterns and no stuck-at coverage figure. The project's
+Until this run the project had no stuck-at coverage figure. The project's
 own fault simulator for the capture cycle (``scripts/atpg``, run by ``make fault-coverage
 LEVEL=rxb_demod`` or ``LEVEL=rxb_top``) ran on the final netlists of both levels from the release
 build of commit adb85e8, each copied into the build folder first. The figures rest on the
@@ -54,13 +54,13 @@ Faults that capture cannot test fall into these classes:
      - Chain flush
    * - Async reset
      - Reset pins and the reset tree stuck at the inactive level
-     - Nothing in capture; it needs a reset pattern
+     - A reset pattern, not capture
    * - Tied
      - Pins held by ``test_mode``, ``mbist_en`` or a tie cell at the stuck value, or blocked by them
      - Nothing
    * - SRAM input only
      - Logic whose faults reach only SRAM inputs
-     - Memory BIST at most
+     - Nothing in capture
    * - Needs SRAM read data
      - Faults that only an SRAM output of known value would show
      - Nothing in a single capture
