@@ -68,8 +68,14 @@ Faults that capture cannot test fall into these classes:
      - Faults that z3 proved no pattern can show
      - Nothing
 
-Fault coverage is detected over all faults, and test coverage detected over all faults but these
-classes. Undetected and aborted faults count as testable.
+The coverage figures are counted as ATPG tools usually count them. Faults that the chain flush
+tests (the first three classes) are detected by implication. Test coverage is the detected faults
+over all faults but the tied, unused and redundant ones, and fault coverage is the detected faults
+over all faults. The async reset and SRAM classes stay in both denominators, because a reset
+pattern or a pattern with SRAM reads could test them and the tool writes neither. Capture coverage
+is the faults detected in capture over all faults outside the untestable classes, which shows how
+well the patterns cover what a single capture can reach. Undetected and aborted faults count as
+testable in every figure.
 
 Results
 -------
@@ -119,18 +125,21 @@ Results
    * - Redundant
      - 345
      - 780
-   * - Fault coverage (collapsed)
-     - 82.90% (77.21%)
-     - 79.51% (74.24%)
    * - Test coverage (collapsed)
+     - 96.98% (96.33%)
+     - 96.09% (95.92%)
+   * - Fault coverage (collapsed)
+     - 96.81% (96.16%)
+     - 94.52% (94.07%)
+   * - Capture coverage (collapsed)
      - 99.99% (99.99%)
      - 99.98% (99.98%)
    * - Patterns kept (random, z3)
      - 1,464 (1,353 of 32,768, 111)
      - 1,020 (877 of 26,496, 143)
    * - Run time
-     - 238 s, 230 s of it in z3
-     - 308 s, 281 s of it in z3
+     - 301 s, 291 s of it in z3
+     - 335 s, 299 s of it in z3
 
 Both runs were ``make fault-coverage`` with ``NETLIST`` (and at the top ``PARTITION_NETLIST``)
 naming the copies of the release build's netlists. The class counts are full counts. Two runs of
@@ -138,12 +147,14 @@ the partition gave the same counts. These lines come from the partition's report
 
   detected                                             201349     130141
   aborted (undecided)                                       6          6
-  fault coverage       82.90% (77.21% collapsed), detected over all faults
-  test coverage        99.99% (99.99% collapsed), detected over all but the untestable classes
+  test coverage        96.98% (96.33% collapsed), detected in capture or by the chain flush, over all but tied, unused and redundant faults
+  fault coverage       96.81% (96.16% collapsed), detected in capture or by the chain flush, over all faults
+  capture coverage     99.99% (99.99% collapsed), detected in capture, over all but the untestable classes
 
 The flop counts agree with the chain reports of the same build (4,835 and 5,098 scan flops). The
 three classes that the chain flush tests make up 13.9% of the partition's faults and 15.0% of the
-top's, which is most of the gap between fault and test coverage. The partition's redundant faults
+top's. What the figures leave out is mostly the async reset class (2.7% and 2.3% of all faults)
+and, at the top, the faults around the SRAMs (1.5%). The partition's redundant faults
 lie mostly in the SFD search, the timing loop and the carrier (89, 64 and 33 collapsed), and its
 six aborted faults in the timing loop and the carrier. Its faults that need SRAM read data are the
 PSDU store's read registers and their buffers. At the top the redundant faults lie mostly in the

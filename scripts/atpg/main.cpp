@@ -221,11 +221,24 @@ int main(int argc, char** argv) {
                                    "unused output", "needs SRAM read data", "redundant (proven)"};
     for (int c = kClockTree; c < kClasses; c++) out << row("  " + std::string(notes[c]), full[c], group[c]) << "\n";
     out << "\n";
-    out << "fault coverage       " << percent(detected_full, total_full) << " (" << percent(detected_group, total_group)
-        << " collapsed), detected over all faults\n";
-    out << "test coverage        " << percent(detected_full, total_full - untestable_full) << " ("
+    // Coverage as ATPG tools usually count it: faults that the chain flush
+    // shows are detected by implication, and only faults that no test can show
+    // (tied, unused, redundant) leave the denominator. Async reset and SRAM
+    // faults stay in it, because a reset pattern or a RAM-sequential pattern
+    // could test them and this tool writes neither.
+    long long flushed_full = full[kClockTree] + full[kScanPath] + full[kScanEnable];
+    long long flushed_group = group[kClockTree] + group[kScanPath] + group[kScanEnable];
+    long long excluded_full = full[kTied] + full[kUnused] + full[kRedundant];
+    long long excluded_group = group[kTied] + group[kUnused] + group[kRedundant];
+    out << "test coverage        " << percent(detected_full + flushed_full, total_full - excluded_full) << " ("
+        << percent(detected_group + flushed_group, total_group - excluded_group)
+        << " collapsed), detected in capture or by the chain flush, over all but tied, unused and redundant faults\n";
+    out << "fault coverage       " << percent(detected_full + flushed_full, total_full) << " ("
+        << percent(detected_group + flushed_group, total_group)
+        << " collapsed), detected in capture or by the chain flush, over all faults\n";
+    out << "capture coverage     " << percent(detected_full, total_full - untestable_full) << " ("
         << percent(detected_group, total_group - untestable_group)
-        << " collapsed), detected over all but the untestable classes\n";
+        << " collapsed), detected in capture, over all but the untestable classes\n";
     out << "patterns             " << random_kept + topup.kept << " kept (" << random_kept << " of " << random_patterns
         << " random, " << topup.kept << " deterministic)\n";
     out << "deterministic        " << topup.tried << " faults tried (" << topup.untried << " left untried when the time ran out), "
@@ -242,7 +255,7 @@ int main(int argc, char** argv) {
            "observed. Each pattern pulses one clock group once, and a flop behind a clock gate captures only\n"
            "when the gate's enable is 1. Lockup latches are open, as their clock is low before the edge. A\n"
            "stuck select of a clock mux counts as clock tree, although capture would also see the select\n"
-           "stuck at the scan clock. Test coverage counts undetected and aborted faults as testable.\n";
+           "stuck at the scan clock. Every coverage counts undetected and aborted faults as testable.\n";
 
     std::ofstream report(report_path);
     if (!report) throw Failure("cannot write " + report_path);

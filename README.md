@@ -123,8 +123,9 @@ One of commit 9bc7437 at the default took 727 s on an idle machine: 16 passed, 0
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
 make: floorplans, chains, the scan shift of the assembled top on the stitched and on the final
 netlists, shift-edge separation, hold-buffer share, flat timing of the whole hierarchy in every
-mode, the memory BIST simulation on the final netlists, and the static IR drop of both levels
-added together. It takes several hours.
+mode, the memory BIST simulation on the final netlists, the stuck-at fault coverage of both
+levels' final netlists, and the static IR drop of both levels added together. It takes several
+hours.
 `make handoff` then collects the hand-off package described in the integration notes.
 
 Other targets: `make place-top` (both levels through placement), `make gds-demod` and
