@@ -438,11 +438,52 @@ A load or unload therefore takes 3,058 cycles, 122.3 us at 25 MHz. A pattern goe
 
 The ``capture`` mode was timed with all three functional clocks
 at their own periods and the crossings bounded as in ``func``, so patterns should not rely on a
-capture across the asynchronous ``adc_clk`` crossing. The project has generated no test patterns.
-The only scan simulation is the shift flush on the final netlists (``make shift-final``), which
-shifts a random stream through all eight channels and compares ``scan_out`` (T15 with R6: 6,148
-cycles, 24,746 bits compared, none wrong; the same on T14 in the ``make signoff`` of commit
-6d8bf18).
+capture across the asynchronous ``adc_clk`` crossing. The shift flush on the final netlists
+(``make shift-final``) shifts a random stream through all eight channels and compares
+``scan_out`` (T15 with R6: 6,148 cycles, 24,746 bits compared, none wrong; the same on T14 in the
+``make signoff`` of commit 6d8bf18).
+
+Stuck-at coverage
+^^^^^^^^^^^^^^^^^
+
+We have no commercial ATPG, so the stuck-at coverage of the capture cycle comes from the
+project's own fault simulator (``make fault-coverage LEVEL=rxb_demod`` or ``LEVEL=rxb_top``,
+report in ``build/atpg/LEVEL/report.txt``). It simulates one capture of each level on its own in
+the ``capture`` mode, with each pattern pulsing either ``clk`` with ``axil_clk`` or ``adc_clk``.
+At the top the partitions are black boxes whose outputs are free inputs and whose inputs are
+observed, and the SRAMs are black boxes at both levels. Faults on the clock tree, the scan path
+and the scan enable count as detected by the chain flush. The faults that a single capture cannot
+reach stay in the figures, mainly the asynchronous resets held inactive and the logic around the
+SRAMs.
+
+.. list-table:: Stuck-at coverage on the final netlists of the ``make signoff`` build of commit adb85e8 (R6 and T15)
+   :header-rows: 1
+
+   * - Level
+     - Faults
+     - Test coverage
+     - Fault coverage
+     - Capture coverage
+     - Patterns
+   * - ``rxb_demod``
+     - 242,880
+     - 96.98%
+     - 96.81%
+     - 99.99%
+     - 1,464
+   * - ``rxb_top``
+     - 244,742
+     - 96.09%
+     - 94.52%
+     - 99.98%
+     - 1,020
+
+Test coverage leaves out the tied, unused and redundant faults, and capture coverage counts only
+the faults that one capture can reach. The good-machine capture of eight patterns of each level
+was compared with an Icarus simulation of the same netlist (``make fault-crosscheck``), with no
+difference. No tester pattern file has been written, the patterns are not compacted, and
+transition faults are not covered. The chip's pattern generation should start from the netlists
+and the modes above, and can take these figures as a floor for stuck-at coverage.
 
 Memory BIST
 ^^^^^^^^^^^
@@ -541,9 +582,11 @@ What the abstract views leave out or fold in:
   hold arc.
 - The constraints in the timing models are scalar, so they do not follow the slew of the chip's wire
   at an input.
-- The models' clock tree path values disagree with each other and with signoff's mean arrival
-  (T15, ``clk`` at slow: 2.954 ns maximum and 3.335 ns minimum against 3.938 ns). This was not
-  traced, so balance the chip's tree to the table under "Clocks", not to the models.
+- The top's ``max_clock_tree_path`` for ``clk`` leaves out the partitions' own clock latency
+  (T15 at slow: 2.954 ns written, 4.67 ns to the latest register inside a partition, against a
+  minimum of 3.335 ns and signoff's mean arrival of 3.938 ns). The model writer chooses the latest
+  sink with the partition's latency counted and writes only the top's part of its path (see "Open
+  items"). Balance the chip's tree to the table under "Clocks", not to the models.
 - The LEF obstructs every layer over the whole outline, as described under "Keep-outs and halos",
   and carries no antenna information for the pins. Antennas on the chip's wires into the block are
   found only by the chip's own antenna check on the merged GDS.
@@ -633,13 +676,21 @@ figures are T15's where not named otherwise.
        are listed with the tests tried in *Busiaro-RXB specification*, section "Verification".
      - None on the layout. It is a verification gap.
    * - Test patterns
-     - None generated. The scan chains are shown to shift on the final netlists (T15 with R6), and
-       no capture has been simulated.
+     - No tester pattern file. The project's own fault simulator gives stuck-at test coverage of
+       96.98% for the partition and 96.09% for the top (see "Stuck-at coverage"), for one capture
+       of each level on its own, with no pattern for the asynchronous resets or the SRAMs' read
+       paths and no transition faults.
      - The chip's pattern generation starts from the netlist and the modes above.
    * - Clock tree path values in the timing models
-     - T15, slow: 2.954 ns maximum and 3.335 ns minimum for ``clk``, rising, against a mean arrival
-       of 3.938 ns in signoff
-     - Balance to the arrivals under "Clocks", not to the models' values.
+     - T15, slow: ``min_clock_tree_path`` of ``clk`` is 3.335 ns and ``max_clock_tree_path``
+       2.954 ns (rising), against a mean arrival of 3.938 ns in signoff. In a session on the top's
+       final database at slow, ``report_clock_latency -include_internal_latency`` without derates
+       gives the earliest ``clk`` sink at 3.33 ns (``A_CLK`` of frame bank 0) and the latest at
+       4.67 ns, a partition's ``clk`` pin at 2.95 ns plus 1.71 ns inside the partition. The model
+       writer picks the latest sink with the partition's own latency but writes only the top's
+       part, so the maximum is 1.71 ns short.
+     - Balance to the arrivals under "Clocks", not to the models' values. Read the model's
+       maximum for ``clk`` as 4.67 ns at slow.
    * - Bench run time
      - The eleven runs' own CPU times add up to 33.8 s in T15's func signoff run and 33.4 s in
        R6's, under the 40 s that ``signoff`` asks for; beside other runs their wall time has been

@@ -57,6 +57,7 @@ each figure.
 | Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T15 |
 | Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.1% (98.5% and 98.0% by the design's own bench) | R6, T15 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20, both by the design's own bench | R6, T15 |
+| Stuck-at coverage | none given | test coverage 96.98% (partition) and 96.09% (top), one capture of each level by the project's own fault simulator; no tester pattern file | R6, T15 (the `make signoff` build of commit adb85e8), `make fault-coverage` |
 | Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T15: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
@@ -80,8 +81,11 @@ What is still open:
   func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but their wall time
   in a signoff run beside other runs has been 70 to 90 s. `.ci/run` took 721 to 742 s from a clean
   clone on an idle machine, under its aim of 20 minutes, but 1,907 s beside other runs.
-- The integration notes (`doc/integration.rst`, section "Open items") list the rest: no test
-  patterns, the mutants at a release with no margin, and the timing models' clock path values.
+- The integration notes (`doc/integration.rst`, section "Open items") list the rest: no tester
+  pattern file (stuck-at coverage comes from the project's own fault simulator, see
+  `runs/fault_coverage.rst`), the mutants at a release with no margin, and the top's timing model,
+  whose `max_clock_tree_path` for `clk` leaves out the partitions' own 1.71 ns of clock latency at
+  slow.
 
 T15 closes flat timing with an ECO round on the port budgets of `clk` (commit c4df59c). The
 budgets count from the register nearest the mean arrival of `clk`; flat, that mean takes in the
