@@ -9,8 +9,9 @@ the top's run T15 with the partition's run R6 inside. T15 is T14 with one more E
 port budgets of ``clk``. Each figure below names the run that measured it, and some come from
 T12, T13 or T14, the runs before T15, where they were not measured again. Both levels pass
 ``signoff`` (SIGNOFF PASS in both power variants), flat timing of the whole hierarchy passes, and
-section "Open items" lists what is missing. Release 1.0 is T14 with R6, whose flat timing misses
-two port budgets (see "Open items").
+section "Open items" lists what is missing. Release 1.1 (commit adb85e8) is T15 with R6, made by
+one ``make signoff`` from a clean checkout, and it lists no miss. Release 1.0 was T14 with R6,
+whose flat timing missed two port budgets.
 
 Placement
 ---------
@@ -440,8 +441,8 @@ The ``capture`` mode was timed with all three functional clocks
 at their own periods and the crossings bounded as in ``func``, so patterns should not rely on a
 capture across the asynchronous ``adc_clk`` crossing. The shift flush on the final netlists
 (``make shift-final``) shifts a random stream through all eight channels and compares
-``scan_out`` (T15 with R6: 6,148 cycles, 24,746 bits compared, none wrong; the same on T14 in the
-``make signoff`` of commit 6d8bf18).
+``scan_out`` (T15 with R6: 6,148 cycles, 24,746 bits compared, none wrong, also in the
+``make signoff`` of release 1.1).
 
 Stuck-at coverage
 ^^^^^^^^^^^^^^^^^
@@ -652,7 +653,8 @@ Open items
 ----------
 
 Both levels pass ``signoff``: R6's and T15's whole runs end SIGNOFF PASS in both power variants,
-and flat timing of the whole hierarchy passes on T15. Each item below has its run record, and its
+and flat timing of the whole hierarchy passes on T15. Release 1.1 repeats all of it from a clean
+checkout, with ``signoff run --release`` passing on both levels. Each item below has its run record, and its
 figures are T15's where not named otherwise.
 
 .. list-table::
@@ -661,15 +663,6 @@ figures are T15's where not named otherwise.
    * - Item
      - Figure
      - What it means for the chip
-   * - Release of T15
-     - T15 was built and signed off by hand from T14's routed database; no ``make signoff`` from a
-       clean checkout and no ``signoff run --release`` has run on it. Release 1.0 is T14 with R6,
-       whose flat timing misses setup by 0.228 ns at slow from ``scan_in[5]`` into
-       ``u_arbiter/g_skid[3].u_skid/count[2]`` and output hold by 0.018 ns at fast at
-       ``m_axis_tdata[5]``, in func, capture and bist (the top's own timing passes both).
-     - With 1.0, clock the chip's registers at the AXI4-Stream no later than the top's own mean
-       arrival (4.130 ns after the pin at slow); ``scan_in`` carries nothing while ``scan_en`` is
-       low. T15 removes that condition.
    * - Mutants at a release (signoff)
      - T15's whole signoff runs: the design's own testbench catches 26 of 30 drawn mutants against
        26, control 19 of 20, with no margin left. The partition's catches 27 of 30. The survivors
@@ -693,8 +686,9 @@ figures are T15's where not named otherwise.
        maximum for ``clk`` as 4.67 ns at slow.
    * - Bench run time
      - The eleven runs' own CPU times add up to 33.8 s in T15's func signoff run and 33.4 s in
-       R6's, under the 40 s that ``signoff`` asks for; beside other runs their wall time has been
-       70 to 90 s (T13).
+       R6's, under the 40 s that ``signoff`` asks for, and 41 s in the top's ``--release`` run of
+       release 1.1 beside two other top runs; beside other runs their wall time has been 70 to 90 s
+       (T13).
      - None.
    * - Demodulator model
      - ``make model-report``: the model misses 3 of 1,280 frames at 15 dB in a sweep of the

@@ -4,7 +4,8 @@ Runs
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
 R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
 top is T15, built around R6, whose recorded runs end SIGNOFF PASS in both power variants and
-whose flat timing of the whole hierarchy passes. Release 1.0 is T14 with R6 (see
+whose flat timing of the whole hierarchy passes. Release 1.1 is T15 with R6, rebuilt from a
+clean checkout (see :doc:`release_1_1`), and release 1.0 was T14 with R6 (see
 :doc:`release_1_0`). Partition runs are named P while they stop at
 placement and R once they are routed, and top runs are named T. Each series is numbered in the
 order of its runs.
@@ -355,3 +356,5 @@ Records
    handoff_t14
    route_top_t15
    release_1_0
+   release_1_1
+   fault_coverage

@@ -25,9 +25,10 @@ commit c879fbd with the same result. T15 is the top built around it on the flow 
 c4df59c: T14's database (the flow of commit 656f520) with one more ECO round, on the port budgets
 of `clk`. Their figures come from whole `signoff --record` runs, which `runs/signoff.csv` holds:
 the partition's on commit c879fbd and the top's on commit c4df59c. They also come from the own
-checks on the same databases. T15 was built by hand (`make eco-top final-top gds-top
-abstract-top` from T14's routed database); no `make signoff` from a clean checkout has run on it
-yet. Release 1.0 is T14 with R6 (see "Release"). The run records under `runs/`
+checks on the same databases. T15 was first built by hand (`make eco-top final-top gds-top
+abstract-top` from T14's routed database). Release 1.1 (commit adb85e8, see "Release") rebuilt
+R6 and T15 from a clean checkout with `make signoff`, and every recorded figure came out the
+same. The run records under `runs/`
 (`runs/route_top_t15.rst` for T15, `runs/route_top_t14.rst` for T14) give the reports behind
 each figure.
 
@@ -63,10 +64,11 @@ each figure.
 
 ## Status
 
-**Both levels pass `signoff`, and flat timing of the whole hierarchy passes.** R6's whole
-`signoff` runs end SIGNOFF PASS in both power variants (func with the workload, shift with the
-scan shift run), and `signoff run --release` on it ends SIGNOFF PASS. T15's whole runs of the top
-end SIGNOFF PASS in both variants, with 30 checks passing. The own checks on T15 with R6 pass:
+**Both levels pass `signoff`, flat timing of the whole hierarchy passes, and release 1.1 (T15
+with R6) is cut with no listed miss.** R6's whole `signoff` runs end SIGNOFF PASS in both power
+variants (func with the workload, shift with the scan shift run) with 30 checks passing, and T15's
+whole runs of the top end SIGNOFF PASS in both variants with 31. `signoff run --release` ends
+SIGNOFF PASS on both levels (release 1.1). The own checks on T15 with R6 pass:
 flat timing in every mode at slow and fast, shift edges, hold share, floorplans, chains, the
 scan shift and the memory BIST on the final netlists, and the IR sum. `signoff/pending` lists
 nothing. `make handoff` on this build collects the package that the integration
@@ -74,11 +76,9 @@ notes describe (94 files; `runs/handoff_t14.rst` quotes T14's).
 
 What is still open:
 
-- T15 has been built and signed off by hand from T14's routed database. No `make signoff` from a
-  clean checkout has run on commit c4df59c or later, and `signoff run --release` has not run on
-  T15, so T15 is not released. Release 1.0 is T14 with R6, where flat timing is a listed miss.
 - Run time beside other work. The bench's eleven runs take 33.8 s of CPU time together in T15's
-  func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but their wall time
+  func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but 41 s in the
+  top's release run beside two other top runs (a note, not a miss), and their wall time
   in a signoff run beside other runs has been 70 to 90 s. `.ci/run` took 721 to 742 s from a clean
   clone on an idle machine, under its aim of 20 minutes, but 1,907 s beside other runs.
 - The integration notes (`doc/integration.rst`, section "Open items") list the rest: no tester
@@ -159,31 +159,35 @@ be a link to a cache folder.
 
 ## Release
 
-**Release 1.0 is commit 31dd537**: the partition R6 and the top T14, with the sources, flow,
-constraints, benches and the recorded figures of their signoff runs. From a clean clone of that
-commit, with a build folder of its own, `make signoff` ran to its end, and `signoff run
---release` ran on both levels in the same clone. `runs/release_1_0.rst` holds the record.
+**Release 1.1 is commit adb85e8** (tag `v1.1`): the partition R6 and the top T15, with the
+sources, flow, constraints, benches and the recorded figures of their signoff runs. From a clean
+clone of that commit, with an empty build folder of its own, `make signoff` ran to its end, and
+`signoff run --release` ran on both levels in the same clone. `runs/release_1_1.rst` holds the
+record.
 
-- `make signoff`: 20 steps passed, 0 failed, 1 listed miss (flat timing), 12,963 s. The
-  signoff runs of both levels end SIGNOFF PASS in func and shift (30 checks at the partition,
-  31 at the top, each top run's record check included), and every own check but flat timing
-  passes. The builds are byte-identical to T14's by-hand build.
+- `make signoff`: 21 steps passed, 0 failed, 0 listed misses, 14,103 s at 15 threads. The
+  signoff runs of both levels end SIGNOFF PASS in func and shift (30 checks at the partition, 31
+  at the top, each run's record check included), and every own check passes, flat timing in every
+  mode among them (setup +0.108 ns at slow, hold +0.023 ns at fast).
+- Every figure that `runs/signoff.csv` records for R6 and T15 came out the same.
 - `signoff run --release`: partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks).
-- `make handoff` after it collects the package that the integration notes describe.
+- `make handoff` after it collected the 94 files that the integration notes describe.
 
-Not signed off in 1.0: flat timing of the whole hierarchy, a listed miss in that commit's
-`signoff/pending`. Flat, the setup of `scan_in[5]` into the top's first scan flop misses by
-0.228 ns at slow and the output hold of `m_axis_tdata[5]` by 0.018 ns at fast, in func, capture
-and bist, because flat timing counts the port budgets from the mean arrival of `clk` over all
-registers, the partitions' included, which lies later than the top's own. The top's own signoff
-passes both paths. T15 (commit c4df59c) closes it, but is not released (see "Status").
+Nothing is listed as a miss in 1.1. What stays open is listed under "Status". The stuck-at
+coverage tool (`make fault-coverage`) came after the release commit, and its figures were
+measured on the release build's final netlists.
 
-An earlier attempt on commit 6d8bf18 rebuilt both levels byte-identically, but the top's func
-run failed its record check, because that commit's `runs/signoff.csv` still held T13's figures
-(see `runs/route_top_t14.rst`). A release commit must carry the recorded figures of the runs it
+**Release 1.0 is commit 31dd537**: the partition R6 and the top T14 (`runs/release_1_0.rst`).
+`make signoff` ended 20 passed, 0 failed and 1 listed miss, flat timing, in 12,963 s, and
+`signoff run --release` passed on both levels. Flat, the setup of `scan_in[5]` into the top's
+first scan flop missed by 0.228 ns at slow and the output hold of `m_axis_tdata[5]` by 0.018 ns
+at fast, in func, capture and bist, because flat timing counts the port budgets from the mean
+arrival of `clk` over all registers, the partitions' included. T15 closes it. An earlier attempt
+at 1.0 on commit 6d8bf18 rebuilt both levels byte-identically, but the top's func run failed its
+record check, because that commit's `runs/signoff.csv` still held T13's figures (see
+`runs/route_top_t14.rst`). A release commit must carry the recorded figures of the runs it
 repeats.
 
-The next release is to be cut from a commit at or after T15's records: one `make signoff` from a
-clean checkout (about three hours on this machine: builds about 1 to 2 hours with other work
-beside them, the partition's and then the top's signoff runs about 40 and 55 minutes, flat
-timing about 20), then `signoff run --release` on both levels.
+A release takes about four hours on this machine: builds about two hours, the partition's and
+then the top's signoff runs about 45 and 60 minutes, flat timing about 7, with the
+`signoff run --release` of each level beside them.
