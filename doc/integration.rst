@@ -175,9 +175,9 @@ pointers and puts no constraint on the phase of ``adc_clk``.
 The chip should balance its tree to the block's insertion delay. The port budgets count from the
 mean arrival of each clock at the block's registers, so the block assumes that the chip's
 registers on the other side of a port are clocked at that same moment. The arrivals that signoff
-measured on T15 (its func run) are below. In a flat OpenSTA session on T14 at slow, ``clk``
-reaches the top's own registers at 4.130 ns on average and the partitions' registers at 4.854 ns;
-that session was not repeated on T15.
+measured on T15 (its func run) are below. Flat in func (``make arrivals`` on the build of
+release 1.1), ``clk`` reaches the top's own 4,668 registers at 3.937 ns on average at slow and the
+partitions' 19,376 registers at 4.632 ns, and at fast at 1.627 ns and 1.954 ns.
 
 So the block's port budgets hold against two references. In the top's own timing, with the
 partitions' views, the mean counts the top's registers only; flat, it counts the partitions'

@@ -75,6 +75,18 @@ crossings:
 	  cat $(CHECK_DIR)/crossings_$$corner.txt; \
 	done
 
+# Mean clock arrivals at the top's and at the partitions' registers, flat in
+# func at slow and fast, for the integration notes (a report, not a check)
+.PHONY: arrivals
+arrivals:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/arrivals_$(corner).txt)
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call sta_session,func,$$corner,flow/sta/arrivals.tcl,$(CHECK_DIR)/arrivals_$$corner.txt); \
+	  grep -q '^end$$' $(CHECK_DIR)/arrivals_$$corner.txt 2>/dev/null || { echo "no arrival report at $$corner"; exit 1; }; \
+	  cat $(CHECK_DIR)/arrivals_$$corner.txt; \
+	done
+
 # Netlist and placement estimates of a level that is not routed yet, to time it
 # flat before routing with NETLIST=build/checks/LEVEL/estimated.v and
 # SPEF=build/checks/LEVEL/estimated.spef

@@ -121,7 +121,9 @@ Its longest steps were the top's `signoff` subset (1,334 s, most of it mutants),
 (798 s) and the partition's flow (222 s). The CI run that landed commit c879fbd took 1,411 s. A local `.ci/run` of commit 4687931 took
 1,907 s at `CI_THREADS=6` beside the sign-off runs, and one of commit dfea17f took 742 s at the
 default of one thread a core (15) on an otherwise idle machine; both ended 16 passed, 0 failed.
-One of commit 9bc7437 at the default took 727 s on an idle machine: 16 passed, 0 failed.
+One of commit 9bc7437 at the default took 727 s on an idle machine: 16 passed, 0 failed. One of
+commit cf77973, with the fault simulator's bad inputs, took 1,572 s at `CI_THREADS=6` while
+release 1.1's last signoff runs went on beside it: 16 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
@@ -136,8 +138,8 @@ Other targets: `make place-top` (both levels through placement), `make gds-demod
 `make abstract-demod` (the routed partition and its views), `make gds-top` and
 `make abstract-top` (the routed top and its LEF and Liberty views), `make scan-top` and
 `make check-chains`, `make shift-final`, `make shift-top`, `make check-shift-edges`,
-`make check-hold-share LEVEL=...`, `make flat-timing`, `make crossings` (the slack of the
-`axil_clk` and `clk` crossings that the integration notes quote), `make bist-gates`, `make bench` (all
+`make check-hold-share LEVEL=...`, `make flat-timing`, `make crossings` and `make arrivals` (the slack of the
+`axil_clk` and `clk` crossings and the mean clock arrivals that the integration notes quote), `make bist-gates`, `make bench` (all
 testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate the stimulus),
 `make model-report` (the demodulator model's sensitivity), `make fault-coverage LEVEL=...`
 (the stuck-at fault coverage of a level's capture cycle, see `runs/fault_coverage.rst`) and
