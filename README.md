@@ -123,7 +123,8 @@ Its longest steps were the top's `signoff` subset (1,334 s, most of it mutants),
 default of one thread a core (15) on an otherwise idle machine; both ended 16 passed, 0 failed.
 One of commit 9bc7437 at the default took 727 s on an idle machine: 16 passed, 0 failed. One of
 commit cf77973, with the fault simulator's bad inputs, took 1,572 s at `CI_THREADS=6` while
-release 1.1's last signoff runs went on beside it: 16 passed, 0 failed.
+release 1.1's last signoff runs went on beside it, and one of commit 2824a38 at the default took
+747 s on an idle machine: both 16 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
