@@ -156,7 +156,8 @@ finds the 8-entry crossing FIFO full is lost and counted in ``ADC_OVERFLOW``; wi
 Frame stream
 ------------
 
-Each good frame leaves on AXI4-Stream as two descriptor beats followed by the PSDU. A beat
+Each good frame, and each frame with a bad FCS kept by ``CONTROL.KEEP_BAD_FCS``, leaves on
+AXI4-Stream as two descriptor beats followed by the PSDU. A beat
 transfers on a rising ``clk`` edge where ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
 Once ``m_axis_tvalid`` is high it stays high, with the beat unchanged, until the beat transfers.
 
@@ -191,7 +192,8 @@ beats.
    * - 18:11
      - LQI, 0 to 255
    * - 19
-     - FCS good (always 1 on the stream)
+     - FCS good: 1 for a frame whose FCS passed. A frame with a bad FCS reaches the stream only
+       while ``CONTROL.KEEP_BAD_FCS`` is set, and then carries 0
    * - 31:20
      - Zero
 
@@ -202,7 +204,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at byte addresses on ``s_axil``. ``RO`` registers ignore writes.
-Addresses not listed read as zero and ignore writes; the response is ``OKAY``.
+Addresses not listed read as zero and ignore writes; the response is ``OKAY``. Bits that a
+register does not define read as zero.
 Partition registers are 16 bits wide and read with bits 31:16 zero.
 
 .. list-table::
@@ -225,7 +228,10 @@ Partition registers are 16 bits wide and read with bits 31:16 zero.
      - RW
      - 0
      - ``clk``
-     - Bit 0 ``ENABLE``: the channelizer passes samples to the partitions
+     - Bit 0 ``ENABLE``: the channelizer passes samples to the partitions. Bit 1
+       ``KEEP_BAD_FCS``: frames with a bad FCS are stored and delivered with the descriptor's
+       FCS-good bit 0 instead of being discarded; the arbiter reads the bit at the start of each
+       frame (*Busiaro-RXB specification*, section "Frame arbiter and ring")
    * - ``0x008``
      - ``CHANNEL_ENABLE``
      - RW
@@ -263,7 +269,8 @@ Partition registers are 16 bits wide and read with bits 31:16 zero.
      - RO
      - 0
      - ``clk``
-     - Uploaded frames dropped by the arbiter for a bad FCS
+     - Uploaded frames with a bad FCS taken by the arbiter: discarded, or kept while
+       ``CONTROL.KEEP_BAD_FCS`` is set
    * - ``0x020``
      - ``ADC_OVERFLOW``
      - RO
@@ -275,7 +282,8 @@ Partition registers are 16 bits wide and read with bits 31:16 zero.
      - RO
      - 0
      - ``clk``
-     - Good frames written into the frame buffer
+     - Frames written into the frame buffer: good frames, and frames with a bad FCS kept while
+       ``CONTROL.KEEP_BAD_FCS`` is set
    * - ``0x100`` + 4r
      - partition broadcast
      - RW
@@ -521,6 +529,14 @@ below. A request that has to wait is served later, and no word is lost or repeat
      - The channel gets no more samples, so the frame is never delivered with a good FCS. It
        keeps its slot until the channel is enabled again, and then normally ends with a bad
        FCS and is counted in ``FRAMES_BAD_FCS`` and ``FCS_ERRORS``.
+   * - ``CONTROL.KEEP_BAD_FCS`` is written while a frame with a bad FCS waits in a skid buffer
+       or is being read out of one
+     - The arbiter reads the bit in the cycle in which it takes a frame's first upload header
+       word and keeps that value to the frame's end. A frame that the arbiter has not started
+       yet is handled by the value in force when it starts; a frame being read out finishes as
+       it began: discarded and counted in ``FCS_ERRORS`` at its last word, or stored with
+       FCS-good 0 and counted in ``FRAMES_STORED`` and ``FCS_ERRORS`` with its descriptor. The
+       next frame uses the new value. No frame is split, and a discarded frame takes no ring slot.
    * - ``mbist_en`` rises in mid-traffic
      - The core is held in reset from at most six ``clk`` cycles after ``mbist_en`` rises, as if
        ``rst_n`` were asserted. ``m_axis_tvalid`` falls at BIST entry and a partly sent frame is

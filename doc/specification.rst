@@ -170,11 +170,25 @@ Frame arbiter and ring
 ----------------------
 
 ``rxb_arbiter`` takes whole frames from the four partitions in round-robin order. A frame with a
-bad FCS is read out of the skid buffer, discarded and counted in ``FCS_ERRORS``. A good frame is
-written into the next slot of a ring of 64 slots of 32 words, which lives in four 512x32 banks
-(``rxb_frame_buf``). Slot s is in bank s / 16 at word address (s % 16) x 32 + w. When the frame's
-last word is written, its 64-bit descriptor goes into entry s of the descriptor queue
-(``rxb_desc_queue``, a 64x64 SRAM), and ``FRAMES_STORED`` counts it.
+bad FCS is read out of the skid buffer, discarded and counted in ``FCS_ERRORS``, unless
+``CONTROL.KEEP_BAD_FCS`` is set (below). A good frame is written into the next slot of a ring of
+64 slots of 32 words, which lives in four 512x32 banks (``rxb_frame_buf``). Slot s is in bank
+s / 16 at word address (s % 16) x 32 + w. When the frame's last word is written, its 64-bit
+descriptor goes into entry s of the descriptor queue (``rxb_desc_queue``, a 64x64 SRAM), and
+``FRAMES_STORED`` counts it.
+
+``CONTROL.KEEP_BAD_FCS`` keeps the frames that fail their FCS, for a receiver that captures
+traffic for diagnostics. The arbiter reads the bit once a frame, in the cycle in which it takes
+the frame's first upload header word, and applies that value to the whole frame, so a change of
+the bit takes effect at the next frame that the arbiter starts and never within a frame. A frame
+with a bad FCS that the arbiter takes with the bit set is stored and delivered like a good one,
+with its PSDU, both FCS bytes included, and its timestamp, and with the descriptor's FCS-good bit
+0. It is counted in ``FRAMES_STORED`` and in ``FCS_ERRORS`` in the cycle in which its descriptor
+is written, and in ``FRAMES_DELIVERED`` when its last beat transfers. With the bit clear the
+block behaves exactly as without it: bad frames are discarded, counted in ``FCS_ERRORS`` when
+their last word is read out, and never reach the ring or the stream. In both settings
+``FCS_ERRORS`` counts every frame with a bad FCS that the arbiter takes, ``FRAMES_STORED`` every
+frame that it writes into the ring, and a bad frame takes a ring slot only when it is kept.
 
 .. list-table:: Descriptor queue entry
    :header-rows: 1
@@ -243,7 +257,8 @@ missed.
        edge.
    * - ``FRAMES_STORED``, ``FCS_ERRORS``
      - ``clk``, arbiter
-     - Good frame written, bad frame discarded
+     - Frame written into the ring (a good one, or a bad one kept by ``KEEP_BAD_FCS``); frame
+       with a bad FCS taken by the arbiter, discarded or kept
    * - ``FRAMES_DELIVERED``
      - ``clk``, stream
      - Last beat transferred
@@ -490,8 +505,14 @@ that each one checks are listed below. The carrier loop assertion is active in a
      - Stream ready patterns that make reader and arbiter meet on one bank while uploads
        arrive. All frames complete and correct.
    * - ``errors``
-     - Bad FCS and short PHR frames never delivered and counted, good frames between them
-       delivered.
+     - With ``KEEP_BAD_FCS`` clear, bad FCS and short PHR frames never delivered and counted,
+       good frames between them delivered. Then, after a core reset, the ring filled with the
+       stream held off and ``KEEP_BAD_FCS`` set: bad frames delivered with FCS-good 0, their
+       PSDU and timestamp, short frames still dropped, ``FRAMES_STORED``, ``FCS_ERRORS`` and
+       ``FRAMES_DELIVERED`` against the model. With bad frames waiting behind the full ring, one
+       slot is released against a write of the bit, which is set while one frame is read out
+       and cleared while another is. Each frame finishes as it began and the next one takes the
+       new value. The rest of the waiting frames are discarded once the bit is clear.
    * - ``bist``
      - BIST started during readout. ``mbist_done`` within its bound, ``mbist_fail`` low,
        ``STATUS`` bits, the stream cut at BIST entry, no old frame after BIST, configuration at

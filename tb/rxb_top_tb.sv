@@ -71,6 +71,8 @@ module rxb_top_tb;
   localparam int READY_LOW       = 2;
   localparam int READY_COLLIDE   = 3;
   localparam int READY_CHOPPY    = 4;
+  localparam int READY_HOLD_LAST = 5;
+  localparam int READY_MANUAL    = 6;
 
   // Ports
   logic        clk = 1'b0;
@@ -203,6 +205,7 @@ module rxb_top_tb;
 
   // Errors and verdict
   int unsigned errors = 0;
+  real         watchdog_us = 0.0;
 
   task automatic fail(input string text);
     errors++;
@@ -326,6 +329,11 @@ module rxb_top_tb;
   logic [31:0] frame_file [FRAME_FILE_MAX];
   int          file_frames = 0;
 
+  // Model outcome of each record: bit 0 stored with CONTROL.KEEP_BAD_FCS clear, bit 1 stored
+  // with it set, bit 2 counted in FCS_ERRORS
+  localparam int RECORD_MAX = 512;
+  logic [3:0]  outcome_file [RECORD_MAX];
+
   task automatic load_case(input string name);
     string adc_path;
     string frames_path;
@@ -337,8 +345,12 @@ module rxb_top_tb;
     for (int n = 0; n < FRAME_FILE_MAX; n++) begin
       frame_file[n] = 32'hFFFFFFFF;
     end
+    for (int n = 0; n < RECORD_MAX; n++) begin
+      outcome_file[n] = 4'hF;
+    end
     $readmemh(adc_path, adc_samples);
     $readmemh(frames_path, frame_file);
+    $readmemh({"tests/cases/", name, "_outcome.hex"}, outcome_file);
     for (int n = 0; n < LQI_TABLE_MAX; n++) begin
       lqi_table[n] = '0;
     end
@@ -355,7 +367,7 @@ module rxb_top_tb;
       adc_count++;
     end
     file_frames = int'(frame_file[0]);
-    if (adc_count == 0 || file_frames <= 0 || file_frames > 512) begin
+    if (adc_count == 0 || file_frames <= 0 || file_frames > RECORD_MAX || outcome_file[file_frames - 1] == 4'hF) begin
       $display("ERROR cannot read case %s (%0d samples, %0d frames)", name, adc_count, file_frames);
       errors++;
       finish_run();
@@ -438,6 +450,15 @@ module rxb_top_tb;
 
   function automatic logic frame_good(input int frame);
     return ((record_word(frame, 0) >> 19) & 1) == 1 && frame_length(frame) >= 5;
+  endfunction
+
+  // Stored and delivered under the KEEP_BAD_FCS setting in force when the frame reaches the arbiter
+  function automatic logic frame_stored(input int frame, input logic keep);
+    return keep ? outcome_file[frame][1] : outcome_file[frame][0];
+  endfunction
+
+  function automatic logic frame_fcs_error(input int frame);
+    return outcome_file[frame][2];
   endfunction
 
   function automatic int frame_sfd(input int frame);
@@ -536,8 +557,11 @@ module rxb_top_tb;
     return skip > 0 ? skip / 32 * 32 : 0;
   endfunction
 
-  // Start a pass of the case file up to sample limit. Frames on enabled channels with a good
-  // FCS are required, and frames that the limit cuts after their SFD are optional.
+  // Start a pass of the case file up to sample limit. Frames on enabled channels that the model
+  // stores under keep_setting are required, and frames that the limit cuts after their SFD are
+  // optional.
+  logic keep_setting = 1'b0;
+
   task automatic start_pass(input int limit);
     int pass;
     pass = pass_count;
@@ -551,7 +575,7 @@ module rxb_top_tb;
         expected_cut[expected_count] = frame_end_sample(f) > limit;
         if (frame_end_sample(f) > limit) begin
           expected_state[expected_count] = OPTIONAL;
-        end else if (frame_good(f) && channel_mask[frame_channel(f)]) begin
+        end else if (frame_stored(f, keep_setting) && channel_mask[frame_channel(f)]) begin
           expected_state[expected_count] = REQUIRED;
         end else begin
           expected_state[expected_count] = FORBIDDEN;
@@ -628,6 +652,7 @@ module rxb_top_tb;
   int   stall_after_beats = 0;
   int   beat_count = 0;
   int   ready_phase = 0;
+  logic manual_ready = 1'b0;
 
   // Stalls come from the bench's own generators, not $urandom: a simulator may
   // reorder $urandom calls between processes, which moves the whole stimulus.
@@ -645,6 +670,8 @@ module rxb_top_tb;
       READY_HIGH:    m_axis_tready = 1'b1;
       READY_MOSTLY:  m_axis_tready = (ready_next() % 16) != 0;
       READY_LOW:     m_axis_tready = 1'b0;
+      READY_HOLD_LAST: m_axis_tready = !(m_axis_tvalid && m_axis_tlast);
+      READY_MANUAL:    m_axis_tready = manual_ready;
       READY_COLLIDE: begin
         // Thirds, then pairs, then bursts, so the reader meets uploads in every phase
         case ((ready_phase / 4096) % 3)
@@ -662,6 +689,8 @@ module rxb_top_tb;
   logic [3:0]  beat_keep [40];
   int          frames_seen = 0;
   int          frames_correct = 0;
+  int          frames_bad_fcs = 0;
+  int          frames_partial = 0;
   int          frames_after_epoch = 0;
   int          delivered_channel [16];
   realtime     last_sfd_channel [16];
@@ -764,14 +793,16 @@ module rxb_top_tb;
     int          late;
     int          twice;
     int          content;
+    int          partial;
     logic [31:0] descriptor;
+    logic [31:0] record;
     descriptor = beat_data[0];
     channel = int'(descriptor[3:0]);
     length = int'(descriptor[10:4]);
     beats = beat_count;
     frames_seen++;
-    if (descriptor[31:20] != 0 || !descriptor[19]) begin
-      fail($sformatf("descriptor %h: FCS bit clear or upper bits set", descriptor));
+    if (descriptor[31:20] != 0) begin
+      fail($sformatf("descriptor %h: upper bits set", descriptor));
     end
     if (length < 5) begin
       fail($sformatf("frame of length %0d delivered on channel %0d", length, channel));
@@ -794,7 +825,15 @@ module rxb_top_tb;
     found = -1;
     twice = -1;
     content = -1;
+    partial = -1;
     for (int e = 0; e < expected_count; e++) begin
+      // A frame cut after its PHR ends on the zeros after the pass, whose CRC-16 is zero too, so
+      // it can be delivered with its length and a PSDU that no record holds
+      if (pass_start[expected_pass[e]] < 1.0e17 && expected_cut[e] && !expected_delivered[e] &&
+          frame_channel(expected_frame[e]) == channel && frame_length(expected_frame[e]) == length &&
+          !content_matches(expected_frame[e], channel, length) && timestamp_fits(e, beat_data[1], late)) begin
+        partial = e;
+      end
       if (pass_start[expected_pass[e]] < 1.0e17 && content_matches(expected_frame[e], channel, length)) begin
         content = e;
         if (timestamp_fits(e, beat_data[1], late)) begin
@@ -805,6 +844,15 @@ module rxb_top_tb;
           end
         end
       end
+    end
+    if (found < 0 && partial >= 0) begin
+      $display("note %t: record %0d of pass %0d, cut by the pass limit, delivered with the zeros after it",
+               $realtime, expected_frame[partial], expected_pass[partial]);
+      expected_delivered[partial] = 1'b1;
+      frames_correct++;
+      frames_after_epoch++;
+      frames_partial++;
+      return;
     end
     if (found < 0) begin
       if (twice >= 0) begin
@@ -836,6 +884,11 @@ module rxb_top_tb;
       fail($sformatf("channel %0d frames out of order at record %0d", channel, expected_frame[found]));
     end
     last_sfd_channel[channel] = sample_time(expected_pass[found], frame_sfd(expected_frame[found]));
+    record = 32'(record_word(expected_frame[found], 0));
+    if (descriptor[19] != record[19]) begin
+      fail($sformatf("frame record %0d of channel %0d delivered with FCS-good %b", expected_frame[found], channel, descriptor[19]));
+    end
+    if (!descriptor[19]) frames_bad_fcs++;
     check_lqi(found, descriptor[18:11]);
     stamp_ones = stamp_ones | beat_data[1][3:0];
     stamp_zeros = stamp_zeros | ~beat_data[1][3:0];
@@ -1056,14 +1109,14 @@ module rxb_top_tb;
     irq_settle = 8;
   endtask
 
-  task automatic configure(input logic [15:0] channels, input logic irq_enable);
+  task automatic configure(input logic [15:0] channels, input logic irq_enable, input logic [31:0] control = 32'h1);
     channel_mask = channels;
     write_register(ADDR_CHANNEL_ENABLE, {16'b0, channels});
     set_irq_enable(irq_enable);
-    write_register(ADDR_CONTROL, 32'h1);
+    write_register(ADDR_CONTROL, control);
     expect_register(ADDR_CHANNEL_ENABLE, {16'b0, channels}, "CHANNEL_ENABLE");
     expect_register(ADDR_IRQ_ENABLE, {31'b0, irq_enable}, "IRQ_ENABLE");
-    expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
+    expect_register(ADDR_CONTROL, control, "CONTROL");
   endtask
 
   task automatic wait_core_ready();
@@ -1746,11 +1799,38 @@ module rxb_top_tb;
     $display("ring case: %0d frames delivered, %0d dropped", frames_correct, dropped_total);
   endtask
 
-  task automatic run_errors();
-    int          bad_total;
-    int          cut_total;
-    int          missing;
+  // Model counts of a pass: frames counted in FCS_ERRORS, frames stored under keep_setting, and
+  // frames cut by the pass limit, which may end up in either count
+  int model_fcs_errors = 0;
+  int model_stored = 0;
+  int model_cut = 0;
+
+  task automatic count_outcome(input int pass);
+    model_fcs_errors = 0;
+    model_stored = 0;
+    model_cut = 0;
+    for (int e = 0; e < expected_count; e++) begin
+      if (expected_pass[e] != pass || !channel_mask[frame_channel(expected_frame[e])]) continue;
+      if (expected_cut[e]) model_cut++;
+      else begin
+        if (frame_fcs_error(expected_frame[e])) model_fcs_errors++;
+        if (frame_stored(expected_frame[e], keep_setting)) model_stored++;
+      end
+    end
+  endtask
+
+  task automatic expect_fcs_errors(input int low, input int high, input string when);
     logic [31:0] fcs_errors;
+    read_register(ADDR_FCS_ERRORS, fcs_errors);
+    if (int'(fcs_errors) < low || int'(fcs_errors) > high) begin
+      fail($sformatf("FCS_ERRORS %0d %s, expected %0d to %0d", fcs_errors, when, low, high));
+    end
+  endtask
+
+  task automatic run_errors();
+    int missing;
+
+    // KEEP_BAD_FCS clear: bad and short frames are never delivered
     power_on_reset();
     configure(16'hFFFF, 1'b1);
     pin_pass_edge = 1'b1;
@@ -1760,19 +1840,191 @@ module rxb_top_tb;
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d good frames not delivered", missing));
+    if (frames_bad_fcs != 0) fail($sformatf("%0d frames delivered with FCS-good 0", frames_bad_fcs));
     check_idle_end(frames_correct);
     count_pass(0);
-    bad_total = 0;
-    cut_total = 0;
-    for (int g = 0; g < 16; g++) begin
-      bad_total += count_bad_fcs[g];
-      cut_total += count_cut[g];
+    count_outcome(0);
+    if (frames_correct - frames_partial != model_stored) begin
+      fail($sformatf("%0d whole frames delivered, the model stores %0d", frames_correct - frames_partial, model_stored));
     end
-    read_register(ADDR_FCS_ERRORS, fcs_errors);
-    if (int'(fcs_errors) < bad_total || int'(fcs_errors) > bad_total + cut_total) begin
-      fail($sformatf("FCS_ERRORS %0d with %0d bad frames sent and %0d cut", fcs_errors, bad_total, cut_total));
-    end
+    expect_fcs_errors(model_fcs_errors, model_fcs_errors + model_cut, "with KEEP_BAD_FCS clear");
     check_partition_counters();
+
+    // KEEP_BAD_FCS set, and written against the start of a bad frame
+    run_keep_case();
+  endtask
+
+  // The frame at the head of the stream is sent up to its last beat and held there. The last
+  // beat then transfers offset cycles after a CONTROL write is presented on s_axil (before it
+  // for a negative offset), which releases one ring slot against the write.
+  localparam int WRITE_LEAD = 8;
+
+  task automatic release_against_write(input int offset, input logic [31:0] control);
+    longint unsigned present;
+    ready_mode = READY_HOLD_LAST;
+    do @(negedge clk); while (!(m_axis_tvalid && m_axis_tlast));
+    manual_ready = 1'b0;
+    ready_mode = READY_MANUAL;
+    m_axis_tready = 1'b0;
+    axil_drive_point();
+    present = clk_cycles + 2 * WRITE_LEAD;
+    fork
+      begin
+        repeat (WRITE_LEAD - 1) axil_drive_point();
+        write_register(ADDR_CONTROL, control);
+      end
+      begin
+        while (clk_cycles < present + longint'(offset) - 1) @(negedge clk);
+        manual_ready = 1'b1;
+        m_axis_tready = 1'b1;
+        @(negedge clk);
+        manual_ready = 1'b0;
+        m_axis_tready = 1'b0;
+      end
+    join
+  endtask
+
+  // One slot released against a write of CONTROL, then the counter changes once a kept frame
+  // has filled the ring again: frames kept, and frames discarded before the new value applied
+  task automatic keep_trial(input int offset, input logic [31:0] control, output int kept, output int discarded);
+    logic [31:0] stored_before;
+    logic [31:0] errors_before;
+    logic [31:0] stored_after;
+    logic [31:0] errors_after;
+    logic [31:0] status;
+    int          polls;
+    read_register(ADDR_FRAMES_STORED, stored_before);
+    read_register(ADDR_FCS_ERRORS, errors_before);
+    release_against_write(offset, control);
+    polls = 0;
+    do begin
+      repeat (50) @(posedge clk);
+      read_register(ADDR_STATUS, status);
+      polls++;
+    end while (status[14:8] != 64 && polls < 40);
+    read_register(ADDR_FRAMES_STORED, stored_after);
+    read_register(ADDR_FCS_ERRORS, errors_after);
+    kept = int'(stored_after - stored_before);
+    discarded = int'(errors_after - errors_before) - kept;
+    $display("release at offset %0d against CONTROL %h: %0d kept, %0d discarded, ring level %0d",
+             offset, control, kept, discarded, status[14:8]);
+  endtask
+
+  // Cycles from presenting a CONTROL write to releasing a slot at which the write takes effect
+  // while the first waiting frame is being read out, found on this design by the search below
+  localparam int KEEP_OFFSET = 0;
+  localparam int KEEP_TRIALS = 6;
+
+  task automatic run_keep_case();
+    int          earlier;
+    int          fill_errors;
+    int          waiting;
+    int          waiting_delivered;
+    int          kept;
+    int          discarded;
+    int          kept_total;
+    int          offset;
+    int          trials;
+    int          missing;
+    logic        hit;
+    logic [31:0] status;
+    logic [31:0] counter;
+
+    // A core reset, then the keep case from a pinned pass edge. The first 64 frames fill the
+    // ring with the stream held off, bad ones kept.
+    #(clk_half_ns / 2.0);
+    rst_n = 1'b0;
+    irq_expected_enable = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    load_case("keep");
+    pass_limit = adc_count;
+    watchdog_us = $realtime / 1000.0 + 1.5 * pass_limit * ADC_PERIOD_NS / 1000.0 + 1000.0;
+    expected_count = 0;
+    pass_count = 0;
+    frames_after_epoch = 0;
+    lqi_checked = 0;
+    for (int c = 0; c < LQI_COLUMNS_MAX; c++) begin
+      lqi_alive[c] = 1'b1;
+    end
+    configure(16'hFFFF, 1'b1, 32'h3);
+    keep_setting = 1'b1;
+    pin_pass_edge = 1'b1;
+    ready_mode = READY_LOW;
+    start_pass(pass_limit);
+    fill_errors = 0;
+    waiting = 0;
+    for (int e = 0; e < expected_count; e++) begin
+      if (!frame_stored(expected_frame[e], 1'b1)) continue;
+      earlier = 0;
+      for (int h = 0; h < expected_count; h++) begin
+        if (frame_stored(expected_frame[h], 1'b1) && frame_end_sample(expected_frame[h]) < frame_end_sample(expected_frame[e])) earlier++;
+      end
+      if (earlier < 64) begin
+        if (frame_fcs_error(expected_frame[e])) fill_errors++;
+      end else begin
+        expected_state[e] = OPTIONAL;
+        waiting++;
+        if (!frame_fcs_error(expected_frame[e])) fail($sformatf("record %0d waits behind the ring but has a good FCS", expected_frame[e]));
+      end
+    end
+    wait_feed_end();
+    repeat (4000) @(posedge clk);
+    read_register(ADDR_STATUS, status);
+    read_register(ADDR_FRAMES_STORED, counter);
+    if (status[14:8] != 64 || counter != 64) fail($sformatf("RING_LEVEL %0d and FRAMES_STORED %0d after the fill", status[14:8], counter));
+    expect_fcs_errors(fill_errors, fill_errors, "after the fill");
+
+    // KEEP_BAD_FCS set while a discarded frame is read out. The outcome tells where the write
+    // took effect: one frame discarded means after the first waiting frame started and no later
+    // than the next, which follows it at once from another skid buffer.
+    offset = KEEP_OFFSET;
+    if ($value$plusargs("keep_offset=%d", offset)) begin
+    end
+    hit = 1'b0;
+    kept_total = 0;
+    trials = 0;
+    while (!hit && trials < KEEP_TRIALS) begin
+      write_register(ADDR_CONTROL, 32'h1);
+      keep_trial(offset, 32'h3, kept, discarded);
+      kept_total += kept;
+      trials++;
+      if (kept != 1) fail($sformatf("%0d frames kept after KEEP_BAD_FCS was set", kept));
+      if (discarded == 1) hit = 1'b1;
+      else if (discarded == 0) offset--;
+      else offset++;
+    end
+    if (!hit) fail($sformatf("no write of KEEP_BAD_FCS landed inside a frame in %0d trials", trials));
+    if (offset != KEEP_OFFSET) $display("note: the write lands inside a frame at offset %0d", offset);
+
+    // KEEP_BAD_FCS cleared at the same point: the frame that started with it set is kept whole
+    keep_trial(offset, 32'h1, kept, discarded);
+    kept_total += kept;
+    if (kept != 1 || discarded != 0) fail($sformatf("KEEP_BAD_FCS cleared inside a kept frame: %0d kept, %0d discarded", kept, discarded));
+
+    // With the bit clear the rest of the waiting frames are discarded as slots free up
+    ready_mode = READY_CHOPPY;
+    wait_frames(500, 20000);
+    ready_mode = READY_HIGH;
+    repeat (500) @(posedge clk);
+    missing = frames_missing();
+    if (missing != 0) fail($sformatf("%0d frames of the fill not delivered", missing));
+    check_idle_end(frames_after_epoch);
+    if (frames_after_epoch != 64 + kept_total) begin
+      fail($sformatf("%0d frames delivered, expected 64 and the %0d kept in trials", frames_after_epoch, kept_total));
+    end
+    waiting_delivered = 0;
+    for (int e = 0; e < expected_count; e++) begin
+      if (expected_state[e] == OPTIONAL && expected_delivered[e]) waiting_delivered++;
+    end
+    if (waiting_delivered != kept_total) fail($sformatf("%0d waiting frames delivered, %0d kept", waiting_delivered, kept_total));
+    expect_fcs_errors(fill_errors + waiting, fill_errors + waiting, "at the end");
+    count_pass(0);
+    check_partition_counters();
+    check_timestamps();
+    $display("keep: %0d frames delivered, %0d with FCS-good 0, %0d waiting frames of which %0d kept",
+             frames_after_epoch, frames_bad_fcs, waiting, kept_total);
   endtask
 
   // BIST cut after a number of clk cycles. The four partitions test equal SRAMs from one request,
@@ -1994,6 +2246,8 @@ module rxb_top_tb;
     expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
     write_register(ADDR_CONTROL, 32'h1);
     expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
+    write_register(ADDR_CONTROL, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL with KEEP_BAD_FCS alone");
     write_register(ADDR_CONTROL, 32'h0);
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL");
 
@@ -2150,8 +2404,6 @@ module rxb_top_tb;
     end
     $finish;
   endtask
-
-  real watchdog_us = 0.0;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);

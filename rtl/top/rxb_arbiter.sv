@@ -1,6 +1,8 @@
 // Frame arbiter. Partitions are served whole frames in round-robin order from their
 // skid buffers, and no frame is started while the ring holds 64 frames. A frame with
-// a bad FCS is read out and dropped. A good one is written into the slot under the
+// a bad FCS is read out and dropped, unless CONTROL.KEEP_BAD_FCS was set when the
+// arbiter took the frame's first header word; then it is stored like a good one, with
+// the descriptor's FCS-good bit 0. A stored frame is written into the slot under the
 // write pointer and closed with its descriptor, and only then the pointer advances.
 // The word in use is held in a stage register, so the long wires from the four skid
 // buffers end at a flop.
@@ -8,6 +10,7 @@ module rxb_arbiter (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             keep_bad_fcs,
   input  logic [3:0]       frm_valid,
   input  logic [3:0]       frm_last,
   input  logic [3:0][31:0] frm_data,
@@ -54,6 +57,7 @@ module rxb_arbiter (
 
   logic [6:0]     length;
   logic           fcs_good;
+  logic           store_frame;
   logic [7:0]     lqi;
   logic [1:0]     local_channel;
   logic [31:0]    timestamp;
@@ -121,18 +125,18 @@ module rxb_arbiter (
 
   assign ring_full = write_pointer - release_pointer == 7'd64;
 
-  // A payload word of a good frame leaves the skid buffer only when its bank write
-  // is granted. A read of the same bank wins, and the word waits in the buffer.
+  // A payload word of a frame that is stored leaves the skid buffer only when its bank
+  // write is granted. A read of the same bank wins, and the word waits in the buffer.
   always_comb begin
     take = 1'b0;
     case (state)
       HEADER0, HEADER1: take = stage_valid;
-      PAYLOAD:          take = stage_valid && (!fcs_good || buffer_write_grant);
+      PAYLOAD:          take = stage_valid && (!store_frame || buffer_write_grant);
       default:          take = 1'b0;
     endcase
   end
 
-  assign buffer_write_valid = state == PAYLOAD && stage_valid && fcs_good;
+  assign buffer_write_valid = state == PAYLOAD && stage_valid && store_frame;
   assign buffer_write_bank  = write_pointer[5:4];
   assign buffer_write_addr  = {write_pointer[3:0], word_index};
   assign buffer_write_data  = stage_data;
@@ -149,6 +153,7 @@ module rxb_arbiter (
       partition     <= 2'd3;
       length        <= '0;
       fcs_good      <= 1'b0;
+      store_frame   <= 1'b0;
       lqi           <= '0;
       local_channel <= '0;
       timestamp     <= '0;
@@ -171,6 +176,9 @@ module rxb_arbiter (
             state         <= HEADER1;
             length        <= stage_data[6:0];
             fcs_good      <= stage_data[7];
+            // KEEP_BAD_FCS is sampled once a frame, here, so that a write to it
+            // never splits a frame.
+            store_frame   <= stage_data[7] || keep_bad_fcs;
             lqi           <= stage_data[15:8];
             local_channel <= stage_data[17:16];
           end
@@ -185,7 +193,7 @@ module rxb_arbiter (
         PAYLOAD: begin
           if (take) begin
             word_index <= word_index + 5'd1;
-            if (stage_last && fcs_good) begin
+            if (stage_last && store_frame) begin
               state <= DESCRIPTOR;
             end else if (stage_last) begin
               state     <= SELECT;
@@ -198,6 +206,7 @@ module rxb_arbiter (
             state         <= SELECT;
             write_pointer <= write_pointer + 7'd1;
             frame_stored  <= 1'b1;
+            fcs_error     <= !fcs_good;
           end
         end
       endcase

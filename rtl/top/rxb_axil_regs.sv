@@ -35,6 +35,7 @@ module rxb_axil_regs (
   input  logic             fcs_error,
   input  logic             frame_delivered,
   output logic             enable,
+  output logic             keep_bad_fcs,
   output logic [15:0]      channel_enable,
   output logic [3:0]       reg_valid,
   output logic             reg_write,
@@ -128,7 +129,7 @@ module rxb_axil_regs (
 
   always_comb begin
     case (cross_address[5:0])
-      6'h01:   top_read_data = {31'd0, enable};
+      6'h01:   top_read_data = {30'd0, keep_bad_fcs, enable};
       6'h02:   top_read_data = {16'd0, channel_enable};
       6'h04:   top_read_data = {31'd0, irq_enable};
       6'h05:   top_read_data = timestamp;
@@ -143,11 +144,15 @@ module rxb_axil_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable         <= 1'b0;
+      keep_bad_fcs   <= 1'b0;
       channel_enable <= 16'hFFFF;
       irq_enable     <= 1'b0;
     end else if (access && cross_write && top_access) begin
       case (cross_address[5:0])
-        6'h01:   enable         <= cross_write_data[0];
+        6'h01: begin
+          enable       <= cross_write_data[0];
+          keep_bad_fcs <= cross_write_data[1];
+        end
         6'h02:   channel_enable <= cross_write_data;
         6'h04:   irq_enable     <= cross_write_data[0];
         default: begin

@@ -65,6 +65,7 @@ module rxb_top (
   logic [19:0]      sample_data;
 
   logic             enable;
+  logic             keep_bad_fcs;
   logic [15:0]      channel_enable;
   logic [3:0]       smp_valid;
   logic [3:0][1:0]  smp_chan;
@@ -309,6 +310,7 @@ module rxb_top (
     .clk                    (clk_top),
     .rst_n                  (functional_rst_n),
     .scan_en                (scan_en),
+    .keep_bad_fcs           (keep_bad_fcs),
     .frm_valid              (frm_valid),
     .frm_last               (frm_last),
     .frm_data               (frm_data),
@@ -432,6 +434,7 @@ module rxb_top (
     .fcs_error         (fcs_error),
     .frame_delivered   (frame_delivered),
     .enable            (enable),
+    .keep_bad_fcs      (keep_bad_fcs),
     .channel_enable    (channel_enable),
     .reg_valid         (reg_valid),
     .reg_write         (reg_write),
