@@ -31,6 +31,11 @@ bench:
 feed-sweep:
 	bash tb/run_feed_sweep.sh
 
+# The ECO patch generator on its own good and bad cases
+.PHONY: eco-cases
+eco-cases:
+	bash tests/cases/eco/run.sh build/eco_cases
+
 # Threads that the steps of make test and make signoff may use together
 THREADS = 15
 
@@ -59,7 +64,8 @@ test:
 	  --threads 4 "unit_frame=bash tb/unit/run_frame.sh" \
 	  --threads 3 "bist_rtl=$(MAKE) bist-rtl" \
 	  "model_channelizer=$(PYTHON) model/check_channelizer.py" \
-	  "checks_bad_inputs=$(MAKE) checks-bad-inputs"
+	  "checks_bad_inputs=$(MAKE) checks-bad-inputs" \
+	  "eco_cases=$(MAKE) eco-cases"
 
 # Every level from its sources to GDS, then the whole sign-off of each level and
 # power variant and the own checks (hours). The feed points are written into the

@@ -18,6 +18,14 @@ synth = "build/flow/rxb_top/results/1_2_yosys.v"
 odb = "$database"
 gds = "build/flow/rxb_top/6_final.gds"
 
+# Release 1.2 is a functional ECO on release 1.1's routed top (make start-top
+# builds it from commit adb85e8), so the start's cells keep their places and the
+# outline and pins stay as released.
+[frozen]
+start = "build/release_1_1/src/build/flow/rxb_top/6_final.odb"
+keep = ["placement", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 changes release 1.1's signed-off top by a patch of tens of cells, and the chip keeps release 1.1's floorplan and pins"
+
 # Memory BIST with a coupling fault in one SRAM model at a time, which March C- finds only with
 # its last read, so the result must wait for every read in flight. The fault is bound into the
 # SRAM model, which the design's own testbench may not reach, so this stays an extra bench.

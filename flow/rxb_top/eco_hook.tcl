@@ -277,6 +277,19 @@ if {$eco_step eq "ports"} {
   return
 }
 
+# Release 1.2's patch rounds keep release 1.1's trees and sizes: the region
+# trees are not balanced again, and setup is repaired by sizing only where the
+# patch left a miss, so that the start's cells keep their places.
+if {$eco_step eq "patch" && $eco_mode eq "func"} {
+  repair_electrical
+  report_eco $reports/${eco_output}_design.rpt
+  if {[sta::worst_slack_cmd max] < 0.05} {
+    repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
+  }
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+  return
+}
+
 switch $eco_mode {
   func {
     # Slew, capacitance and fanout, without repair_design: on this routed

@@ -1,0 +1,1 @@
+new_flop missing_reference
