@@ -67,8 +67,10 @@ test:
 	  "checks_bad_inputs=$(MAKE) checks-bad-inputs" \
 	  "eco_cases=$(MAKE) eco-cases"
 
-# Every level from its sources to GDS, then the whole sign-off of each level and
-# power variant and the own checks (hours). The feed points are written into the
+# Every level from its sources to GDS, the top as release 1.2's patch on release
+# 1.1's top rebuilt from its own commit, then the whole sign-off of each level and
+# power variant, the start against release 1.1's recorded figures, and the own
+# checks (hours). The feed points are written into the
 # configurations before the runs read them, and the top's runs read the
 # partition's func report, so they wait for that run. The checks that read
 # parasitics wait for the run that extracts them, and shift_top waits for chains
@@ -79,6 +81,7 @@ signoff:
 	bash scripts/run_tests.sh -j $(THREADS) \
 	  --threads 8 "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
 	  --after build_levels "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
+	  --threads 4 --after build_levels "start_check=$(MAKE) start-check-top" \
 	  --after build_levels "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
 	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \
 	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \

@@ -13,6 +13,13 @@ section "Open items" lists what is missing. Release 1.1 (commit adb85e8) is T15 
 one ``make signoff`` from a clean checkout, and it lists no miss. Release 1.0 was T14 with R6,
 whose flat timing missed two port budgets.
 
+Release 1.2 adds ``CONTROL.KEEP_BAD_FCS``, which keeps frames with a bad FCS for diagnostic
+capture. It changes only the top's own logic, by a patch of about twenty cells and two scan flops
+on release 1.1's routed top, so the outline, the pins and their order, the partitions and every
+other cell stay where release 1.1 put them. When it is cut, the chip takes the top's GDS, LEF,
+Liberty, netlist, SPEF and SDC again, and the partition's views are unchanged. It is not cut yet
+(section "Open items"), and every figure in these notes is release 1.1's.
+
 Placement
 ---------
 
@@ -663,6 +670,10 @@ figures are T15's where not named otherwise.
    * - Item
      - Figure
      - What it means for the chip
+   * - Release 1.2
+     - The RTL and testbench of ``CONTROL.KEEP_BAD_FCS`` are done. The ECO on release 1.1's routed
+       top, its signoff runs and the own checks on it have not run.
+     - Integrate release 1.1 until 1.2 is cut. The register bit reads 0 and does nothing there.
    * - Mutants at a release (signoff)
      - T15's whole signoff runs: the design's own testbench catches 26 of 30 drawn mutants against
        26, control 19 of 20, with no margin left. The partition's catches 27 of 30. The survivors

@@ -84,34 +84,6 @@ foreach cell [concat [dict get $patch cells] [dict get $patch flops]] {
   }
 }
 
-# New flops take clock, reset and scan enable from a start flop of the same
-# domain, and go into its chain just ahead of it.
-set insertions {}
-foreach flop [dict get $patch flops] {
-  set inst [db_inst [dict get $flop name]]
-  set reference [db_inst [dict get $flop reference]]
-  foreach pin {CLK RESET_B SCE} {
-    set net [[db_pin $reference $pin] getNet]
-    [db_pin $inst $pin] connect $net
-    touch $net
-  }
-  set scan_net [[db_pin $reference SCD] getNet]
-  [db_pin $inst SCD] connect $scan_net
-  touch $scan_net
-  set q_net [[db_pin $inst Q] getNet]
-  if {$q_net eq "NULL"} {
-    set q_net [db_net eco_scan_[llength $insertions]]
-    [db_pin $inst Q] connect $q_net
-  }
-  [db_pin $reference SCD] disconnect
-  [db_pin $reference SCD] connect $q_net
-  touch $q_net
-  lappend insertions "[dict get $flop name] [dict get $flop reference]"
-}
-set out [open $eco_dir/chain_insertions.txt w]
-puts $out [join $insertions \n]
-close $out
-
 # Changed endpoints move to the patch's nets
 foreach move [dict get $patch reconnect] {
   set iterm [db_pin [db_inst [dict get $move instance]] [dict get $move pin]]
@@ -200,16 +172,99 @@ global_connect
 check_supplies $block
 
 # Moved start cells would break the freeze, so they stop the stage.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
-    lappend moved $name
+proc check_unmoved {step} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] && [lindex [dict get $::start_cells $name] 1] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    stop "$step moved [llength $moved] start cells: [lrange $moved 0 9]"
   }
 }
-if {[llength $moved]} {
-  stop "the patch's legalization moved start cells: [lrange $moved 0 9]"
+check_unmoved "the patch's legalization"
+
+# New flops
+# Each new flop takes clock, reset and scan enable from the nearest start flop
+# of its module on the same clock root as the patch's reference whose clock
+# leaf has room under the fanout limit of 8, and goes into that flop's chain
+# just ahead of it. The patch's reference can sit far away: its clock leaf may
+# be a local buffer that the tree stage put beside a few distant sinks.
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
 }
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set insertions {}
+foreach flop [dict get $patch flops] {
+  set inst [db_inst [dict get $flop name]]
+  set reference [db_inst [dict get $flop reference]]
+  set root [clock_root [[db_pin $reference CLK] getNet]]
+  set module [string range [$inst getName] 0 [string last / [$inst getName]]]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other [$block getInsts] {
+    set name [$other getName]
+    if {$other eq $inst || [string first $module $name] != 0 || [string first / $name [string length $module]] >= 0} continue
+    if {![string match sg13g2_sdfrbp* [[$other getMaster] getName]]} continue
+    set clock [[db_pin $other CLK] getNet]
+    if {$clock eq "NULL" || [sink_count $clock] >= 8 || [clock_root $clock] ne $root} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    stop "patch: no flop of $module on clock root $root has room for [$inst getName]"
+  }
+  puts [format "patch: %s takes clock, reset and scan enable from %s, %.1f um away" \
+    [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  foreach pin {CLK RESET_B SCE} {
+    set net [[db_pin $best $pin] getNet]
+    [db_pin $inst $pin] connect $net
+    touch $net
+  }
+  set scan_net [[db_pin $best SCD] getNet]
+  [db_pin $inst SCD] connect $scan_net
+  touch $scan_net
+  set q_net [[db_pin $inst Q] getNet]
+  [db_pin $best SCD] disconnect
+  [db_pin $best SCD] connect $q_net
+  touch $q_net
+  lappend insertions "[$inst getName] [$best getName]"
+}
+set out [open $eco_dir/chain_insertions.txt w]
+puts $out [join $insertions \n]
+close $out
+global_connect
 
 # Routing of the touched nets
 foreach net [dict values $touched] {
@@ -230,6 +285,7 @@ set legal [utl::teeStringEnd]
 if {[regexp {\[ERROR} $legal]} {
   stop "check_placement failed after the patch"
 }
+check_unmoved "antenna repair"
 
 # Patch summary
 set added [expr {[llength [$block getInsts]] - [dict size $start_cells] + [llength [dict get $patch removed]]}]

@@ -76,6 +76,13 @@ notes describe (94 files; `runs/handoff_t14.rst` quotes T14's).
 
 What is still open:
 
+- Release 1.2 (`CONTROL.KEEP_BAD_FCS`, see "Release"). The RTL and the testbench are done: the
+  design's own testbench checks both settings of the bit, and `signoff run --only
+  bench,coverage,mutants` on the new RTL passes (mutants 26 of 30, control 19 of 20, lines 98.5%,
+  branches 98.0%). The ECO flow is written and has been tried only on release 1.1's routed
+  database before its ECO rounds (`runs/eco_top_keep_bad_fcs.rst`). The ECO on release 1.1's
+  final database, its signoff runs, the own checks and the release runs have not been run. Until
+  then main's RTL is ahead of every layout that has been signed off.
 - Run time beside other work. The bench's eleven runs take 33.8 s of CPU time together in T15's
   func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but 41 s in the
   top's release run beside two other top runs (a note, not a miss), and their wall time
@@ -111,8 +118,8 @@ The test command is
 
 which `.ci/run` calls. It runs the model's channelizer check, the unit testbenches, the
 four-state reset check, the feed-delay sweep of the workload, the memory BIST simulation on the
-RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks
-against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
+RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks and
+the ECO patch generator against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
 checks, the scan shift simulation of the partition, and `signoff run --early` on both levels. It
 closes with a line `N passed, N failed`, and a test whose name stands in `signoff/pending` is
 reported as a listed miss. On commit 656f520, `.ci/run` from a clean clone with an empty HOME
@@ -134,6 +141,12 @@ mode, the memory BIST simulation on the final netlists, the stuck-at fault cover
 levels' final netlists, and the static IR drop of both levels added together. It takes several
 hours.
 `make handoff` then collects the hand-off package described in the integration notes.
+
+Other targets for release 1.2's ECO: `make start-top` (release 1.1's top, rebuilt from commit
+adb85e8 in `build/release_1_1/src`), `make start-check-top` (signoff's placement, routing,
+parasitics, slack and record checks on that start, against release 1.1's `runs/signoff.csv`),
+`make change-top` (the patch, placed and routed) and `make eco-cases` (the patch generator on its
+good and bad cases, part of `make test`).
 
 Other targets: `make place-top` (both levels through placement), `make gds-demod` and
 `make abstract-demod` (the routed partition and its views), `make gds-top` and
@@ -157,12 +170,26 @@ The project needs the machine's tools: the `signoff` command, which is the proje
 (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, OpenSTA (`sta`),
 Python 3 with NumPy, g++ with the z3 library (`libz3-dev`, which `.ci/run` installs when it is
-missing) for the fault simulator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
+missing) for the fault simulator, the z3 Python module (`z3-solver`, which `.ci/run` installs when
+it is missing) for the ECO patch generator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
 be a link to a cache folder.
 
 ## Release
 
-**Release 1.1 is commit adb85e8** (tag `v1.1`): the partition R6 and the top T15, with the
+**Release 1.2 is not cut yet.** It adds `CONTROL.KEEP_BAD_FCS` (bit 1), which keeps frames with
+a bad FCS and delivers them with the descriptor's FCS-good bit 0 (*Busiaro-RXB specification*,
+section "Frame arbiter and ring"). The RTL, the specification, the interface document, the model
+and the testbench on main carry it. The layout is made as a functional ECO on release 1.1's
+routed top, with the partition R6 and its views as released: `make start-top` rebuilds release
+1.1's top from commit adb85e8 (`git archive` into `build/release_1_1/src`, built there by that
+commit's own Makefile), `make change-top` computes the patch with `scripts/eco_patch.py` and
+places and routes it with every start cell locked (`flow/rxb_top/change.tcl`), and `make eco-top
+final-top gds-top abstract-top` repairs and finishes it. The signoff configuration of the top
+freezes placement, ports, pins, pin order and outline against the start. What has been run for
+1.2 is in `runs/eco_top_keep_bad_fcs.rst`; no top built from main's RTL has a signoff run yet, so
+the figures above are release 1.1's.
+
+**Release 1.1 is commit adb85e8**: the partition R6 and the top T15, with the
 sources, flow, constraints, benches and the recorded figures of their signoff runs. From a clean
 clone of that commit, with an empty build folder of its own, `make signoff` ran to its end, and
 `signoff run --release` ran on both levels in the same clone. `runs/release_1_1.rst` holds the
