@@ -671,8 +671,9 @@ figures are T15's where not named otherwise.
      - Figure
      - What it means for the chip
    * - Release 1.2
-     - The RTL and testbench of ``CONTROL.KEEP_BAD_FCS`` are done. The ECO on release 1.1's routed
-       top, its signoff runs and the own checks on it have not run.
+     - The RTL and testbench of ``CONTROL.KEEP_BAD_FCS`` are done, and the patch is placed and
+       routed on release 1.1's top (T16) with no start cell moved. Its repair rounds, signoff runs
+       and the own checks on it have not run to their end.
      - Integrate release 1.1 until 1.2 is cut. The register bit reads 0 and does nothing there.
    * - Mutants at a release (signoff)
      - T15's whole signoff runs: the design's own testbench catches 26 of 30 drawn mutants against

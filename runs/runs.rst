@@ -303,6 +303,18 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
      - 660,550 um²
      - PASS in both variants; flat timing passes (+0.108 setup, +0.023 hold)
      - :doc:`route_top_t15`
+   * - T16
+     - ``rxb_top``
+     - release 1.1's final database (T15 rebuilt from commit adb85e8) with the ``KEEP_BAD_FCS``
+       patch placed and routed; repair rounds, final stages and sign-off not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - :doc:`eco_top_keep_bad_fcs`
 
 Reading the table
 -----------------
@@ -358,3 +370,4 @@ Records
    release_1_0
    release_1_1
    fault_coverage
+   eco_top_keep_bad_fcs

@@ -79,10 +79,13 @@ What is still open:
 - Release 1.2 (`CONTROL.KEEP_BAD_FCS`, see "Release"). The RTL and the testbench are done: the
   design's own testbench checks both settings of the bit, and `signoff run --only
   bench,coverage,mutants` on the new RTL passes (mutants 26 of 30, control 19 of 20, lines 98.5%,
-  branches 98.0%). The ECO flow is written and has been tried only on release 1.1's routed
-  database before its ECO rounds (`runs/eco_top_keep_bad_fcs.rst`). The ECO on release 1.1's
-  final database, its signoff runs, the own checks and the release runs have not been run. Until
-  then main's RTL is ahead of every layout that has been signed off.
+  branches 98.0%). Release 1.1's top was rebuilt from commit adb85e8 and repeats T15's recorded
+  figures (`make start-check-top`: record 8 of 8). On it, `make change-top` placed and routed the
+  patch (T16): 20 cells and 2 scan flops added, 14 dead gates removed, no start cell moved or
+  resized, 73 nets routed again, both chains within 639 flops (`runs/eco_top_keep_bad_fcs.rst`).
+  T16's repair rounds, final stages, signoff runs, own checks and the release runs have not run
+  to their end, so T16 has no timing figure and main's RTL is ahead of every layout that has been
+  signed off.
 - Run time beside other work. The bench's eleven runs take 33.8 s of CPU time together in T15's
   func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but 41 s in the
   top's release run beside two other top runs (a note, not a miss), and their wall time
