@@ -107,10 +107,33 @@ with the start database, fill aside, gives:
    * - Router's wire length
      - 2,775,449 um
      - 2,779,645 um
-   * - Setup and hold, signoff at slow and fast, extracted
-     - +0.108 ns, +0.024 ns
-     - not extracted yet; the stage's own estimate, without extraction, reads -0.348 ns and
-       -0.310 ns, which the repair rounds must judge on extracted wires
+   * - Setup and hold in func, the first repair round's extraction (nominal; scaled to slow)
+     - 
+     - -0.317 ns; -1.046 ns at one endpoint, ``u_axil_regs/cross_read_data[1]``; hold +0.063 ns
+
+The first func repair round (``ECO_STEP=patch``, on the commit before the one that adds this
+record) found what the patch left behind:
+
+::
+
+    u_axil_regs/_1571_/Y                    0.90    4.83   -3.93 (VIOLATED)
+    u_arbiter/_471_/Y                       0.90    1.59   -0.69 (VIOLATED)
+    place11079/X                              8      9        (VIOLATED)
+    u_adc_reset_sync/_7_/Y                    8      9        (VIOLATED)
+    ECO electrical: 0 drivers sized up, 3 repeaters, 2 nets split for fanout
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.518 | ... | u_axil_regs/cross_read_data\[1\]$_DFFE_PN0P_/D
+        final |       0 |       4 |        0 |      0 |     1 |    +0.0% |    0.098 | ... | u_axil_regs/cross_read_data\[1\]$_DFFE_PN0P_/D
+
+Two start gates now drive far-away loads through the patch without the repair buffers that their
+old nets had (``_1571_`` at 4.83 ns of slew and 0.33 pF), and each new flop's reset net went from
+8 to 9 loads, because the change stage checked only the clock leaf for room. The round put
+repeaters on the slow nets and sized 4 cells up for the one setup miss, but with a single func
+round nothing judges those repeaters on extracted wires. Two changes follow, in the commit that
+adds this record, and the change stage and rounds must run again with them: the change stage
+takes a new flop's clock, reset and scan enable only from a flop whose three nets all have room,
+and ``eco-top`` runs two func rounds before the shift round, as release 1.1's flow did. The 4
+resized cells are start cells, so the freeze's placement check will show whether legalization
+kept them in place.
 
 Trial on the routed database before the ECO rounds
 --------------------------------------------------

@@ -189,7 +189,8 @@ check_unmoved "the patch's legalization"
 # New flops
 # Each new flop takes clock, reset and scan enable from the nearest start flop
 # of its module on the same clock root as the patch's reference whose clock
-# leaf has room under the fanout limit of 8, and goes into that flop's chain
+# leaf, reset and scan enable nets have room under the fanout limit of 8 (on
+# T16 a reset net at 8 went to 9), and goes into that flop's chain
 # just ahead of it. The patch's reference can sit far away: its clock leaf may
 # be a local buffer that the tree stage put beside a few distant sinks.
 proc clock_root {net} {
@@ -235,6 +236,14 @@ foreach flop [dict get $patch flops] {
     if {![string match sg13g2_sdfrbp* [[$other getMaster] getName]]} continue
     set clock [[db_pin $other CLK] getNet]
     if {$clock eq "NULL" || [sink_count $clock] >= 8 || [clock_root $clock] ne $root} continue
+    set full 0
+    foreach pin {RESET_B SCE} {
+      set net [[db_pin $other $pin] getNet]
+      if {$net eq "NULL" || [sink_count $net] >= 8} {
+        set full 1
+      }
+    }
+    if {$full} continue
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
