@@ -130,8 +130,22 @@ old nets had (``_1571_`` at 4.83 ns of slew and 0.33 pF), and each new flop's re
 repeaters on the slow nets and sized 4 cells up for the one setup miss, but with a single func
 round nothing judges those repeaters on extracted wires. Two changes follow, in the commit that
 adds this record, and the change stage and rounds must run again with them: the change stage
-takes a new flop's clock, reset and scan enable only from a flop whose three nets all have room,
-and ``eco-top`` runs two func rounds before the shift round, as release 1.1's flow did. The 4
+takes a new flop's clock, its reset and its scan enable each from the nearest flop of its module
+whose net on that pin has room, and ``eco-top`` runs two func rounds before the shift round, as
+release 1.1's flow did. A first try that asked for room on all three nets of one flop found no
+such flop in ``u_arbiter``. The change stage run again with the new rule took:
+
+::
+
+    patch: u_arbiter/store_frame$_DFFE_PN0P_/CLK from u_arbiter/state\[0\]$_DFF_PN1_, 50.1 um away
+    patch: u_arbiter/store_frame$_DFFE_PN0P_/RESET_B from u_arbiter/state\[3\]$_DFF_PN0_, 14.8 um away
+    patch: u_arbiter/store_frame$_DFFE_PN0P_/SCE from u_arbiter/state\[3\]$_DFF_PN0_, 14.8 um away
+    patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/CLK from u_axil_regs/enable$_DFFE_PN0P_, 47.0 um away
+    patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/RESET_B from u_axil_regs/irq_enable$_DFFE_PN0P_, 28.7 um away
+    patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/SCE from u_axil_regs/settle_count\[1\]$_DFFE_PN0N_, 22.0 um away
+
+Its routing had not ended when this record was written, so the table above is the first change
+stage's. The 4
 resized cells are start cells, so the freeze's placement check will show whether legalization
 kept them in place.
 

@@ -187,11 +187,11 @@ proc check_unmoved {step} {
 check_unmoved "the patch's legalization"
 
 # New flops
-# Each new flop takes clock, reset and scan enable from the nearest start flop
-# of its module on the same clock root as the patch's reference whose clock
-# leaf, reset and scan enable nets have room under the fanout limit of 8 (on
-# T16 a reset net at 8 went to 9), and goes into that flop's chain
-# just ahead of it. The patch's reference can sit far away: its clock leaf may
+# Each new flop takes its clock, its reset and its scan enable each from the
+# nearest start flop of its module on the same clock root as the patch's
+# reference whose net on that pin has room under the fanout limit of 8 (on T16
+# a reset net at 8 went to 9), and goes into the clock source's chain just
+# ahead of it. The patch's reference can sit far away: its clock leaf may
 # be a local buffer that the tree stage put beside a few distant sinks.
 proc clock_root {net} {
   while {1} {
@@ -222,28 +222,20 @@ proc sink_count {net} {
   return $count
 }
 
-set insertions {}
-foreach flop [dict get $patch flops] {
-  set inst [db_inst [dict get $flop name]]
-  set reference [db_inst [dict get $flop reference]]
-  set root [clock_root [[db_pin $reference CLK] getNet]]
-  set module [string range [$inst getName] 0 [string last / [$inst getName]]]
+# The nearest flop of a module whose net on a pin has room, on the given clock
+# root, or "" if none
+proc nearest_flop {inst module pin root} {
   lassign [$inst getLocation] x y
   set best ""
-  foreach other [$block getInsts] {
+  set best_distance 0
+  foreach other [$::block getInsts] {
     set name [$other getName]
     if {$other eq $inst || [string first $module $name] != 0 || [string first / $name [string length $module]] >= 0} continue
     if {![string match sg13g2_sdfrbp* [[$other getMaster] getName]]} continue
+    set net [[db_pin $other $pin] getNet]
+    if {$net eq "NULL" || [sink_count $net] >= 8} continue
     set clock [[db_pin $other CLK] getNet]
-    if {$clock eq "NULL" || [sink_count $clock] >= 8 || [clock_root $clock] ne $root} continue
-    set full 0
-    foreach pin {RESET_B SCE} {
-      set net [[db_pin $other $pin] getNet]
-      if {$net eq "NULL" || [sink_count $net] >= 8} {
-        set full 1
-      }
-    }
-    if {$full} continue
+    if {$clock eq "NULL" || [clock_root $clock] ne $root} continue
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -251,15 +243,35 @@ foreach flop [dict get $patch flops] {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    stop "patch: no flop of $module on clock root $root has room for [$inst getName]"
-  }
-  puts [format "patch: %s takes clock, reset and scan enable from %s, %.1f um away" \
-    [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  return $best
+}
+
+set insertions {}
+foreach flop [dict get $patch flops] {
+  set inst [db_inst [dict get $flop name]]
+  set reference [db_inst [dict get $flop reference]]
+  set root [clock_root [[db_pin $reference CLK] getNet]]
+  set module [string range [$inst getName] 0 [string last / [$inst getName]]]
+  # Reset and scan enable without room anywhere come from the clock source, and
+  # the repair round splits their nets for fanout.
   foreach pin {CLK RESET_B SCE} {
-    set net [[db_pin $best $pin] getNet]
+    set source [nearest_flop $inst $module $pin $root]
+    if {$source eq "" && $pin eq "CLK"} {
+      stop "patch: no flop of $module on clock root $root has room on its clock for [$inst getName]"
+    } elseif {$source eq ""} {
+      puts "patch: no $pin net of $module has room, so [$inst getName] shares its clock source's"
+      set source $best
+    }
+    set net [[db_pin $source $pin] getNet]
     [db_pin $inst $pin] connect $net
     touch $net
+    lassign [$inst getLocation] x y
+    lassign [$source getLocation] sx sy
+    puts [format "patch: %s/%s from %s, %.1f um away" [$inst getName] $pin [$source getName] \
+      [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]]
+    if {$pin eq "CLK"} {
+      set best $source
+    }
   }
   set scan_net [[db_pin $best SCD] getNet]
   [db_pin $inst SCD] connect $scan_net

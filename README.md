@@ -86,6 +86,11 @@ What is still open:
   T16's repair rounds, final stages, signoff runs, own checks and the release runs have not run
   to their end, so T16 has no timing figure and main's RTL is ahead of every layout that has been
   signed off.
+- Bench CPU time on this machine. In this session, with layout runs beside them, signoff noted
+  106 s for the partition's unchanged bench (R6 recorded 33.4 s) and 97 s (CI) to 135 s for the
+  top's bench on main's RTL, against the 40 s that `signoff` asks for. The `errors` run, which
+  now checks `KEEP_BAD_FCS`, takes 23.9 s alone against 6.6 s before. No run on an idle machine
+  has measured main's bench yet.
 - Run time beside other work. The bench's eleven runs take 33.8 s of CPU time together in T15's
   func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but 41 s in the
   top's release run beside two other top runs (a note, not a miss), and their wall time
