@@ -144,8 +144,10 @@ such flop in ``u_arbiter``. The change stage run again with the new rule took:
     patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/RESET_B from u_axil_regs/irq_enable$_DFFE_PN0P_, 28.7 um away
     patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/SCE from u_axil_regs/settle_count\[1\]$_DFFE_PN0N_, 22.0 um away
 
-Its routing had not ended when this record was written, so the table above is the first change
-stage's. The 4
+It ended with the same patch as the first: 24 cells added, 14 removed, 73 nets routed again,
+wire length 2,779,629 um, no antenna violation, and the new flops in chains 7 (638 flops) and 5
+(639). The table above is the first change stage's. The start-cell comparison and the repair
+rounds have not been run on this second one. The 4
 resized cells are start cells, so the freeze's placement check will show whether legalization
 kept them in place.
 

@@ -141,6 +141,10 @@ commit cf77973, with the fault simulator's bad inputs, took 1,572 s at `CI_THREA
 release 1.1's last signoff runs went on beside it, and one of commit 2824a38 at the default took
 747 s on an idle machine: both 16 passed, 0 failed.
 
+A local `.ci/run` of commit 6f7abf1, with the
+ECO patch generator's cases, took about 66 minutes at `CI_THREADS=6` beside the layout runs: 17
+passed, 0 failed.
+
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
 make: floorplans, chains, the scan shift of the assembled top on the stitched and on the final
