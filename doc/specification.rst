@@ -498,21 +498,21 @@ that each one checks are listed below. The carrier loop assertion is active in a
      - ``adc_rst_n`` alone in mid-traffic. No overflow counted, no stale samples, core and
        registers unaffected, frames after the release delivered.
    * - ``ring_full``
-     - Stream held off until the ring holds 64 frames, then drained with back-pressure in
-       mid-frame. No slot reused early, every timestamp from its own SFD, drops counted in
-       ``FRAMES_DROPPED``.
+     - ``KEEP_BAD_FCS`` set and the stream held off until the ring holds 64 frames, bad frames
+       among them delivered later with FCS-good 0, their PSDU and timestamp. ``FRAMES_STORED``
+       and ``FCS_ERRORS`` after the fill, short frames still dropped. With bad frames waiting
+       behind the full ring, one slot is released against a write of the bit, which is set while
+       one frame is read out and cleared while another is. Each frame finishes as it began and
+       the next one takes the new value. With the bit clear the rest of the waiting bad frames
+       are discarded, the good frames behind them take the released slots, and the last wave is
+       dropped at its SFDs. The drain has back-pressure in mid-frame. No slot reused early,
+       every timestamp from its own SFD, drops counted exactly in ``FRAMES_DROPPED``.
    * - ``collisions``
      - Stream ready patterns that make reader and arbiter meet on one bank while uploads
        arrive. All frames complete and correct.
    * - ``errors``
      - With ``KEEP_BAD_FCS`` clear, bad FCS and short PHR frames never delivered and counted,
-       good frames between them delivered. Then, after a core reset, the ring filled with the
-       stream held off and ``KEEP_BAD_FCS`` set: bad frames delivered with FCS-good 0, their
-       PSDU and timestamp, short frames still dropped, ``FRAMES_STORED``, ``FCS_ERRORS`` and
-       ``FRAMES_DELIVERED`` against the model. With bad frames waiting behind the full ring, one
-       slot is released against a write of the bit, which is set while one frame is read out
-       and cleared while another is. Each frame finishes as it began and the next one takes the
-       new value. The rest of the waiting frames are discarded once the bit is clear.
+       good frames between them delivered.
    * - ``bist``
      - BIST started during readout. ``mbist_done`` within its bound, ``mbist_fail`` low,
        ``STATUS`` bits, the stream cut at BIST entry, no old frame after BIST, configuration at

@@ -47,6 +47,9 @@ class Channels:
         payload = self.rng.integers(0, 256, length - 2, dtype=np.uint8).tobytes()
         return phy.with_fcs(payload)
 
+    def air_time_s(self, g, length):
+        return composite.Frame(g, 0.0, bytes(length), length, 0.0, self.chip_rate_hz[g], 0.0).duration_s()
+
     def bad_psdu(self, length):
         psdu = bytearray(self.good_psdu(length))
         bit = int(self.rng.integers(0, 8 * length))
@@ -100,28 +103,29 @@ def errors(rng):
 
 
 def keep(rng):
-    # Four waves fill the ring while the stream is held off, and the bad frames of the fifth
-    # wait behind it. Every channel sends its frames 20 us apart, as in the ring case. With
-    # longer gaps of noise the model missed a preamble at some alignments. The fill frames are
-    # all 5 bytes long, so the waves stay apart and the ring takes exactly the first four. Two
-    # short frames in the fifth wave are never uploaded.
+    # Four waves fill the ring while the stream is held off, bad frames kept. Behind the full
+    # ring wait the bad frames of the fifth wave and then the good frames of the sixth, and the
+    # seventh wave finds both slots of most channels taken. Every channel sends its frames 20 us
+    # apart, as in the ring case. With longer gaps of noise the model missed a preamble at some
+    # alignments. All frames are 5 bytes long, so the waves stay apart and the ring takes exactly
+    # the first four. Two short frames in the fifth wave are never uploaded, and the next frame
+    # of their channel starts where a 5-byte frame would have ended.
     channels = Channels(rng)
     frames = []
     for g in range(composite.CHANNELS):
         start_s = LEAD_S + rng.uniform(0.0, STAGGER_S)
-        for wave in range(5):
+        wave_s = channels.air_time_s(g, 5) + 20e-6
+        for wave in range(7):
             if wave == 4 and g % 8 == 7:
                 short = 1 + g % 4
                 psdu = rng.integers(0, 256, short, dtype=np.uint8).tobytes()
                 frame = channels.frame(g, start_s, psdu, short)
-            elif wave == 4:
-                frame = channels.frame(g, start_s, channels.bad_psdu(int(rng.integers(5, 9))))
-            elif (wave + g) % 4 == 1:
+            elif wave == 4 or (wave < 4 and (wave + g) % 4 == 1):
                 frame = channels.frame(g, start_s, channels.bad_psdu(5))
             else:
                 frame = channels.frame(g, start_s, channels.good_psdu(5))
             frames.append(frame)
-            start_s = frame.end_s() + 20e-6
+            start_s += wave_s
     return frames, None
 
 

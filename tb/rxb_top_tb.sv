@@ -534,15 +534,15 @@ module rxb_top_tb;
     return point < adc_count ? point : adc_count;
   endfunction
 
-  // Three symbols after the last SFD of the k-th group of frames, where the rest of that
-  // group no longer matters to a run that drops it
-  function automatic int group_sfd_end(input int groups);
+  // Some symbols after the last SFD of the k-th group of frames, where the rest of that group
+  // no longer matters to a run that drops it
+  function automatic int group_sfd_end(input int groups, input int symbols);
     int last;
     last = 0;
     for (int f = 0; f < file_frames; f++) begin
       if (frame_sfd(f) > quiet_point(groups - 1) && frame_sfd(f) < quiet_point(groups) && frame_sfd(f) > last) last = frame_sfd(f);
     end
-    return last + 3 * SYMBOL_SAMPLES;
+    return last + symbols * SYMBOL_SAMPLES;
   endfunction
 
   // A pass that is not pinned skips the noise ahead of the first preamble, keeping
@@ -692,7 +692,7 @@ module rxb_top_tb;
   int          frames_bad_fcs = 0;
   int          frames_partial = 0;
   int          frames_after_epoch = 0;
-  int          delivered_channel [16];
+  int          good_delivered [16];
   realtime     last_sfd_channel [16];
   int          latency_min = 1 << 30;
   int          latency_max = -(1 << 30);
@@ -702,7 +702,7 @@ module rxb_top_tb;
 
   initial begin
     for (int g = 0; g < 16; g++) begin
-      delivered_channel[g] = 0;
+      good_delivered[g] = 0;
       last_sfd_channel[g] = -1.0;
     end
   end
@@ -888,7 +888,8 @@ module rxb_top_tb;
     if (descriptor[19] != record[19]) begin
       fail($sformatf("frame record %0d of channel %0d delivered with FCS-good %b", expected_frame[found], channel, descriptor[19]));
     end
-    if (!descriptor[19]) frames_bad_fcs++;
+    if (descriptor[19]) good_delivered[channel]++;
+    else frames_bad_fcs++;
     check_lqi(found, descriptor[18:11]);
     stamp_ones = stamp_ones | beat_data[1][3:0];
     stamp_zeros = stamp_zeros | ~beat_data[1][3:0];
@@ -896,7 +897,6 @@ module rxb_top_tb;
     if (late > latency_max) latency_max = late;
     frames_correct++;
     frames_after_epoch++;
-    delivered_channel[channel]++;
   endtask
 
   // A core reset or BIST entry ends a partly sent frame for good, so the sink drops it
@@ -1612,7 +1612,7 @@ module rxb_top_tb;
       lqi_alive[c] = c / (lqi_columns / CAPTURE_DELAYS) == ADC_RESET_DELAY;
     end
     pin_pass_edge = 1'b1;
-    start_pass(group_sfd_end(2) + SYMBOL_SAMPLES);
+    start_pass(group_sfd_end(2, 3) + SYMBOL_SAMPLES);
 
     // The first group must be out before the channelizer is switched off, ahead of the second
     // group's preambles, and it stays off until they are past their SFD
@@ -1624,7 +1624,7 @@ module rxb_top_tb;
     end
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames not delivered after the ADC reset", missing));
-    wait_feed_sample(group_sfd_end(2));
+    wait_feed_sample(group_sfd_end(2, 3));
     write_register(ADDR_CONTROL, 32'h1);
 
     // A second reset in mid-traffic, with no partition inside a frame
@@ -1701,10 +1701,10 @@ module rxb_top_tb;
       expected_dropped[g] = 0;
     end
     for (int f = 0; f < file_frames; f++) begin
-      if (!frame_good(f) || frame_sfd(f) >= pass_limit) continue;
+      if (!frame_stored(f, keep_setting) || frame_sfd(f) >= pass_limit) continue;
       earlier = 0;
       for (int h = 0; h < file_frames; h++) begin
-        if (frame_good(h) && frame_sfd(h) < pass_limit && frame_end_sample(h) < frame_end_sample(f)) earlier++;
+        if (frame_stored(h, keep_setting) && frame_sfd(h) < pass_limit && frame_end_sample(h) < frame_end_sample(f)) earlier++;
       end
       if (earlier < 64) begin
         if (frame_end_sample(f) > last_in_ring) last_in_ring = frame_end_sample(f);
@@ -1716,87 +1716,6 @@ module rxb_top_tb;
     end
     drops_known = first_out - last_in_ring > SYMBOL_SAMPLES;
     if (!drops_known) $display("note: the 64th and 65th frames end too close for exact drop counts");
-  endtask
-
-  task automatic run_ring_full();
-    int          cut_total;
-    logic [31:0] status;
-    logic [31:0] dropped;
-    logic [31:0] ok;
-    logic [31:0] counter;
-    int          dropped_total;
-    int          stored;
-    logic        full;
-    power_on_reset();
-    configure(16'hFFFF, 1'b1);
-    ready_mode = READY_LOW;
-    start_pass(pass_limit);
-    forgive_all();
-
-    // Between groups of frames the ring holds every good frame so far, up to 64
-    full = 1'b0;
-    for (int k = 1; quiet_point(k) < pass_limit - SYNC_SAMPLES; k++) begin
-      wait_feed_sample(quiet_point(k));
-      repeat (4000) @(posedge clk);
-      stored = 0;
-      for (int f = 0; f < file_frames; f++) begin
-        if (frame_good(f) && frame_end_sample(f) <= quiet_point(k)) stored++;
-      end
-      if (stored > 64) stored = 64;
-      read_register(ADDR_STATUS, status);
-      read_register(ADDR_FRAMES_STORED, counter);
-      if (status[14:8] != stored || counter != stored) begin
-        fail($sformatf("after frame group %0d: RING_LEVEL %0d, FRAMES_STORED %0d, expected %0d", k, status[14:8], counter, stored));
-      end
-      if (status[4] != (stored != 0)) fail($sformatf("STATUS %h with %0d frames stored", status, stored));
-      if (irq != (stored != 0)) fail($sformatf("irq %b with %0d frames stored", irq, stored));
-      if (status[14:8] == 64 && !full) begin
-        full = 1'b1;
-        $display("ring full after frame group %0d", k);
-      end
-    end
-    if (!full) fail("the ring never filled");
-
-    // Later frames wait in the partitions, and the last group finds their slots full
-    wait_feed_end();
-    ready_mode = READY_CHOPPY;
-    wait_frames(500, 20000);
-    ready_mode = READY_HIGH;
-    repeat (500) @(posedge clk);
-    check_idle_end(frames_correct);
-    count_pass(0);
-    expect_drops();
-    dropped_total = 0;
-    for (int g = 0; g < 16; g++) begin
-      read_register(partition_address(g / 4, REG_FRAMES_DROPPED + g % 4), dropped);
-      read_register(partition_address(g / 4, REG_FRAMES_OK + g % 4), ok);
-      dropped_total += int'(dropped);
-      // A frame that the pass cuts after its SFD is dropped or still in its slot
-      if (int'(dropped) + delivered_channel[g] < count_good[g] ||
-          int'(dropped) + delivered_channel[g] > count_good[g] + count_cut[g]) begin
-        fail($sformatf("channel %0d: %0d delivered and %0d dropped of %0d sent and %0d cut", g, delivered_channel[g],
-                       dropped, count_good[g], count_cut[g]));
-      end
-      if (drops_known && int'(dropped) == expected_dropped[g] - 1) begin
-        parked[g / 4]++;
-      end else if (drops_known && int'(dropped) != expected_dropped[g]) begin
-        fail($sformatf("channel %0d: FRAMES_DROPPED %0d, expected %0d", g, dropped, expected_dropped[g]));
-      end
-      if (int'(ok) != delivered_channel[g]) begin
-        fail($sformatf("channel %0d: FRAMES_OK %0d with %0d delivered", g, ok, delivered_channel[g]));
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      if (parked[p] > 1) fail($sformatf("partition %0d kept %0d frames beyond its slots", p, parked[p]));
-    end
-    cut_total = 0;
-    for (int g = 0; g < 16; g++) begin
-      cut_total += count_cut[g];
-    end
-    read_register(ADDR_FCS_ERRORS, counter);
-    if (int'(counter) > cut_total) fail($sformatf("FCS_ERRORS %0d in the ring case with %0d frames cut", counter, cut_total));
-    check_timestamps();
-    $display("ring case: %0d frames delivered, %0d dropped", frames_correct, dropped_total);
   endtask
 
   // Model counts of a pass: frames counted in FCS_ERRORS, frames stored under keep_setting, and
@@ -1827,10 +1746,10 @@ module rxb_top_tb;
     end
   endtask
 
+  // KEEP_BAD_FCS clear: bad and short frames are never delivered. The ring_full run checks the
+  // bit set.
   task automatic run_errors();
     int missing;
-
-    // KEEP_BAD_FCS clear: bad and short frames are never delivered
     power_on_reset();
     configure(16'hFFFF, 1'b1);
     pin_pass_edge = 1'b1;
@@ -1849,9 +1768,6 @@ module rxb_top_tb;
     end
     expect_fcs_errors(model_fcs_errors, model_fcs_errors + model_cut, "with KEEP_BAD_FCS clear");
     check_partition_counters();
-
-    // KEEP_BAD_FCS set, and written against the start of a bad frame
-    run_keep_case();
   endtask
 
   // The frame at the head of the stream is sent up to its last beat and held there. The last
@@ -1915,62 +1831,98 @@ module rxb_top_tb;
   localparam int KEEP_OFFSET = 0;
   localparam int KEEP_TRIALS = 6;
 
-  task automatic run_keep_case();
+  // The keep case fills the ring with the stream held off and KEEP_BAD_FCS set. Behind the full
+  // ring wait the bad frames of its fifth wave and the good frames of its sixth, and the seventh
+  // wave is dropped wherever both slots of the channel are taken. Slots are then released
+  // against writes of the bit, and the ring is drained with back-pressure in mid-frame.
+  task automatic run_ring_full();
     int          earlier;
+    int          stored;
     int          fill_errors;
     int          waiting;
+    int          waiting_good;
     int          waiting_delivered;
+    int          last_bad_end;
+    int          first_good_end;
     int          kept;
     int          discarded;
     int          kept_total;
     int          offset;
     int          trials;
     int          missing;
+    int          extra;
+    int          dropped_total;
     logic        hit;
+    logic        full;
     logic [31:0] status;
     logic [31:0] counter;
-
-    // A core reset, then the keep case from a pinned pass edge. The first 64 frames fill the
-    // ring with the stream held off, bad ones kept.
-    #(clk_half_ns / 2.0);
-    rst_n = 1'b0;
-    irq_expected_enable = 1'b0;
-    #(200.0);
-    rst_n = 1'b1;
-    wait_core_ready();
-    load_case("keep");
-    pass_limit = adc_count;
-    watchdog_us = $realtime / 1000.0 + 1.5 * pass_limit * ADC_PERIOD_NS / 1000.0 + 1000.0;
-    expected_count = 0;
-    pass_count = 0;
-    frames_after_epoch = 0;
-    lqi_checked = 0;
-    for (int c = 0; c < LQI_COLUMNS_MAX; c++) begin
-      lqi_alive[c] = 1'b1;
-    end
+    logic [31:0] ok;
+    logic [31:0] bad;
+    logic [31:0] short_count;
+    logic [31:0] dropped;
+    power_on_reset();
     configure(16'hFFFF, 1'b1, 32'h3);
     keep_setting = 1'b1;
     pin_pass_edge = 1'b1;
     ready_mode = READY_LOW;
     start_pass(pass_limit);
+
+    // The first 64 frames to end fill the ring. Of the frames behind them, the bad ones are
+    // only kept by the trials below, and must all come before the good ones.
     fill_errors = 0;
     waiting = 0;
+    waiting_good = 0;
+    last_bad_end = 0;
+    first_good_end = 1 << 30;
     for (int e = 0; e < expected_count; e++) begin
-      if (!frame_stored(expected_frame[e], 1'b1)) continue;
+      if (expected_cut[e] || !frame_stored(expected_frame[e], 1'b1)) continue;
       earlier = 0;
       for (int h = 0; h < expected_count; h++) begin
-        if (frame_stored(expected_frame[h], 1'b1) && frame_end_sample(expected_frame[h]) < frame_end_sample(expected_frame[e])) earlier++;
+        if (!expected_cut[h] && frame_stored(expected_frame[h], 1'b1) &&
+            frame_end_sample(expected_frame[h]) < frame_end_sample(expected_frame[e])) earlier++;
       end
       if (earlier < 64) begin
         if (frame_fcs_error(expected_frame[e])) fill_errors++;
-      end else begin
+      end else if (frame_fcs_error(expected_frame[e])) begin
         expected_state[e] = OPTIONAL;
         waiting++;
-        if (!frame_fcs_error(expected_frame[e])) fail($sformatf("record %0d waits behind the ring but has a good FCS", expected_frame[e]));
+        if (frame_end_sample(expected_frame[e]) > last_bad_end) last_bad_end = frame_end_sample(expected_frame[e]);
+      end else begin
+        waiting_good++;
+        if (frame_end_sample(expected_frame[e]) < first_good_end) first_good_end = frame_end_sample(expected_frame[e]);
       end
     end
+    if (waiting < 4 || last_bad_end > first_good_end) begin
+      fail($sformatf("%0d bad frames wait behind the ring, the last ending at sample %0d, the first good one at %0d",
+                     waiting, last_bad_end, first_good_end));
+    end
+
+    // Between groups of frames the ring holds every frame so far, up to 64
+    full = 1'b0;
+    for (int k = 1; quiet_point(k) < pass_limit - SYNC_SAMPLES; k++) begin
+      wait_feed_sample(quiet_point(k));
+      repeat (4000) @(posedge clk);
+      stored = 0;
+      for (int f = 0; f < file_frames; f++) begin
+        if (frame_stored(f, 1'b1) && frame_end_sample(f) <= quiet_point(k)) stored++;
+      end
+      if (stored > 64) stored = 64;
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_FRAMES_STORED, counter);
+      if (status[14:8] != stored || counter != stored) begin
+        fail($sformatf("after frame group %0d: RING_LEVEL %0d, FRAMES_STORED %0d, expected %0d", k, status[14:8], counter, stored));
+      end
+      if (status[4] != (stored != 0)) fail($sformatf("STATUS %h with %0d frames stored", status, stored));
+      if (irq != (stored != 0)) fail($sformatf("irq %b with %0d frames stored", irq, stored));
+      if (status[14:8] == 64 && !full) begin
+        full = 1'b1;
+        $display("ring full after frame group %0d", k);
+      end
+    end
+    if (!full) fail("the ring never filled");
+
+    // The last group finds the slots full
     wait_feed_end();
-    repeat (4000) @(posedge clk);
     read_register(ADDR_STATUS, status);
     read_register(ADDR_FRAMES_STORED, counter);
     if (status[14:8] != 64 || counter != 64) fail($sformatf("RING_LEVEL %0d and FRAMES_STORED %0d after the fill", status[14:8], counter));
@@ -2003,28 +1955,62 @@ module rxb_top_tb;
     kept_total += kept;
     if (kept != 1 || discarded != 0) fail($sformatf("KEEP_BAD_FCS cleared inside a kept frame: %0d kept, %0d discarded", kept, discarded));
 
-    // With the bit clear the rest of the waiting frames are discarded as slots free up
+    // With the bit clear the rest of the waiting bad frames are discarded as slots free up, and
+    // the good frames behind them are written into the released slots
     ready_mode = READY_CHOPPY;
     wait_frames(500, 20000);
     ready_mode = READY_HIGH;
-    repeat (500) @(posedge clk);
     missing = frames_missing();
-    if (missing != 0) fail($sformatf("%0d frames of the fill not delivered", missing));
-    check_idle_end(frames_after_epoch);
-    if (frames_after_epoch != 64 + kept_total) begin
-      fail($sformatf("%0d frames delivered, expected 64 and the %0d kept in trials", frames_after_epoch, kept_total));
+    if (missing != 0) fail($sformatf("%0d frames of the fill or good waiting frames not delivered", missing));
+    check_idle_end(frames_correct);
+    if (frames_correct - frames_partial != 64 + kept_total + waiting_good) begin
+      fail($sformatf("%0d whole frames delivered, expected 64, the %0d kept in trials and %0d good waiting frames",
+                     frames_correct - frames_partial, kept_total, waiting_good));
     end
     waiting_delivered = 0;
     for (int e = 0; e < expected_count; e++) begin
-      if (expected_state[e] == OPTIONAL && expected_delivered[e]) waiting_delivered++;
+      if (expected_state[e] == OPTIONAL && !expected_cut[e] && expected_delivered[e]) waiting_delivered++;
     end
-    if (waiting_delivered != kept_total) fail($sformatf("%0d waiting frames delivered, %0d kept", waiting_delivered, kept_total));
+    if (waiting_delivered != kept_total) fail($sformatf("%0d waiting bad frames delivered, %0d kept", waiting_delivered, kept_total));
     expect_fcs_errors(fill_errors + waiting, fill_errors + waiting, "at the end");
+
+    // Partition counters. A frame that the pass cuts after its SFD is dropped, counted or
+    // still in its slot.
     count_pass(0);
-    check_partition_counters();
+    expect_drops();
+    dropped_total = 0;
+    for (int g = 0; g < 16; g++) begin
+      read_register(partition_address(g / 4, REG_FRAMES_OK + g % 4), ok);
+      read_register(partition_address(g / 4, REG_FRAMES_BAD_FCS + g % 4), bad);
+      read_register(partition_address(g / 4, REG_FRAMES_SHORT + g % 4), short_count);
+      read_register(partition_address(g / 4, REG_FRAMES_DROPPED + g % 4), dropped);
+      dropped_total += int'(dropped);
+      extra = int'(ok) - count_good[g] + int'(bad) - count_bad_fcs[g] + int'(short_count) - count_short[g];
+      if (int'(ok) < count_good[g] || int'(bad) < count_bad_fcs[g] || int'(short_count) < count_short[g] ||
+          extra + int'(dropped) > count_cut[g]) begin
+        fail($sformatf("channel %0d counters OK %0d BAD_FCS %0d SHORT %0d DROPPED %0d; sent %0d good, %0d bad, %0d short, %0d cut",
+                       g, ok, bad, short_count, dropped, count_good[g], count_bad_fcs[g], count_short[g], count_cut[g]));
+      end
+      if (int'(dropped) + good_delivered[g] < count_good[g] ||
+          int'(dropped) + good_delivered[g] > count_good[g] + count_cut[g]) begin
+        fail($sformatf("channel %0d: %0d good frames delivered and %0d dropped of %0d sent and %0d cut", g, good_delivered[g],
+                       dropped, count_good[g], count_cut[g]));
+      end
+      if (drops_known && int'(dropped) == expected_dropped[g] - 1) begin
+        parked[g / 4]++;
+      end else if (drops_known && int'(dropped) != expected_dropped[g]) begin
+        fail($sformatf("channel %0d: FRAMES_DROPPED %0d, expected %0d", g, dropped, expected_dropped[g]));
+      end
+      if (int'(ok) != good_delivered[g]) begin
+        fail($sformatf("channel %0d: FRAMES_OK %0d with %0d good frames delivered", g, ok, good_delivered[g]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (parked[p] > 1) fail($sformatf("partition %0d kept %0d frames beyond its slots", p, parked[p]));
+    end
     check_timestamps();
-    $display("keep: %0d frames delivered, %0d with FCS-good 0, %0d waiting frames of which %0d kept",
-             frames_after_epoch, frames_bad_fcs, waiting, kept_total);
+    $display("ring: %0d frames delivered, %0d with FCS-good 0, %0d bad waiting frames of which %0d kept, %0d dropped",
+             frames_correct, frames_bad_fcs, waiting, kept_total, dropped_total);
   endtask
 
   // BIST cut after a number of clk cycles. The four partitions test equal SRAMs from one request,
@@ -2067,7 +2053,9 @@ module rxb_top_tb;
 
   // A partition's SRAM has 256 words against the banks' 512, so its test ends 10 * 256 cycles
   // before theirs, give or take the partition's boundary registers. The search narrows the cut to
-  // the last cycle before the partitions report done and the first one after.
+  // the last cycle before the partitions report done and the first one after. It starts on the
+  // pair that this design gives, 10 * 256 + 2 cycles short of the full test, and walks out from
+  // there when the partitions finish elsewhere.
   task automatic check_bist_cuts(input int full_cycles);
     int   earliest;
     int   latest;
@@ -2077,8 +2065,8 @@ module rxb_top_tb;
     logic done;
     earliest = 10 * 256;
     latest = 10 * 256 + 128;
-    low = full_cycles - 10 * 256 - 4;
-    high = full_cycles - 10 * 256 + 4;
+    low = full_cycles - 10 * 256 - 3;
+    high = low + 1;
     if (low < earliest) low = earliest;
     if (high > latest) high = latest;
     cut_bist(low, done);
@@ -2417,6 +2405,7 @@ module rxb_top_tb;
       "workload":      case_name = "workload";
       "low_threshold": case_name = "workload";
       "errors":        case_name = "errors";
+      "ring_full":     case_name = "keep";
       default:         case_name = "ring";
     endcase
     if (test_name == "low_threshold") lqi_name = "workload_low_threshold";
@@ -2429,11 +2418,11 @@ module rxb_top_tb;
     clk_period_ns = 2.0 * clk_half_ns;
     $display("run %s, case %s, clk period %0.4f ns", test_name, case_name, clk_period_ns);
 
-    // Each pass stops after the first group of frames, or for ring_full just after the SFDs of
-    // the ring case's seventh group
+    // Each pass stops after the first group of frames, or for ring_full a symbol after the SFDs
+    // of the keep case's seventh group
     if (test_name != "scan_shift") begin
       load_case(case_name);
-      pass_limit = test_name == "ring_full" ? group_sfd_end(7) : first_wave_end();
+      pass_limit = test_name == "ring_full" ? group_sfd_end(7, 1) : first_wave_end();
       if ($value$plusargs("limit=%d", pass_limit)) begin
       end
       $display("passes stop at sample %0d", pass_limit);
