@@ -77,6 +77,8 @@ test:
 # because both build on the scan stages. Flat timing runs its four modes side by
 # side, each a session at slow and one at fast of about 20 minutes.
 SIGNOFF_THREADS = 4
+# SIGNOFF_RECORD=--record renews the top's figures in runs/signoff.csv after a change that moves them
+SIGNOFF_RECORD =
 signoff:
 	bash scripts/run_tests.sh -j $(THREADS) \
 	  --threads 8 "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
@@ -85,8 +87,8 @@ signoff:
 	  --after build_levels "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
 	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \
 	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_top-func" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_top-func" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
 	  --after build_levels "floorplans=$(MAKE) check-floorplan" \
 	  --after build_levels "chains=$(MAKE) check-chains" \
 	  --threads 4 --after chains "shift_top=$(MAKE) shift-top" \

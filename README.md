@@ -86,16 +86,16 @@ What is still open:
   T16's repair rounds, final stages, signoff runs, own checks and the release runs have not run
   to their end, so T16 has no timing figure and main's RTL is ahead of every layout that has been
   signed off.
-- Bench CPU time on this machine. In this session, with layout runs beside them, signoff noted
-  106 s for the partition's unchanged bench (R6 recorded 33.4 s) and 97 s (CI) to 135 s for the
-  top's bench on main's RTL, against the 40 s that `signoff` asks for. The `errors` run, which
-  now checks `KEEP_BAD_FCS`, takes 23.9 s alone against 6.6 s before. No run on an idle machine
-  has measured main's bench yet.
-- Run time beside other work. The bench's eleven runs take 33.8 s of CPU time together in T15's
-  func signoff run (33.4 s in R6's), under the 40 s that `signoff` asks for, but 41 s in the
-  top's release run beside two other top runs (a note, not a miss), and their wall time
-  in a signoff run beside other runs has been 70 to 90 s. `.ci/run` took 721 to 742 s from a clean
-  clone on an idle machine, under its aim of 20 minutes, but 1,907 s beside other runs.
+- Bench CPU time. On a nearly idle machine, main's bench before commit 94be010 took 46.0 s of
+  CPU time in all (the `errors` run 11.2 s, `ring_full` 10.7 s), over the 40 s that `signoff`
+  asks for. Commit 94be010 fills the ring once for both `ring_full` and the `KEEP_BAD_FCS`
+  checks, which cut the simulated cycles by 21%: its top run (bench, coverage, mutants) took
+  36.97 s beside layout runs, and the partition's run on the same bench 44.4 s at a load of
+  about 8. Repeated runs under load spread by 2 to 3 s, and the figure follows the load (R6
+  recorded 33.4 s for the bench before the change), so it stays listed until a run on an idle
+  machine measures it. Over 40 s is a note of `signoff`, not a failed check. `.ci/run` took 721
+  to 742 s from a clean clone on an idle machine, under its aim of 20 minutes, but 1,907 s
+  beside other runs.
 - The integration notes (`doc/integration.rst`, section "Open items") list the rest: no tester
   pattern file (stuck-at coverage comes from the project's own fault simulator, see
   `runs/fault_coverage.rst`), the mutants at a release with no margin, and the top's timing model,
