@@ -88,17 +88,19 @@ change-top: start-top synth-top
 	  python3 scripts/eco_chains.py $(START_TOP)/rxb_top_chains.json $(TOP_ECO_DIR)/chain_insertions.txt $(TOP_BUILD)/rxb_top_chains.json && \
 	  cp $(START_TOP)/3_pdn.odb $(TOP_BUILD)/3_pdn.odb && cp $(START_TOP)/reports/place.json $(TOP_BUILD)/reports/place.json)
 
-# Repair of the patch against its extracted wires: two rounds in func
+# Repair of the patch against its extracted wires: three rounds in func
 # (electrical repair and hold; setup sizing only where the patch misses), since
-# a repeater of the first is judged only on the second's extraction (T16's first
-# round put one on a net at 4.83 ns of slew), then hold in scan shift. The
-# region trees and port budgets stay as release 1.1 set them.
+# a repeater of one round is judged only on the next one's extraction (T16's
+# second round found its first round's repeater at 2.78 ns of slew and put
+# another one beside it), then hold in scan shift. The region trees and port
+# budgets stay as release 1.1 set them.
 TOP_ECO = $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && export ECO_MODE=$(2) ECO_OUTPUT=$(3) && $(call top_stage,flow/eco.tcl,$(3))
 eco-top: change-top
 	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_change.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
 	  export ECO_STEP=patch ECO_INPUT=5_change && $(call TOP_ECO,5_change,func,5_eco_func) && \
 	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,func,5_eco_func2) && \
-	  export ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,shift,5_eco))
+	  export ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,func,5_eco_func3) && \
+	  export ECO_INPUT=5_eco_func3 && $(call TOP_ECO,5_eco_func3,shift,5_eco))
 
 final-top: eco-top
 	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco.odb && $(call top_stage,flow/finish.tcl,6_final))

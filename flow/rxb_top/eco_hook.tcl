@@ -100,15 +100,29 @@ proc repair_electrical {} {
     incr resized $changed
     if {$changed == 0} break
   }
-  dict for {net_name ends} [dict merge [electrical_nets] [clock_electrical_nets]] {
+  set clock_nets [clock_electrical_nets]
+  dict for {net_name ends} [dict merge [electrical_nets] $clock_nets] {
     lassign $ends driver loads
+
+    # A logic gate far from its loads gets its repeater beside it. T16's patch
+    # left an o21ai_1 driving 950 um of wire to a repeater where the loads'
+    # region begins, at 4.8 ns of slew, once its start buffers were swept.
+    lassign [pin_location $driver] dx dy
+    lassign [pins_centre $loads] cx cy
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![dict exists $clock_nets $net_name] && ![string match sg13g2_buf_* $master]
+        && abs($dx - $cx) + abs($dy - $cy) > 300 * $dbu} {
+      incr repeaters
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+        -buffer_name eco_driver_repeater_$repeaters -net_name eco_driver_repeater_net_$repeaters
+      continue
+    }
     set added [region_repeaters $driver $loads sg13g2_buf_8 eco_region_repeater]
     if {[llength $added]} {
       incr repeaters [llength $added]
       continue
     }
-    lassign [pin_location $driver] dx dy
-    lassign [pins_centre $loads] cx cy
     set x [expr {($dx + $cx) / 2.0 / $dbu}]
     set y [expr {($dy + $cy) / 2.0 / $dbu}]
     incr repeaters
@@ -284,7 +298,6 @@ if {$eco_step eq "ports"} {
 # only they move in legalization.
 proc keep_start_places {} {
   global block before
-  set core [$block getCoreArea]
   set resized {}
   set start_boxes {}
   foreach inst [$block getInsts] {
@@ -299,7 +312,14 @@ proc keep_start_places {} {
   set reverted 0
   foreach inst $resized {
     set box [$inst getBBox]
-    set fits [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
+    set fits 0
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r yMin] == [$box yMin] && [$r xMin] <= [$box xMin] && [$box xMax] <= [$r xMax]} {
+        set fits 1
+        break
+      }
+    }
     foreach other $start_boxes {
       if {!$fits} break
       if {$other eq $inst} continue
