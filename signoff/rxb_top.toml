@@ -25,15 +25,14 @@ gds = "build/flow/rxb_top/6_final.gds"
 start = "build/release_1_1/src/build/flow/rxb_top/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
 # Cells that the patch removes: the old cones of the changed registers, which
-# drive nothing once the registers read the new ones (scripts/eco_patch.py),
-# and the fill, which the change stage takes out and the final stage puts back
+# drive nothing once the registers read the new ones (scripts/eco_patch.py)
 except = [
   "u_arbiter/_488_", "u_arbiter/_491_", "u_arbiter/_498_", "u_arbiter/_499_", "u_arbiter/_522_",
   "u_axil_regs/_1572_", "u_axil_regs/_1573_", "u_axil_regs/_1574_", "u_axil_regs/_1575_",
   "u_axil_regs/_1576_", "u_axil_regs/_1578_", "u_axil_regs/place10464", "u_axil_regs/place10465",
-  "place10210", "FILLER_*",
+  "place10210",
 ]
-reason = "release 1.2 changes release 1.1's signed-off top by a patch of tens of cells, and the chip keeps release 1.1's floorplan and pins; the excepted cells are the dead gates that the patch sweeps and the fill, which is placed again around the patch"
+reason = "release 1.2 changes release 1.1's signed-off top by a patch of tens of cells, and the chip keeps release 1.1's floorplan and pins; the excepted cells are the dead gates that the patch sweeps"
 
 # Memory BIST with a coupling fault in one SRAM model at a time, which March C- finds only with
 # its last read, so the result must wait for every read in flight. The fault is bound into the
