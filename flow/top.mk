@@ -73,7 +73,8 @@ start-check-top: start-top
 # The patch: the new RTL's changed cones copied into the start, dead gates
 # swept (scripts/eco_patch.py), then the new cells placed with every other
 # cell locked and only the touched nets routed again (flow/rxb_top/change.tcl).
-# The start's floorplan report and power grid database stand for this build's.
+# The start's floorplan and placement reports and power grid database stand
+# for this build's.
 TOP_ECO_DIR = $(TOP_BUILD)/eco
 change-top: start-top synth-top
 	$(call run_stage,$(TOP_BUILD)/stamps/change,$(START_TOP)/6_final.odb $(START_TOP)/6_final.v $(START_TOP)/rxb_top_chains.json $(TOP_BUILD)/results/1_2_yosys.v scripts/eco_patch.py scripts/eco_netlist.py scripts/eco_chains.py flow/rxb_top/change.tcl $(COMMON_TCL),$(TOP_BUILD)/5_change.odb,\
@@ -86,7 +87,7 @@ change-top: start-top synth-top
 	  export START_DATABASE=$(START_TOP)/6_final.odb PATCH=$(TOP_ECO_DIR)/patch.json && \
 	  $(call top_stage,flow/rxb_top/change.tcl,5_change) && \
 	  python3 scripts/eco_chains.py $(START_TOP)/rxb_top_chains.json $(TOP_ECO_DIR)/chain_insertions.txt $(TOP_BUILD)/rxb_top_chains.json && \
-	  cp $(START_TOP)/3_pdn.odb $(TOP_BUILD)/3_pdn.odb && cp $(START_TOP)/reports/place.json $(TOP_BUILD)/reports/place.json)
+	  cp $(START_TOP)/3_pdn.odb $(TOP_BUILD)/3_pdn.odb && cp $(START_TOP)/reports/floorplan.json $(START_TOP)/reports/place.json $(TOP_BUILD)/reports/)
 
 # Repair of the patch against its extracted wires: three rounds in func
 # (electrical repair and hold; setup sizing only where the patch misses), since
