@@ -5,20 +5,22 @@ Busiaro-RXB integration notes
 demodulator partitions and nine SRAMs. It needs three functional clocks, three resets, a 1.2 V
 supply from the chip's ring at twelve TopMetal2 taps, and the test pins routed to the tester.
 Ports, registers and formats are defined in *Busiaro-RXB interface*. The block as built now is
-the top's run T15 with the partition's run R6 inside. T15 is T14 with one more ECO round, on the
-port budgets of ``clk``. Each figure below names the run that measured it, and some come from
-T12, T13 or T14, the runs before T15, where they were not measured again. Both levels pass
-``signoff`` (SIGNOFF PASS in both power variants), flat timing of the whole hierarchy passes, and
-section "Open items" lists what is missing. Release 1.1 (commit adb85e8) is T15 with R6, made by
-one ``make signoff`` from a clean checkout, and it lists no miss. Release 1.0 was T14 with R6,
-whose flat timing missed two port budgets.
+release 1.2 (commit 8145252): the top's run T16 with the partition's run R6 inside. T16 is
+release 1.1's top, T15, with a functional ECO of about thirty cells. Each figure below names the
+run that measured it, and most come from T15 or the runs before it, where the ECO did not change
+them. Both levels pass ``signoff`` (SIGNOFF PASS in both power variants), flat timing of the whole
+hierarchy passes, and section "Open items" lists what is missing. Release 1.1 (commit adb85e8) was
+T15 with R6, and release 1.0 was T14 with R6, whose flat timing missed two port budgets.
 
 Release 1.2 adds ``CONTROL.KEEP_BAD_FCS``, which keeps frames with a bad FCS for diagnostic
-capture. It changes only the top's own logic, by a patch of about twenty cells and two scan flops
-on release 1.1's routed top, so the outline, the pins and their order, the partitions and every
-other cell stay where release 1.1 put them. When it is cut, the chip takes the top's GDS, LEF,
-Liberty, netlist, SPEF and SDC again, and the partition's views are unchanged. It is not cut yet
-(section "Open items"), and every figure in these notes is release 1.1's.
+capture. With the bit clear, at reset, the block behaves as release 1.1. The change is a patch of
+20 gates and two scan flops in the top's own logic, with 4 repeaters, 2 hold buffers and 2 antenna
+diodes from its repair, and 14 dead gates removed. The outline, the pins and their order, the
+partitions and every other cell stay where release 1.1 put them, and one flop was sized up in
+place. The chip takes the top's GDS, LEF, Liberty, netlist, SPEF and SDC again. The partition's
+views and GDS are unchanged. The new flops lengthen scan chains 5 and 7 of the top to 639 and 638
+flops. The timing of the ports did not move: setup +0.108150 ns at slow and hold +0.024408 ns at
+fast, against T15's +0.108152 ns and +0.024415 ns.
 
 Placement
 ---------
@@ -409,14 +411,14 @@ only after ``scan_clk_p3`` falls, so the strobe just before ``scan_clk_p3`` rise
 middle of its stable window. Note that the shift flush below changes ``scan_in`` at 20 ns, because
 it is a zero-delay simulation, and the tester program should not copy that.
 
-.. list-table:: Scan channels (T15 with R6, unchanged since T13)
+.. list-table:: Scan channels (T16 with R6)
    :header-rows: 1
 
    * - Channel
      - Top chain
      - Each partition's chain
      - Shift cycles
-   * - 0, 2, 4, 7
+   * - 0, 2, 4
      - 637 flops
      - 604
      - 3,053
@@ -429,6 +431,10 @@ it is a zero-delay simulation, and the tester program should not copy that.
      - 605
      - 3,057
    * - 5
+     - 639
+     - 604
+     - 3,055
+   * - 7
      - 638
      - 604
      - 3,054
@@ -448,8 +454,8 @@ The ``capture`` mode was timed with all three functional clocks
 at their own periods and the crossings bounded as in ``func``, so patterns should not rely on a
 capture across the asynchronous ``adc_clk`` crossing. The shift flush on the final netlists
 (``make shift-final``) shifts a random stream through all eight channels and compares
-``scan_out`` (T15 with R6: 6,148 cycles, 24,746 bits compared, none wrong, also in the
-``make signoff`` of release 1.1).
+``scan_out`` (T16 with R6: 6,148 cycles, 24,744 bits compared, none wrong, in the ``make
+signoff`` of release 1.2).
 
 Stuck-at coverage
 ^^^^^^^^^^^^^^^^^
@@ -464,7 +470,7 @@ and the scan enable count as detected by the chain flush. The faults that a sing
 reach stay in the figures, mainly the asynchronous resets held inactive and the logic around the
 SRAMs.
 
-.. list-table:: Stuck-at coverage on the final netlists of the ``make signoff`` build of commit adb85e8 (R6 and T15)
+.. list-table:: Stuck-at coverage on the final netlists of the ``make signoff`` builds of commit adb85e8 (R6) and commit c3f6811 (T16)
    :header-rows: 1
 
    * - Level
@@ -480,16 +486,16 @@ SRAMs.
      - 99.99%
      - 1,464
    * - ``rxb_top``
-     - 244,742
+     - 244,838
      - 96.09%
      - 94.52%
      - 99.98%
-     - 1,020
+     - 1,083
 
 Test coverage leaves out the tied, unused and redundant faults, and capture coverage counts only
 the faults that one capture can reach. The good-machine capture of eight patterns of each level
 was compared with an Icarus simulation of the same netlist (``make fault-crosscheck``), with no
-difference. No tester pattern file has been written, the patterns are not compacted, and
+difference, on R6 and T15. That comparison has not been run on T16. No tester pattern file has been written, the patterns are not compacted, and
 transition faults are not covered. The chip's pattern generation should start from the netlists
 and the modes above, and can take these figures as a floor for stuck-at coverage.
 
@@ -659,10 +665,10 @@ What to connect
 Open items
 ----------
 
-Both levels pass ``signoff``: R6's and T15's whole runs end SIGNOFF PASS in both power variants,
-and flat timing of the whole hierarchy passes on T15. Release 1.1 repeats all of it from a clean
-checkout, with ``signoff run --release`` passing on both levels. Each item below has its run record, and its
-figures are T15's where not named otherwise.
+Both levels pass ``signoff``: R6's and T16's whole runs end SIGNOFF PASS in both power variants,
+and flat timing of the whole hierarchy passes on T16. Release 1.2 was made by one ``make signoff``
+with ``signoff run --release`` on the top. Each item below has its run record, and its figures
+are T15's where not named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -670,11 +676,6 @@ figures are T15's where not named otherwise.
    * - Item
      - Figure
      - What it means for the chip
-   * - Release 1.2
-     - The RTL and testbench of ``CONTROL.KEEP_BAD_FCS`` are done, and the patch is placed and
-       routed on release 1.1's top (T16) with no start cell moved. Its repair rounds, signoff runs
-       and the own checks on it have not run to their end.
-     - Integrate release 1.1 until 1.2 is cut. The register bit reads 0 and does nothing there.
    * - Mutants at a release (signoff)
      - T15's whole signoff runs: the design's own testbench catches 26 of 30 drawn mutants against
        26, control 19 of 20, with no margin left. The partition's catches 27 of 30. The survivors
@@ -697,10 +698,9 @@ figures are T15's where not named otherwise.
      - Balance to the arrivals under "Clocks", not to the models' values. Read the model's
        maximum for ``clk`` as 4.67 ns at slow.
    * - Bench run time
-     - The eleven runs' own CPU times add up to 33.8 s in T15's func signoff run and 33.4 s in
-       R6's, under the 40 s that ``signoff`` asks for, and 41 s in the top's ``--release`` run of
-       release 1.1 beside two other top runs; beside other runs their wall time has been 70 to 90 s
-       (T13).
+     - The eleven runs' own CPU times add up to 32.9 s in T16's func signoff run and 37.5 s in
+       R6's run of release 1.2, under the 40 s that ``signoff`` asks for. The figure follows the
+       machine's load, and reached 44 s with eight cores busy.
      - None.
    * - Demodulator model
      - ``make model-report``: the model misses 3 of 1,280 frames at 15 dB in a sweep of the

@@ -1,11 +1,9 @@
-KEEP_BAD_FCS as an ECO on release 1.1's top (T16, not finished)
-================================================================
+KEEP_BAD_FCS as an ECO on release 1.1's top (T16)
+=================================================
 
 Release 1.2 adds ``CONTROL.KEEP_BAD_FCS``. We make it as a functional ECO on release 1.1's routed
-top (T15), with the partition R6 and its views left as released. This record gives what has been
-run so far: the start rebuilt from release 1.1's sources, the patch, the change stage on the start
-and a trial of the flow on an earlier database of the same build. The repair rounds, the final
-stages and the signoff runs of T16 have not run, so nothing here is signed off.
+top (T15), with the partition R6 and its views left as released. T16 is the result: release 1.1's final database with
+the patch placed, routed and repaired, every start cell where it was.
 
 The change
 ----------
@@ -21,13 +19,14 @@ The start
 
 ``make start-top`` exports commit adb85e8 with ``git archive`` into ``build/release_1_1/src`` and
 runs that commit's own ``make final-top`` there, so the start comes from committed files only and
-never from main's RTL. In this session it was built from an empty build folder (partition and
-top) on a machine shared with other runs: the top's final database was written at 21:39, 4 h 24 min
-after the start.
+never from main's RTL. For T16 it was built from an empty build folder (partition and top) on an
+idle machine, in 1 h 56 min to the top's final database. The partition built inside it serves main too:
+copied into main's build folder, every stage of main's partition flow reports its inputs
+unchanged.
 
 ``make start-check-top`` runs signoff's placement, routing, parasitics, slack and record checks on
 that database with release 1.1's own configuration, so the record check compares it with T15's
-recorded figures. It passed, and every figure is T15's:
+recorded figures. It passed in this build, as in the build before it, and every figure is T15's:
 
 ::
 
@@ -86,54 +85,11 @@ The change stage on the start
 
 ``make change-top`` (8 threads) took the start's final database, removed its fill, applied the
 patch, legalized the new cells with every start cell locked, destroyed the wires of the 73 nets
-whose pins changed and routed them again, with antenna repair. An instance-by-instance comparison
-with the start database, fill aside, gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Start (T15)
-     - After the change stage
-   * - Cells added
-     - 
-     - 24: the 20 cells, the 2 flops and 2 ``sg13g2_antennanp``
-   * - Cells removed, resized, moved
-     - 
-     - 14, 0, 0 (fill: all 178,098 cells taken out, to be placed again in the final stage)
-   * - Nets routed again
-     - 
-     - 73
-   * - Router's wire length
-     - 2,775,449 um
-     - 2,779,645 um
-   * - Setup and hold in func, the first repair round's extraction (nominal; scaled to slow)
-     - 
-     - -0.317 ns; -1.046 ns at one endpoint, ``u_axil_regs/cross_read_data[1]``; hold +0.063 ns
-
-The first func repair round (``ECO_STEP=patch``, on the commit before the one that adds this
-record) found what the patch left behind:
-
-::
-
-    u_axil_regs/_1571_/Y                    0.90    4.83   -3.93 (VIOLATED)
-    u_arbiter/_471_/Y                       0.90    1.59   -0.69 (VIOLATED)
-    place11079/X                              8      9        (VIOLATED)
-    u_adc_reset_sync/_7_/Y                    8      9        (VIOLATED)
-    ECO electrical: 0 drivers sized up, 3 repeaters, 2 nets split for fanout
-           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.518 | ... | u_axil_regs/cross_read_data\[1\]$_DFFE_PN0P_/D
-        final |       0 |       4 |        0 |      0 |     1 |    +0.0% |    0.098 | ... | u_axil_regs/cross_read_data\[1\]$_DFFE_PN0P_/D
-
-Two start gates now drive far-away loads through the patch without the repair buffers that their
-old nets had (``_1571_`` at 4.83 ns of slew and 0.33 pF), and each new flop's reset net went from
-8 to 9 loads, because the change stage checked only the clock leaf for room. The round put
-repeaters on the slow nets and sized 4 cells up for the one setup miss, but with a single func
-round nothing judges those repeaters on extracted wires. Two changes follow, in the commit that
-adds this record, and the change stage and rounds must run again with them: the change stage
-takes a new flop's clock, its reset and its scan enable each from the nearest flop of its module
-whose net on that pin has room, and ``eco-top`` runs two func rounds before the shift round, as
-release 1.1's flow did. A first try that asked for room on all three nets of one flop found no
-such flop in ``u_arbiter``. The change stage run again with the new rule took:
+whose pins changed and routed them again, with antenna repair. It wrote 24 cells (the 20 cells,
+the 2 flops and 2 ``sg13g2_antennanp``), removed the 14, and ended at 2,779,629 um of wire
+against the start's 2,775,449 um, with no antenna violation. Each new flop takes its clock, its
+reset and its scan enable each from the nearest flop of its module whose net on that pin has
+room (the same clock root, fewer than 8 sinks):
 
 ::
 
@@ -144,54 +100,147 @@ such flop in ``u_arbiter``. The change stage run again with the new rule took:
     patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/RESET_B from u_axil_regs/irq_enable$_DFFE_PN0P_, 28.7 um away
     patch: u_axil_regs/keep_bad_fcs$_DFFE_PN0P_/SCE from u_axil_regs/settle_count\[1\]$_DFFE_PN0N_, 22.0 um away
 
-It ended with the same patch as the first: 24 cells added, 14 removed, 73 nets routed again,
-wire length 2,779,629 um, no antenna violation, and the new flops in chains 7 (638 flops) and 5
-(639). The table above is the first change stage's. The start-cell comparison and the repair
-rounds have not been run on this second one. The 4
-resized cells are start cells, so the freeze's placement check will show whether legalization
-kept them in place.
+An earlier rule asked for room on the clock leaf only and left each new flop's reset net at 9
+loads, and one that asked for room on all three nets of one flop found no such flop in
+``u_arbiter``.
 
-Trial on the routed database before the ECO rounds
---------------------------------------------------
+Repair rounds
+-------------
 
-Before the start's final database existed, the change stage ran on the same build's
-``5_route.odb`` (routed, before release 1.1's four ECO rounds), with the patch computed against
-its netlist (the same 20 cells and 14 removals). This checked the flow, not T16's figures.
+``make eco-top`` then runs three func rounds and one shift round (``ECO_STEP=patch``), each on
+the extraction of the database before it. A func round repairs slew, capacitance and fanout,
+sizes for setup only where the scaled worst slack is under 0.05 ns, and repairs hold. The region
+trees and the port budgets stay as release 1.1 set them. The first round's extraction, scaled to
+the slow corner, showed what the patch had left:
+
+::
+
+    ANTENNA_221/A                           1.00    4.90   -3.90 (VIOLATED)
+    eco_keep_19/A2                          1.00    4.90   -3.90 (VIOLATED)
+    u_axil_regs/_1571_/Y                    1.00    4.89   -3.89 (VIOLATED)
+    u_arbiter/_471_/Y                       1.00    1.66   -0.66 (VIOLATED)
+    u_adc_reset_sync/_7_/Y                    8      9        (VIOLATED)
+    worst slack max -1.034
+
+The fanout of 9 on ``adc_sync_rst_n`` is not the patch's: release 1.1's own final report in the
+start build reads the same, and T15's signoff run passed its fanout at 7 of 8 at most. We have
+not traced why the two counts differ.
+
+``u_axil_regs/_1571_`` is an ``o21ai_1`` in the channel at x = 1858 um. In the start it drove two
+repair buffers on the way to the east strip, and the patch swept them with the old cone, so it
+drove the new ``eco_keep_19`` 1.4 mm away by itself. The setup miss (at
+``u_axil_regs/cross_read_data[1]``) sits on the same net. Three attempts led to the rounds as
+they are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Trial result
-     - Figure
-   * - Cells added
-     - 28: the 20 cells, the 2 flops and 6 ``sg13g2_antennanp`` from antenna repair
-   * - Cells removed, resized, moved
-     - 14, 0, 0 (instance by instance against the start database)
-   * - Nets routed again
-     - 73
-   * - Wire length
-     - 2,771,659 um before, 2,775,837 um after the whole detailed route
-   * - Chains
-     - ``check_chains.py`` passes on the patched netlist: 8 chains of 637 to 639 flops
-   * - Scan shift of the assembled top (Verilator, R6's final netlist inside)
-     - SHIFT PASS, 24,744 bits compared, 0 wrong
-   * - Func repair round (``ECO_STEP=patch``)
-     - its extraction read setup -0.538 ns nominal and -1.248 ns scaled, against -0.128 ns and
-       -0.492 ns in release 1.1's own first round on the same database; it sized up 42 drivers
-       and 18 cells for setup and inserted 14 hold buffers (its routing had not ended when this
-       record was written)
+   * - Attempt
+     - Result
+   * - Two func rounds, the repeater where the loads' region begins (release 1.1's rule)
+     - The repeater was placed at the east strip's edge, 950 um from the driver. The second
+       round's extraction still read 2.78 ns of slew at ``_1571_/Y``, and its own repeater went
+       beside the first, so the shift round's extraction read 3.58 ns. Stopped.
+   * - Setup sizing of start cells, legalized with the new cells
+     - 4 start cells were sized up. The first try let them move, which the freeze does not allow.
+       The round now keeps a resized start cell only where its new size fits where it stands,
+       inside its row and over no other start cell, and locks it. A first version checked only the
+       core's edge, and ``place11286`` (``buf_8``) came out past the end of its row (DPL-0033
+       after routing).
+   * - A logic gate more than 300 um from its loads gets its repeater beside it, and a third
+       func round judges the second
+     - Round 1 put an ``sg13g2_buf_8`` beside ``_1571_``, one after ``eco_keep_19`` and one on
+       ``_471_``'s net, gave ``adc_sync_rst_n`` an ``sg13g2_buf_4`` for its farthest load, sized
+       one start flop (``u_axil_regs/bus_partition[0]``) in place and took back three resizes
+       that did not fit. Rounds 2 and 3 found nothing left to repair (no slew, capacitance or
+       fanout miss; setup +0.108 ns, hold +0.057 ns, scaled). The shift round added 2 hold
+       buffers, on ``s_axil_awaddr[4]`` and one ``u_axis_out`` FIFO bit.
 
-The trial's setup loss comes from the patch: the start's ``_159_`` had a buffered net behind it,
-and its loads now hang on one new ``inv_1``. On the final start the func round has to size that
-driver up, or give it repeaters, and the round may resize start cells, which the freeze allows
-only where they keep their places. That has not been judged on the real start.
+The router's wire length went from 2,779,629 um after the change stage to 2,779,867 um after the
+shift round.
 
-Not run
--------
+Sign-off of T16
+---------------
 
-- The two repair rounds after the change stage, fill, GDS and views have not run to their end.
-- No signoff run of T16 (func or shift), so ``frozen``, ``equiv``, ``rtl`` and ``slack`` on the
-  patched top are open, and ``runs/signoff.csv`` still holds T15's figures.
-- None of the own checks on T16 (flat timing, shift edges, hold share, chains and shift flush on
-  the final netlist, BIST, floorplan, IR sum), and no fault coverage of the new netlist.
-- No ``make signoff``, no ``signoff run --release`` and no ``make handoff`` of release 1.2.
+``make signoff SIGNOFF_RECORD=--record`` on commit c3f6811 ended **24 passed, 0 failed, 0 listed
+misses** in 5,728 s of wall time at 15 threads. It built nothing new for either level
+(every stage reported its inputs unchanged, the start's floorplan report aside, which was copied
+into the build by hand with the command that the commit's ``change-top`` runs) and ran every
+signoff run and own check on R6 with T16. The top's two runs recorded their figures, which
+commit 8145252 put into ``runs/signoff.csv``.
+
+- The top's func and shift runs end **SIGNOFF PASS** with 34 checks each. ``frozen`` passes on
+  placement, ports, pins, pin order and outline against the start, ``equiv`` proves 5,100 of
+  5,100 registers and 82 of 82 outputs equal to the resynthesized netlist, and ``rtl`` 5,148 of
+  5,148 registers equal to main's RTL.
+- The partition's func and shift runs end SIGNOFF PASS with 34 checks each and repeat R6's
+  figures (setup +0.124413 ns, hold +0.023876 ns, 25.48 mW in func).
+- Own checks: floorplans, chains (8 x 637 to 639 flops at the top), hold share (2.03%, 827
+  cells), the scan shift on the assembled final netlists (24,744 bits, 0 wrong) and on the
+  partition's (5,101 bits), the memory BIST on the final netlists, shift edges (6.572 ns at slow,
+  7.110 ns typical, 7.375 ns fast), IR sum and stuck-at coverage all pass.
+  Flat timing of the whole hierarchy passes in every mode: setup +0.1081 ns at slow in func,
+  capture and bist and +0.7548 ns in shift, hold +0.0233 ns at fast in every mode.
+
+``frozen`` reports what the patch cost. An instance-by-instance comparison of the two databases,
+fill aside, counts 30 cells added: the 20 cells and 2 flops of the patch, 4 repeaters, 2 hold
+buffers and 2 antenna diodes. ``frozen`` counts 28, which we take to leave out the diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T15 (the start, recorded)
+     - T16
+   * - Cells added, removed, resized, moved
+     - 
+     - 28, 14, 1, 0
+   * - Nets rerouted
+     - 
+     - 138
+   * - Setup at slow (func, capture, bist)
+     - +0.108152 ns
+     - +0.108150 ns, the same path in the channelizer's FFT
+   * - Hold at fast, func and shift
+     - +0.061 ns, +0.024415 ns
+     - +0.060 ns, +0.024408 ns
+   * - Cell area
+     - 660,550 um²
+     - 660,839 um²
+   * - Wire length (signoff)
+     - 2.77545e6 um (as recorded)
+     - 2,779,868 um
+   * - Power, func and shift
+     - 149.287 mW, 124.422 mW
+     - 149.304 mW, 124.433 mW
+   * - IR drop in func, VDD and VSS
+     - 0.658%, 0.659%
+     - 0.658%, 0.659%
+   * - Worst slew, fanout
+     - 0.564 of 0.595 ns, 7 of 8
+     - 0.564 of 0.595 ns, 8 of 8 (the clock leaf that ``store_frame`` joined)
+   * - Cells after synthesis, stuck-at test coverage
+     - 30,017, 96.09%
+     - 30,044, 96.09%
+
+The patch does not reach the worst paths, so setup and hold stay within a few femtoseconds of
+T15's.
+
+What the chip takes again
+-------------------------
+
+The top's GDS, abstract LEF, Liberty at slow, typical and fast, final netlist, SPEF and SDC.
+The outline, the pins and their order and every start cell are release 1.1's, so the floorplan
+of the chip does not change. The partition's views and GDS are R6's, unchanged.
+
+Not covered
+-----------
+
+- The start's floorplan report was copied into this build by hand, once, after ``make signoff``
+  stopped at the floorplan check for want of it (the fix, commit c3f6811, copies it in
+  ``change-top``). A build from an empty folder has not run that recipe yet.
+- ``adc_sync_rst_n`` took a fanout buffer for a count of 9 loads that only the flow's report
+  gives, and the reason for the difference is not traced.
+- ``scripts/eco_patch.py`` connects a new gate to a start signal at its driver, not at the
+  buffered copy of it nearest the gate. Here that left ``_1571_``'s two repair buffers dead, so
+  the patch swept them and the repair rounds had to put a repeater back.

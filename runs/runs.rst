@@ -3,8 +3,9 @@ Runs
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
 R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
-top is T15, built around R6, whose recorded runs end SIGNOFF PASS in both power variants and
-whose flat timing of the whole hierarchy passes. Release 1.1 is T15 with R6, rebuilt from a
+top is T16, release 1.1's T15 with the ``KEEP_BAD_FCS`` patch made as an ECO, whose recorded runs
+end SIGNOFF PASS in both power variants and whose flat timing of the whole hierarchy passes.
+Release 1.2 is T16 with R6 (see :doc:`release_1_2`). Release 1.1 is T15 with R6, rebuilt from a
 clean checkout (see :doc:`release_1_1`), and release 1.0 was T14 with R6 (see
 :doc:`release_1_0`). Partition runs are named P while they stop at
 placement and R once they are routed, and top runs are named T. Each series is numbered in the
@@ -306,14 +307,15 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
    * - T16
      - ``rxb_top``
      - release 1.1's final database (T15 rebuilt from commit adb85e8) with the ``KEEP_BAD_FCS``
-       patch placed and routed; repair rounds, final stages and sign-off not run
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - not run
+       patch placed and routed, three func repair rounds and one in shift, to GDS, whole sign-off
+     - +0.108 (func, capture, bist)
+     - 0
+     - +0.024 (shift); func +0.060
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 660,839 um²
+     - PASS in both variants, ``frozen`` with 0 cells moved; flat timing passes (+0.108 setup,
+       +0.023 hold)
      - :doc:`eco_top_keep_bad_fcs`
 
 Reading the table
@@ -369,5 +371,6 @@ Records
    route_top_t15
    release_1_0
    release_1_1
+   release_1_2
    fault_coverage
    eco_top_keep_bad_fcs

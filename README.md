@@ -16,26 +16,25 @@ SRAMs.
 four partitions (orange, each with its SRAM in grey) form a 2x2 block with 30 um channels. The
 ADC capture, FIFO and channelizer fill the west strip, and the frame banks and the descriptor
 queue (turned R90) stand in the east strip beside the arbiter, stream and register logic. The
-top's own cells are blue.*
+top's own cells are blue. T16, the current top, is this layout with release 1.2's patch of 30
+cells.*
 
 ## Targets and results
 
 R6 is the partition built from the sources of commit 589a7f5, rebuilt from the same sources on
-commit c879fbd with the same result. T15 is the top built around it on the flow of commit
-c4df59c: T14's database (the flow of commit 656f520) with one more ECO round, on the port budgets
-of `clk`. Their figures come from whole `signoff --record` runs, which `runs/signoff.csv` holds:
-the partition's on commit c879fbd and the top's on commit c4df59c. They also come from the own
-checks on the same databases. T15 was first built by hand (`make eco-top final-top gds-top
-abstract-top` from T14's routed database). Release 1.1 (commit adb85e8, see "Release") rebuilt
-R6 and T15 from a clean checkout with `make signoff`, and every recorded figure came out the
-same. The run records under `runs/`
-(`runs/route_top_t15.rst` for T15, `runs/route_top_t14.rst` for T14) give the reports behind
-each figure.
+commit c879fbd with the same result. T16 is the current top: release 1.1's T15 (the top around
+R6, built on the flow of commit c4df59c) with release 1.2's `KEEP_BAD_FCS` patch placed, routed
+and repaired as an ECO on its final database, on the flow of commit c3f6811. The figures below
+come from whole `signoff --record` runs, which `runs/signoff.csv` holds (the partition's on
+commit c879fbd, T16's from the `make signoff` of commit c3f6811), and from the own checks in that
+`make signoff`. Where a row names T15, the figure is release 1.1's and T16 did not change it. The
+run records under `runs/` give the reports behind each figure: `runs/eco_top_keep_bad_fcs.rst`
+for T16, `runs/route_top_t15.rst` for T15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture); top: +0.108 ns at slow in func, capture and bist, +0.873 ns in shift, extracted | R6, T15 |
-| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.061 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R6, T15 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture); top: +0.108 ns at slow in func, capture and bist, +0.884 ns in shift, extracted | R6, T16 |
+| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.060 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R6, T16 |
 | Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T15 |
 | Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; met in the top's own timing (worst `scan_out[1]` at +0.137 ns setup at slow, output hold +0.278 ns at fast) and flat (`scan_in[5]` +0.522 ns setup at slow, `m_axis_tdata[1]` +0.063 ns hold at fast) | R6, T15 |
 | Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.88% with the freeze RTL | R3, R6 |
@@ -43,59 +42,58 @@ each figure.
 | Top outline | 3:2 rectangle, at most 8,053,700 um² | die 3475.68 x 2317.14 um, 8,053,637 um² | T15 |
 | Channels between partitions | at most 30 um | 30 um | T15 |
 | Partition size | 16,000 cells planned, 32,000 at most | 31,801 after synthesis | R6 |
-| Top's own size | 18,000 cells planned, 36,000 at most | 30,017 cells after synthesis (channelizer about 17,000) | T15 |
+| Top's own size | 18,000 cells planned, 36,000 at most | 30,044 cells after synthesis (channelizer about 17,000) | T16 |
 | Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T15 |
-| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 638 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,746 bits, 0 wrong) | R6, T15, `make check-chains`, `make shift-final` |
-| Shift edge separation | at least 6 ns between groups | 6.560 ns at slow, 7.102 ns typical, 7.371 ns fast | T15 with R6, `make check-shift-edges` |
-| Flat timing of the whole hierarchy | no violation in any mode | passes: func, capture and bist setup +0.108 ns at slow, hold +0.023 ns at fast; shift +0.744 ns and +0.023 ns (T14: setup -0.228 ns at `scan_in[5]`, hold -0.018 ns at `m_axis_tdata[5]`) | T15 with R6, `make flat-timing-mode` and `flat-timing-check` |
-| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R6, T15 |
-| IR drop of both levels | 2% per rail at 1.25 times the power | 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T15, `make check-ir-sum` |
-| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 2.02% (825 cells, the 42 output delay cells of the port round among them) | R6, T15, `make check-hold-share` |
-| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 7 of 8), every switching port buffered | R6, T15 |
-| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T15 |
-| Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T15 |
-| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T15 |
-| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T15 |
-| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.1% (98.5% and 98.0% by the design's own bench) | R6, T15 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20, both by the design's own bench | R6, T15 |
-| Stuck-at coverage | none given | test coverage 96.98% (partition) and 96.09% (top), one capture of each level by the project's own fault simulator; no tester pattern file | R6, T15 (the `make signoff` build of commit adb85e8), `make fault-coverage` |
-| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T15: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
+| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 639 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,744 bits, 0 wrong) | R6, T16, `make check-chains`, `make shift-final` |
+| Shift edge separation | at least 6 ns between groups | 6.572 ns at slow, 7.110 ns typical, 7.375 ns fast | T16 with R6, `make check-shift-edges` |
+| Flat timing of the whole hierarchy | no violation in any mode | passes: func, capture and bist setup +0.108 ns at slow, hold +0.023 ns at fast; shift +0.755 ns and +0.023 ns (T14: setup -0.228 ns at `scan_in[5]`, hold -0.018 ns at `m_axis_tdata[5]`) | T16 with R6, `make flat-timing-mode` and `flat-timing-check` |
+| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R6, T16 |
+| IR drop of both levels | 2% per rail at 1.25 times the power | 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T16, `make check-ir-sum` |
+| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 2.03% (827 cells, the 42 output delay cells of the port round among them) | R6, T16, `make check-hold-share` |
+| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 8 of 8), every switching port buffered | R6, T16 |
+| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T16 |
+| Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T16 |
+| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T16 |
+| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T16 |
+| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.1% (98.5% and 98.0% by the design's own bench) | R6, T16 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20, both by the design's own bench | R6, T16 |
+| Stuck-at coverage | none given | test coverage 96.98% (partition) and 96.09% (top), one capture of each level by the project's own fault simulator; no tester pattern file | R6, T16 (the `make signoff` build of commit c3f6811), `make fault-coverage` |
+| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T16: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
 ## Status
 
-**Both levels pass `signoff`, flat timing of the whole hierarchy passes, and release 1.1 (T15
-with R6) is cut with no listed miss.** R6's whole `signoff` runs end SIGNOFF PASS in both power
-variants (func with the workload, shift with the scan shift run) with 30 checks passing, and T15's
-whole runs of the top end SIGNOFF PASS in both variants with 31. `signoff run --release` ends
-SIGNOFF PASS on both levels (release 1.1). The own checks on T15 with R6 pass:
-flat timing in every mode at slow and fast, shift edges, hold share, floorplans, chains, the
-scan shift and the memory BIST on the final netlists, and the IR sum. `signoff/pending` lists
-nothing. `make handoff` on this build collects the package that the integration
-notes describe (94 files; `runs/handoff_t14.rst` quotes T14's).
+**Release 1.2 (T16 with R6) is cut: both levels pass `signoff`, flat timing of the whole
+hierarchy passes, and nothing is listed as a miss.** T16 is release 1.1's top with the
+`KEEP_BAD_FCS` patch made as an ECO (see "Release"). Its whole `signoff` runs end SIGNOFF PASS
+in both power variants (func with the workload, shift with the scan shift run) with 34 checks,
+`frozen` among them with no start cell moved, and R6's end SIGNOFF PASS with 34. The own checks
+on T16 with R6 pass: flat timing in every mode at slow and fast, shift edges, hold share,
+floorplans, chains, the scan shift and the memory BIST on the final netlists, the IR sum and the
+stuck-at coverage. `signoff run --release` on the top passes, and `make handoff` on this build
+collects the 94 files that the integration notes describe. `signoff/pending` lists nothing.
 
 What is still open:
 
-- Release 1.2 (`CONTROL.KEEP_BAD_FCS`, see "Release"). The RTL and the testbench are done: the
-  design's own testbench checks both settings of the bit, and `signoff run --only
-  bench,coverage,mutants` on the new RTL passes (mutants 26 of 30, control 19 of 20, lines 98.5%,
-  branches 98.0%). Release 1.1's top was rebuilt from commit adb85e8 and repeats T15's recorded
-  figures (`make start-check-top`: record 8 of 8). On it, `make change-top` placed and routed the
-  patch (T16): 20 cells and 2 scan flops added, 14 dead gates removed, no start cell moved or
-  resized, 73 nets routed again, both chains within 639 flops (`runs/eco_top_keep_bad_fcs.rst`).
-  T16's repair rounds, final stages, signoff runs, own checks and the release runs have not run
-  to their end, so T16 has no timing figure and main's RTL is ahead of every layout that has been
-  signed off.
-- Bench CPU time. On a nearly idle machine, main's bench before commit 94be010 took 46.0 s of
-  CPU time in all (the `errors` run 11.2 s, `ring_full` 10.7 s), over the 40 s that `signoff`
-  asks for. Commit 94be010 fills the ring once for both `ring_full` and the `KEEP_BAD_FCS`
-  checks, which cut the simulated cycles by 21%: its top run (bench, coverage, mutants) took
-  36.97 s beside layout runs, and the partition's run on the same bench 44.4 s at a load of
-  about 8. Repeated runs under load spread by 2 to 3 s, and the figure follows the load (R6
-  recorded 33.4 s for the bench before the change), so it stays listed until a run on an idle
-  machine measures it. Over 40 s is a note of `signoff`, not a failed check. `.ci/run` took 721
-  to 742 s from a clean clone on an idle machine, under its aim of 20 minutes, but 1,907 s
-  beside other runs.
+- Run time. In release 1.2's `make signoff` the bench's runs took 32.9 s of CPU time in all in
+  the top's func run and 37.5 s in the partition's, under the 40 s that `signoff` asks for. Before
+  commit 94be010, which fills the ring once for both `ring_full` and the `KEEP_BAD_FCS` checks,
+  they took 46.0 s on a nearly idle machine. The figure follows the machine's load, by 2 to 3 s
+  between repeated runs and up to 44 s with eight cores busy. `.ci/run` of commit 94be010 took
+  1,796 s from a clean clone with an empty HOME at `CI_THREADS=6` beside the layout runs (721
+  to 742 s for earlier commits on an idle machine). The top's release run noted 42 s while a
+  local `.ci/run` shared the machine, as release 1.1's noted 41 s beside two other runs; that is
+  a note, and the run passed.
+- How release 1.2 was built. Its `make signoff` ran in a build folder that already held the
+  start and the ECO's stages from runs of the same committed files, not from an empty folder as
+  release 1.1's did, and the start's floorplan report was copied into it by hand once, with the
+  command that commit c3f6811 adds to `change-top`. No build from an empty folder has run commit
+  c3f6811's `change-top` yet (`runs/release_1_2.rst`).
+- Weaknesses of the ECO flow found on T16 (`runs/eco_top_keep_bad_fcs.rst`): the patch generator
+  connects a new gate to a start signal at its driver rather than at the nearest buffered copy,
+  which swept two repair buffers that a repeater then replaced; the flow's report counts 9 loads
+  on `adc_sync_rst_n` where signoff counts at most 8, untraced; and the fault simulator's
+  cross-check against Icarus has not been run on T16.
 - The integration notes (`doc/integration.rst`, section "Open items") list the rest: no tester
   pattern file (stuck-at coverage comes from the project's own fault simulator, see
   `runs/fault_coverage.rst`), the mutants at a release with no margin, and the top's timing model,
@@ -112,10 +110,10 @@ scan hop a repeater chain along the channels and made each ECO round balance the
 trees on their routed arrivals (commit 656f520), which took the top from T13's setup miss of
 0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
 
-RTL freeze is declared at commit 6edddf8. One RTL change has been made since: the carrier's two
-internal loop assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d),
-because T8's scan shift run drove the partitions' RTL with random scan data and fired the first
-one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
+RTL freeze is declared at commit 6edddf8. Two RTL changes have been made since: release 1.2's
+`CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before it, the carrier's two internal loop
+assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d), because T8's
+scan shift run drove the partitions' RTL with random scan data and fired the first one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
 R5's 31,723, which has not been traced.
 
 ## Building and testing
@@ -143,7 +141,8 @@ release 1.1's last signoff runs went on beside it, and one of commit 2824a38 at 
 
 A local `.ci/run` of commit 6f7abf1, with the
 ECO patch generator's cases, took about 66 minutes at `CI_THREADS=6` beside the layout runs: 17
-passed, 0 failed.
+passed, 0 failed. One of commit 94be010 took 1,796 s at `CI_THREADS=6` beside the start's build,
+and one of commit 8145252 2,012 s beside the top's release run: 17 passed, 0 failed each.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
@@ -151,13 +150,15 @@ make: floorplans, chains, the scan shift of the assembled top on the stitched an
 netlists, shift-edge separation, hold-buffer share, flat timing of the whole hierarchy in every
 mode, the memory BIST simulation on the final netlists, the stuck-at fault coverage of both
 levels' final netlists, and the static IR drop of both levels added together. It takes several
-hours.
+hours. `make signoff SIGNOFF_RECORD=--record` also writes the top's figures into
+`runs/signoff.csv`, after a change that moves them.
 `make handoff` then collects the hand-off package described in the integration notes.
 
 Other targets for release 1.2's ECO: `make start-top` (release 1.1's top, rebuilt from commit
 adb85e8 in `build/release_1_1/src`), `make start-check-top` (signoff's placement, routing,
 parasitics, slack and record checks on that start, against release 1.1's `runs/signoff.csv`),
-`make change-top` (the patch, placed and routed) and `make eco-cases` (the patch generator on its
+`make change-top` (the patch, placed and routed), `make eco-top` (three func repair rounds and one
+in shift on the patched database) and `make eco-cases` (the patch generator on its
 good and bad cases, part of `make test`).
 
 Other targets: `make place-top` (both levels through placement), `make gds-demod` and
@@ -188,18 +189,30 @@ be a link to a cache folder.
 
 ## Release
 
-**Release 1.2 is not cut yet.** It adds `CONTROL.KEEP_BAD_FCS` (bit 1), which keeps frames with
-a bad FCS and delivers them with the descriptor's FCS-good bit 0 (*Busiaro-RXB specification*,
-section "Frame arbiter and ring"). The RTL, the specification, the interface document, the model
-and the testbench on main carry it. The layout is made as a functional ECO on release 1.1's
-routed top, with the partition R6 and its views as released: `make start-top` rebuilds release
-1.1's top from commit adb85e8 (`git archive` into `build/release_1_1/src`, built there by that
-commit's own Makefile), `make change-top` computes the patch with `scripts/eco_patch.py` and
-places and routes it with every start cell locked (`flow/rxb_top/change.tcl`), and `make eco-top
-final-top gds-top abstract-top` repairs and finishes it. The signoff configuration of the top
-freezes placement, ports, pins, pin order and outline against the start. What has been run for
-1.2 is in `runs/eco_top_keep_bad_fcs.rst`; no top built from main's RTL has a signoff run yet, so
-the figures above are release 1.1's.
+**Release 1.2 is commit 8145252**: the partition R6 and the top T16. It adds `CONTROL.KEEP_BAD_FCS`
+(bit 1), which keeps frames with a bad FCS and delivers them with the descriptor's FCS-good bit 0
+(*Busiaro-RXB specification*, section "Frame arbiter and ring"). With the bit clear the block
+behaves as release 1.1. The top is made as a functional ECO on release 1.1's routed top, with the
+partition R6 and its views as released: `make start-top` rebuilds release 1.1's top from commit
+adb85e8 (`git archive` into `build/release_1_1/src`, built there by that commit's own Makefile),
+`make change-top` computes the patch with `scripts/eco_patch.py` and places and routes it with
+every start cell locked (`flow/rxb_top/change.tcl`), and `make eco-top final-top gds-top
+abstract-top` repairs and finishes it. The top's signoff configuration freezes placement, ports,
+pins, pin order and outline against the start. `runs/eco_top_keep_bad_fcs.rst` holds the record
+of the ECO and `runs/release_1_2.rst` that of the release.
+
+- `make signoff SIGNOFF_RECORD=--record` on commit c3f6811, whose build held the start and the
+  ECO's stages from this session's runs of the same committed files: 24 steps passed, 0 failed,
+  0 listed misses, in 5,728 s at 15 threads. Both levels end SIGNOFF PASS in func and shift (34
+  checks each), and every own check passes, flat timing in every mode among them (setup +0.108 ns
+  at slow, hold +0.023 ns at fast). Commit 8145252 adds the figures that the top's runs recorded.
+- `signoff run signoff/rxb_top.toml --release` on commit 8145252, after `make signoff`: **SIGNOFF
+  PASS**, 32 checks passed and 2 not applicable (record: 20 of 20 items; mutants 26 of 30 and 19
+  of 20 by the design's own bench), in about 3,200 s beside a local `.ci/run`.
+- `make handoff` after it collected the 94 files that the integration notes describe.
+- The ECO: 28 cells added, 14 removed, 1 resized in place, 0 moved, 138 nets rerouted (signoff's
+  `frozen`); setup +0.108150 ns and hold +0.024408 ns against T15's +0.108152 ns and +0.024415
+  ns; wire length 2.77545e6 to 2.77987e6 um.
 
 **Release 1.1 is commit adb85e8**: the partition R6 and the top T15, with the
 sources, flow, constraints, benches and the recorded figures of their signoff runs. From a clean
