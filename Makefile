@@ -31,11 +31,6 @@ bench:
 feed-sweep:
 	bash tb/run_feed_sweep.sh
 
-# The ECO patch generator on its own good and bad cases
-.PHONY: eco-cases
-eco-cases:
-	bash tests/cases/eco/run.sh build/eco_cases
-
 # Threads that the steps of make test and make signoff may use together
 THREADS = 15
 
@@ -64,29 +59,25 @@ test:
 	  --threads 4 "unit_frame=bash tb/unit/run_frame.sh" \
 	  --threads 3 "bist_rtl=$(MAKE) bist-rtl" \
 	  "model_channelizer=$(PYTHON) model/check_channelizer.py" \
-	  "checks_bad_inputs=$(MAKE) checks-bad-inputs" \
-	  "eco_cases=$(MAKE) eco-cases"
+	  "checks_bad_inputs=$(MAKE) checks-bad-inputs"
 
-# Every level from its sources to GDS, the top as release 1.2's patch on release
-# 1.1's top rebuilt from its own commit, then the whole sign-off of each level and
-# power variant, the start against release 1.1's recorded figures, and the own
-# checks (hours). The feed points are written into the
+# Every level from its sources to GDS, then the whole sign-off of each level and
+# power variant and the own checks (hours). The feed points are written into the
 # configurations before the runs read them, and the top's runs read the
 # partition's func report, so they wait for that run. The checks that read
 # parasitics wait for the run that extracts them, and shift_top waits for chains
 # because both build on the scan stages. Flat timing runs its four modes side by
 # side, each a session at slow and one at fast of about 20 minutes.
 SIGNOFF_THREADS = 4
-# SIGNOFF_RECORD=--record renews the top's figures in runs/signoff.csv after a change that moves them
+# SIGNOFF_RECORD=--record renews both levels' figures in runs/signoff.csv after a change that moves them
 SIGNOFF_RECORD =
 signoff:
 	bash scripts/run_tests.sh -j $(THREADS) \
 	  --threads 8 "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
 	  --after build_levels "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
-	  --threads 4 --after build_levels "start_check=$(MAKE) start-check-top" \
 	  --after build_levels "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) --out build/signoff/rxb_demod-func" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_demod-func" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
 	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_top-func" \
 	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
 	  --after build_levels "floorplans=$(MAKE) check-floorplan" \

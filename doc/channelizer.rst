@@ -337,6 +337,14 @@ Ports
      - out
      - [3:0][11:0] each
      - Channel sample
+   * - ``restart``
+     - in
+     - 1
+     - The ADC FIFO holds its read side (``read_hold``)
+   * - ``smp_restart``
+     - out
+     - [3:0]
+     - ``restart`` registered for each partition
 
 The filter and FFT keep running while ``enable`` is low, so the channels come back without a
 fresh start-up when it is set again. The outputs come from registers and hold their last

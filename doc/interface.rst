@@ -174,7 +174,8 @@ Once ``m_axis_tvalid`` is high it stays high, with the beat unchanged, until the
      - Timestamp of the frame's SFD, ``clk`` cycles since the core reset ended
      - ``4'hF``
    * - 2 onward
-     - PSDU bytes in order of reception, the first in bits 7:0; the PSDU includes its two FCS bytes
+     - PSDU bytes in order of reception, the first in bits 7:0; the PSDU includes its two FCS bytes.
+       The bytes of the last beat after the last PSDU byte are zero.
      - ``4'hF``, except on the last beat, where bit n is set for each valid byte
 
 ``m_axis_tlast`` is high on the last beat only. A frame of length ``L`` has ``2 + ceil(L/4)``
@@ -190,7 +191,7 @@ beats.
    * - 10:4
      - PSDU length ``L`` from the PHR, 5 to 127
    * - 18:11
-     - LQI, 0 to 255
+     - LQI, 0 to 240 (*Busiaro-RXB specification*, section "Frame assembly")
    * - 19
      - FCS good: 1 for a frame whose FCS passed. A frame with a bad FCS reaches the stream only
        while ``CONTROL.KEEP_BAD_FCS`` is set, and then carries 0
@@ -244,8 +245,8 @@ Partition registers are 16 bits wide and read with bits 31:16 zero.
      - 
      - mixed
      - Bit 0 ``CORE_RESET`` (core in reset or BIST, seen in ``axil_clk``), bit 1 ``MBIST_RUNNING``,
-       bit 2 ``MBIST_DONE``, bit 3 ``MBIST_FAIL``, bit 4 ``FRAME_AVAILABLE``, bits 14:8 ``RING_LEVEL``
-       (frames stored, 0 to 64)
+       bit 2 ``MBIST_DONE``, bit 3 ``MBIST_FAIL``, bit 4 ``FRAME_AVAILABLE`` (1 while
+       ``RING_LEVEL`` is not 0), bits 14:8 ``RING_LEVEL`` (frames stored, 0 to 64)
    * - ``0x010``
      - ``IRQ_ENABLE``
      - RW
@@ -289,7 +290,8 @@ Partition registers are 16 bits wide and read with bits 31:16 zero.
      - RW
      - 
      - ``clk``
-     - A write goes to register r of all four partitions; a read returns partition 0's
+     - A write goes to register r of all four partitions. A read goes to partition 0 alone and
+       returns its register (a read of ``TIMESTAMP_LO`` captures ``TIMESTAMP_HI`` there only)
    * - ``0x400`` + ``0x100`` p + 4r
      - partition p register r
      - per register
@@ -324,7 +326,8 @@ Partition registers
    * - ``0x03``
      - ``SYNC_THRESHOLD``
      - RW
-     - Preamble correlation threshold
+     - Preamble correlation threshold. All 16 bits are stored and read back, although bits
+       15:12 have no effect.
    * - ``0x10`` + c
      - ``FRAMES_OK``\ [c]
      - RO
@@ -332,7 +335,8 @@ Partition registers
    * - ``0x14`` + c
      - ``FRAMES_DROPPED``\ [c]
      - RO
-     - SFDs of local channel c that found both slots of the channel full
+     - Frames of local channel c dropped, either at an SFD that found both slots of the channel
+       full or after their SFD because the sample stream was cut by an ADC reset
    * - ``0x18`` + c
      - ``FRAMES_SHORT``\ [c]
      - RO
@@ -377,6 +381,11 @@ zero while ``frm_valid`` is low.
      - in
      - 12 each
      - Channel sample, two's complement
+   * - ``smp_restart``
+     - in
+     - 1
+     - High while the sample stream is cut (the ADC FIFO holds its read side). Every channel
+       returns to the preamble search and every frame being assembled is given up
    * - ``frm_valid``, ``frm_last``, ``frm_data``
      - out
      - 1, 1, 32
@@ -388,11 +397,13 @@ zero while ``frm_valid`` is low.
    * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 6, 16
-     - Register request, one cycle
+     - Register request, one cycle. A request is taken from the second cycle after ``rst_n``
+       rises and ignored before.
    * - ``reg_rdata``
      - out
      - 16
-     - Read data, valid from the third rising edge after the request cycle until the next request
+     - Read data, driven by the first rising edge after the edge that samples the request and
+       held until the next request
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 8, 8
@@ -455,8 +466,9 @@ port accepts it and then completes normally.
    * - ``adc_rst_n``
      - ADC capture, FIFO, ``ADC_OVERFLOW``
      - ``adc_data_i`` and ``adc_data_q`` are ignored. Registers, stream and ``irq`` go on.
-     - ``ADC_OVERFLOW`` is 0. A frame that was being received is lost. Frames that start after
-       the release are received normally.
+     - ``ADC_OVERFLOW`` is 0. A frame that was being received is lost, and counted in its
+       channel's ``FRAMES_DROPPED`` if its SFD had been found. Frames that start after the
+       release are received normally.
 
 A frame that is partly sent on the stream when the core enters reset is never completed, because
 ``m_axis_tvalid`` falls with the reset. The next frame after the reset starts with its descriptor
@@ -526,9 +538,9 @@ below. A request that has to wait is served later, and no word is lost or repeat
      - The read returns the count with or without that event. The order is free.
    * - A channel is disabled (``CHANNEL_ENABLE`` or ``CONTROL.ENABLE``) while one of its frames
        is being received
-     - The channel gets no more samples, so the frame is never delivered with a good FCS. It
-       keeps its slot until the channel is enabled again, and then normally ends with a bad
-       FCS and is counted in ``FRAMES_BAD_FCS`` and ``FCS_ERRORS``.
+     - The channel gets no more samples. The frame keeps its slot until the channel is enabled
+       again, and then normally ends with a bad FCS and is counted in ``FRAMES_BAD_FCS`` and
+       ``FCS_ERRORS``.
    * - ``CONTROL.KEEP_BAD_FCS`` is written while a frame with a bad FCS waits in a skid buffer
        or is being read out of one
      - The arbiter reads the bit in the cycle in which it takes a frame's first upload header
@@ -544,9 +556,12 @@ below. A request that has to wait is served later, and no word is lost or repeat
        ``clk``-side and partition register returns to its reset value. The register slave
        answers as during a core reset. Only ``TIMESTAMP`` and the partitions' timestamp
        counters keep counting, so they stay in step with each other.
-   * - ``mbist_en`` falls before ``mbist_done`` has risen
+   * - ``mbist_en`` falls at least three ``clk`` cycles before ``mbist_done`` would rise
      - The test stops, ``mbist_done`` stays low, and the core leaves reset with its memories
-       holding test patterns and no stored frames.
+       holding test patterns and no stored frames. A partition whose own test had already
+       ended (about 2,570 cycles after ``mbist_en`` rises) shows done and its fail bit in
+       ``MBIST_STATUS``, and any other partition shows 0. Because of the input synchronizer, a
+       fall one or two cycles later still lets ``mbist_done`` rise and hold.
    * - ``rst_n`` is asserted during BIST
      - The test stops and ``mbist_done`` and ``mbist_fail`` clear. If ``mbist_en`` is still
        high when the core reset ends, the test starts again.

@@ -47,7 +47,8 @@ Signal path
      - 62.5 ksymbol/s (250 kb/s) per channel
    * - Frame stream
      - ``clk``
-     - one 32-bit beat a cycle while ``m_axis_tready`` is high
+     - one 32-bit beat a cycle within a frame while ``m_axis_tready`` is high, and 9 idle
+       cycles between two stored frames
 
 The ADC side has no valid and no back-pressure. Captured samples are written into an 8-entry
 asynchronous FIFO with Gray pointers, and the ``clk`` side pops one whenever the FIFO is not
@@ -62,6 +63,12 @@ sends each partition its four channels. The FFT's bit-reversed output order visi
 in turn, so a partition gets at most one sample in four cycles and a single output register per
 partition is enough. Samples of one channel reach a partition at least 16 cycles apart, which the
 partition's shared datapath relies on.
+
+The adjacent channel is only about 28 dB down (see *Channelizer*, section "Results"). A frame
+whose leak still stands above an idle neighbour's sensitivity is therefore also received on that
+neighbour, and the stream carries it again as a frame with the neighbour's channel index. For
+example, a frame at ADC amplitude 400 with noise of 3 rms per rail is also received with a good
+FCS on an idle adjacent channel. This meets the 0 dB adjacent channel rejection of 802.15.4.
 
 Channel numbering
 -----------------
@@ -141,11 +148,13 @@ it with the partition's timestamp counter. Each channel has two slots of 32 word
 longest PSDU of 127 bytes. If both slots of the channel are still full, the frame is dropped at
 once and counted in ``FRAMES_DROPPED``, and the channel returns to the preamble search.
 
-The PHR gives the PSDU length. A length below 5 is shorter than the smallest 802.15.4 frame (an
-acknowledgment), so the frame is discarded, counted in ``FRAMES_SHORT`` and its slot freed.
+The PHR's bits 6:0 give the PSDU length, and bit 7, reserved in 802.15.4, is ignored. A length
+below 5 is shorter than the smallest 802.15.4 frame (an acknowledgment), so the frame is
+discarded, counted in ``FRAMES_SHORT`` and its slot freed.
 Otherwise the PSDU bytes are packed into whole words (first byte in bits 7:0) and written to the
-slot while the CRC-16 of 802.15.4 runs over them. The LQI comes from the correlation peaks of the
-PSDU symbols. After the last symbol the slot header (length, LQI, FCS status, timestamp) is
+slot while the CRC-16 of 802.15.4 runs over them. The LQI is the smallest symbol quality
+(correlation magnitude halved) over the PSDU symbols, without the PHR, so it is at most 240.
+After the last symbol the slot header (length, LQI, FCS status, timestamp) is
 complete, the frame is counted in ``FRAMES_OK`` or ``FRAMES_BAD_FCS``, and the slot is queued for
 upload.
 
@@ -223,8 +232,10 @@ Frame stream
 ``rxb_axis_out`` pops descriptors in ring order and sends each frame as two descriptor beats
 followed by the PSDU words, as defined in *Busiaro-RXB interface*, section "Frame stream". The
 SRAM read data arrives two edges after the request. The reader therefore runs ahead into a small
-output FIFO and can send a beat every cycle while ``m_axis_tready`` is high. ``FRAMES_DELIVERED``
-counts a frame when its last beat transfers.
+output FIFO and can send a beat every cycle of a frame while ``m_axis_tready`` is high. The next
+descriptor is fetched only after the last beat has transferred, so 9 idle cycles separate the
+last beat of one stored frame from the first beat of the next, even with ``m_axis_tready`` held
+high. ``FRAMES_DELIVERED`` counts a frame when its last beat transfers.
 
 The banks and the descriptor queue are single-port SRAMs. When the reader and the arbiter meet on
 one, the reader is served and the arbiter's write waits, which is what the skid buffers are for.
@@ -393,8 +404,15 @@ seen it, a request that the slave has already answered with ``SLVERR`` could sti
 in ``clk``. The ``clk`` side therefore takes no request until the core has been out of reset for
 seven cycles, longer than the slave's synchronizer takes to see the reset.
 
-On the ADC side the FIFO is cleared and stays empty, and the capture logic writes nothing and
-counts no overflow while the core is in reset. ``ADC_OVERFLOW`` keeps its value.
+On the ADC side the capture logic writes nothing and counts no overflow while the core is in
+reset, and ``ADC_OVERFLOW`` keeps its value. The write side learns of the core reset through two
+``adc_clk`` flops and clears its pointer while it sees it. The read side is cleared with the core
+and then holds its pointer at zero and pops nothing until it has seen, through two ``clk`` flops,
+the write side's clear rise and fall, and for two more ``clk`` edges. The cleared write pointer
+crosses through three flops, so by then it has reached the read side. Even a reset shorter than
+one ``clk`` cycle therefore never lets the read side take the write side's old pointer, or its
+jump to zero, for new entries. Without the hold it would pop up to a lap of stale samples and run
+ahead of the write side, which would then find the FIFO full and count an overflow.
 
 Register interface reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -403,28 +421,68 @@ While ``axil_rst_n`` is low the slave accepts nothing. The core keeps its config
 on receiving and delivering frames, and ``irq`` keeps following the ring.
 
 The hazard is the request that crosses into ``clk``. The ``axil_clk`` flops that drive the
-crossing (request, address, write data) are reset synchronously from ``axil_rst_n`` after two
-synchronizer flops, so they only ever change on an ``axil_clk`` edge. An asynchronous clear could
-drop the request bit between edges while the address bits are still changing, and the ``clk`` side
-would write a wrong register or a wrong value. With the synchronous clear, a write that is cut by
-``axil_rst_n`` leaves its register at either the old or the new value.
+crossing (request, address, write data) and the slave's state that decides what they load have
+no asynchronous reset. They are cleared on an ``axil_clk`` edge from ``axil_rst_n`` seen through
+two flops, so they only ever change on an edge. An asynchronous clear of the state could reach the
+request bit and the address and data bits at different times, and the ``clk`` side would write a
+wrong register or a wrong value. Only the bus outputs (the ready, valid, response and read data
+signals) are cleared at once, and they hold their reset values until the state is cleared. An
+access that is cut by ``axil_rst_n`` can still be carried out in ``clk``, and a write then leaves
+its register at either the old or the new value.
 
 ADC reset alone
 ^^^^^^^^^^^^^^^
 
 ``adc_rst_n`` resets the capture registers, the FIFO's write side and ``ADC_OVERFLOW``. The FIFO
 clears both pointers whenever either side is in reset. The ``clk`` side never uses ``adc_rst_n``
-directly. It clears its read pointer synchronously from a copy of the ADC reset state brought into
-``clk`` through two flops, which keeps the asynchronous edge out of the read pointer's logic. The
-Gray pointers cross through three flops and the reset states through two, so each side learns of
-the other's reset before it can see that side's pointer jump to zero. Without this order the read
-side could take the jump for new entries and pop stale samples. A sample written before the
+directly. It holds its read pointer at zero while it sees the write side clearing, through two
+flops, and for two more edges, as after a core reset. The Gray pointers cross through three flops
+and the clear states through two, so each side learns of the other's reset before it can see that
+side's pointer jump to zero. Without this order the read side could take the jump for new entries
+and pop stale samples. A sample written before the
 second-to-last rising ``clk`` edge ahead of the fall of ``adc_rst_n`` still reaches the channelizer,
 because the ``clk`` side takes every write that has crossed until it sees the reset, while the sample
 in the capture register and any later write are lost. After the release the first sample taken is
 the one on the pins at the fourth rising ``adc_clk`` edge. While the ADC side is in reset the
-channelizer gets no samples. A frame that was being received is lost, and frames that start after
-the release are received normally.
+channelizer gets no samples.
+
+While the read side holds, the top drives ``smp_restart`` high to every partition. Each partition
+then returns all its channels to the preamble search and gives up every frame that it is
+assembling. A frame cut after its SFD frees its slot and is counted once in ``FRAMES_DROPPED`` of
+its channel. A frame cut in its preamble is counted nowhere. Frames that start after the release
+are received normally. Without the restart a channel that was inside a PSDU would count the
+symbols after the release toward the cut frame's length and take the next frame for the rest of
+it.
+
+Asynchronous clears
+^^^^^^^^^^^^^^^^^^^
+
+Each reset clears these flops asynchronously:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Flops cleared asynchronously
+   * - ``rst_n``
+     - Every ``clk`` flop of the top and of the partitions except the acknowledge, the read
+       data and the status copies that go to ``axil_clk``, the synchronizer that sees the core
+       reset in ``clk`` and the storage of the stream and skid buffers, which has no reset. The
+       ``axil_clk`` crossing flops (request, write, address, write data) also take it.
+   * - ``adc_rst_n``
+     - Every ``adc_clk`` flop except the FIFO's storage, which has no reset.
+   * - ``axil_rst_n``
+     - The slave's bus outputs (ready, valid, response, read data), the ``ADC_OVERFLOW``
+       synchronizers and count.
+
+None of these flops feeds, through logic, a flop of another clock that the same reset does not
+clear, or a flop of its own clock that another reset clears, except the first flop of a
+synchronizer. The values that cross between ``clk`` and ``axil_clk`` therefore leave flops without
+an asynchronous clear. On the ``axil_clk`` side the slave's state is cleared on an edge from
+``axil_rst_n`` seen through two flops, and on the ``clk`` side the acknowledge and the read data
+are cleared on an edge from ``rst_n`` seen through two flops, while the status copies (ring level
+and BIST state) follow their sources on every edge.
 
 Memory BIST
 -----------
@@ -489,14 +547,19 @@ that each one checks are listed below. The carrier loop assertion is active in a
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic. ``AWREADY`` and ``ARREADY`` low for core addresses,
        ``ID`` and ``STATUS`` reachable, an accepted access answered with ``SLVERR`` and never
-       hung, first access after the reset, frames after the reset delivered.
+       hung, first access after the reset. Then 60 short pulses of ``rst_n`` (a tenth of a
+       cycle to 40 cycles, at random phases) while the ADC pins change, with ``ADC_OVERFLOW``
+       read as 0 after each. Frames after the resets delivered.
    * - ``reset_axil``
      - ``axil_rst_n`` alone, also in the middle of a broadcast write. Slave accepts nothing,
        configuration kept, the cut write leaves the old or the new value, frames still
        delivered, first access after the reset.
    * - ``reset_adc``
-     - ``adc_rst_n`` alone in mid-traffic. No overflow counted, no stale samples, core and
-       registers unaffected, frames after the release delivered.
+     - ``adc_rst_n`` alone, first among zeros, then in mid-traffic where it cuts frames in
+       their preamble, their PHR and their PSDU and their transmitters stop. No overflow
+       counted, no stale samples, core and registers unaffected. The next frame of every cut
+       channel delivered with a good FCS, a frame cut after its SFD counted once in
+       ``FRAMES_DROPPED``, and no other partition counter moved by a cut frame.
    * - ``ring_full``
      - ``KEEP_BAD_FCS`` set and the stream held off until the ring holds 64 frames, bad frames
        among them delivered later with FCS-good 0, their PSDU and timestamp. ``FRAMES_STORED``

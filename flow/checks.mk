@@ -113,7 +113,6 @@ checks-bad-inputs:
 	! python3 scripts/power_sources.py tests/cases/checks_power_sources.txt build/checks/bad_power_sources.toml
 	! python3 scripts/check_ir_sum.py $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func rxb_top-shift_over,tests/cases/checks_ir_sum/$(run).json)
 	! python3 scripts/check_ir_sum.py $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func_no_vss rxb_top-shift,tests/cases/checks_ir_sum/$(run).json)
-	! python3 scripts/eco_chains.py tests/cases/eco/chains.json tests/cases/eco/bad_insertion.txt build/checks/bad_chains.json
 	@echo "every check failed on its bad input"
 
 # Supply feed points of a level, written into its signoff configuration

@@ -14,16 +14,14 @@ scan-top: place-top
 check-chains-demod: scan-demod
 	python3 scripts/check_chains.py $(SCAN_DEMOD)/rxb_demod_chains.json --netlist $(SCAN_DEMOD)/rxb_demod_scan.v
 
-# Release 1.2's top is an ECO on release 1.1's routed database, whose change
-# stage writes the top's chain report and the patched netlist.
-check-chains: scan-demod change-top
+check-chains: scan-demod scan-top
 	python3 scripts/check_chains.py $(SCAN_DEMOD)/rxb_demod_chains.json $(SCAN_TOP)/rxb_top_chains.json \
 	  --netlist $(SCAN_DEMOD)/rxb_demod_scan.v --netlist $(SCAN_TOP)/rxb_top_scan.v
 
 shift-demod: scan-demod
 	bash tb/scan/run_shift.sh rxb_demod $(SCAN_DEMOD)
 
-shift-top: scan-demod change-top
+shift-top: scan-demod scan-top
 	bash tb/scan/run_shift.sh rxb_top $(SCAN_DEMOD) $(SCAN_TOP)
 
 # The same flush on the final netlists of the partition and of the assembled top

@@ -48,60 +48,18 @@ hold-top: cts-top
 route-top: hold-top
 	$(call run_stage,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) flow/route.tcl flow/rxb_top/route_hook.tcl flow/rxb_top/global_route_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_route.odb,$(call top_stage,flow/route.tcl,5_route))
 
-# Release 1.2 is a functional ECO on release 1.1's routed top, not a new place
-# and route. The start is release 1.1's commit, exported by git archive into a
-# folder of its own and built there by its own Makefile up to its final
-# database; the partition inside it is R6, as in main. The targets above
-# synth-top rebuild the whole top from main's RTL and are not on this path.
-START_COMMIT = adb85e80d671edb88a2284b5d413e20428b4f929
-START_SOURCE = build/release_1_1/src
-START_TOP = $(START_SOURCE)/build/flow/rxb_top
-.PHONY: start-top start-check-top change-top
-start-top:
-	@mkdir -p build/release_1_1
-	@if [ "$$(cat build/release_1_1/commit 2>/dev/null)" != "$(START_COMMIT)" ]; then \
-	  rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)/build && \
-	  git archive $(START_COMMIT) | tar -x -C $(START_SOURCE) && echo $(START_COMMIT) > build/release_1_1/commit; \
-	fi
-	$(MAKE) -C $(START_SOURCE) final-top
-
-# The start against release 1.1's recorded figures (its own runs/signoff.csv)
-start-check-top: start-top
-	cd $(START_SOURCE) && $(SIGNOFF) run signoff/rxb_top.toml -j 4 --only placement,routing,parasitics,slack,record \
-	  --out build/signoff/start-rxb_top
-
-# The patch: the new RTL's changed cones copied into the start, dead gates
-# swept (scripts/eco_patch.py), then the new cells placed with every other
-# cell locked and only the touched nets routed again (flow/rxb_top/change.tcl).
-# The start's floorplan and placement reports and power grid database stand
-# for this build's.
-TOP_ECO_DIR = $(TOP_BUILD)/eco
-change-top: start-top synth-top
-	$(call run_stage,$(TOP_BUILD)/stamps/change,$(START_TOP)/6_final.odb $(START_TOP)/6_final.v $(START_TOP)/rxb_top_chains.json $(TOP_BUILD)/results/1_2_yosys.v scripts/eco_patch.py scripts/eco_netlist.py scripts/eco_chains.py flow/rxb_top/change.tcl $(COMMON_TCL),$(TOP_BUILD)/5_change.odb,\
-	  mkdir -p $(TOP_ECO_DIR) $(TOP_BUILD)/reports && \
-	  python3 scripts/eco_patch.py --start $(START_TOP)/6_final.v --new $(TOP_BUILD)/results/1_2_yosys.v \
-	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	    $(foreach sram,$(TOP_SRAMS),--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib) \
-	    --liberty $(DEMOD_VIEWS)/rxb_demod_typ.lib \
-	    --json $(TOP_ECO_DIR)/patch.json --tcl $(TOP_ECO_DIR)/patch.tcl > $(TOP_ECO_DIR)/patch.log 2>&1 && \
-	  export START_DATABASE=$(START_TOP)/6_final.odb PATCH=$(TOP_ECO_DIR)/patch.json && \
-	  $(call top_stage,flow/rxb_top/change.tcl,5_change) && \
-	  python3 scripts/eco_chains.py $(START_TOP)/rxb_top_chains.json $(TOP_ECO_DIR)/chain_insertions.txt $(TOP_BUILD)/rxb_top_chains.json && \
-	  cp $(START_TOP)/3_pdn.odb $(TOP_BUILD)/3_pdn.odb && cp $(START_TOP)/reports/floorplan.json $(START_TOP)/reports/place.json $(TOP_BUILD)/reports/)
-
-# Repair of the patch against its extracted wires: three rounds in func
-# (electrical repair and hold; setup sizing only where the patch misses), since
-# a repeater of one round is judged only on the next one's extraction (T16's
-# second round found its first round's repeater at 2.78 ns of slew and put
-# another one beside it), then hold in scan shift. The region trees and port
-# budgets stay as release 1.1 set them.
+# ECO on the routed top against its extracted wires: two rounds in func
+# (electrical repair, setup sizing and hold), since a repeater of the first is
+# judged only on the second's extraction, then one on the port budgets of clk
+# against the reference that flat timing reads (flow/rxb_top/ports.tcl), then
+# hold in scan shift, each round with its own extraction and routing
 TOP_ECO = $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && export ECO_MODE=$(2) ECO_OUTPUT=$(3) && $(call top_stage,flow/eco.tcl,$(3))
-eco-top: change-top
-	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_change.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
-	  export ECO_STEP=patch ECO_INPUT=5_change && $(call TOP_ECO,5_change,func,5_eco_func) && \
+eco-top: route-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/ports.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
+	  export ECO_STEP=repair ECO_INPUT=5_route && $(call TOP_ECO,5_route,func,5_eco_func) && \
 	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,func,5_eco_func2) && \
-	  export ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,func,5_eco_func3) && \
-	  export ECO_INPUT=5_eco_func3 && $(call TOP_ECO,5_eco_func3,shift,5_eco))
+	  export ECO_STEP=ports ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,func,5_eco_ports) && \
+	  export ECO_STEP=repair ECO_INPUT=5_eco_ports && $(call TOP_ECO,5_eco_ports,shift,5_eco))
 
 final-top: eco-top
 	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco.odb && $(call top_stage,flow/finish.tcl,6_final))

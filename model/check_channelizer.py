@@ -140,8 +140,10 @@ def check_cases():
         out = channel_i + 1j * channel_q
         scores = []
         levels = []
-        symbol_errors = sum(decode_ideal(out, frame) for frame in frames)
-        check(symbol_errors == 0, f"{name}: ideal despreading of every frame, {symbol_errors} symbol errors")
+        # A cut frame's transmitter stops before its end, so only whole frames are despread
+        whole = [frame for frame in frames if not gen_cases.is_cut(frame)]
+        symbol_errors = sum(decode_ideal(out, frame) for frame in whole)
+        check(symbol_errors == 0, f"{name}: ideal despreading of every whole frame, {symbol_errors} symbol errors")
         for frame in frames:
             first, reference = frame_reference(frame)
             piece = out[frame.channel, first:first + len(reference)]

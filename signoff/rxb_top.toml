@@ -18,22 +18,6 @@ synth = "build/flow/rxb_top/results/1_2_yosys.v"
 odb = "$database"
 gds = "build/flow/rxb_top/6_final.gds"
 
-# Release 1.2 is a functional ECO on release 1.1's routed top (make start-top
-# builds it from commit adb85e8), so the start's cells keep their places and the
-# outline and pins stay as released.
-[frozen]
-start = "build/release_1_1/src/build/flow/rxb_top/6_final.odb"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
-# Cells that the patch removes: the old cones of the changed registers, which
-# drive nothing once the registers read the new ones (scripts/eco_patch.py)
-except = [
-  "u_arbiter/_488_", "u_arbiter/_491_", "u_arbiter/_498_", "u_arbiter/_499_", "u_arbiter/_522_",
-  "u_axil_regs/_1572_", "u_axil_regs/_1573_", "u_axil_regs/_1574_", "u_axil_regs/_1575_",
-  "u_axil_regs/_1576_", "u_axil_regs/_1578_", "u_axil_regs/place10464", "u_axil_regs/place10465",
-  "place10210",
-]
-reason = "release 1.2 changes release 1.1's signed-off top by a patch of tens of cells, and the chip keeps release 1.1's floorplan and pins; the excepted cells are the dead gates that the patch sweeps"
-
 # Memory BIST with a coupling fault in one SRAM model at a time, which March C- finds only with
 # its last read, so the result must wait for every read in flight. The fault is bound into the
 # SRAM model, which the design's own testbench may not reach, so this stays an extra bench.
@@ -232,8 +216,8 @@ reason = "ADC overflow count, Gray-coded, read in axil_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_reset_sync.u_sync.q", "u_mbist.functional_release"]
-to = ["u_adc_fifo.u_write_reset_sync.stage1", "u_adc_capture.u_core_reset_sync.stage1"]
+from = ["u_adc_capture.u_core_reset_sync.q", "u_mbist.functional_release"]
+to = ["u_adc_fifo.u_write_clear_sync.stage1", "u_adc_capture.u_core_reset_sync.stage1"]
 reason = "reset state of one side of the ADC FIFO, seen by the other side"
 
 # Supply taps: three for each net on the north and south edges, where the

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 runs=(workload collisions reset_core reset_axil reset_adc ring_full errors bist registers scan_shift low_threshold)

@@ -307,7 +307,12 @@ module rxb_top_tb;
     if (!rst_n) begin
       edges_since_release <= 0;
     end else begin
-      if (edges_since_release == 2 && epoch_count < EPOCH_MAX) begin
+      // A train of short resets makes more epochs than the table holds, so the oldest go
+      if (edges_since_release == 2) begin
+        if (epoch_count == EPOCH_MAX) begin
+          for (int k = 1; k < EPOCH_MAX; k++) epoch_time[k - 1] = epoch_time[k];
+          epoch_count = EPOCH_MAX - 1;
+        end
         epoch_time[epoch_count] = $realtime;
         epoch_count = epoch_count + 1;
         epoch_adc_edges = adc_edges;
@@ -380,6 +385,11 @@ module rxb_top_tb;
     return int'(frame_file[1 + 40 * frame + word]);
   endfunction
 
+  // Sample at which the frame's transmitter stops, or 0 for a whole frame
+  function automatic int frame_stop(input int frame);
+    return record_word(frame, 34);
+  endfunction
+
   // ADC feed: one pass plays the case file once from its first sample
   localparam int PASS_MAX = 4;
   realtime pass_start [PASS_MAX];
@@ -400,6 +410,13 @@ module rxb_top_tb;
   // adc_clk edge, which adds no time steps.
   logic [9:0] feed_i = '0;
   logic [9:0] feed_q = '0;
+  logic       pin_noise = 1'b0;
+
+  int unsigned noise_state = 11;
+  function automatic int unsigned noise_next();
+    noise_state = noise_state * 32'd1664525 + 32'd1013904223;
+    return noise_state >> 8;
+  endfunction
 
   always @(negedge adc_clk) begin
     if (feed_active && feed_index < feed_limit) begin
@@ -410,6 +427,10 @@ module rxb_top_tb;
         pass_edge[feed_pass] = feed_first == 0 ? adc_edges + 1 - epoch_adc_edges : -1;
       end
       feed_index = feed_index + 1;
+    end else if (pin_noise) begin
+      feed_i = 10'(noise_next());
+      feed_q = 10'(noise_next() >> 10);
+      feed_active = 1'b0;
     end else begin
       feed_i = '0;
       feed_q = '0;
@@ -1394,6 +1415,47 @@ module rxb_top_tb;
     if (beat_count < 3) fail("no frame on the stream");
   endtask
 
+  // Core resets from a tenth of a clk cycle to 40 cycles long, spread evenly on a log scale, at
+  // random phases while the ADC pins change. Each edge of rst_n is kept 2% of a period clear of
+  // the rising clk edges, where zero-delay simulation would race.
+  localparam int SHORT_RESETS = 60;
+
+  function automatic real clear_of_edges(input real phase);
+    real offset;
+    offset = phase - $floor(phase);
+    if (offset < 0.02) return phase + 0.02;
+    if (offset > 0.98) return phase - 0.02;
+    return phase;
+  endfunction
+
+  task automatic short_core_resets();
+    logic [31:0]     overflow;
+    real             start;
+    real             finish;
+    longint unsigned release_cycle;
+    int              gap;
+    pin_noise = 1'b1;
+    for (int k = 0; k < SHORT_RESETS; k++) begin
+      @(posedge clk);
+      start = clear_of_edges((noise_next() % 1000) / 1000.0);
+      finish = clear_of_edges(start + 0.1 * 400.0 ** ((noise_next() % 1000) / 1000.0));
+      #(start * clk_period_ns);
+      rst_n = 1'b0;
+      #((finish - start) * clk_period_ns);
+      rst_n = 1'b1;
+      release_cycle = clk_cycles;
+      gap = 30 + int'(noise_next() % 31);
+      repeat (20) @(posedge clk);
+      read_register(ADDR_ADC_OVERFLOW, overflow);
+      if (overflow != 0) begin
+        fail($sformatf("ADC_OVERFLOW %0d after short core reset %0d of %0.1f ns", overflow, k, (finish - start) * clk_period_ns));
+        break;
+      end
+      while (clk_cycles < release_cycle + longint'(gap)) @(posedge clk);
+    end
+    pin_noise = 1'b0;
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1458,15 +1520,19 @@ module rxb_top_tb;
     read_register(ADDR_STATUS, status);
     if (status[14:8] != 0 || status[4]) fail($sformatf("STATUS %h after the core reset, expected an empty ring", status));
     irq_expected_enable = 1'b0;
-    set_irq_enable(1'b1);
     stop_pass();
+
+    // Short core resets leave ADC_OVERFLOW at 0, and the frames after them are delivered
+    short_core_resets();
+    write_register(ADDR_CONTROL, 32'h1);
+    set_irq_enable(1'b1);
     frames_after_epoch = 0;
     start_pass(pass_limit);
     ready_mode = READY_MOSTLY;
     wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
-    if (missing != 0) fail($sformatf("%0d frames after the core reset not delivered", missing));
+    if (missing != 0) fail($sformatf("%0d frames after the core resets not delivered", missing));
     check_idle_end(frames_after_epoch);
 
     // Resets that hold no clk edge. In test_mode rst_n reaches the flops without its
@@ -1567,6 +1633,48 @@ module rxb_top_tb;
   localparam int CAPTURE_DELAYS  = 8;
   localparam int ADC_RESET_DELAY = 4;
 
+  // The second ADC reset cuts the frames whose records carry a stop sample, and lasts 8 us
+  localparam real ADC_CUT_NS = 8000.0;
+
+  // Field of a frame that the ADC reset cuts: 0 for the preamble, 1 for the PHR and 2 for the
+  // PSDU, or -1 within half a symbol of a boundary, where the receiver's delay decides
+  function automatic int cut_place(input int frame);
+    int offset;
+    offset = frame_stop(frame) - frame_sfd(frame);
+    if (offset < -2 * SYMBOL_SAMPLES - SYMBOL_SAMPLES / 2) return 0;
+    if (offset > SYMBOL_SAMPLES / 2 && offset < 2 * SYMBOL_SAMPLES - SYMBOL_SAMPLES / 2) return 1;
+    if (offset > 2 * SYMBOL_SAMPLES + SYMBOL_SAMPLES / 2) return 2;
+    return -1;
+  endfunction
+
+  function automatic string place_name(input int place);
+    case (place)
+      0:       return "preamble";
+      1:       return "PHR";
+      default: return "PSDU";
+    endcase
+  endfunction
+
+  // The case must cut frames in all three fields at one sample, with every other frame whole
+  task automatic check_cut_case(input int cut_sample);
+    int places [3];
+    for (int p = 0; p < 3; p++) begin
+      places[p] = 0;
+    end
+    for (int f = 0; f < file_frames; f++) begin
+      if (frame_stop(f) != 0) begin
+        if (frame_stop(f) != cut_sample || cut_place(f) < 0) fail($sformatf("record %0d is cut at sample %0d", f, frame_stop(f)));
+        else places[cut_place(f)]++;
+      end else if (frame_sfd(f) - SYNC_SAMPLES < cut_sample && frame_end_sample(f) > cut_sample) begin
+        fail($sformatf("record %0d is on the air at the cut", f));
+      end
+    end
+    if (places[0] == 0 || places[1] == 0 || places[2] == 0) begin
+      fail($sformatf("case %s cuts %0d frames in the preamble, %0d in the PHR and %0d in the PSDU",
+                     case_name, places[0], places[1], places[2]));
+    end
+  endtask
+
   task automatic run_reset_adc();
     realtime     reset_time;
     int          missing;
@@ -1575,7 +1683,13 @@ module rxb_top_tb;
     int          cut_edge;
     int          restart_edge;
     int          zeros;
-    realtime     group_end;
+    int          cut_sample;
+    int          next;
+    int          drops [16];
+    logic [31:0] ok;
+    logic [31:0] bad;
+    logic [31:0] short_count;
+    logic [31:0] dropped;
     logic [31:0] overflow;
 
     // The core leaves reset and is configured while the ADC side is still in reset
@@ -1612,42 +1726,72 @@ module rxb_top_tb;
       lqi_alive[c] = c / (lqi_columns / CAPTURE_DELAYS) == ADC_RESET_DELAY;
     end
     pin_pass_edge = 1'b1;
-    start_pass(group_sfd_end(2, 3) + SYMBOL_SAMPLES);
-
-    // The first group must be out before the channelizer is switched off, ahead of the second
-    // group's preambles, and it stays off until they are past their SFD
-    wait_feed_sample(quiet_point(1));
-    wait_required(4000);
-    write_register(ADDR_CONTROL, 32'h0);
+    start_pass(pass_limit);
+    cut_sample = 0;
     for (int e = 0; e < expected_count; e++) begin
-      if (sample_time(expected_pass[e], frame_sfd(expected_frame[e])) > $realtime) expected_state[e] = FORBIDDEN;
+      if (frame_stop(expected_frame[e]) != 0) begin
+        expected_state[e] = FORBIDDEN;
+        expected_cut[e] = 1'b0;
+        if (cut_sample == 0 || frame_stop(expected_frame[e]) < cut_sample) cut_sample = frame_stop(expected_frame[e]);
+      end
     end
-    missing = frames_missing();
-    if (missing != 0) fail($sformatf("%0d frames not delivered after the ADC reset", missing));
-    wait_feed_sample(group_sfd_end(2, 3));
-    write_register(ADDR_CONTROL, 32'h1);
+    check_cut_case(cut_sample);
 
-    // A second reset in mid-traffic, with no partition inside a frame
-    @(posedge adc_clk);
+    // The second reset falls where the transmitters of the cut frames stop
+    wait_feed_sample(cut_sample);
     #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b0;
     reset_time = $realtime;
     expect_register(ADDR_CONTROL, 32'h1, "CONTROL in the second ADC reset");
     expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW in the second ADC reset");
-    while ($realtime - reset_time < 1000.0) @(posedge clk);
+    while ($realtime - reset_time < ADC_CUT_NS) @(posedge clk);
+    @(posedge adc_clk);
+    #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b1;
-    stop_pass();
+    for (int f = 0; f < file_frames; f++) begin
+      if (frame_sfd(f) - SYNC_SAMPLES >= cut_sample && frame_sfd(f) - SYNC_SAMPLES < feed_index) begin
+        fail($sformatf("record %0d starts inside the ADC reset", f));
+      end
+    end
+
     wait_frames(400, 12000);
     ready_mode = READY_HIGH;
+    missing = frames_missing();
+    if (missing != 0) fail($sformatf("%0d frames not delivered across the ADC reset", missing));
+
+    // The next frame of every cut channel comes out whole, and the cut frame counts once in
+    // FRAMES_DROPPED if the partition had taken its SFD
+    for (int g = 0; g < 16; g++) begin
+      drops[g] = 0;
+    end
+    for (int f = 0; f < file_frames; f++) begin
+      if (frame_stop(f) == 0) continue;
+      if (cut_place(f) > 0) drops[frame_channel(f)]++;
+      next = -1;
+      for (int e = 0; e < expected_count; e++) begin
+        if (frame_channel(expected_frame[e]) == frame_channel(f) && frame_sfd(expected_frame[e]) > frame_sfd(f) &&
+            (next < 0 || frame_sfd(expected_frame[e]) < frame_sfd(expected_frame[next]))) next = e;
+      end
+      if (next < 0) begin
+        fail($sformatf("record %0d is cut and no frame of channel %0d follows it", f, frame_channel(f)));
+      end else if (!expected_delivered[next]) begin
+        fail($sformatf("channel %0d: record %0d after the ADC reset not delivered (record %0d cut in its %s)",
+                       frame_channel(f), expected_frame[next], f, place_name(cut_place(f))));
+      end
+    end
+    for (int g = 0; g < 16; g++) begin
+      read_register(partition_address(g / 4, REG_FRAMES_OK + g % 4), ok);
+      read_register(partition_address(g / 4, REG_FRAMES_BAD_FCS + g % 4), bad);
+      read_register(partition_address(g / 4, REG_FRAMES_SHORT + g % 4), short_count);
+      read_register(partition_address(g / 4, REG_FRAMES_DROPPED + g % 4), dropped);
+      if (int'(ok) != good_delivered[g] || bad != 0 || short_count != 0 || int'(dropped) != drops[g]) begin
+        fail($sformatf("channel %0d counters OK %0d BAD_FCS %0d SHORT %0d DROPPED %0d; expected OK %0d, DROPPED %0d",
+                       g, ok, bad, short_count, dropped, good_delivered[g], drops[g]));
+      end
+    end
+    expect_register(ADDR_FCS_ERRORS, 0, "FCS_ERRORS after the ADC resets");
     check_idle_end(frames_correct);
     check_timestamps();
-
-    // A partition that took an SFD while the channelizer was off would end that frame with a
-    // bad FCS by the time the second group is over
-    group_end = sample_time(0, quiet_point(2));
-    while ($realtime < group_end) @(posedge clk);
-    repeat (1000) @(posedge clk);
-    expect_register(ADDR_FCS_ERRORS, 0, "FCS_ERRORS after the channelizer was off");
 
     // With clk stopped the FIFO fills and the rest of the samples are lost and counted
     @(negedge clk);
@@ -1678,7 +1822,7 @@ module rxb_top_tb;
     #(200.0);
     adc_rst_n = 1'b1;
     repeat (16) @(posedge clk);
-    expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW after a second ADC reset");
+    expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW after the last ADC reset");
   endtask
 
   // With the stream stalled the ring takes the first 64 frames to end, each channel's two
@@ -2406,6 +2550,7 @@ module rxb_top_tb;
       "low_threshold": case_name = "workload";
       "errors":        case_name = "errors";
       "ring_full":     case_name = "keep";
+      "reset_adc":     case_name = "cut";
       default:         case_name = "ring";
     endcase
     if (test_name == "low_threshold") lqi_name = "workload_low_threshold";
@@ -2418,11 +2563,11 @@ module rxb_top_tb;
     clk_period_ns = 2.0 * clk_half_ns;
     $display("run %s, case %s, clk period %0.4f ns", test_name, case_name, clk_period_ns);
 
-    // Each pass stops after the first group of frames, or for ring_full a symbol after the SFDs
-    // of the keep case's seventh group
+    // Each pass stops after the first group of frames, for ring_full a symbol after the SFDs of
+    // the keep case's seventh group, and for reset_adc at the end of the case
     if (test_name != "scan_shift") begin
       load_case(case_name);
-      pass_limit = test_name == "ring_full" ? group_sfd_end(7, 1) : first_wave_end();
+      pass_limit = test_name == "ring_full" ? group_sfd_end(7, 1) : test_name == "reset_adc" ? adc_count : first_wave_end();
       if ($value$plusargs("limit=%d", pass_limit)) begin
       end
       $display("passes stop at sample %0d", pass_limit);

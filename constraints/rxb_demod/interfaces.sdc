@@ -29,7 +29,7 @@ set_input_delay {*}$outside -max $budget $reset
 set_input_delay {*}$outside -min 0 $reset
 
 # Samples
-set samples [get_ports {smp_valid smp_chan[*] smp_i[*] smp_q[*]}]
+set samples [get_ports {smp_valid smp_restart smp_chan[*] smp_i[*] smp_q[*]}]
 set_input_delay {*}$outside -max $budget $samples
 set_input_delay {*}$outside -min 0 $samples
 

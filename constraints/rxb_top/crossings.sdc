@@ -23,8 +23,8 @@ set read_register [get_pins u_adc_fifo/read_data*/D]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $read_register
 set_false_path -hold -from [get_clocks adc_clk] -to $read_register -comment "a word is read two clk cycles after its pointer crossed"
 
-# ADC reset state into the FIFO's read side
-set adc_reset_seen [get_pins u_adc_fifo/u_write_reset_sync/stage1*/D]
+# FIFO write side's clear state into the FIFO's read side
+set adc_reset_seen [get_pins u_adc_fifo/u_write_clear_sync/stage1*/D]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $adc_reset_seen
 set_false_path -hold -from [get_clocks adc_clk] -to $adc_reset_seen -comment $resolved
 

@@ -97,7 +97,7 @@ check_macros $block
 set pin_layer Metal4
 set pin_pitch 2.88
 set pin_groups {
-  {smp_valid smp_chan[*] smp_i[*] smp_q[*]}
+  {smp_valid smp_restart smp_chan[*] smp_i[*] smp_q[*]}
   {reg_valid reg_write reg_addr[*] reg_wdata[*] reg_rdata[*]}
   {rst_n}
   {test_mode scan_en scan_in[*] scan_out[*] mbist_en mbist_done mbist_fail}

@@ -104,9 +104,9 @@ proc repair_electrical {} {
   dict for {net_name ends} [dict merge [electrical_nets] $clock_nets] {
     lassign $ends driver loads
 
-    # A logic gate far from its loads gets its repeater beside it. T16's patch
-    # left an o21ai_1 driving 950 um of wire to a repeater where the loads'
-    # region begins, at 4.8 ns of slew, once its start buffers were swept.
+    # A logic gate far from its loads gets its repeater beside it, since a
+    # small gate cannot drive the wire to a repeater where the loads' region
+    # begins (4.8 ns of slew from an o21ai_1 over 950 um).
     lassign [pin_location $driver] dx dy
     lassign [pins_centre $loads] cx cy
     set master [get_property [get_cells -of_objects $driver] ref_name]
@@ -288,71 +288,6 @@ set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}
 if {$eco_step eq "ports"} {
   source flow/rxb_top/ports.tcl
   report_eco $reports/${eco_output}_ports.rpt
-  return
-}
-
-# A start cell that a patch round resizes keeps its place: [frozen] placement
-# counts any move of it. Where its new master fits where it stands (inside its
-# row, over no other start cell) it stays and is locked for legalization;
-# otherwise it takes back its old master. New cells may lie under it, since
-# only they move in legalization.
-proc keep_start_places {} {
-  global block before
-  set resized {}
-  set start_boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
-    }
-    lappend start_boxes $inst
-  }
-  set kept 0
-  set reverted 0
-  foreach inst $resized {
-    set box [$inst getBBox]
-    set fits 0
-    foreach row [$block getRows] {
-      set r [$row getBBox]
-      if {[$r yMin] == [$box yMin] && [$r xMin] <= [$box xMin] && [$box xMax] <= [$r xMax]} {
-        set fits 1
-        break
-      }
-    }
-    foreach other $start_boxes {
-      if {!$fits} break
-      if {$other eq $inst} continue
-      set o [$other getBBox]
-      if {[$o xMin] < [$box xMax] && [$box xMin] < [$o xMax] && [$o yMin] < [$box yMax] && [$box yMin] < [$o yMax]} {
-        set fits 0
-      }
-    }
-    if {$fits} {
-      $inst setPlacementStatus LOCKED
-      incr kept
-      puts "ECO: [$inst getName] resized to [[$inst getMaster] getName] in place"
-    } else {
-      set old [[ord::get_db] findMaster [dict get $before [$inst getName]]]
-      $inst swapMaster $old
-      incr reverted
-      puts "ECO: [$inst getName] kept at [$old getName]: its new size overlaps a start cell"
-    }
-  }
-  puts "ECO: $kept start cells resized in place, $reverted resizes taken back"
-}
-
-# Release 1.2's patch rounds keep release 1.1's trees and sizes: the region
-# trees are not balanced again, and setup is repaired by sizing only where the
-# patch left a miss, so that the start's cells keep their places.
-if {$eco_step eq "patch" && $eco_mode eq "func"} {
-  repair_electrical
-  report_eco $reports/${eco_output}_design.rpt
-  if {[sta::worst_slack_cmd max] < 0.05} {
-    repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
-  }
-  repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
-  keep_start_places
   return
 }
 

@@ -15,6 +15,7 @@ module rxb_demod
   input  logic [1:0]  smp_chan,
   input  logic [11:0] smp_i,
   input  logic [11:0] smp_q,
+  input  logic        smp_restart,
   output logic        frm_valid,
   input  logic        frm_ready,
   output logic        frm_last,
@@ -111,6 +112,7 @@ module rxb_demod
   logic [3:0]                    count_bad;
   logic [3:0]                    count_dropped;
   logic [3:0]                    count_short;
+  logic                          restart;
 
   logic                          bist_enable;
   logic                          bist_mem_enable;
@@ -157,6 +159,8 @@ module rxb_demod
     .smp_chan     (smp_chan),
     .smp_i        (smp_i),
     .smp_q        (smp_q),
+    .smp_restart  (smp_restart),
+    .restart      (restart),
     .sample_valid (sample_valid),
     .sample_chan  (sample_chan),
     .sample_i     (sample_i),
@@ -231,6 +235,7 @@ module rxb_demod
     .rst_n            (functional_rst_n),
     .scan_en          (scan_en),
     .sync_threshold   (sync_threshold),
+    .restart          (restart),
     .chip_valid       (chip_valid),
     .chip_chan        (chip_chan),
     .chip_value       (chip_value),
@@ -264,6 +269,7 @@ module rxb_demod
     .rst_n            (functional_rst_n),
     .scan_en          (scan_en),
     .timestamp        (timestamp),
+    .restart          (restart),
     .sfd_valid        (sfd_valid),
     .sfd_chan         (sfd_chan),
     .sym_valid        (sym_valid),

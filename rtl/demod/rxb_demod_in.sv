@@ -1,7 +1,9 @@
 // The partition's sample input registers each sample, sums it with the two before it of the
 // same channel and scales the sum by a power of two chosen from the channel's running level,
 // so the loops downstream see roughly the same amplitude whatever the channelizer gain. Each
-// channel keeps its last two samples and its level in its own clock-gated bank.
+// channel keeps its last two samples and its level in its own clock-gated bank. The
+// restart flag from the top, high while the sample stream is cut, is registered here
+// with the samples.
 module rxb_demod_in
   import rxb_demod_pkg::*;
 (
@@ -12,6 +14,8 @@ module rxb_demod_in
   input  logic [1:0]              smp_chan,
   input  logic [INPUT_WIDTH-1:0]  smp_i,
   input  logic [INPUT_WIDTH-1:0]  smp_q,
+  input  logic                    smp_restart,
+  output logic                    restart,
   output logic                    sample_valid,
   output logic [1:0]              sample_chan,
   output logic [SAMPLE_WIDTH-1:0] sample_i,
@@ -30,11 +34,13 @@ module rxb_demod_in
       in_chan  <= '0;
       in_i     <= '0;
       in_q     <= '0;
+      restart  <= 1'b0;
     end else begin
       in_valid <= smp_valid;
       in_chan  <= smp_chan;
       in_i     <= smp_i;
       in_q     <= smp_q;
+      restart  <= smp_restart;
     end
   end
 

@@ -2,12 +2,16 @@
 // channel and stamps it, the PHR gives the length, and the PSDU nibbles are packed
 // into bytes and words that go to the slot in the SRAM while the CRC and the LQI
 // (lowest symbol quality) follow along. Each channel keeps its own assembly state,
-// so the channels' symbols can interleave in any order, one symbol per cycle.
+// so the channels' symbols can interleave in any order, one symbol per cycle. While
+// restart is high (the sample stream cut by an ADC reset) every frame that is being
+// assembled is given up: its slot is freed, it counts as dropped, and its channel
+// takes no SFD or symbol.
 module rxb_frame_asm (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [31:0] timestamp,
+  input  logic        restart,
   input  logic        sfd_valid,
   input  logic [1:0]  sfd_chan,
   input  logic        sym_valid,
@@ -68,7 +72,10 @@ module rxb_frame_asm (
 
   logic        sfd_slot0_free;
   logic        sfd_slot1_free;
+  logic        sfd_live;
   logic        sfd_take;
+  logic [3:0]  channel_cut;
+  logic [7:0]  cut_clear;
   logic        sfd_abandon;
   logic        symbol_active;
   logic        symbol_short;
@@ -85,12 +92,13 @@ module rxb_frame_asm (
   // slot for an SFD
   assign sfd_slot0_free = !busy[{sfd_chan, 1'b0}];
   assign sfd_slot1_free = !busy[{sfd_chan, 1'b1}];
-  assign sfd_take       = sfd_valid && (sfd_slot0_free || sfd_slot1_free);
+  assign sfd_live       = sfd_valid && !restart;
+  assign sfd_take       = sfd_live && (sfd_slot0_free || sfd_slot1_free);
 
   // A second SFD on a channel that is still assembling gives up the older frame
   // and frees its slot, so that a slot is never lost.
   assign sfd_state   = channel_state[sfd_chan];
-  assign sfd_abandon = sfd_valid && sfd_state.phase != PHASE_IDLE;
+  assign sfd_abandon = sfd_live && sfd_state.phase != PHASE_IDLE;
 
   always_comb begin
     sfd_next           = '0;
@@ -104,7 +112,7 @@ module rxb_frame_asm (
 
   // symbol step
   assign symbol_state  = channel_state[sym_chan];
-  assign symbol_active = sym_valid && symbol_state.phase != PHASE_IDLE
+  assign symbol_active = sym_valid && !restart && symbol_state.phase != PHASE_IDLE
                        && !(sfd_valid && sfd_chan == sym_chan);
   assign phr_length    = {sym_value[2:0], symbol_state.low_nibble};
   assign byte_value    = {sym_value, symbol_state.low_nibble};
@@ -172,7 +180,7 @@ module rxb_frame_asm (
     channel_state_t state;
 
     assign channel_write = (symbol_active && sym_chan == 2'(chan))
-                         || (sfd_valid && sfd_chan == 2'(chan));
+                         || (sfd_valid && sfd_chan == 2'(chan)) || restart;
 
     rxb_clock_gate u_gate (
       .clk         (clk),
@@ -185,6 +193,8 @@ module rxb_frame_asm (
     always_ff @(posedge channel_clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= '0;
+      end else if (restart) begin
+        state <= '0;
       end else if (sfd_valid && sfd_chan == 2'(chan)) begin
         state <= sfd_next;
       end else begin
@@ -193,6 +203,8 @@ module rxb_frame_asm (
     end
 
     assign channel_state[chan] = state;
+    assign channel_cut[chan]   = restart && state.phase != PHASE_IDLE;
+    assign cut_clear[2*chan +: 2] = channel_cut[chan] ? {state.slot_high, !state.slot_high} : 2'b00;
   end
 
   // slot header at the end of the frame
@@ -220,6 +232,7 @@ module rxb_frame_asm (
     if (free_valid) begin
       busy_clear[free_slot] = 1'b1;
     end
+    busy_clear = busy_clear | cut_clear;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,7 +246,7 @@ module rxb_frame_asm (
   // frame_done to rxb_sync, one channel per cycle
   always_comb begin
     done_set = '0;
-    if (sfd_valid && !sfd_take) begin
+    if (sfd_live && !sfd_take) begin
       done_set[sfd_chan] = 1'b1;
     end
     if (symbol_active && (symbol_short || symbol_complete)) begin
@@ -248,8 +261,9 @@ module rxb_frame_asm (
       frame_done_valid <= 1'b0;
       frame_done_chan  <= '0;
     end else begin
-      done_pending     <= (done_pending & ~done_emit) | done_set;
-      frame_done_valid <= done_pending != '0;
+      // rxb_sync returns to its search by itself on restart
+      done_pending     <= restart ? 4'd0 : (done_pending & ~done_emit) | done_set;
+      frame_done_valid <= !restart && done_pending != '0;
       frame_done_chan  <= {done_emit[3] || done_emit[2], done_emit[3] || done_emit[1]};
     end
   end
@@ -277,7 +291,6 @@ module rxb_frame_asm (
     end else begin
       count_ok      <= '0;
       count_bad     <= '0;
-      count_dropped <= '0;
       count_short   <= '0;
       if (finish_valid && finish_fcs_good) begin
         count_ok[sym_chan] <= 1'b1;
@@ -285,7 +298,8 @@ module rxb_frame_asm (
       if (finish_valid && !finish_fcs_good) begin
         count_bad[sym_chan] <= 1'b1;
       end
-      if (sfd_valid && !sfd_take) begin
+      count_dropped <= channel_cut;
+      if (sfd_live && !sfd_take) begin
         count_dropped[sfd_chan] <= 1'b1;
       end
       if (symbol_active && symbol_short) begin

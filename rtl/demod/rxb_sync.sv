@@ -4,6 +4,8 @@
 // SFD. While a run is one symbol long, only a stronger hit moves it, so the sidelobes beside a
 // preamble peak cannot pull the symbol boundary away. After the SFD only every 32nd chip is
 // despread, and its symbol goes to the frame assembler until the assembler reports the frame done.
+// While restart is high (the sample stream cut by an ADC reset) every channel returns to the
+// search with no run, and no SFD or symbol goes to the assembler.
 module rxb_sync
   import rxb_demod_pkg::*;
 (
@@ -11,6 +13,7 @@ module rxb_sync
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic [15:0]                sync_threshold,
+  input  logic                       restart,
   input  logic                       chip_valid,
   input  logic [1:0]                 chip_chan,
   input  logic [SOFT_WIDTH-1:0]      chip_value,
@@ -135,9 +138,9 @@ module rxb_sync
       sym_value   <= '0;
       sym_quality <= '0;
     end else begin
-      sfd_valid <= sfd_low && found_sfd;
+      sfd_valid <= sfd_low && found_sfd && !restart;
       sfd_chan  <= result_chan;
-      sym_valid <= in_data;
+      sym_valid <= in_data && !restart;
       sym_chan  <= result_chan;
       if (in_data) begin
         sym_value   <= aligned;
@@ -208,7 +211,7 @@ module rxb_sync
         mask[c]     <= 1'b0;
         polarity[c] <= 1'b0;
         peak[c]     <= '0;
-      end else if (done_here) begin
+      end else if (restart || done_here) begin
         state[c] <= STATE_SEARCH;
         hits[c]  <= '0;
       end else if (result_here && searching) begin

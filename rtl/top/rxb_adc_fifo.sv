@@ -1,7 +1,16 @@
 // Eight-entry sample FIFO from adc_clk to clk with Gray pointers. Each side clears
 // its pointer while it sees the other side in reset, so both restart at zero. The
 // pointers cross through three flops and the reset states through two, so a side
-// learns of the other's reset before it can see that side's pointer jump.
+// learns of the other's reset before it can see that side's pointer jump to zero.
+//
+// The write side clears its pointer while write_clear is high: through the ADC reset
+// (write_clear is reset high) and while it sees the core in reset. The read side holds
+// (pointer at zero, no pop) from its own reset until it has seen that clear, through
+// two flops, rise and fall, and for two more clk edges, by which time the cleared
+// pointer, three flops behind, has reached it. It holds the same way through every
+// later clear. A short core reset therefore cannot let the read side take the write
+// side's old pointer, or its jump to zero, for new entries. read_hold tells the
+// partitions that the sample stream is cut.
 module rxb_adc_fifo (
   input  logic        write_clk,
   input  logic        write_rst_n,
@@ -13,7 +22,8 @@ module rxb_adc_fifo (
   input  logic        read_rst_n,
   input  logic        scan_en,
   output logic        read_valid,
-  output logic [19:0] read_data
+  output logic [19:0] read_data,
+  output logic        read_hold
 );
 
   logic [3:0]  write_binary;
@@ -27,7 +37,9 @@ module rxb_adc_fifo (
   logic [3:0]  read_gray;
   logic [3:0]  read_binary_next;
   logic [3:0]  write_gray_seen;
-  logic        write_in_reset;
+  logic        write_clear_seen;
+  logic        clear_observed;
+  logic [1:0]  settle;
   logic        empty;
   logic        pop;
 
@@ -77,13 +89,29 @@ module rxb_adc_fifo (
     assign entry_data[k] = data;
   end
 
-  // read pointer
-  rxb_synchronizer #(.RESET_VALUE(1'b1)) u_write_reset_sync (
+  // read side hold
+  rxb_synchronizer #(.RESET_VALUE(1'b0)) u_write_clear_sync (
     .clk   (read_clk),
     .rst_n (read_rst_n),
-    .d     (!write_rst_n),
-    .q     (write_in_reset)
+    .d     (write_clear),
+    .q     (write_clear_seen)
   );
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      clear_observed <= 1'b0;
+      settle         <= '0;
+    end else if (write_clear_seen) begin
+      clear_observed <= 1'b1;
+      settle         <= 2'd2;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  assign read_hold = !clear_observed || write_clear_seen || settle != 2'd0;
+
+  // read pointer
 
   rxb_gray_sync u_write_pointer_sync (
     .clk   (read_clk),
@@ -93,14 +121,14 @@ module rxb_adc_fifo (
   );
 
   assign empty            = read_gray == write_gray_seen;
-  assign pop              = !empty && !write_in_reset;
+  assign pop              = !empty && !read_hold;
   assign read_binary_next = read_binary + 4'd1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else if (write_in_reset) begin
+    end else if (read_hold) begin
       read_binary <= '0;
       read_gray   <= '0;
     end else if (pop) begin

@@ -64,6 +64,13 @@ module rxb_axil_regs (
   logic [2:0]       bus_count;
   logic [1:0]       bus_partition;
   logic [3:0][15:0] rdata_in;
+  logic             core_run;
+  logic             response_ready;
+  logic [31:0]      response_data;
+  logic [6:0]       status_ring_level;
+  logic             status_mbist_running;
+  logic             status_mbist_done;
+  logic             status_mbist_fail;
 
   logic             irq_enable;
   logic [6:0]       ring_level;
@@ -93,11 +100,11 @@ module rxb_axil_regs (
     .s_axil_rresp      (s_axil_rresp),
     .s_axil_rvalid     (s_axil_rvalid),
     .s_axil_rready     (s_axil_rready),
-    .mbist_running     (mbist_running),
-    .mbist_done        (mbist_done),
-    .mbist_fail        (mbist_fail),
-    .frame_available   (ring_level != 7'd0),
-    .ring_level        (ring_level),
+    .mbist_running     (status_mbist_running),
+    .mbist_done        (status_mbist_done),
+    .mbist_fail        (status_mbist_fail),
+    .frame_available   (status_ring_level != 7'd0),
+    .ring_level        (status_ring_level),
     .adc_overflow_gray (adc_overflow_gray),
     .cross_request     (cross_request),
     .cross_write       (cross_write),
@@ -201,27 +208,53 @@ module rxb_axil_regs (
     end
   end
 
-  // response to the slave
+  // request taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken           <= 1'b0;
-      cross_ack       <= 1'b0;
-      cross_read_data <= '0;
-    end else begin
-      if (!cross_request) begin
-        taken     <= 1'b0;
-        cross_ack <= 1'b0;
-      end else if (access) begin
-        taken <= 1'b1;
-        if (top_access || cross_write) begin
-          cross_ack       <= 1'b1;
-          cross_read_data <= top_access && !cross_write ? top_read_data : 32'd0;
-        end
-      end else if (bus_wait && bus_count == 3'd5) begin
-        cross_ack       <= 1'b1;
-        cross_read_data <= {16'd0, rdata_in[bus_partition]};
-      end
+      taken <= 1'b0;
+    end else if (!cross_request) begin
+      taken <= 1'b0;
+    end else if (access) begin
+      taken <= 1'b1;
     end
+  end
+
+  // response to the slave
+  assign response_ready = (access && (top_access || cross_write)) || (bus_wait && bus_count == 3'd5);
+  assign response_data  = access ? (top_access && !cross_write ? top_read_data : 32'd0)
+                                 : {16'd0, rdata_in[bus_partition]};
+
+  rxb_synchronizer u_core_run_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_run)
+  );
+
+  // The acknowledge and read data go to axil_clk, which runs on through the core
+  // reset, so they have no asynchronous reset and change only on a clk edge.
+  always_ff @(posedge clk) begin
+    if (!core_run || !cross_request) begin
+      cross_ack <= 1'b0;
+    end else if (response_ready) begin
+      cross_ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      cross_read_data <= '0;
+    end else if (cross_request && response_ready) begin
+      cross_read_data <= response_data;
+    end
+  end
+
+  // Status for the slave, copied on every edge with no reset for the same reason
+  always_ff @(posedge clk) begin
+    status_ring_level    <= ring_level;
+    status_mbist_running <= mbist_running;
+    status_mbist_done    <= mbist_done;
+    status_mbist_fail    <= mbist_fail;
   end
 
   // counters

@@ -60,23 +60,34 @@ module rxb_axil_slave (
   logic [31:0]  adc_overflow_synced;
   logic [31:0]  adc_overflow_binary;
   logic [31:0]  adc_overflow_count;
-  logic         cross_clear_n;
+  logic         slave_run;
+  slave_state_t state_next;
+  logic         write_first_next;
+  logic         access_write_next;
+  logic         awready_next;
+  logic         wready_next;
+  logic         arready_next;
+  logic         bvalid_next;
+  logic [1:0]   bresp_next;
+  logic         rvalid_next;
+  logic [1:0]   rresp_next;
+  logic [31:0]  rdata_next;
 
-  // core reset state
-  rxb_synchronizer #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+  // Reset states. Both synchronizers have no reset of their own, so that neither
+  // reset can change them between edges, and the state below sees each reset only
+  // on an edge.
+  rxb_synchronizer u_core_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_reset),
     .q     (core_in_reset)
   );
 
-  // Crossing clear. The register reset asserts asynchronously, so the flops that
-  // cross into clk take it through two more flops and are cleared on an edge.
-  rxb_synchronizer #(.RESET_VALUE(1'b0)) u_cross_clear_sync (
+  rxb_synchronizer u_slave_run_sync (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (1'b1),
     .d     (rst_n),
-    .q     (cross_clear_n)
+    .q     (slave_run)
   );
 
   // ADC overflow count
@@ -138,11 +149,121 @@ module rxb_axil_slave (
   end
 
   // transaction
+  always_comb begin
+    state_next        = state;
+    write_first_next  = write_first;
+    access_write_next = access_write;
+    awready_next      = s_axil_awready;
+    wready_next       = s_axil_wready;
+    arready_next      = s_axil_arready;
+    bvalid_next       = s_axil_bvalid;
+    bresp_next        = s_axil_bresp;
+    rvalid_next       = s_axil_rvalid;
+    rresp_next        = s_axil_rresp;
+    rdata_next        = s_axil_rdata;
+    case (state)
+      IDLE: begin
+        if (write_allowed && (write_first || !read_allowed)) begin
+          state_next       = WRITE_ACCEPT;
+          write_first_next = 1'b0;
+          awready_next     = 1'b1;
+          wready_next      = 1'b1;
+        end else if (read_allowed) begin
+          state_next       = READ_ACCEPT;
+          write_first_next = 1'b1;
+          arready_next     = 1'b1;
+        end
+      end
+      WRITE_ACCEPT: begin
+        awready_next      = 1'b0;
+        wready_next       = 1'b0;
+        access_write_next = 1'b1;
+        if (behind_core(s_axil_awaddr[11:2]) && core_in_reset) begin
+          state_next  = WRITE_RESPONSE;
+          bvalid_next = 1'b1;
+          bresp_next  = RESP_SLVERR;
+        end else if (crosses(s_axil_awaddr[11:2])) begin
+          state_next = WAIT_CORE;
+        end else begin
+          state_next  = WRITE_RESPONSE;
+          bvalid_next = 1'b1;
+          bresp_next  = RESP_OKAY;
+        end
+      end
+      READ_ACCEPT: begin
+        arready_next      = 1'b0;
+        access_write_next = 1'b0;
+        if (behind_core(s_axil_araddr[11:2]) && core_in_reset) begin
+          state_next  = READ_RESPONSE;
+          rvalid_next = 1'b1;
+          rresp_next  = RESP_SLVERR;
+        end else if (crosses(s_axil_araddr[11:2])) begin
+          state_next = WAIT_CORE;
+        end else begin
+          state_next  = READ_RESPONSE;
+          rvalid_next = 1'b1;
+          rresp_next  = RESP_OKAY;
+          rdata_next  = local_read_data;
+        end
+      end
+      WAIT_CORE: begin
+        if (cross_ack || core_in_reset) begin
+          if (access_write) begin
+            state_next  = WRITE_RESPONSE;
+            bvalid_next = 1'b1;
+            bresp_next  = cross_ack ? RESP_OKAY : RESP_SLVERR;
+          end else begin
+            state_next  = READ_RESPONSE;
+            rvalid_next = 1'b1;
+            rresp_next  = cross_ack ? RESP_OKAY : RESP_SLVERR;
+            rdata_next  = cross_ack ? cross_read_data : 32'd0;
+          end
+        end
+      end
+      WRITE_RESPONSE: begin
+        if (s_axil_bready) begin
+          state_next  = IDLE;
+          bvalid_next = 1'b0;
+          bresp_next  = RESP_OKAY;
+        end
+      end
+      default: begin
+        if (s_axil_rready) begin
+          state_next  = IDLE;
+          rvalid_next = 1'b0;
+          rresp_next  = RESP_OKAY;
+          rdata_next  = '0;
+        end
+      end
+    endcase
+  end
+
+  // The state feeds the crossing flops, which run on through the register reset,
+  // so it has no asynchronous reset and is cleared on an edge from slave_run.
+  always_ff @(posedge clk) begin
+    if (!slave_run) begin
+      state        <= IDLE;
+      write_first  <= 1'b1;
+      access_write <= 1'b0;
+    end else begin
+      state        <= state_next;
+      write_first  <= write_first_next;
+      access_write <= access_write_next;
+    end
+  end
+
+  // Bus outputs, low at once in reset and held with the state until slave_run rises
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      write_first    <= 1'b1;
-      access_write   <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_bresp   <= RESP_OKAY;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_rresp   <= RESP_OKAY;
+      s_axil_rdata   <= '0;
+    end else if (!slave_run) begin
       s_axil_awready <= 1'b0;
       s_axil_wready  <= 1'b0;
       s_axil_arready <= 1'b0;
@@ -152,92 +273,25 @@ module rxb_axil_slave (
       s_axil_rresp   <= RESP_OKAY;
       s_axil_rdata   <= '0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (write_allowed && (write_first || !read_allowed)) begin
-            state          <= WRITE_ACCEPT;
-            write_first    <= 1'b0;
-            s_axil_awready <= 1'b1;
-            s_axil_wready  <= 1'b1;
-          end else if (read_allowed) begin
-            state          <= READ_ACCEPT;
-            write_first    <= 1'b1;
-            s_axil_arready <= 1'b1;
-          end
-        end
-        WRITE_ACCEPT: begin
-          s_axil_awready <= 1'b0;
-          s_axil_wready  <= 1'b0;
-          access_write   <= 1'b1;
-          if (behind_core(s_axil_awaddr[11:2]) && core_in_reset) begin
-            state         <= WRITE_RESPONSE;
-            s_axil_bvalid <= 1'b1;
-            s_axil_bresp  <= RESP_SLVERR;
-          end else if (crosses(s_axil_awaddr[11:2])) begin
-            state <= WAIT_CORE;
-          end else begin
-            state         <= WRITE_RESPONSE;
-            s_axil_bvalid <= 1'b1;
-            s_axil_bresp  <= RESP_OKAY;
-          end
-        end
-        READ_ACCEPT: begin
-          s_axil_arready <= 1'b0;
-          access_write   <= 1'b0;
-          if (behind_core(s_axil_araddr[11:2]) && core_in_reset) begin
-            state         <= READ_RESPONSE;
-            s_axil_rvalid <= 1'b1;
-            s_axil_rresp  <= RESP_SLVERR;
-          end else if (crosses(s_axil_araddr[11:2])) begin
-            state <= WAIT_CORE;
-          end else begin
-            state         <= READ_RESPONSE;
-            s_axil_rvalid <= 1'b1;
-            s_axil_rresp  <= RESP_OKAY;
-            s_axil_rdata  <= local_read_data;
-          end
-        end
-        WAIT_CORE: begin
-          if (cross_ack || core_in_reset) begin
-            if (access_write) begin
-              state         <= WRITE_RESPONSE;
-              s_axil_bvalid <= 1'b1;
-              s_axil_bresp  <= cross_ack ? RESP_OKAY : RESP_SLVERR;
-            end else begin
-              state         <= READ_RESPONSE;
-              s_axil_rvalid <= 1'b1;
-              s_axil_rresp  <= cross_ack ? RESP_OKAY : RESP_SLVERR;
-              s_axil_rdata  <= cross_ack ? cross_read_data : 32'd0;
-            end
-          end
-        end
-        WRITE_RESPONSE: begin
-          if (s_axil_bready) begin
-            state         <= IDLE;
-            s_axil_bvalid <= 1'b0;
-            s_axil_bresp  <= RESP_OKAY;
-          end
-        end
-        default: begin
-          if (s_axil_rready) begin
-            state         <= IDLE;
-            s_axil_rvalid <= 1'b0;
-            s_axil_rresp  <= RESP_OKAY;
-            s_axil_rdata  <= '0;
-          end
-        end
-      endcase
+      s_axil_awready <= awready_next;
+      s_axil_wready  <= wready_next;
+      s_axil_arready <= arready_next;
+      s_axil_bvalid  <= bvalid_next;
+      s_axil_bresp   <= bresp_next;
+      s_axil_rvalid  <= rvalid_next;
+      s_axil_rresp   <= rresp_next;
+      s_axil_rdata   <= rdata_next;
     end
   end
 
-  // The flops that cross into clk are cleared on an axil_clk edge from the
-  // synchronized clear, never asynchronously by axil_rst_n, so clk never sees them
-  // change between edges. The request drops first, then address and data. Their
+  // The flops that cross into clk are cleared on an axil_clk edge from slave_run,
+  // never asynchronously by axil_rst_n, so clk never sees them change between
+  // edges. The request drops first, then address and data. Their
   // asynchronous reset is the core reset, which also holds everything that reads them.
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       cross_request <= 1'b0;
-    end else if (!cross_clear_n) begin
+    end else if (!slave_run) begin
       cross_request <= 1'b0;
     end else if (state == WAIT_CORE && (cross_ack || core_in_reset)) begin
       cross_request <= 1'b0;
@@ -253,7 +307,7 @@ module rxb_axil_slave (
       cross_write      <= 1'b0;
       cross_address    <= '0;
       cross_write_data <= '0;
-    end else if (!cross_clear_n && !cross_request) begin
+    end else if (!slave_run && !cross_request) begin
       cross_write      <= 1'b0;
       cross_address    <= '0;
       cross_write_data <= '0;

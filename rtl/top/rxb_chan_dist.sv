@@ -3,7 +3,9 @@
 // Each FFT bin is rounded and saturated to 12 bits, mapped to its channel index g (bin b
 // holds g = (b + 8) mod 16) and sent to partition g / 4 as local channel g % 4. The
 // bit-reversed bin order visits the partitions in turn, so a partition gets at most one
-// sample in four cycles and a single output register per partition is enough.
+// sample in four cycles and a single output register per partition is enough. The
+// restart flag (the ADC FIFO holding its read side) goes to every partition through an
+// output register of its own.
 module rxb_chan_dist (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,10 +15,12 @@ module rxb_chan_dist (
   input  logic signed [15:0]    in_im,
   input  logic                  enable,
   input  logic [15:0]           channel_enable,
+  input  logic                  restart,
   output logic [3:0]            smp_valid,
   output logic [3:0][1:0]       smp_chan,
   output logic [3:0][11:0]      smp_i,
-  output logic [3:0][11:0]      smp_q
+  output logic [3:0][11:0]      smp_q,
+  output logic [3:0]            smp_restart
 );
 
   logic [3:0]         channel;
@@ -78,7 +82,9 @@ module rxb_chan_dist (
       smp_chan <= '0;
       smp_i <= '0;
       smp_q <= '0;
+      smp_restart <= '0;
     end else begin
+      smp_restart <= {4{restart}};
       for (int p = 0; p < 4; p++) begin
         smp_valid[p] <= sample_valid && sample_channel[3:2] == 2'(p);
         if (sample_valid && sample_channel[3:2] == 2'(p)) begin

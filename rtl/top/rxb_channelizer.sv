@@ -8,10 +8,12 @@ module rxb_channelizer (
   input  logic [9:0]       in_q,
   input  logic             enable,
   input  logic [15:0]      channel_enable,
+  input  logic             restart,
   output logic [3:0]       smp_valid,
   output logic [3:0][1:0]  smp_chan,
   output logic [3:0][11:0] smp_i,
-  output logic [3:0][11:0] smp_q
+  output logic [3:0][11:0] smp_q,
+  output logic [3:0]       smp_restart
 );
 
   logic               filtered_valid;
@@ -56,10 +58,12 @@ module rxb_channelizer (
     .in_im          (bin_im),
     .enable         (enable),
     .channel_enable (channel_enable),
+    .restart        (restart),
     .smp_valid      (smp_valid),
     .smp_chan       (smp_chan),
     .smp_i          (smp_i),
-    .smp_q          (smp_q)
+    .smp_q          (smp_q),
+    .smp_restart    (smp_restart)
   );
 
 endmodule

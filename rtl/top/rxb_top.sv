@@ -71,6 +71,8 @@ module rxb_top (
   logic [3:0][1:0]  smp_chan;
   logic [3:0][11:0] smp_i;
   logic [3:0][11:0] smp_q;
+  logic [3:0]       smp_restart;
+  logic             sample_restart;
 
   logic [3:0]       frm_valid;
   logic [3:0]       frm_ready;
@@ -185,7 +187,8 @@ module rxb_top (
     .read_rst_n  (functional_rst_n),
     .scan_en     (scan_en),
     .read_valid  (sample_valid),
-    .read_data   (sample_data)
+    .read_data   (sample_data),
+    .read_hold   (sample_restart)
   );
 
   // channelizer
@@ -198,10 +201,12 @@ module rxb_top (
     .in_q           (sample_data[19:10]),
     .enable         (enable),
     .channel_enable (channel_enable),
+    .restart        (sample_restart),
     .smp_valid      (smp_valid),
     .smp_chan       (smp_chan),
     .smp_i          (smp_i),
-    .smp_q          (smp_q)
+    .smp_q          (smp_q),
+    .smp_restart    (smp_restart)
   );
 
   // partitions
@@ -212,6 +217,7 @@ module rxb_top (
     .smp_chan   (smp_chan[0]),
     .smp_i      (smp_i[0]),
     .smp_q      (smp_q[0]),
+    .smp_restart (smp_restart[0]),
     .frm_valid  (frm_valid[0]),
     .frm_ready  (frm_ready[0]),
     .frm_last   (frm_last[0]),
@@ -237,6 +243,7 @@ module rxb_top (
     .smp_chan   (smp_chan[1]),
     .smp_i      (smp_i[1]),
     .smp_q      (smp_q[1]),
+    .smp_restart (smp_restart[1]),
     .frm_valid  (frm_valid[1]),
     .frm_ready  (frm_ready[1]),
     .frm_last   (frm_last[1]),
@@ -262,6 +269,7 @@ module rxb_top (
     .smp_chan   (smp_chan[2]),
     .smp_i      (smp_i[2]),
     .smp_q      (smp_q[2]),
+    .smp_restart (smp_restart[2]),
     .frm_valid  (frm_valid[2]),
     .frm_ready  (frm_ready[2]),
     .frm_last   (frm_last[2]),
@@ -287,6 +295,7 @@ module rxb_top (
     .smp_chan   (smp_chan[3]),
     .smp_i      (smp_i[3]),
     .smp_q      (smp_q[3]),
+    .smp_restart (smp_restart[3]),
     .frm_valid  (frm_valid[3]),
     .frm_ready  (frm_ready[3]),
     .frm_last   (frm_last[3]),

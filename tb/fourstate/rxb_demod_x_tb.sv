@@ -42,6 +42,7 @@ module rxb_demod_x_tb;
     .smp_chan   (smp_chan),
     .smp_i      (smp_i),
     .smp_q      (smp_q),
+    .smp_restart (1'b0),
     .frm_valid  (frm_valid),
     .frm_ready  (frm_ready),
     .frm_last   (frm_last),

@@ -17,6 +17,7 @@ module rxb_demod_shift_tb;
     .smp_chan   (2'd0),
     .smp_i      (12'd0),
     .smp_q      (12'd0),
+    .smp_restart (1'b0),
     .frm_valid  (),
     .frm_ready  (1'b0),
     .frm_last   (),

@@ -28,10 +28,12 @@ module rxb_chan_tb;
     .in_q           (in_q),
     .enable         (enable),
     .channel_enable (channel_enable),
+    .restart        (1'b0),
     .smp_valid      (smp_valid),
     .smp_chan       (smp_chan),
     .smp_i          (smp_i),
-    .smp_q          (smp_q)
+    .smp_q          (smp_q),
+    .smp_restart    ()
   );
 
   initial clk = 1'b0;

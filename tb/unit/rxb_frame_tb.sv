@@ -113,6 +113,7 @@ module rxb_frame_tb;
     .rst_n            (functional_rst_n),
     .scan_en          (scan_en),
     .timestamp        (timestamp),
+    .restart          (1'b0),
     .sfd_valid        (sfd_valid),
     .sfd_chan         (sfd_chan),
     .sym_valid        (sym_valid),

@@ -80,7 +80,7 @@ module rxb_top_unit_tb;
     .write_clk (adc_clk), .write_rst_n (adc_sync_rst_n), .write_clear (adc_core_in_reset),
     .write_valid (fifo_write_valid), .write_data (fifo_write_data), .full (fifo_full),
     .read_clk (clk), .read_rst_n (functional_rst_n), .scan_en (scan_en),
-    .read_valid (sample_valid), .read_data (sample_data)
+    .read_valid (sample_valid), .read_data (sample_data), .read_hold ()
   );
 
   // frame path
