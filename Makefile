@@ -71,15 +71,28 @@ test:
 SIGNOFF_THREADS = 4
 # SIGNOFF_RECORD=--record renews both levels' figures in runs/signoff.csv after a change that moves them
 SIGNOFF_RECORD =
+# SIGNOFF_DEMOD=done leaves the partition's feed points and runs out and reads
+# their reports in build/signoff as they stand, for a build whose partition was
+# signed off by these same commands (make signoff-demod) while the top was built.
+SIGNOFF_DEMOD =
+SIGNOFF_DEMOD_STEPS = \
+	  --after build_levels "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_demod-func" \
+	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift"
+SIGNOFF_TOP_AFTER = feed_points_top,signoff_demod_func
+SIGNOFF_IR_AFTER = signoff_demod_func,signoff_demod_shift,signoff_top_func,signoff_top_shift
+ifeq ($(SIGNOFF_DEMOD),done)
+SIGNOFF_DEMOD_STEPS =
+SIGNOFF_TOP_AFTER = feed_points_top
+SIGNOFF_IR_AFTER = signoff_top_func,signoff_top_shift
+endif
 signoff:
 	bash scripts/run_tests.sh -j $(THREADS) \
 	  --threads 8 "build_levels=$(MAKE) gds-demod abstract-demod gds-top abstract-top" \
-	  --after build_levels "feed_points_demod=$(MAKE) power-sources LEVEL=rxb_demod" \
+	  $(SIGNOFF_DEMOD_STEPS) \
 	  --after build_levels "feed_points_top=$(MAKE) power-sources LEVEL=rxb_top" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_func=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_demod-func" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_demod "signoff_demod_shift=signoff run signoff/rxb_demod.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_demod-shift" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_top-func" \
-	  --threads $(SIGNOFF_THREADS) --after feed_points_top,signoff_demod_func "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
+	  --threads $(SIGNOFF_THREADS) --after $(SIGNOFF_TOP_AFTER) "signoff_top_func=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxb_top-func" \
+	  --threads $(SIGNOFF_THREADS) --after $(SIGNOFF_TOP_AFTER) "signoff_top_shift=signoff run signoff/rxb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D variant=shift -D workload=test=scan_shift --out build/signoff/rxb_top-shift" \
 	  --after build_levels "floorplans=$(MAKE) check-floorplan" \
 	  --after build_levels "chains=$(MAKE) check-chains" \
 	  --threads 4 --after chains "shift_top=$(MAKE) shift-top" \
@@ -93,9 +106,16 @@ signoff:
 	  --after signoff_top_func "flat_shift=$(MAKE) flat-timing-mode LEVEL=rxb_top FLAT_MODE=shift" \
 	  --after flat_func,flat_capture,flat_bist,flat_shift "flat_timing=$(MAKE) flat-timing-check LEVEL=rxb_top" \
 	  --threads 3 --after build_levels "bist_gates=$(MAKE) bist-gates" \
-  --after build_levels "fault_coverage_demod=$(MAKE) fault-coverage LEVEL=rxb_demod" \
-  --after fault_coverage_demod "fault_coverage_top=$(MAKE) fault-coverage LEVEL=rxb_top" \
-	  --after signoff_demod_func,signoff_demod_shift,signoff_top_func,signoff_top_shift "ir_sum=$(MAKE) check-ir-sum"
+	  --after build_levels "fault_coverage_demod=$(MAKE) fault-coverage LEVEL=rxb_demod" \
+	  --after fault_coverage_demod "fault_coverage_top=$(MAKE) fault-coverage LEVEL=rxb_top" \
+	  --after $(SIGNOFF_IR_AFTER) "ir_sum=$(MAKE) check-ir-sum"
+
+# The partition's share of make signoff, on its own
+.PHONY: signoff-demod
+signoff-demod:
+	bash scripts/run_tests.sh -j 8 \
+	  --threads 1 "build_levels=$(MAKE) gds-demod abstract-demod" \
+	  $(SIGNOFF_DEMOD_STEPS)
 
 # Views, constraints and reports of both levels for chip integration, with a
 # MANIFEST of sha1 sums, from the last make signoff

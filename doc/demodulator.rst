@@ -618,10 +618,10 @@ with the rule alone.
 
 With a strong signal the loss does not go to zero. On 20,000 frames of 5 to 20 bytes at each of
 30 and 40 dB, with the carrier offset drawn uniformly within +-30 kHz, the drift within +-40 ppm,
-and phase, timing, amplitude and noise lead drawn as above, the model missed 17 and 18 frames
-(``model/check_demod.py --random-offsets 20000 --ebn0 30 40``). About 0.09% of frames should
-therefore be expected to be lost at any high SNR. Every loss was a missed SFD, the misses were
-spread over the whole offset range, and no frame had a symbol error.
+and phase, timing, amplitude and noise lead drawn as above, the model missed 20 and 18 frames
+(``model/check_demod.py --random-offsets 20000 --ebn0 30 40``). About 0.1% of frames should
+therefore be expected to be lost at any high SNR. Every loss was a missed SFD, and no frame had a
+symbol error.
 
 With 12 seeds (``--seeds 12``) the model receives 443, 650, 734 and 756 of 768 frames at 10, 12, 15
 and 20 dB, against 446, 648, 734 and 756 with one window, 418, 633, 721 and 760 with neither, 441,

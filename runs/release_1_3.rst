@@ -1,0 +1,59 @@
+Release 1.3: reset repairs, R7 and T17
+======================================
+
+Release 1.2's RTL had three reset faults. We mended them in the RTL and built both levels again
+from the sources, with the full top flow of release 1.1 (placement, clock trees, routing and the
+ECO rounds of ``make eco-top``, the clk port round among them). The partition is R7 and the top
+T17. Release 1.2's patch flow is no longer in the build.
+
+Faults and repairs
+------------------
+
+**A frame cut by adc_rst_n took the next frame of its channel.** The ADC reset stopped the samples
+at the FIFO, but nothing of it reached the partitions. ``rxb_frame_asm`` stayed in the cut
+frame's PHR or PSDU and counted the symbols after the release toward its length, so a long PHR
+kept the channel deaf for up to 254 symbols. The top now drives a new partition input,
+``smp_restart``, while the FIFO holds its read side. On it every channel returns to the preamble
+search, and a frame past its SFD frees its slot and is counted once in ``FRAMES_DROPPED``.
+
+**A short core reset made ADC_OVERFLOW count and fed stale samples.** The FIFO's read side left
+its reset three ``clk`` edges after ``rst_n`` rose, while the write side learned of the reset
+only through two ``adc_clk`` flops. After a short pulse the read side took the write side's old
+pointer, and then its jump to zero, for new entries. It popped stale words, ran ahead, and the
+write side found the FIFO full and counted an overflow. The read side now holds until it has
+seen the write side's clear rise and fall, through two flops, and for two edges more, by which
+time the cleared pointer (three flops) has crossed. The ADC reset takes the same path.
+
+**Asynchronous clears reached the other register-bus domain through logic.** The slave's state,
+cleared by ``axil_rst_n`` at once, decoded what the crossing flops loaded, so a reset just before
+an edge could load a request with part of an old address or data. On the other side
+``cross_ack`` and ``cross_read_data``, cleared by ``rst_n`` at once, were sampled by the slave.
+The slave's state and bus outputs are now cleared on an edge from ``axil_rst_n`` seen through
+two flops (the outputs are also cleared at once), the acknowledge and read data on an edge from
+``rst_n`` seen through two flops, and the status fields that the slave reads from ``clk`` are
+copies without reset. The specification's section "Asynchronous clears" lists the flops that
+each reset clears and what they feed.
+
+Tests on release 1.2's RTL
+--------------------------
+
+The testbench's ``reset_adc`` run now cuts 16 frames with ``adc_rst_n`` (6 in their preamble, 5
+between SFD and PHR end, 5 in their PSDU) and requires the next frame of every cut channel, and
+``reset_core`` adds 60 short ``rst_n`` pulses with the ADC running. Both runs fail on release
+1.2's RTL (``git archive 244a288 rtl`` with the new testbench) and pass on the repaired RTL::
+
+    reset_adc  BENCH FAIL
+    ERROR 1152675.2 ns: 9 frames not delivered across the ADC reset
+    ERROR 1152675.2 ns: channel 11: record 37 after the ADC reset not delivered (record 16 cut in its PSDU)
+    ERROR 1152675.2 ns: channel 13: record 41 after the ADC reset not delivered (record 22 cut in its PHR)
+    ERROR 1153705.0 ns: channel 1 counters OK 1 BAD_FCS 0 SHORT 0 DROPPED 0; expected OK 1, DROPPED 1
+    reset_core BENCH FAIL
+    ERROR 375567.6 ns: ADC_OVERFLOW 1 after short core reset 22 of 38.4 ns
+
+The register-bus fault cannot be shown by a zero-delay simulation and has no test. A first
+version of the acknowledge waited three more ``clk`` edges after its data was loaded, so that a
+core reset caught in the load could never come with an acknowledge. It moved every register
+access by those cycles, and ``reset_axil`` then lost one frame (channel 6, a 5-byte PSDU) whose
+preamble met the partition's loops in another state. We dropped the wait, so an acknowledge can
+still be loaded at the very ``clk`` edge at which ``rst_n`` asserts, from logic that the reset is
+clearing (listed in the README).

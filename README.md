@@ -124,8 +124,8 @@ The test command is
 
 which `.ci/run` calls. It runs the model's channelizer check, the unit testbenches, the
 four-state reset check, the feed-delay sweep of the workload, the memory BIST simulation on the
-RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks and
-the ECO patch generator against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
+RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks
+against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
 checks, the scan shift simulation of the partition, and `signoff run --early` on both levels. It
 closes with a line `N passed, N failed`, and a test whose name stands in `signoff/pending` is
 reported as a listed miss. On commit 656f520, `.ci/run` from a clean clone with an empty HOME
@@ -142,7 +142,8 @@ release 1.1's last signoff runs went on beside it, and one of commit 2824a38 at 
 A local `.ci/run` of commit 6f7abf1, with the
 ECO patch generator's cases, took about 66 minutes at `CI_THREADS=6` beside the layout runs: 17
 passed, 0 failed. One of commit 94be010 took 1,796 s at `CI_THREADS=6` beside the start's build,
-and one of commit 8145252 2,012 s beside the top's release run: 17 passed, 0 failed each.
+and one of commit 8145252 2,012 s beside the top's release run: 17 passed, 0 failed each. Since
+release 1.3 the patch generator's cases are no longer part of `make test`.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
@@ -150,16 +151,19 @@ make: floorplans, chains, the scan shift of the assembled top on the stitched an
 netlists, shift-edge separation, hold-buffer share, flat timing of the whole hierarchy in every
 mode, the memory BIST simulation on the final netlists, the stuck-at fault coverage of both
 levels' final netlists, and the static IR drop of both levels added together. It takes several
-hours. `make signoff SIGNOFF_RECORD=--record` also writes the top's figures into
-`runs/signoff.csv`, after a change that moves them.
-`make handoff` then collects the hand-off package described in the integration notes.
+hours. `make signoff SIGNOFF_RECORD=--record` also writes both levels' figures into
+`runs/signoff.csv`, after a change that moves them. `make signoff-demod` runs the partition's
+share (its feed points and both signoff runs) on its own, so that it can go on while the top is
+built, and `make signoff SIGNOFF_DEMOD=done` then runs the rest and reads the partition's reports
+as they stand. `make handoff` then collects the hand-off package described in the integration
+notes.
 
-Other targets for release 1.2's ECO: `make start-top` (release 1.1's top, rebuilt from commit
-adb85e8 in `build/release_1_1/src`), `make start-check-top` (signoff's placement, routing,
-parasitics, slack and record checks on that start, against release 1.1's `runs/signoff.csv`),
-`make change-top` (the patch, placed and routed), `make eco-top` (three func repair rounds and one
-in shift on the patched database) and `make eco-cases` (the patch generator on its
-good and bad cases, part of `make test`).
+Release 1.2's functional ECO is no longer part of the build. Its scripts stay in the tree
+(`scripts/eco_patch.py`, `scripts/eco_netlist.py`, `scripts/eco_chains.py`,
+`flow/rxb_top/change.tcl` and the cases in `tests/cases/eco`) and run at commit 244a288, whose
+`make start-top change-top eco-top` rebuilds release 1.1's top from commit adb85e8 and patches it,
+and whose `make eco-cases` runs the patch generator on its good and bad cases. The patch steps of
+that commit's `flow/rxb_top/eco_hook.tcl` and its `[frozen]` section are not in main.
 
 Other targets: `make place-top` (both levels through placement), `make gds-demod` and
 `make abstract-demod` (the routed partition and its views), `make gds-top` and
@@ -183,8 +187,7 @@ The project needs the machine's tools: the `signoff` command, which is the proje
 (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, OpenSTA (`sta`),
 Python 3 with NumPy, g++ with the z3 library (`libz3-dev`, which `.ci/run` installs when it is
-missing) for the fault simulator, the z3 Python module (`z3-solver`, which `.ci/run` installs when
-it is missing) for the ECO patch generator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
+missing) for the fault simulator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and can
 be a link to a cache folder.
 
 ## Release
