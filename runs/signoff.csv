@@ -4,35 +4,35 @@ rxb_demod-func,bench_cycles,78684
 rxb_demod-func,bench_frames_delivered,16
 rxb_demod-func,bench_frames_lost,0
 rxb_demod-func,bench_shift_cycles,2000
-rxb_demod-func,cell_area_um2,636976
+rxb_demod-func,cell_area_um2,639569
 rxb_demod-func,core_area_um2,1.05711e+06
 rxb_demod-func,die_area_um2,1.10464e+06
 rxb_demod-func,excepted_endpoints,0
 rxb_demod-func,exceptions,10
-rxb_demod-func,hold_slack_ns,0.023876
+rxb_demod-func,hold_slack_ns,0.037859
 rxb_demod-func,period_ns,8.5106
-rxb_demod-func,power_mw,25.4812
-rxb_demod-func,setup_slack_ns,0.124413
-rxb_demod-func,synth_cells,31801
-rxb_demod-func,timed_endpoints,59026
-rxb_demod-func,wire_length_um,1.29776e+06
+rxb_demod-func,power_mw,25.8992
+rxb_demod-func,setup_slack_ns,0.145053
+rxb_demod-func,synth_cells,31883
+rxb_demod-func,timed_endpoints,59038
+rxb_demod-func,wire_length_um,1.29409e+06
 rxb_demod-shift,bench_adc_samples_lost,0
 rxb_demod-shift,bench_cycles,78684
 rxb_demod-shift,bench_frames_delivered,16
 rxb_demod-shift,bench_frames_lost,0
 rxb_demod-shift,bench_shift_cycles,2000
-rxb_demod-shift,cell_area_um2,636976
+rxb_demod-shift,cell_area_um2,639569
 rxb_demod-shift,core_area_um2,1.05711e+06
 rxb_demod-shift,die_area_um2,1.10464e+06
 rxb_demod-shift,excepted_endpoints,0
 rxb_demod-shift,exceptions,10
-rxb_demod-shift,hold_slack_ns,0.023876
+rxb_demod-shift,hold_slack_ns,0.037859
 rxb_demod-shift,period_ns,8.5106
-rxb_demod-shift,power_mw,12.4839
-rxb_demod-shift,setup_slack_ns,0.124413
-rxb_demod-shift,synth_cells,31801
-rxb_demod-shift,timed_endpoints,59026
-rxb_demod-shift,wire_length_um,1.29776e+06
+rxb_demod-shift,power_mw,12.8369
+rxb_demod-shift,setup_slack_ns,0.145053
+rxb_demod-shift,synth_cells,31883
+rxb_demod-shift,timed_endpoints,59038
+rxb_demod-shift,wire_length_um,1.29409e+06
 rxb_top-func,bench_adc_samples_lost,0
 rxb_top-func,bench_cycles,78684
 rxb_top-func,bench_frames_delivered,16
