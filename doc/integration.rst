@@ -22,6 +22,15 @@ views and GDS are unchanged. The new flops lengthen scan chains 5 and 7 of the t
 flops. The timing of the ports did not move: setup +0.108150 ns at slow and hold +0.024408 ns at
 fast, against T15's +0.108152 ns and +0.024415 ns.
 
+Release 1.3, which is not cut yet, mends three reset faults of release 1.2 (*Busiaro-RXB
+specification*, sections "ADC reset alone", "Core reset alone", "Register interface reset alone"
+and "Asynchronous clears"). The specification and *Busiaro-RXB interface* already describe its
+RTL. For the chip the difference is behaviour after resets: a frame cut by ``adc_rst_n`` after its
+SFD is counted in ``FRAMES_DROPPED`` and the next frame of its channel is received, and a short
+``rst_n`` pulse no longer counts ``ADC_OVERFLOW``. The ports do not change. Both levels are built
+again (the partition R7 with a new input, ``smp_restart``, and the top T17 around it), so the chip
+will take every view and GDS of both levels again once T17 is signed off.
+
 Placement
 ---------
 

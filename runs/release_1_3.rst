@@ -57,3 +57,47 @@ access by those cycles, and ``reset_axil`` then lost one frame (channel 6, a 5-b
 preamble met the partition's loops in another state. We dropped the wait, so an acknowledge can
 still be loaded at the very ``clk`` edge at which ``rst_n`` asserts, from logic that the reset is
 clearing (listed in the README).
+
+R7
+--
+
+The partition was built from commit 4a8a675's sources by ``make gds-demod abstract-demod`` and
+signed off by ``make signoff-demod SIGNOFF_RECORD=--record`` (both runs SIGNOFF PASS with 34
+checks, 4,762 s and 4,601 s beside the top's build). Commit 9240ec0 records its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6
+     - R7
+   * - Cells after synthesis
+     - 31,801
+     - 31,883
+   * - Setup slack at slow, hold slack at fast (ns)
+     - +0.124, +0.024
+     - +0.145, +0.038
+   * - Cell area (um²), wire length (um)
+     - 636,976, 1.29776e6
+     - 639,569, 1.29409e6
+   * - Power in func (mW), IR drop func and shift
+     - 25.48, 0.268% and 0.104%
+     - 25.90, 0.258% and 0.107%
+   * - Hold buffers
+     - 0.88%, 344 cells
+     - 0.65%, 255 cells
+   * - Lines, branches, mutants (all, control)
+     - 98.5%, 98.0%, 27 of 30, 19 of 20
+     - 98.5%, 98.0%, 27 of 30, 19 of 20
+   * - Stuck-at test coverage (``make fault-coverage``)
+     - 96.98%
+     - 96.97%, 1,474 patterns
+
+Chains are 8 of 604 to 605 flops and the shift flush compares 5,100 bits with none wrong. The
+bench's runs took 76 s of CPU time in the func run on the loaded machine.
+
+T17
+---
+
+``make gds-top abstract-top`` started from R7's views at 21:57 and had reached detailed routing
+when this record was written. Its sign-off has not been run, so nothing about T17 is judged here.

@@ -5,7 +5,9 @@ Both levels have been routed to GDS and run through sign-off. The partition that
 R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
 top is T16, release 1.1's T15 with the ``KEEP_BAD_FCS`` patch made as an ECO, whose recorded runs
 end SIGNOFF PASS in both power variants and whose flat timing of the whole hierarchy passes.
-Release 1.2 is T16 with R6 (see :doc:`release_1_2`). Release 1.1 is T15 with R6, rebuilt from a
+Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
+reset repairs, signed off, and T17 the top around it, built but not signed off yet (see
+:doc:`release_1_3`). Release 1.1 is T15 with R6, rebuilt from a
 clean checkout (see :doc:`release_1_1`), and release 1.0 was T14 with R6 (see
 :doc:`release_1_0`). Partition runs are named P while they stop at
 placement and R once they are routed, and top runs are named T. Each series is numbered in the
@@ -317,6 +319,29 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
      - PASS in both variants, ``frozen`` with 0 cells moved; flat timing passes (+0.108 setup,
        +0.023 hold)
      - :doc:`eco_top_keep_bad_fcs`
+   * - R7
+     - ``rxb_demod``
+     - release 1.3's reset repairs (new input ``smp_restart``), from synthesis to GDS, whole
+       sign-off
+     - +0.145
+     - 0
+     - +0.038
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 639,569 um²
+     - PASS in both variants
+     - :doc:`release_1_3`
+   * - T17
+     - ``rxb_top``
+     - release 1.3's RTL around R7 on the full top flow; built, not signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - :doc:`release_1_3`
 
 Reading the table
 -----------------
@@ -344,7 +369,8 @@ R2. R3 fixed the partition outline, R4 put the freeze RTL inside it, and R5 is R
 stage. T8 and T9 read R4's partition views, and R5's from T8's final stage on, since the two
 abstracts are identical. R6 rebuilt the partition after the carrier's loop assertions were guarded
 by test mode, and T10 to T14 were all built around R6. T13 rebuilt the top from its power grid, and
-T14 from placement, with R6 rebuilt from the same sources on a new machine.
+T14 from placement, with R6 rebuilt from the same sources on a new machine. R7 and T17 were built
+from synthesis with release 1.3's RTL, T17 around R7's views.
 
 Records
 -------
@@ -374,3 +400,4 @@ Records
    release_1_2
    fault_coverage
    eco_top_keep_bad_fcs
+   release_1_3

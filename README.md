@@ -21,79 +21,97 @@ cells.*
 
 ## Targets and results
 
-R6 is the partition built from the sources of commit 589a7f5, rebuilt from the same sources on
-commit c879fbd with the same result. T16 is the current top: release 1.1's T15 (the top around
-R6, built on the flow of commit c4df59c) with release 1.2's `KEEP_BAD_FCS` patch placed, routed
-and repaired as an ECO on its final database, on the flow of commit c3f6811. The figures below
-come from whole `signoff --record` runs, which `runs/signoff.csv` holds (the partition's on
-commit c879fbd, T16's from the `make signoff` of commit c3f6811), and from the own checks in that
-`make signoff`. Where a row names T15, the figure is release 1.1's and T16 did not change it. The
-run records under `runs/` give the reports behind each figure: `runs/eco_top_keep_bad_fcs.rst`
-for T16, `runs/route_top_t15.rst` for T15.
+R7 is the partition built from the sources of commit 4a8a675, which mend release 1.2's reset
+faults, and its figures come from the whole `signoff --record` runs of `make signoff-demod`
+(`runs/signoff.csv`, `runs/release_1_3.rst`) and from the own checks run on its build. T17, the
+top built around R7 from the same sources on the full top flow, is not signed off yet (see
+"Status"). The top's figures below are therefore still those of T16, release 1.2's top around R6,
+from the `make signoff` of commit c3f6811, whose RTL has the reset faults that release 1.3
+mends. Where a row names T15, the figure is release 1.1's and T16 did not change it. The run
+records under `runs/` give the reports behind each figure: `runs/release_1_3.rst` for R7,
+`runs/eco_top_keep_bad_fcs.rst` for T16, `runs/route_top_t15.rst` for T15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | partition: +0.124 ns at slow (recovery in capture); top: +0.108 ns at slow in func, capture and bist, +0.884 ns in shift, extracted | R6, T16 |
-| Hold | no violation at any corner | partition: +0.024 ns at fast in every mode; top: +0.060 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R6, T16 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: +0.145 ns at slow; top: +0.108 ns at slow in func, capture and bist, +0.884 ns in shift, extracted | R7, T16 |
+| Hold | no violation at any corner | partition: +0.038 ns at fast in every mode; top: +0.060 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R7, T16 |
 | Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T15 |
 | Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; met in the top's own timing (worst `scan_out[1]` at +0.137 ns setup at slow, output hold +0.278 ns at fast) and flat (`scan_in[5]` +0.522 ns setup at slow, `m_axis_tdata[1]` +0.063 ns hold at fast) | R6, T15 |
 | Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.88% with the freeze RTL | R3, R6 |
-| Partition outline | square, at most 1,104,700 um² | die 1051.20 x 1050.84 um, 1,104,643 um² | R6 |
+| Partition outline | square, at most 1,104,700 um² | die 1051.20 x 1050.84 um, 1,104,643 um² | R6, R7 |
 | Top outline | 3:2 rectangle, at most 8,053,700 um² | die 3475.68 x 2317.14 um, 8,053,637 um² | T15 |
 | Channels between partitions | at most 30 um | 30 um | T15 |
-| Partition size | 16,000 cells planned, 32,000 at most | 31,801 after synthesis | R6 |
+| Partition size | 16,000 cells planned, 32,000 at most | 31,883 after synthesis | R7 |
 | Top's own size | 18,000 cells planned, 36,000 at most | 30,044 cells after synthesis (channelizer about 17,000) | T16 |
 | Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T15 |
-| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 639 (top); the shift simulation passes on the final netlists of the partition (5,101 bits) and of the assembled top (24,744 bits, 0 wrong) | R6, T16, `make check-chains`, `make shift-final` |
+| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 639 (top); the shift simulation passes on the final netlists of the partition (5,100 bits, R7) and of the assembled top (24,744 bits, 0 wrong, T16 with R6) | R7, T16, `make check-chains`, `make shift-final` |
 | Shift edge separation | at least 6 ns between groups | 6.572 ns at slow, 7.110 ns typical, 7.375 ns fast | T16 with R6, `make check-shift-edges` |
 | Flat timing of the whole hierarchy | no violation in any mode | passes: func, capture and bist setup +0.108 ns at slow, hold +0.023 ns at fast; shift +0.755 ns and +0.023 ns (T14: setup -0.228 ns at `scan_in[5]`, hold -0.018 ns at `m_axis_tdata[5]`) | T16 with R6, `make flat-timing-mode` and `flat-timing-check` |
-| Static IR drop | 0.8% per level at the workload's power | partition 0.268% (func), 0.104% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R6, T16 |
+| Static IR drop | 0.8% per level at the workload's power | partition 0.258% (func), 0.107% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R7, T16 |
 | IR drop of both levels | 2% per rail at 1.25 times the power | 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T16, `make check-ir-sum` |
-| Hold buffers | under 8% of cell area | partition 0.88% (344 delay cells); top 2.03% (827 cells, the 42 output delay cells of the port round among them) | R6, T16, `make check-hold-share` |
-| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 8 of 8), every switching port buffered | R6, T16 |
-| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R6, T16 |
-| Workload frames delivered | at least 16 | 16 | `signoff` bench of R6 and T16 |
-| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R6 and T16 |
-| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R6, T16 |
-| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.1% (98.5% and 98.0% by the design's own bench) | R6, T16 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20, both by the design's own bench | R6, T16 |
-| Stuck-at coverage | none given | test coverage 96.98% (partition) and 96.09% (top), one capture of each level by the project's own fault simulator; no tester pattern file | R6, T16 (the `make signoff` build of commit c3f6811), `make fault-coverage` |
+| Hold buffers | under 8% of cell area | partition 0.65% (255 delay cells); top 2.03% (827 cells, the 42 output delay cells of the port round among them) | R7, T16, `make check-hold-share` |
+| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 8 of 8), every switching port buffered | R7, T16 |
+| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R7, T16 |
+| Workload frames delivered | at least 16 | 16 | `signoff` bench of R7 and T16 |
+| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R7 and T16 |
+| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels (the partition's with release 1.3's testbench) | R7, T16 |
+| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.2% by the design's own bench on release 1.3's RTL (`--only` run) | R7, release 1.3 RTL |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 on release 1.3's RTL (`--only` run), both by the design's own bench | R7, release 1.3 RTL |
+| Stuck-at coverage | none given | test coverage 96.97% (partition, R7) and 96.09% (top, T16), one capture of each level by the project's own fault simulator; no tester pattern file | R7, T16 (the `make signoff` build of commit c3f6811), `make fault-coverage` |
 | Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T16: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
 ## Status
 
-**Release 1.2 (T16 with R6) is cut: both levels pass `signoff`, flat timing of the whole
-hierarchy passes, and nothing is listed as a miss.** T16 is release 1.1's top with the
-`KEEP_BAD_FCS` patch made as an ECO (see "Release"). Its whole `signoff` runs end SIGNOFF PASS
-in both power variants (func with the workload, shift with the scan shift run) with 34 checks,
-`frozen` among them with no start cell moved, and R6's end SIGNOFF PASS with 34. The own checks
-on T16 with R6 pass: flat timing in every mode at slow and fast, shift edges, hold share,
-floorplans, chains, the scan shift and the memory BIST on the final netlists, the IR sum and the
-stuck-at coverage. `signoff run --release` on the top passes, and `make handoff` on this build
-collects the 94 files that the integration notes describe. `signoff/pending` lists nothing.
+**Release 1.3 is not cut. The partition R7 is signed off; the top T17 is built on the full top
+flow but has not been through `signoff`.** Release 1.3 mends three reset faults of release 1.2's
+RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its channel take the next frame
+as the rest of its PSDU, a short core reset let the ADC FIFO pop stale samples and count
+`ADC_OVERFLOW`, and asynchronous clears of the register interface reached the other clock
+domain through logic. The partitions get a new input, `smp_restart`, so both levels were built
+again from the sources rather than patched.
+
+- R7: `make signoff-demod SIGNOFF_RECORD=--record`, started on commit 4a8a675, ended SIGNOFF PASS
+  in func and shift with 34 checks each, the new testbench on the RTL and on the synthesized and
+  final netlists among them (commit 9240ec0 records its figures). Its chains, shift flush, hold
+  share (0.65%) and stuck-at coverage (96.97%) pass on its build.
+- On release 1.3's RTL: `signoff run --only lock,design,bench,coverage,mutants` passes on both
+  levels (top mutants 26 of 30 and 19 of 20, lines 98.6%, branches 98.2%), every testbench run,
+  unit test, the four-state check, the BIST simulation and the feed sweep (26 of 26) pass, and
+  `signoff run --early` passes on the top's synthesized netlist. The new `reset_adc` and
+  `reset_core` checks fail on release 1.2's RTL and pass on release 1.3's.
+- T17: `make gds-top abstract-top` of this build was still running when this commit was made.
+  Its signoff runs, flat timing, shift edges, chains, the top's shift flush, the BIST on the
+  final netlists, the IR sum, the stuck-at coverage and `signoff run --release` remain to be run
+  (`make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record`). Until they pass, the top's figures
+  above are T16's, and release 1.2 (commit 8145252) is the last cut release.
 
 What is still open:
 
-- Run time. In release 1.2's `make signoff` the bench's runs took 32.9 s of CPU time in all in
-  the top's func run and 37.5 s in the partition's, under the 40 s that `signoff` asks for. Before
-  commit 94be010, which fills the ring once for both `ring_full` and the `KEEP_BAD_FCS` checks,
-  they took 46.0 s on a nearly idle machine. The figure follows the machine's load, by 2 to 3 s
-  between repeated runs and up to 44 s with eight cores busy. `.ci/run` of commit 94be010 took
-  1,796 s from a clean clone with an empty HOME at `CI_THREADS=6` beside the layout runs (721
-  to 742 s for earlier commits on an idle machine). The top's release run noted 42 s while a
-  local `.ci/run` shared the machine, as release 1.1's noted 41 s beside two other runs; that is
-  a note, and the run passed.
-- How release 1.2 was built. Its `make signoff` ran in a build folder that already held the
-  start and the ECO's stages from runs of the same committed files, not from an empty folder as
-  release 1.1's did, and the start's floorplan report was copied into it by hand once, with the
-  command that commit c3f6811 adds to `change-top`. No build from an empty folder has run commit
-  c3f6811's `change-top` yet (`runs/release_1_2.rst`).
-- Weaknesses of the ECO flow found on T16 (`runs/eco_top_keep_bad_fcs.rst`): the patch generator
-  connects a new gate to a start signal at its driver rather than at the nearest buffered copy,
-  which swept two repair buffers that a repeater then replaced; the flow's report counts 9 loads
-  on `adc_sync_rst_n` where signoff counts at most 8, untraced; and the fault simulator's
-  cross-check against Icarus has not been run on T16.
+- T17's sign-off, as above. The top was built around R7 from scratch, so its timing, the port
+  round and the shift edges must close again; nothing about them has been judged yet.
+- One hazard of the register interface remains. The acknowledge to `axil_clk` and its read data
+  have no asynchronous reset, but they can still be loaded at the very `clk` edge at which `rst_n`
+  asserts, from logic that the reset is clearing, so a read answered there could come with
+  `OKAY` and partly cleared data. Holding the acknowledge three more edges closes it, but in a
+  trial that delay moved every register access and `reset_axil` lost one frame to the
+  demodulator's acquisition (below), so it was not kept.
+- The demodulator misses about 0.1% of frames even at high SNR (20 and 18 of 20,000 at 30 and 40
+  dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench's frames pass
+  at their fixed timing, but a shift of the register timing by a few cycles lost one of them.
+- Mutants with no margin at the top (26 of 30 against 26). The survivors of release 1.3's top run
+  are `u_corr_bank.total_valid` and `u_store.g_header[1].fcs_good` never reset, a stuck counter
+  bit of `FRAMES_OK`, an inverted state bit in `rxb_axis_out`, and in control `u_sync.sym_valid`
+  never reset; the partition's are `u_mbist.march_done`, `u_frame_up.slot`, a timing history bank
+  and, in control, `u_mbist.state`. None has a better test yet.
+- Run time. The bench's runs took 76 s of CPU time in all in R7's func run and 93 to 95 s in the
+  `--only` runs, on a machine busy with layout runs; release 1.2's took 32.9 s. `signoff` notes
+  that over 40 s makes gatesim and mutants slow, and the runs passed. The new `reset_adc` run
+  adds about 35% to its own simulated cycles. Not measured on an idle machine.
+- The ECO flow of release 1.2 left weaknesses (`runs/eco_top_keep_bad_fcs.rst`): the patch
+  generator connects a new gate at a signal's driver rather than at its nearest buffered copy,
+  and the flow counted 9 loads on `adc_sync_rst_n` where signoff counts at most 8. That flow is
+  out of the build now (see "Building and testing").
 - The integration notes (`doc/integration.rst`, section "Open items") list the rest: no tester
   pattern file (stuck-at coverage comes from the project's own fault simulator, see
   `runs/fault_coverage.rst`), the mutants at a release with no margin, and the top's timing model,
@@ -110,8 +128,9 @@ scan hop a repeater chain along the channels and made each ECO round balance the
 trees on their routed arrivals (commit 656f520), which took the top from T13's setup miss of
 0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
 
-RTL freeze is declared at commit 6edddf8. Two RTL changes have been made since: release 1.2's
-`CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before it, the carrier's two internal loop
+RTL freeze is declared at commit 6edddf8. Three RTL changes have been made since: release 1.3's
+reset repairs (commit 4a8a675), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
+it, the carrier's two internal loop
 assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d), because T8's
 scan shift run drove the partitions' RTL with random scan data and fired the first one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
 R5's 31,723, which has not been traced.
@@ -191,6 +210,8 @@ missing) for the fault simulator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/
 be a link to a cache folder.
 
 ## Release
+
+Release 1.3 is not cut (see "Status"); release 1.2 is the last release.
 
 **Release 1.2 is commit 8145252**: the partition R6 and the top T16. It adds `CONTROL.KEEP_BAD_FCS`
 (bit 1), which keeps frames with a bad FCS and delivers them with the descriptor's FCS-good bit 0
