@@ -99,5 +99,23 @@ bench's runs took 76 s of CPU time in the func run on the loaded machine.
 T17
 ---
 
-``make gds-top abstract-top`` started from R7's views at 21:57 and had reached detailed routing
-when this record was written. Its sign-off has not been run, so nothing about T17 is judged here.
+``make gds-top abstract-top`` started from R7's views and routed the top with 0 router
+violations. The flow's own timing, from its scaled extraction, is below. The build was stopped in
+its second func ECO round; the port round, the shift round, fill and GDS did not run, and no
+sign-off has been run, so nothing about T17 is judged here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow estimate)
+     - Setup (ns)
+     - Hold (ns)
+   * - after routing
+     - -0.523
+     - +0.052
+   * - after the first func ECO round
+     - -0.144
+     - +0.031
+   * - during the second func ECO round
+     - -0.078
+     - +0.033

@@ -80,8 +80,11 @@ again from the sources rather than patched.
   unit test, the four-state check, the BIST simulation and the feed sweep (26 of 26) pass, and
   `signoff run --early` passes on the top's synthesized netlist. The new `reset_adc` and
   `reset_core` checks fail on release 1.2's RTL and pass on release 1.3's.
-- T17: `make gds-top abstract-top` of this build was still running when this commit was made.
-  Its signoff runs, flat timing, shift edges, chains, the top's shift flush, the BIST on the
+- T17: `make gds-top abstract-top` of this build had routed the top (0 router violations) and was
+  in its second func ECO round when this commit was made; the flow's own scaled estimate stood at
+  -0.523 ns setup after routing, -0.144 ns after the first func round and -0.078 ns during the
+  second, with hold at +0.031 to +0.052 ns. The port round, the shift round, fill and GDS had not
+  run. Its signoff runs, flat timing, shift edges, chains, the top's shift flush, the BIST on the
   final netlists, the IR sum, the stuck-at coverage and `signoff run --release` remain to be run
   (`make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record`). Until they pass, the top's figures
   above are T16's, and release 1.2 (commit 8145252) is the last cut release.
@@ -162,7 +165,8 @@ A local `.ci/run` of commit 6f7abf1, with the
 ECO patch generator's cases, took about 66 minutes at `CI_THREADS=6` beside the layout runs: 17
 passed, 0 failed. One of commit 94be010 took 1,796 s at `CI_THREADS=6` beside the start's build,
 and one of commit 8145252 2,012 s beside the top's release run: 17 passed, 0 failed each. Since
-release 1.3 the patch generator's cases are no longer part of `make test`.
+release 1.3 the patch generator's cases are no longer part of `make test`. A local `.ci/run` of
+commit 9240ec0 took 3,153 s at `CI_THREADS=6` beside the top's build: 16 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
