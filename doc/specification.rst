@@ -607,20 +607,28 @@ not do, so it counts for coverage and mutants only, since a release counts the d
 testbench alone.
 
 Five of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
-run of ``make test`` on commit 656f520: 26 of 30 caught, 19 of 20 in control logic). No run
-was dropped or weakened because of them, and the design is not changed to remove them:
+run of ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.3's RTL: 26 of 30
+caught, 19 of 20 in control logic). No run was dropped or weakened because of them, and the
+design is not changed to remove them:
 
-- 5, bit 10 of partition 0's ``FRAMES_OK`` counter stuck at 0. The bit first sets at the
+- 6, bit 10 of partition 0's ``FRAMES_OK`` counter stuck at 0. The bit first sets at the
   1,024th good frame, about 42 million cycles of traffic, and no run of the bench is that long.
-- 16, the ``FETCH`` state's decode inverted in the logic of ``u_axis_out.release_pointer``. The
-  stream's fetch of a frame starts only after the last beat of the one before, and no port
-  sequence found puts the release and the fetch in the same cycle. This rests on reading the
-  RTL: the mutant has not been shown to be equivalent.
-- 2, 12 and 97, registers whose reset is removed (``total_valid`` in the correlator bank,
-  ``fcs_good`` of a header in the PSDU store, ``sym_valid`` in the SFD search). ``reset_core``
-  checks the outputs in the first cycle after each reset ends and the bist run after the
-  partitions' reset. Reading the RTL, each stale value is written over before any output uses
-  it, but that has not been shown by a proof.
+- 16, the ``FETCH`` state's decode inverted in the logic of ``u_axis_out.release_pointer``. It
+  changes the release only when the last beat of a frame leaves in ``FETCH``, and the last beat
+  leaves only in ``FINISH``. A property check of ``rxb_axis_out`` alone (SymbiYosys, PDR, every
+  input free) passed once in the functional modes. It is not part of the build. With
+  ``scan_en`` high the clock gates reload the stream's entries and the property fails, but no
+  stream outcome is specified in shift.
+- 2, 12 and 99, registers whose reset is removed (``total_valid`` in the correlator bank,
+  ``fcs_good`` of a header in the PSDU store, ``sym_valid`` in the SFD search). The functional
+  reset is released from a flop, so every reset spans a ``clk`` edge, and on that edge each of
+  them loads its idle value anyway. A stale value can only survive a ``test_mode`` reset with
+  ``clk`` stopped. Even then it is never used: a stale ``total_valid`` makes a pass of zero
+  magnitudes that neither wins nor ends a symbol, a slot's ``fcs_good`` is read only for an
+  upload from the completion queue, which is empty after reset and written together with that
+  flag, and a stale ``sym_valid`` meets four channels in ``IDLE``. A scratch run with all three
+  resets removed and stale ones forced by ``test_mode`` pulses delivered the same frames as the
+  RTL.
 
 The rest is checked by our own scripts on the final netlist and layout: a scan shift simulation
 through all chains, the chain count and length, a four-state simulation in which no control output

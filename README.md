@@ -106,7 +106,16 @@ What is still open:
   are `u_corr_bank.total_valid` and `u_store.g_header[1].fcs_good` never reset, a stuck counter
   bit of `FRAMES_OK`, an inverted state bit in `rxb_axis_out`, and in control `u_sync.sym_valid`
   never reset; the partition's are `u_mbist.march_done`, `u_frame_up.slot`, a timing history bank
-  and, in control, `u_mbist.state`. None has a better test yet.
+  and, in control, `u_mbist.state`. None has a better test. For the top's five, the
+  specification (section "Verification") gives the reason: the counter bit needs 1,024 frames,
+  the state bit changes nothing while the last beat leaves only in `FINISH`, and the three stale
+  registers are loaded on the reset's own `clk` edge and are never read before they are written.
+- A `test_mode` reset shorter than an `adc_clk` period, with `clk` stopped, can fall between two
+  `adc_clk` edges. The ADC side then never sees it, so the FIFO's read side waits for a clear that
+  does not come, and nothing is received until the next reset. `reset_core` ends with six such
+  4.3 ns pulses and sends no traffic after them; with 40 ns pulses reception resumed in a scratch
+  run. The specification gives no minimum width for a reset in `test_mode`. In the functional
+  modes the core reset lasts at least two `clk` cycles, longer than an `adc_clk` period.
 - Run time. The bench's runs took 76 s of CPU time in all in R7's func run and 93 to 95 s in the
   `--only` runs, on a machine busy with layout runs; release 1.2's took 32.9 s. `signoff` notes
   that over 40 s makes gatesim and mutants slow, and the runs passed. The new `reset_adc` run
