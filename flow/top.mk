@@ -48,18 +48,31 @@ hold-top: cts-top
 route-top: hold-top
 	$(call run_stage,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) flow/route.tcl flow/rxb_top/route_hook.tcl flow/rxb_top/global_route_hook.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_route.odb,$(call top_stage,flow/route.tcl,5_route))
 
-# ECO on the routed top against its extracted wires: two rounds in func
-# (electrical repair, setup sizing and hold), since a repeater of the first is
-# judged only on the second's extraction, then one on the port budgets of clk
-# against the reference that flat timing reads (flow/rxb_top/ports.tcl), then
-# hold in scan shift, each round with its own extraction and routing
-TOP_ECO = $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && export ECO_MODE=$(2) ECO_OUTPUT=$(3) && $(call top_stage,flow/eco.tcl,$(3))
-eco-top: route-top
-	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_route.odb $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/ports.tcl flow/rxb_top/regions.tcl flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/5_eco.odb,\
-	  export ECO_STEP=repair ECO_INPUT=5_route && $(call TOP_ECO,5_route,func,5_eco_func) && \
-	  export ECO_INPUT=5_eco_func && $(call TOP_ECO,5_eco_func,func,5_eco_func2) && \
-	  export ECO_STEP=ports ECO_INPUT=5_eco_func2 && $(call TOP_ECO,5_eco_func2,func,5_eco_ports) && \
-	  export ECO_STEP=repair ECO_INPUT=5_eco_ports && $(call TOP_ECO,5_eco_ports,shift,5_eco))
+# ECO on the routed top against its extracted wires: three rounds in func
+# (electrical repair, setup sizing and hold), since a repeater of one round is
+# judged only on the next one's extraction, then one on the port budgets of
+# clk against the reference that flat timing reads (flow/rxb_top/ports.tcl),
+# then hold in scan shift. Each round is a stage with its own extraction,
+# routing and database.
+TOP_ECO_SCRIPTS = $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/eco_hook.tcl flow/rxb_top/ports.tcl flow/rxb_top/regions.tcl \
+  flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC)
+TOP_ECO = export ECO_INPUT=$(1) ECO_STEP=$(2) ECO_MODE=$(3) ECO_OUTPUT=$(4) && \
+  $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && $(call top_stage,flow/eco.tcl,$(4))
+.PHONY: eco-func-top eco-func2-top eco-func3-top eco-ports-top
+eco-func-top: route-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco_func,$(TOP_BUILD)/5_route.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco_func.odb,$(call TOP_ECO,5_route,repair,func,5_eco_func))
+
+eco-func2-top: eco-func-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco_func2,$(TOP_BUILD)/5_eco_func.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco_func2.odb,$(call TOP_ECO,5_eco_func,repair,func,5_eco_func2))
+
+eco-func3-top: eco-func2-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco_func3,$(TOP_BUILD)/5_eco_func2.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco_func3.odb,$(call TOP_ECO,5_eco_func2,repair,func,5_eco_func3))
+
+eco-ports-top: eco-func3-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco_ports,$(TOP_BUILD)/5_eco_func3.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco_ports.odb,$(call TOP_ECO,5_eco_func3,ports,func,5_eco_ports))
+
+eco-top: eco-ports-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_eco_ports.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco.odb,$(call TOP_ECO,5_eco_ports,repair,shift,5_eco))
 
 final-top: eco-top
 	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco.odb && $(call top_stage,flow/finish.tcl,6_final))

@@ -100,22 +100,75 @@ T17
 ---
 
 ``make gds-top abstract-top`` started from R7's views and routed the top with 0 router
-violations. The flow's own timing, from its scaled extraction, is below. The build was stopped in
-its second func ECO round; the port round, the shift round, fill and GDS did not run, and no
-sign-off has been run, so nothing about T17 is judged here.
+violations. Its ECO rounds did not close setup. The table gives the worst slack of the flow's own
+extraction at slow, with the capacitance scaled as sign-off reads it, at the start of each round
+(from the ``_scaled.rpt`` reports of ``flow/eco.tcl``). A round's repair estimates its own result
+from the wires that it had read, and that estimate was 0.2 to 0.4 ns better than the next
+extraction each time (-0.081 ns at the end of the second round below, for example), so the
+estimate is not given.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage (flow estimate)
-     - Setup (ns)
-     - Hold (ns)
+   * - Database
+     - Release 1.1's two func rounds: setup, hold (ns)
+     - Three func rounds with the repairs below: setup, hold (ns)
    * - after routing
-     - -0.523
-     - +0.052
-   * - after the first func ECO round
-     - -0.144
-     - +0.031
-   * - during the second func ECO round
-     - -0.078
-     - +0.033
+     - -1.034, -0.135
+     - -1.034, -0.135
+   * - after the first func round
+     - -0.454, +0.026
+     - -0.525, +0.028
+   * - after the second func round
+     - -0.401, +0.033
+     - -0.207, +0.033
+   * - after the third func round
+     - (none)
+     - -0.157, -0.030
+
+After the second round of the first build, six endpoints missed setup. Two causes stood out in the
+paths of the FFT multiplier:
+
+- ``partial_low_rr[5]`` (-0.265 ns) came through 28 single-fanout ``rebuffer`` cells in series,
+  3.4 ns of delay between two xnor gates. The setup repair at global routing had strung them up.
+- ``partial_low_ir[18]`` (-0.401 ns) came through an ``sg13g2_xnor2_1`` that drove 190 um of wire
+  to a placement buffer at 0.76 ns of slew. The xor and xnor gates have no stronger size, so the
+  round's sizing could not help.
+
+::
+
+     1    0.058    0.764    0.739    6.805 ^ u_channelizer/u_fft/u_multiply/_07877_/Y (sg13g2_xnor2_1)
+     2    0.012    0.065    0.324    7.138 ^ u_channelizer/u_fft/u_multiply/place10919/X (sg13g2_buf_8)
+
+Each func round now takes out chains of four or more rebuffer cells before its sizing (one chain,
+28 cells, in the first round), and after sizing it puts an ``sg13g2_buf_8`` beside every gate of
+such a family whose output slew is over 0.45 ns on a path within the sizing margin of 0.08 ns
+(four in the first round, one in the second, none in the third). ``remove_buffers`` stopped the
+incremental router with GRT-0703 on the chain, so the chain's loads are moved to its feeding net
+one by one. The rounds are now stages of their own (``eco-func-top``, ``eco-func2-top``,
+``eco-func3-top``, ``eco-ports-top``, ``eco-top``), each with its own database.
+
+The chain went, and the worst path improved from -0.401 to -0.157 ns, but the third round did not
+close it. After its routing, two endpoints of the multiplier and two scan outputs still missed
+setup in func, and the routing had taken the func hold of ``u_channelizer/u_pfb/line_i[59]``'s scan
+data pin to -0.030 ns:
+
+::
+
+    u_channelizer/u_fft/u_multiply/partial_low_ir[18]$_DFF_PN0_/D   11.752   11.909   -0.157 (VIOLATED)
+    u_channelizer/u_fft/u_multiply/partial_low_ir[16]$_DFF_PN0_/D   11.711   11.750   -0.039 (VIOLATED)
+    scan_out[1] (output)                                             9.991   10.012   -0.021 (VIOLATED)
+    scan_out[7] (output)                                             9.991   10.007   -0.017 (VIOLATED)
+
+``partial_low_ir[18]``'s worst path now runs through an ``sg13g2_xor2_1`` (``_07823_``) at 0.53 ns
+of slew, which the third round did not buffer. A session that repeated the third round's steps on
+its input database shows why. Its sizing reported ``EST-0027`` (no estimated parasitics, wire
+load models used) and then timed the nets of the cells that it had resized with no wire, so it
+put ``partial_low_ir[18]`` at +0.063 ns through another path, and no path through ``_07823_``
+was within the margin. The same optimism explains the gap between each round's estimate and the
+next extraction. The next run must read the scaled extraction again after the sizing, so that
+the buffers and the hold repair see the wires, before it can be judged.
+
+The port round and the shift round then ran, and fill, GDS and the views were written. The
+signoff runs ``--only timing`` and ``--only layout`` were started on that final database when
+this record was written. ``make signoff`` has not been run on T17.

@@ -278,6 +278,138 @@ proc balance_region_trees {} {
   puts "region trees: $removed delay buffers removed, $added added"
 }
 
+# Rebuffer chains
+# The setup repair at global routing can string single-fanout rebuffer cells
+# in series on a side path and then fail on it. In run T17, 28 of them stood
+# between two xnor gates of the FFT multiplier (3.4 ns), and
+# partial_low_rr[5] missed setup by 0.265 ns after the second func round.
+# Chains of four or more are taken out, and the nets that they joined lose
+# their wires. The hold repair of the round pads any path that needed them.
+proc rebuffer_chain_link {inst} {
+  if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} {
+    return 0
+  }
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc rebuffer_chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set sinks [$net getITerms]
+  if {[llength $sinks] != 2 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  foreach iterm $sinks {
+    set sink [$iterm getInst]
+    if {$sink ne $inst && [rebuffer_chain_link $sink]} {
+      return $sink
+    }
+  }
+  return ""
+}
+
+# The chain's loads move to the net that feeds it, and its cells and inner
+# nets are deleted. remove_buffers merges the global routes of the nets that
+# it joins, and on T17's 28-cell chain the incremental router then stopped
+# with GRT-0703, so the pins are moved one by one, which the router sees as
+# ordinary changes of the feeding net.
+proc bypass_chain {chain} {
+  set source [[[lindex $chain 0] findITerm A] getNet]
+  set sink [[[lindex $chain end] findITerm X] getNet]
+  if {[llength [$sink getBTerms]]} {
+    stop "rebuffer chain [[lindex $chain 0] getName] ends on a port"
+  }
+  foreach iterm [$sink getITerms] {
+    if {[$iterm getInst] eq [lindex $chain end]} continue
+    $iterm disconnect
+    $iterm connect $source
+  }
+  set inner {}
+  foreach inst $chain {
+    lappend inner [[$inst findITerm X] getNet]
+  }
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $inner {
+    odb::dbNet_destroy $net
+  }
+  if {[$source getWire] ne "NULL"} {
+    odb::dbWire_destroy [$source getWire]
+  }
+}
+
+proc remove_rebuffer_chains {} {
+  global block
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [$block getInsts] {
+    if {![rebuffer_chain_link $inst]} continue
+    set following [rebuffer_chain_next $inst]
+    if {$following ne ""} {
+      dict set next [$inst getName] $following
+      dict set fed [$following getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {head following} $next {
+    if {[dict exists $fed $head]} continue
+    set chain [list [$block findInst $head]]
+    set name $head
+    while {[dict exists $next $name]} {
+      set inst [dict get $next $name]
+      lappend chain $inst
+      set name [$inst getName]
+    }
+    if {[llength $chain] < 4} continue
+    incr chains
+    bypass_chain $chain
+    lappend names {*}$chain
+  }
+  puts "rebuffer chains: $chains of four or more, [llength $names] cells removed"
+}
+
+# Weak gates on failing paths
+# A gate of the smallest size in a family with no stronger cell (the xor and
+# xnor gates) cannot be sized up, and where it drives a long wire on a path
+# within the sizing margin it gets an sg13g2_buf_8 beside it for all its
+# loads. In run T17 an sg13g2_xnor2_1 drove 190 um of wire at 0.76 ns of slew
+# on the path into partial_low_ir[18] (-0.401 ns). With only the paths that
+# still missed after sizing, the second round left an sg13g2_xor2_1 at
+# 0.53 ns on the same endpoint, which the sizing had estimated as met and the
+# routing then put at -0.207 ns.
+proc buffer_weak_drivers {margin} {
+  global dbu
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  set done [dict create]
+  set added 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_buf_* $master] || [regexp $::eco_fixed_size $master]} continue
+      if {[stronger_cell $master] ne ""} continue
+      if {[get_property $pin slew_max] < 0.45} continue
+      set ends [net_ends [get_full_name $pin]]
+      if {[llength $ends] != 3} continue
+      set net_name [get_full_name [lindex $ends 0]]
+      if {[dict exists $done $net_name]} continue
+      dict set done $net_name 1
+      lassign [pin_location $pin] x y
+      incr added
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lindex $ends 2] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_weak_driver_$added -net_name eco_weak_driver_net_$added
+    }
+  }
+  puts "weak drivers: $added sg13g2_buf_8 added beside them"
+}
+
 # No cell wider than the 10 um rows of the vertical channel
 set eco_barred_cells {sg13g2_buf_16 sg13g2_dfrbp_2}
 set_dont_use $eco_barred_cells
@@ -310,7 +442,9 @@ switch $eco_mode {
     # Setup by sizing alone, so that no new long wire comes in, then hold by
     # buffers beside the endpoint. The margin covers what the new wires of
     # the touched nets may add.
+    remove_rebuffer_chains
     repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
+    buffer_weak_drivers 0.08
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
   }
   default {

@@ -64,7 +64,8 @@ records under `runs/` give the reports behind each figure: `runs/release_1_3.rst
 ## Status
 
 **Release 1.3 is not cut. The partition R7 is signed off; the top T17 is built on the full top
-flow but has not been through `signoff`.** Release 1.3 mends three reset faults of release 1.2's
+flow but misses setup and func hold in the flow's own timing and has not been through `make
+signoff`.** Release 1.3 mends three reset faults of release 1.2's
 RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its channel take the next frame
 as the rest of its PSDU, a short core reset let the ADC FIFO pop stale samples and count
 `ADC_OVERFLOW`, and asynchronous clears of the register interface reached the other clock
@@ -80,19 +81,21 @@ again from the sources rather than patched.
   unit test, the four-state check, the BIST simulation and the feed sweep (26 of 26) pass, and
   `signoff run --early` passes on the top's synthesized netlist. The new `reset_adc` and
   `reset_core` checks fail on release 1.2's RTL and pass on release 1.3's.
-- T17: `make gds-top abstract-top` of this build had routed the top (0 router violations) and was
-  in its second func ECO round when this commit was made; the flow's own scaled estimate stood at
-  -0.523 ns setup after routing, -0.144 ns after the first func round and -0.078 ns during the
-  second, with hold at +0.031 to +0.052 ns. The port round, the shift round, fill and GDS had not
-  run. Its signoff runs, flat timing, shift edges, chains, the top's shift flush, the BIST on the
-  final netlists, the IR sum, the stuck-at coverage and `signoff run --release` remain to be run
-  (`make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record`). Until they pass, the top's figures
-  above are T16's, and release 1.2 (commit 8145252) is the last cut release.
+- T17: `make gds-top abstract-top` routed the top around R7 with 0 router violations, ran its
+  ECO rounds and wrote fill, GDS and views, but setup and func hold did not close. The flow's
+  scaled extraction after the third func round reads -0.157 ns of setup at
+  `u_channelizer/u_fft/u_multiply/partial_low_ir[18]` and -0.030 ns of hold at a scan data pin
+  (`runs/release_1_3.rst`, section "T17", which gives the paths, the repairs that each round now
+  makes and why the third one fell short). These figures come from the scripts of the commit
+  that adds that section. `make signoff` has not been run on T17, so the top's figures above are
+  T16's, and release 1.2 (commit 8145252) is the last cut release.
 
 What is still open:
 
-- T17's sign-off, as above. The top was built around R7 from scratch, so its timing, the port
-  round and the shift edges must close again; nothing about them has been judged yet.
+- T17's timing and sign-off, as above. Each func ECO round sizes against nets that its repair has
+  touched as if they had no wire (`EST-0027`), so it reads 0.2 to 0.4 ns better than the next
+  extraction. The next run must read the extraction again after sizing, ahead of the buffers for
+  weak gates and the hold repair.
 - One hazard of the register interface remains. The acknowledge to `axil_clk` and its read data
   have no asynchronous reset, but they can still be loaded at the very `clk` edge at which `rst_n`
   asserts, from logic that the reset is clearing, so a read answered there could come with
@@ -210,6 +213,11 @@ testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate t
 `python3 scripts/layout_picture.py build/flow/rxb_top/6_final.gds runs/rxb_top_route.png`, and
 the pin table of the integration notes by
 `python3 scripts/pin_table.py build/flow/rxb_top/views/rxb_top.lef doc/rxb_top_pins.inc`.
+
+The top's ECO on its routed database is five stages, each with its own database and each redone
+only when its input database or scripts change: three func rounds (`eco-func-top`,
+`eco-func2-top`, `eco-func3-top`), the round on the port budgets (`eco-ports-top`) and the round
+on scan-shift hold (`eco-top`).
 
 The documents start at `doc/index.rst`, and `runs/runs.rst` holds the table of runs.
 
