@@ -169,6 +169,30 @@ was within the margin. The same optimism explains the gap between each round's e
 next extraction. The next run must read the scaled extraction again after the sizing, so that
 the buffers and the hold repair see the wires, before it can be judged.
 
-The port round and the shift round then ran, and fill, GDS and the views were written. The
-signoff runs ``--only timing`` and ``--only layout`` were started on that final database when
-this record was written. ``make signoff`` has not been run on T17.
+The port round and the shift round then ran, and fill, GDS and the views were written, all from
+the scripts of commit f3aa3d0. ``signoff`` was then run on that final database in groups, each
+with its own ``--out``, while the top's next build ran beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``--only timing``
+     - FAIL in ``slack`` only: setup -0.15778 ns at slow in func, capture and bist
+       (``out_im[4]`` to ``partial_low_ir[18]``), 2 of 11,007 endpoints missing by 0.198 ns in
+       all; hold +0.042621 ns at fast in func, +0.060165 ns in shift; the output setup of
+       ``scan_out[1]`` +0.198 ns; corners, clocks, constrained, exceptions, sdc and the rest pass
+   * - ``--only layout``
+     - placement, antenna, grid, power (152 mW in func), routing, macros and ir pass
+       (7 of 7); 667,680 um² of cells, 2.9138e6 um of wire
+
+Sign-off's setup slack matches the flow's scaled extraction after the third round (-0.157 ns),
+and the port and shift rounds took the flow's func hold miss and the scan outputs' setup miss
+away. Only the two multiplier endpoints stand between T17 and timing closure.
+
+The next build, from this record's commit, reads the scaled extraction again after each sizing
+pass. Its first round then read -0.516 ns after sizing, where the sizing had estimated -0.343 ns,
+and it put five buffers beside weak gates. That build had not finished when this record was
+written. If it does not close the two endpoints, they are left for an ECO stage on the routed
+database that buffers ``_07823_`` and its like.

@@ -6,8 +6,8 @@ R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a releas
 top is T16, release 1.1's T15 with the ``KEEP_BAD_FCS`` patch made as an ECO, whose recorded runs
 end SIGNOFF PASS in both power variants and whose flat timing of the whole hierarchy passes.
 Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
-reset repairs, signed off, and T17 the top around it, built but short of setup and func hold in the flow's own timing and
-not signed off (see
+reset repairs, signed off, and T17 the top around it, built to GDS but 0.158 ns short of setup at two endpoints and not
+signed off (see
 :doc:`release_1_3`). Release 1.1 is T15 with R6, rebuilt from a
 clean checkout (see :doc:`release_1_1`), and release 1.0 was T14 with R6 (see
 :doc:`release_1_0`). Partition runs are named P while they stop at
@@ -334,14 +334,14 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
      - :doc:`release_1_3`
    * - T17
      - ``rxb_top``
-     - release 1.3's RTL around R7 on the full top flow, three func ECO rounds
-     - -0.157 (flow, after the third func round)
-     - -0.234
-     - -0.030 (flow, func)
+     - release 1.3's RTL around R7 on the full top flow, three func ECO rounds, to GDS
+     - -0.158 (slow, 2 endpoints)
+     - -0.198
+     - +0.043 (fast, func); shift +0.060
      - 0
      - 0 (router)
-     - 
-     - not run
+     - 667,680 um²
+     - ``--only timing`` FAIL (slack), ``--only layout`` passes; whole sign-off not run
      - :doc:`release_1_3`
 
 Reading the table

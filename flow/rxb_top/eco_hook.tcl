@@ -444,6 +444,18 @@ switch $eco_mode {
     # the touched nets may add.
     remove_rebuffer_chains
     repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
+    # The sizing times the nets of the cells that it resized as if they had no
+    # wire (EST-0027), which put T17's third round 0.22 ns above the next
+    # extraction. The extraction is read again after each pass, since a
+    # resized cell keeps its pins and nets.
+    foreach corner $corners {
+      read_corner_spef $corner $build_dir/objects/$eco_input.spef
+    }
+    repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
+    foreach corner $corners {
+      read_corner_spef $corner $build_dir/objects/$eco_input.spef
+    }
+    report_eco $reports/${eco_output}_sized.rpt
     buffer_weak_drivers 0.08
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
   }

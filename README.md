@@ -64,8 +64,7 @@ records under `runs/` give the reports behind each figure: `runs/release_1_3.rst
 ## Status
 
 **Release 1.3 is not cut. The partition R7 is signed off; the top T17 is built on the full top
-flow but misses setup and func hold in the flow's own timing and has not been through `make
-signoff`.** Release 1.3 mends three reset faults of release 1.2's
+flow but misses setup at two endpoints and has not been through `make signoff`.** Release 1.3 mends three reset faults of release 1.2's
 RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its channel take the next frame
 as the rest of its PSDU, a short core reset let the ADC FIFO pop stale samples and count
 `ADC_OVERFLOW`, and asynchronous clears of the register interface reached the other clock
@@ -82,20 +81,22 @@ again from the sources rather than patched.
   `signoff run --early` passes on the top's synthesized netlist. The new `reset_adc` and
   `reset_core` checks fail on release 1.2's RTL and pass on release 1.3's.
 - T17: `make gds-top abstract-top` routed the top around R7 with 0 router violations, ran its
-  ECO rounds and wrote fill, GDS and views, but setup and func hold did not close. The flow's
-  scaled extraction after the third func round reads -0.157 ns of setup at
-  `u_channelizer/u_fft/u_multiply/partial_low_ir[18]` and -0.030 ns of hold at a scan data pin
-  (`runs/release_1_3.rst`, section "T17", which gives the paths, the repairs that each round now
-  makes and why the third one fell short). These figures come from the scripts of the commit
-  that adds that section. `make signoff` has not been run on T17, so the top's figures above are
-  T16's, and release 1.2 (commit 8145252) is the last cut release.
+  ECO rounds and wrote fill, GDS and views from the scripts of commit f3aa3d0, but setup did not
+  close. `signoff run --only timing` on its final database fails only `slack`: setup -0.158 ns at
+  slow at `u_channelizer/u_fft/u_multiply/partial_low_ir[18]`, 2 of 11,007 endpoints missing,
+  with hold +0.043 ns at fast. `--only layout` passes (placement, antenna, grid, power, routing,
+  macros, IR drop). `runs/release_1_3.rst`, section "T17", gives the paths, the repairs that each
+  round makes and why the third one fell short. The scripts of this commit read the extraction
+  again after sizing; their build had not finished when it was made. `make signoff` has not been
+  run on T17, so the top's figures above are T16's, and release 1.2 (commit 8145252) is the last
+  cut release.
 
 What is still open:
 
-- T17's timing and sign-off, as above. Each func ECO round sizes against nets that its repair has
-  touched as if they had no wire (`EST-0027`), so it reads 0.2 to 0.4 ns better than the next
-  extraction. The next run must read the extraction again after sizing, ahead of the buffers for
-  weak gates and the hold repair.
+- T17's timing and sign-off, as above. Each func ECO round sized against nets that its repair had
+  touched as if they had no wire (`EST-0027`), so it read 0.2 to 0.4 ns better than the next
+  extraction. The scripts now read the extraction again after each sizing pass; their build is
+  not judged yet.
 - One hazard of the register interface remains. The acknowledge to `axil_clk` and its read data
   have no asynchronous reset, but they can still be loaded at the very `clk` edge at which `rst_n`
   asserts, from logic that the reset is clearing, so a read answered there could come with
