@@ -186,13 +186,18 @@ with its own ``--out``, while the top's next build ran beside it:
    * - ``--only layout``
      - placement, antenna, grid, power (152 mW in func), routing, macros and ir pass
        (7 of 7); 667,680 um² of cells, 2.9138e6 um of wire
+   * - ``--only equiv,crossings,structure,size``
+     - all four pass; 30,122 cells after synthesis
+   * - ``--only decks``
+     - LVS passes (12 of 12, the partition and the SRAMs as black boxes); DRC was still running
+       when this record was written
 
 Sign-off's setup slack matches the flow's scaled extraction after the third round (-0.157 ns),
 and the port and shift rounds took the flow's func hold miss and the scan outputs' setup miss
 away. Only the two multiplier endpoints stand between T17 and timing closure.
 
-The next build, from this record's commit, reads the scaled extraction again after each sizing
-pass. Its first round then read -0.516 ns after sizing, where the sizing had estimated -0.343 ns,
-and it put five buffers beside weak gates. That build had not finished when this record was
-written. If it does not close the two endpoints, they are left for an ECO stage on the routed
+The next build, from commit 75b6603, reads the scaled extraction again after each sizing pass.
+Its first round read -0.516 ns after sizing, where the sizing had estimated -0.343 ns, and put
+five buffers beside weak gates. The second round's extraction then read -0.497 ns (TNS -1.476)
+and its sizing -0.284 ns. That build had not finished when this record was written. If it does not close the two endpoints, they are left for an ECO stage on the routed
 database that buffers ``_07823_`` and its like.

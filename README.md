@@ -85,9 +85,10 @@ again from the sources rather than patched.
   close. `signoff run --only timing` on its final database fails only `slack`: setup -0.158 ns at
   slow at `u_channelizer/u_fft/u_multiply/partial_low_ir[18]`, 2 of 11,007 endpoints missing,
   with hold +0.043 ns at fast. `--only layout` passes (placement, antenna, grid, power, routing,
-  macros, IR drop). `runs/release_1_3.rst`, section "T17", gives the paths, the repairs that each
-  round makes and why the third one fell short. The scripts of this commit read the extraction
-  again after sizing; their build had not finished when it was made. `make signoff` has not been
+  macros, IR drop), and so do `--only equiv,crossings,structure,size` and LVS; DRC had not
+  ended at this commit. `runs/release_1_3.rst`, section "T17", gives the paths, the repairs that each
+  round makes and why the third one fell short. The scripts from commit 75b6603 on read the
+  extraction again after sizing; their build had not finished at this commit. `make signoff` has not been
   run on T17, so the top's figures above are T16's, and release 1.2 (commit 8145252) is the last
   cut release.
 
