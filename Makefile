@@ -59,7 +59,8 @@ test:
 	  --threads 4 "unit_frame=bash tb/unit/run_frame.sh" \
 	  --threads 3 "bist_rtl=$(MAKE) bist-rtl" \
 	  "model_channelizer=$(PYTHON) model/check_channelizer.py" \
-	  "checks_bad_inputs=$(MAKE) checks-bad-inputs"
+	  "checks_bad_inputs=$(MAKE) checks-bad-inputs" \
+	  "reset_crossings=$(MAKE) check-reset-crossings"
 
 # Every level from its sources to GDS, then the whole sign-off of each level and
 # power variant and the own checks (hours). The feed points are written into the

@@ -426,9 +426,14 @@ no asynchronous reset. They are cleared on an ``axil_clk`` edge from ``axil_rst_
 two flops, so they only ever change on an edge. An asynchronous clear of the state could reach the
 request bit and the address and data bits at different times, and the ``clk`` side would write a
 wrong register or a wrong value. Only the bus outputs (the ready, valid, response and read data
-signals) are cleared at once, and they hold their reset values until the state is cleared. An
-access that is cut by ``axil_rst_n`` can still be carried out in ``clk``, and a write then leaves
-its register at either the old or the new value.
+signals) are cleared at once, and they hold their reset values until the state is cleared.
+
+The state therefore runs on for up to two edges into the reset, while the master may drive any
+address and data. The slave takes the access's address and write data on the edge that leaves
+``IDLE``, where the valid signals hold them, and nothing after ``IDLE`` reads the bus. An access
+whose ready was raised before ``axil_rst_n`` fell can still be carried out in ``clk`` with the
+address and data that the master presented, and a write then leaves its register at either the
+old or the new value. Nothing that the master drives during the reset is ever carried out.
 
 ADC reset alone
 ^^^^^^^^^^^^^^^
@@ -466,23 +471,70 @@ Each reset clears these flops asynchronously:
    * - Reset
      - Flops cleared asynchronously
    * - ``rst_n``
-     - Every ``clk`` flop of the top and of the partitions except the acknowledge, the read
-       data and the status copies that go to ``axil_clk``, the synchronizer that sees the core
-       reset in ``clk`` and the storage of the stream and skid buffers, which has no reset. The
-       ``axil_clk`` crossing flops (request, write, address, write data) also take it.
+     - Every ``clk`` flop of the top and of the partitions except the clearing stages that carry
+       values to ``axil_clk`` (below), the two synchronizers that see the core reset in ``clk``
+       and the words of the stream FIFO and the skid buffers. The ``axil_clk`` crossing flops
+       (request, write, address, write data) also take it.
    * - ``adc_rst_n``
-     - Every ``adc_clk`` flop except the FIFO's storage, which has no reset.
+     - Every ``adc_clk`` flop except the FIFO's words.
    * - ``axil_rst_n``
-     - The slave's bus outputs (ready, valid, response, read data), the ``ADC_OVERFLOW``
-       synchronizers and count.
+     - The slave's bus outputs (ready, valid, response, read data) and its ``ADC_OVERFLOW``
+       register.
 
-None of these flops feeds, through logic, a flop of another clock that the same reset does not
-clear, or a flop of its own clock that another reset clears, except the first flop of a
-synchronizer. The values that cross between ``clk`` and ``axil_clk`` therefore leave flops without
-an asynchronous clear. On the ``axil_clk`` side the slave's state is cleared on an edge from
-``axil_rst_n`` seen through two flops, and on the ``clk`` side the acknowledge and the read data
-are cleared on an edge from ``rst_n`` seen through two flops, while the status copies (ring level
-and BIST state) follow their sources on every edge.
+No flop that a reset clears asynchronously feeds, through logic, a flop that keeps running
+through that reset, whether that flop is in another clock domain, has another reset or has none.
+A flop may feed the first stage of a synchronizer directly, and the exceptions for storage are
+listed below. A reset that asserts close to an edge would otherwise let such a flop take a value
+that is partly cleared, or go metastable.
+
+Values that leave a reset's flops for flops that run through it therefore pass a clearing
+crossing. It has three stages without a reset and a fourth that is forced to zero from the edge
+after the reset reads low through a two-flop synchronizer. The reset is seen there by the third
+edge after it asserts, one edge before a stage that it tore could reach the output, so the
+output only ever shows the last value before the reset or zero. Four values use it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Value
+     - From
+     - Forced to zero by
+   * - Acknowledge and read data of a register access
+     - ``clk``, held until the request drops
+     - Core reset or BIST
+   * - Ring level (``STATUS``)
+     - ``clk``
+     - Core reset or BIST
+   * - BIST state (``STATUS``)
+     - ``clk``, registered on the BIST sequencer's reset
+     - Core reset only, so that it shows during BIST
+   * - ``ADC_OVERFLOW`` Gray count
+     - ``adc_clk``
+     - ADC reset
+
+The crossing adds four ``clk`` edges to each rise and fall of the acknowledge, and two
+``axil_clk`` edges to the overflow count. On the ``axil_clk`` side the slave's state is cleared on
+an edge from ``axil_rst_n`` seen through two flops, and the address and data of an access are
+copies taken on the edge that leaves ``IDLE``.
+
+Storage may take a torn write when a reset asserts, because nothing reads it after that reset
+before writing it again. This holds for the SRAMs (a PSDU word, a frame bank word or a descriptor
+is read only after it has been written since the core reset) and for the words of the stream
+FIFO and the skid buffers, whose pointers and counts take the same core reset. An asynchronous
+``rst_n`` during BIST drops an SRAM's BIST enables together, and the word that this may corrupt is
+covered by the same argument.
+
+One exception is a hazard. ``adc_rst_n`` clears the ADC FIFO's write pointer, capture registers
+and write request asynchronously, and the words' clock-gate enables decode them. A reset that
+asserts just before an ``adc_clk`` edge can therefore write a torn or zero sample into a word
+that the ``clk`` side has not read yet, and that side still reads crossed words until it sees
+the clear. No frame takes that sample, since every channel restarts at the clear, but the
+channelizer's filter history does.
+
+``make check-reset-crossings`` checks this rule on the RTL of both levels under the case analysis
+of each mode. It lists every crossing, and the storage exceptions, each with its reason, are
+given to it by name. It reports the ADC FIFO words as waived.
 
 Memory BIST
 -----------
@@ -553,7 +605,11 @@ that each one checks are listed below. The carrier loop assertion is active in a
    * - ``reset_axil``
      - ``axil_rst_n`` alone, also in the middle of a broadcast write. Slave accepts nothing,
        configuration kept, the cut write leaves the old or the new value, frames still
-       delivered, first access after the reset.
+       delivered, first access after the reset. Then 16 accesses whose ready has been raised
+       are cut by ``axil_rst_n`` before the handshake, at phases across the ``axil_clk``
+       cycle, while the master drives the address of ``CONTROL``, ``IRQ_ENABLE`` or a
+       partition register (directly or by broadcast) and random data. Only the access that
+       was presented may land, and every access after the reset is answered.
    * - ``reset_adc``
      - ``adc_rst_n`` alone, first among zeros, then in mid-traffic where it cuts frames in
        their preamble, their PHR and their PSDU and their transmitters stop. No overflow

@@ -102,6 +102,23 @@ check-ir-sum:
 	@mkdir -p build/checks
 	python3 scripts/check_ir_sum.py $(IR_REPORTS) --summary build/checks/ir_sum.txt
 
+# Reset-domain crossings of the partition and the top on their RTL, in every
+# mode's case analysis
+RDC_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach size,256x32 512x32 64x64,$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+RDC_CHECK = python3 scripts/check_reset_crossings.py --config constraints/reset_crossings.toml \
+  $(foreach liberty,$(RDC_LIBERTY),--liberty $(liberty))
+.PHONY: check-reset-crossings
+check-reset-crossings:
+	@mkdir -p build/rdc
+	@status=0; \
+	$(RDC_CHECK) --top rxb_demod --modes signoff/rxb_demod.toml --build build/rdc/rxb_demod \
+	  $(sort $(DEMOD_RTL)) >build/rdc/rxb_demod.txt || status=1; \
+	$(RDC_CHECK) --top rxb_top --modes signoff/rxb_top.toml --build build/rdc/rxb_top \
+	  $(sort $(TOP_RTL)) >build/rdc/rxb_top.txt || status=1; \
+	cat build/rdc/rxb_demod.txt build/rdc/rxb_top.txt; \
+	exit $$status
+
 # Each check must fail on its bad input from tests/cases
 .PHONY: checks-bad-inputs
 checks-bad-inputs:
@@ -113,6 +130,9 @@ checks-bad-inputs:
 	! python3 scripts/power_sources.py tests/cases/checks_power_sources.txt build/checks/bad_power_sources.toml
 	! python3 scripts/check_ir_sum.py $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func rxb_top-shift_over,tests/cases/checks_ir_sum/$(run).json)
 	! python3 scripts/check_ir_sum.py $(foreach run,rxb_demod-func rxb_demod-shift rxb_top-func_no_vss rxb_top-shift,tests/cases/checks_ir_sum/$(run).json)
+	@mkdir -p build/rdc-bad
+	! python3 scripts/check_reset_crossings.py --top rdc_bad --build build/rdc-bad tests/cases/rdc_bad/rdc_bad.sv >build/rdc-bad/report.txt
+	grep -q '^violation  *cleared (clk; rst_n) -> held D (clk; none)' build/rdc-bad/report.txt
 	@echo "every check failed on its bad input"
 
 # Supply feed points of a level, written into its signoff configuration

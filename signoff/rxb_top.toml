@@ -212,7 +212,15 @@ reason = "FIFO words, read only once the write pointer that covers them has cros
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_adc_capture.overflow_gray"]
-reason = "ADC overflow count, Gray-coded, read in axil_clk"
+stages = 4
+gated_by = ["u_axil_regs.u_slave.u_adc_run_sync.q"]
+reason = "ADC overflow count, Gray-coded, read in axil_clk; its last stage reads zero while the ADC reset is seen, because the reset clears every bit at once"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset_sync.u_sync.q"]
+to = ["u_axil_regs.u_slave.u_adc_run_sync.stage1"]
+reason = "ADC reset state, seen in axil_clk to clear the overflow count's crossing"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1563,6 +1563,123 @@ module rxb_top_tb;
     if (status[14:0] != 0) fail($sformatf("STATUS %h after resets in test_mode", status));
   endtask
 
+  // Accesses cut by axil_rst_n between the edge where the slave raises its ready and the edge
+  // that would take the transfer. The master shares the reset, so it drops its valids at once and
+  // then drives, as AXI allows in reset, the address and data of another register.
+  localparam int          AXIL_CUT_TRIALS  = 16;
+  localparam logic [31:0] CUT_CHANNELS_OLD = 32'h0F0B;
+  localparam logic [31:0] CUT_CHANNELS_NEW = 32'hF0B0;
+
+  // Every known value has bit 0 clear and the driven data has it set, so data that lands in any
+  // register the trial checks changes it
+  function automatic logic [31:0] cut_partition_value(input int partition, input int register);
+    logic [31:0] base;
+    case (register)
+      REG_CARRIER_GAIN: base = CARRIER_GAIN_RESET;
+      REG_TIMING_GAIN:  base = TIMING_GAIN_RESET;
+      default:          base = SYNC_THRESHOLD_RESET;
+    endcase
+    return (base ^ 32'(partition * 'h1110)) & 32'hFFFE;
+  endfunction
+
+  // phase is the time of the cut after the edge that raised the ready, in clk periods
+  task automatic axil_reset_cut(input logic cut_write, input int target, input real phase);
+    logic [11:0] driven;
+    logic [31:0] noise;
+    logic [31:0] data;
+    logic        raised;
+    int          register;
+    int          partition;
+    int          waited;
+    real         release_phase;
+    string       kind;
+    string       when;
+    register = REG_CARRIER_GAIN + int'(noise_next() % 3);
+    partition = int'(noise_next() % 4);
+    case (target)
+      0:       driven = ADDR_CONTROL;
+      1:       driven = ADDR_IRQ_ENABLE;
+      2:       driven = partition_address(partition, register);
+      default: driven = ADDR_BROADCAST + 12'(register * 4);
+    endcase
+    noise = ((noise_next() << 16) ^ noise_next()) | 32'h1;
+    if (cut_write) kind = "write";
+    else kind = "read";
+    when = $sformatf("after a %s of CHANNEL_ENABLE cut %0.2f ns past the edge, %h and %h driven in reset",
+                     kind, phase * clk_period_ns, driven, noise);
+
+    // Known state
+    write_register(ADDR_CONTROL, 32'h0);
+    write_register(ADDR_CHANNEL_ENABLE, CUT_CHANNELS_OLD);
+    set_irq_enable(1'b0);
+    for (int p = 0; p < 4; p++) begin
+      write_register(partition_address(p, register), cut_partition_value(p, register));
+    end
+
+    // Access presented and cut once its ready is up
+    axil_drive_point();
+    if (cut_write) begin
+      s_axil_awaddr = ADDR_CHANNEL_ENABLE;
+      s_axil_wdata = CUT_CHANNELS_NEW;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      s_axil_araddr = ADDR_CHANNEL_ENABLE;
+      s_axil_arvalid = 1'b1;
+    end
+    raised = 1'b0;
+    waited = 0;
+    while (!raised && waited < AXIL_TIMEOUT) begin
+      @(posedge axil_clk);
+      waited++;
+      #(phase * clk_period_ns);
+      raised = cut_write ? s_axil_awready && s_axil_wready : s_axil_arready;
+    end
+    if (!raised) fail({"no ready for the access to cut ", when});
+    axil_rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_awaddr = driven;
+    s_axil_araddr = driven;
+    s_axil_wdata = noise;
+    s_axil_wstrb = 4'(noise_next());
+
+    // Release at a random phase, then the first access at once
+    repeat (3 + int'(noise_next() % 4)) @(posedge axil_clk);
+    release_phase = clear_of_edges((noise_next() % 1000) / 500.0);
+    #(release_phase * clk_period_ns);
+    axil_rst_n = 1'b1;
+    s_axil_awaddr = '0;
+    s_axil_araddr = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+
+    // Only the cut write's own register may have changed
+    expect_register(ADDR_CONTROL, 32'h0, {"CONTROL ", when});
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, {"IRQ_ENABLE ", when});
+    read_register(ADDR_CHANNEL_ENABLE, data);
+    if (data != CUT_CHANNELS_OLD && !(cut_write && data == CUT_CHANNELS_NEW)) begin
+      fail($sformatf("CHANNEL_ENABLE reads %h %s", data, when));
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_register(partition_address(p, register), cut_partition_value(p, register),
+                      $sformatf("register %0d of partition %0d %s", register, p, when));
+    end
+    $display("axil reset cut of a %s at %0.2f ns, %h driven: CHANNEL_ENABLE %h", kind, phase * clk_period_ns, driven, data);
+  endtask
+
+  // Cut phases spread over the whole axil_clk cycle. Writes and reads alternate, and each pair of
+  // trials that drives the same kind of address cuts half a cycle apart.
+  task automatic axil_reset_cuts();
+    real phase;
+    for (int k = 0; k < AXIL_CUT_TRIALS; k++) begin
+      phase = ((k * 5) % AXIL_CUT_TRIALS + 0.1 + 0.8 * (noise_next() % 1000) / 1000.0) * 2.0 / AXIL_CUT_TRIALS;
+      axil_reset_cut(k % 2 == 0, (k / 2) % 4, clear_of_edges(phase));
+    end
+  endtask
+
   task automatic run_reset_axil();
     logic [31:0] data;
     logic [31:0] mask;
@@ -1625,6 +1742,9 @@ module rxb_top_tb;
     end
     write_register(ADDR_BROADCAST + 12'(REG_CARRIER_GAIN * 4), original);
     expect_register(ADDR_CONTROL, 32'h1, "CONTROL after the second axil reset");
+
+    // Accesses cut between ready and handshake leave no register changed but the written one
+    axil_reset_cuts();
   endtask
 
   // The specification's ADC reset rule says how many zeros reach the channelizer across a reset,

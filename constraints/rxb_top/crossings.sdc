@@ -34,9 +34,14 @@ set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to $core_rese
 set_false_path -hold -from [get_clocks clk] -to $core_reset_seen -comment $resolved
 
 # ADC overflow count, Gray-coded, adc_clk to axil_clk
-set overflow_sync [get_pins u_axil_regs/u_slave/g_overflow_sync*/stage1*/D]
+set overflow_sync [get_pins u_axil_regs/u_slave/u_overflow_crossing/stage1*/D]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $overflow_sync
 set_false_path -hold -from [get_clocks adc_clk] -to $overflow_sync -comment $resolved
+
+# ADC reset state into axil_clk, which clears the overflow count's crossing
+set adc_run_sync [get_pins u_axil_regs/u_slave/u_adc_run_sync/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $adc_run_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $adc_run_sync -comment $resolved
 
 # Scan hops between adc_clk and the core clocks
 # The top's chains run through flops of all three clocks, which the hub muxes

@@ -4,6 +4,8 @@
 module rxb_axil_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic             adc_rst_n,
   input  logic             scan_en,
   input  logic             axil_clk,
   input  logic             axil_rst_n,
@@ -65,8 +67,12 @@ module rxb_axil_regs (
   logic [1:0]       bus_partition;
   logic [3:0][15:0] rdata_in;
   logic             core_run;
+  logic             bist_run;
   logic             response_ready;
   logic [31:0]      response_data;
+  logic             response_held;
+  logic [31:0]      response_held_data;
+  logic [2:0]       bist_state;
   logic [6:0]       status_ring_level;
   logic             status_mbist_running;
   logic             status_mbist_done;
@@ -84,6 +90,7 @@ module rxb_axil_regs (
     .rst_n             (axil_rst_n),
     .cross_rst_n       (rst_n),
     .core_reset        (!rst_n),
+    .adc_rst_n         (adc_rst_n),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -224,6 +231,32 @@ module rxb_axil_regs (
   assign response_data  = access ? (top_access && !cross_write ? top_read_data : 32'd0)
                                  : {16'd0, rdata_in[bus_partition]};
 
+  // response, held until the request drops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_held      <= 1'b0;
+      response_held_data <= '0;
+    end else if (!cross_request) begin
+      response_held <= 1'b0;
+    end else if (response_ready) begin
+      response_held      <= 1'b1;
+      response_held_data <= response_data;
+    end
+  end
+
+  // BIST state on the reset that clears the BIST sequencer
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_state <= '0;
+    end else begin
+      bist_state <= {mbist_running, mbist_done, mbist_fail};
+    end
+  end
+
+  // Crossings into axil_clk, which runs on through both resets. The acknowledge, read
+  // data and status reach the slave only through stages without a reset that force zero
+  // once the reset is seen, so an assertion close to a clk edge never hands the slave a
+  // torn or metastable value.
   rxb_synchronizer u_core_run_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -231,31 +264,39 @@ module rxb_axil_regs (
     .q     (core_run)
   );
 
-  // The acknowledge and read data go to axil_clk, which runs on through the core
-  // reset, so they have no asynchronous reset and change only on a clk edge.
-  always_ff @(posedge clk) begin
-    if (!core_run || !cross_request) begin
-      cross_ack <= 1'b0;
-    end else if (response_ready) begin
-      cross_ack <= 1'b1;
-    end
-  end
+  rxb_synchronizer u_bist_run_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (bist_run)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      cross_read_data <= '0;
-    end else if (cross_request && response_ready) begin
-      cross_read_data <= response_data;
-    end
-  end
+  rxb_clear_crossing #(
+    .WIDTH (33)
+  ) u_response_crossing (
+    .clk (clk),
+    .run (core_run),
+    .d   ({response_held, response_held_data}),
+    .q   ({cross_ack, cross_read_data})
+  );
 
-  // Status for the slave, copied on every edge with no reset for the same reason
-  always_ff @(posedge clk) begin
-    status_ring_level    <= ring_level;
-    status_mbist_running <= mbist_running;
-    status_mbist_done    <= mbist_done;
-    status_mbist_fail    <= mbist_fail;
-  end
+  rxb_clear_crossing #(
+    .WIDTH (7)
+  ) u_ring_crossing (
+    .clk (clk),
+    .run (core_run),
+    .d   (ring_level),
+    .q   (status_ring_level)
+  );
+
+  rxb_clear_crossing #(
+    .WIDTH (3)
+  ) u_bist_crossing (
+    .clk (clk),
+    .run (bist_run),
+    .d   (bist_state),
+    .q   ({status_mbist_running, status_mbist_done, status_mbist_fail})
+  );
 
   // counters
   assign counter_event = {frame_stored, fcs_error, frame_delivered};

@@ -7,6 +7,7 @@ module rxb_axil_slave (
   input  logic        rst_n,
   input  logic        cross_rst_n,
   input  logic        core_reset,
+  input  logic        adc_rst_n,
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -56,11 +57,14 @@ module rxb_axil_slave (
   logic         write_allowed;
   logic         read_allowed;
   logic         access_write;
+  logic [9:0]   access_address;
+  logic [15:0]  access_write_data;
   logic [31:0]  local_read_data;
   logic [31:0]  adc_overflow_synced;
   logic [31:0]  adc_overflow_binary;
   logic [31:0]  adc_overflow_count;
   logic         slave_run;
+  logic         adc_run;
   slave_state_t state_next;
   logic         write_first_next;
   logic         access_write_next;
@@ -90,15 +94,24 @@ module rxb_axil_slave (
     .q     (slave_run)
   );
 
-  // ADC overflow count
-  for (genvar b = 0; b < 32; b++) begin : g_overflow_sync
-    rxb_synchronizer u_sync (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     (adc_overflow_gray[b]),
-      .q     (adc_overflow_synced[b])
-    );
-  end
+  // ADC overflow count. The ADC reset clears every bit of the Gray count at once, so the
+  // count crosses through the same clearing stages as the core's values and reads zero
+  // while the ADC reset is seen.
+  rxb_synchronizer u_adc_run_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (adc_rst_n),
+    .q     (adc_run)
+  );
+
+  rxb_clear_crossing #(
+    .WIDTH (32)
+  ) u_overflow_crossing (
+    .clk (clk),
+    .run (adc_run),
+    .d   (adc_overflow_gray),
+    .q   (adc_overflow_synced)
+  );
 
   assign adc_overflow_binary[31] = adc_overflow_synced[31];
 
@@ -139,7 +152,7 @@ module rxb_axil_slave (
 
   always_comb begin
     local_read_data = '0;
-    case (s_axil_araddr[11:2])
+    case (access_address)
       10'h000: local_read_data = ID_VALUE;
       10'h003: local_read_data = {17'd0, ring_level, 3'd0, frame_available, mbist_fail, mbist_done,
                                   mbist_running, core_in_reset};
@@ -178,11 +191,11 @@ module rxb_axil_slave (
         awready_next      = 1'b0;
         wready_next       = 1'b0;
         access_write_next = 1'b1;
-        if (behind_core(s_axil_awaddr[11:2]) && core_in_reset) begin
+        if (behind_core(access_address) && core_in_reset) begin
           state_next  = WRITE_RESPONSE;
           bvalid_next = 1'b1;
           bresp_next  = RESP_SLVERR;
-        end else if (crosses(s_axil_awaddr[11:2])) begin
+        end else if (crosses(access_address)) begin
           state_next = WAIT_CORE;
         end else begin
           state_next  = WRITE_RESPONSE;
@@ -193,11 +206,11 @@ module rxb_axil_slave (
       READ_ACCEPT: begin
         arready_next      = 1'b0;
         access_write_next = 1'b0;
-        if (behind_core(s_axil_araddr[11:2]) && core_in_reset) begin
+        if (behind_core(access_address) && core_in_reset) begin
           state_next  = READ_RESPONSE;
           rvalid_next = 1'b1;
           rresp_next  = RESP_SLVERR;
-        end else if (crosses(s_axil_araddr[11:2])) begin
+        end else if (crosses(access_address)) begin
           state_next = WAIT_CORE;
         end else begin
           state_next  = READ_RESPONSE;
@@ -252,6 +265,16 @@ module rxb_axil_slave (
     end
   end
 
+  // The access's address and data are taken on the edge that leaves IDLE, while the
+  // valid signals hold them. The state runs on for two edges into axil_rst_n, when the
+  // master may drive anything on the bus, so nothing after IDLE reads the bus.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      access_address    <= state_next == WRITE_ACCEPT ? s_axil_awaddr[11:2] : s_axil_araddr[11:2];
+      access_write_data <= s_axil_wdata[15:0];
+    end
+  end
+
   // Bus outputs, low at once in reset and held with the state until slave_run rises
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,9 +318,8 @@ module rxb_axil_slave (
       cross_request <= 1'b0;
     end else if (state == WAIT_CORE && (cross_ack || core_in_reset)) begin
       cross_request <= 1'b0;
-    end else if (state == WRITE_ACCEPT && !core_in_reset && crosses(s_axil_awaddr[11:2])) begin
-      cross_request <= 1'b1;
-    end else if (state == READ_ACCEPT && !core_in_reset && crosses(s_axil_araddr[11:2])) begin
+    end else if ((state == WRITE_ACCEPT || state == READ_ACCEPT) && !core_in_reset
+                 && crosses(access_address)) begin
       cross_request <= 1'b1;
     end
   end
@@ -313,11 +335,11 @@ module rxb_axil_slave (
       cross_write_data <= '0;
     end else if (state == WRITE_ACCEPT) begin
       cross_write      <= 1'b1;
-      cross_address    <= s_axil_awaddr[11:2];
-      cross_write_data <= s_axil_wdata[15:0];
+      cross_address    <= access_address;
+      cross_write_data <= access_write_data;
     end else if (state == READ_ACCEPT) begin
       cross_write      <= 1'b0;
-      cross_address    <= s_axil_araddr[11:2];
+      cross_address    <= access_address;
       cross_write_data <= '0;
     end
   end

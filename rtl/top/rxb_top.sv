@@ -412,6 +412,8 @@ module rxb_top (
   rxb_axil_regs u_axil_regs (
     .clk               (clk_top),
     .rst_n             (functional_rst_n),
+    .core_rst_n        (core_rst_n),
+    .adc_rst_n         (adc_sync_rst_n),
     .scan_en           (scan_en),
     .axil_clk          (axil_clk_top),
     .axil_rst_n        (axil_sync_rst_n),

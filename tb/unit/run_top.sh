@@ -18,7 +18,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   rtl/top/rxb_adc_capture.sv rtl/top/rxb_gray_sync.sv rtl/top/rxb_adc_fifo.sv \
   rtl/top/rxb_frame_skid.sv rtl/top/rxb_arbiter.sv rtl/top/rxb_frame_buf.sv \
   rtl/top/rxb_desc_queue.sv rtl/top/rxb_axis_out.sv rtl/top/rxb_axil_slave.sv \
-  rtl/top/rxb_axil_regs.sv rtl/top/rxb_top_mbist.sv \
+  rtl/top/rxb_axil_regs.sv rtl/top/rxb_clear_crossing.sv rtl/top/rxb_top_mbist.sv \
   tb/unit/rxb_top_unit_tb.sv > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
 
 status=0

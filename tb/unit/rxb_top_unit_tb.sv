@@ -205,7 +205,8 @@ module rxb_top_unit_tb;
   logic [3:0][15:0] reg_rdata = '0;
 
   rxb_axil_regs u_axil_regs (
-    .clk (clk), .rst_n (functional_rst_n), .scan_en (scan_en), .axil_clk (axil_clk), .axil_rst_n (axil_sync_rst_n),
+    .clk (clk), .rst_n (functional_rst_n), .core_rst_n (core_rst_n), .adc_rst_n (adc_sync_rst_n), .scan_en (scan_en), .axil_clk (axil_clk),
+    .axil_rst_n (axil_sync_rst_n),
     .s_axil_awaddr (s_axil_awaddr), .s_axil_awvalid (s_axil_awvalid), .s_axil_awready (s_axil_awready),
     .s_axil_wdata (s_axil_wdata), .s_axil_wvalid (s_axil_wvalid), .s_axil_wready (s_axil_wready),
     .s_axil_bresp (s_axil_bresp), .s_axil_bvalid (s_axil_bvalid), .s_axil_bready (s_axil_bready),
