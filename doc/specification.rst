@@ -662,8 +662,8 @@ partition's ``MBIST_STATUS``. It binds into the SRAM model, which the design's o
 not do, so it counts for coverage and mutants only, since a release counts the design's own
 testbench alone.
 
-Five of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
-run of ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.3's RTL: 26 of 30
+Four of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
+run of ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.3's RTL: 27 of 30
 caught, 19 of 20 in control logic). No run was dropped or weakened because of them, and the
 design is not changed to remove them:
 
@@ -675,16 +675,15 @@ design is not changed to remove them:
   input free) passed once in the functional modes. It is not part of the build. With
   ``scan_en`` high the clock gates reload the stream's entries and the property fails, but no
   stream outcome is specified in shift.
-- 2, 12 and 99, registers whose reset is removed (``total_valid`` in the correlator bank,
-  ``fcs_good`` of a header in the PSDU store, ``sym_valid`` in the SFD search). The functional
-  reset is released from a flop, so every reset spans a ``clk`` edge, and on that edge each of
-  them loads its idle value anyway. A stale value can only survive a ``test_mode`` reset with
-  ``clk`` stopped. Even then it is never used: a stale ``total_valid`` makes a pass of zero
-  magnitudes that neither wins nor ends a symbol, a slot's ``fcs_good`` is read only for an
-  upload from the completion queue, which is empty after reset and written together with that
-  flag, and a stale ``sym_valid`` meets four channels in ``IDLE``. A scratch run with all three
-  resets removed and stale ones forced by ``test_mode`` pulses delivered the same frames as the
-  RTL.
+- 12 and 100 (control), registers whose reset is removed (``fcs_good`` of a header in the PSDU
+  store, ``sym_valid`` in the SFD search). The functional reset is released from a flop, so
+  every reset spans a ``clk`` edge, and on that edge each of them loads its idle value anyway. A
+  stale value can only survive a ``test_mode`` reset with ``clk`` stopped. Even then it is never
+  used: a slot's ``fcs_good`` is read only for an upload from the completion queue, which is
+  empty after reset and written together with that flag, and a stale ``sym_valid`` meets four
+  channels in ``IDLE``. A scratch run with these resets and that of the correlator bank's
+  ``total_valid`` removed, and stale values forced by ``test_mode`` pulses, delivered the same
+  frames as the RTL.
 
 The rest is checked by our own scripts on the final netlist and layout: a scan shift simulation
 through all chains, the chain count and length, a four-state simulation in which no control output
