@@ -1,6 +1,6 @@
 name,figure,value
 rxb_demod-func,bench_adc_samples_lost,0
-rxb_demod-func,bench_cycles,78684
+rxb_demod-func,bench_cycles,79108
 rxb_demod-func,bench_frames_delivered,16
 rxb_demod-func,bench_frames_lost,0
 rxb_demod-func,bench_shift_cycles,2000
@@ -11,13 +11,13 @@ rxb_demod-func,excepted_endpoints,0
 rxb_demod-func,exceptions,10
 rxb_demod-func,hold_slack_ns,0.037859
 rxb_demod-func,period_ns,8.5106
-rxb_demod-func,power_mw,25.8992
+rxb_demod-func,power_mw,25.8844
 rxb_demod-func,setup_slack_ns,0.145053
 rxb_demod-func,synth_cells,31883
 rxb_demod-func,timed_endpoints,59038
 rxb_demod-func,wire_length_um,1.29409e+06
 rxb_demod-shift,bench_adc_samples_lost,0
-rxb_demod-shift,bench_cycles,78684
+rxb_demod-shift,bench_cycles,79108
 rxb_demod-shift,bench_frames_delivered,16
 rxb_demod-shift,bench_frames_lost,0
 rxb_demod-shift,bench_shift_cycles,2000

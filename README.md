@@ -98,22 +98,26 @@ What is still open:
   touched as if they had no wire (`EST-0027`), so it read 0.2 to 0.4 ns better than the next
   extraction. The scripts now read the extraction again after each sizing pass; their build is
   not judged yet.
-- One hazard of the register interface remains. The acknowledge to `axil_clk` and its read data
-  have no asynchronous reset, but they can still be loaded at the very `clk` edge at which `rst_n`
-  asserts, from logic that the reset is clearing, so a read answered there could come with
-  `OKAY` and partly cleared data. Holding the acknowledge three more edges closes it, but in a
-  trial that delay moved every register access and `reset_axil` lost one frame to the
-  demodulator's acquisition (below), so it was not kept.
+- One reset-domain crossing is a hazard that is waived, not mended. `adc_rst_n` clears the ADC
+  FIFO's write pointer, capture registers and write request asynchronously, and the FIFO words'
+  clock-gate enables decode them, so a reset that asserts just before an `adc_clk` edge can write
+  a torn or zero sample into a word that the `clk` side has not read yet. No frame takes it, since
+  every channel restarts at that reset, but the channelizer's filter history does. A mend would
+  clear the write side on `adc_clk` edges and move the ADC reset's sample accounting, which
+  `reset_adc` holds to one sample. `make check-reset-crossings` lists the 48 crossings as waived
+  (*Busiaro-RXB specification*, section "Asynchronous clears").
 - The demodulator misses about 0.1% of frames even at high SNR (20 and 18 of 20,000 at 30 and 40
-  dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench's frames pass
-  at their fixed timing, but a shift of the register timing by a few cycles lost one of them.
-- Mutants with no margin at the top (26 of 30 against 26). The survivors of release 1.3's top run
-  are `u_corr_bank.total_valid` and `u_store.g_header[1].fcs_good` never reset, a stuck counter
-  bit of `FRAMES_OK`, an inverted state bit in `rxb_axis_out`, and in control `u_sync.sym_valid`
-  never reset; the partition's are `u_mbist.march_done`, `u_frame_up.slot`, a timing history bank
-  and, in control, `u_mbist.state`. None has a better test. For the top's five, the
+  dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench requires
+  every frame, so a change that moves the frames' timing against the noise can lose one to the
+  demodulator rather than to the change. The register timing moved by four `clk` edges a
+  transition with the acknowledge's clearing crossing, and every run still delivered every frame.
+- Mutants with little margin at the top (27 of 30 against 26). The survivors of the top's run on
+  the RTL of commit 9c9a6a2 are `u_store.g_header[1].fcs_good` never reset, a stuck counter bit of
+  `FRAMES_OK`, an inverted state bit in `rxb_axis_out`, and in control `u_sync.sym_valid` never
+  reset; the partition's (R7) are `u_mbist.march_done`, `u_frame_up.slot`, a timing history bank
+  and, in control, `u_mbist.state`. None has a better test. For the top's four, the
   specification (section "Verification") gives the reason: the counter bit needs 1,024 frames,
-  the state bit changes nothing while the last beat leaves only in `FINISH`, and the three stale
+  the state bit changes nothing while the last beat leaves only in `FINISH`, and the two stale
   registers are loaded on the reset's own `clk` edge and are never read before they are written.
 - A `test_mode` reset shorter than an `adc_clk` period, with `clk` stopped, can fall between two
   `adc_clk` edges. The ADC side then never sees it, so the FIFO's read side waits for a clear that
@@ -161,7 +165,8 @@ The test command is
 which `.ci/run` calls. It runs the model's channelizer check, the unit testbenches, the
 four-state reset check, the feed-delay sweep of the workload, the memory BIST simulation on the
 RTL, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the own checks
-against their bad inputs, the flow of `rxb_demod` through placement with its floorplan and chain
+against their bad inputs, the reset-domain crossing check of both levels' RTL
+(`make check-reset-crossings`), the flow of `rxb_demod` through placement with its floorplan and chain
 checks, the scan shift simulation of the partition, and `signoff run --early` on both levels. It
 closes with a line `N passed, N failed`, and a test whose name stands in `signoff/pending` is
 reported as a listed miss. On commit 656f520, `.ci/run` from a clean clone with an empty HOME
