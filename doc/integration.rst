@@ -26,10 +26,12 @@ Release 1.3, which is not cut yet, mends three reset faults of release 1.2 (*Bus
 specification*, sections "ADC reset alone", "Core reset alone", "Register interface reset alone"
 and "Asynchronous clears"). The specification and *Busiaro-RXB interface* already describe its
 RTL. For the chip the difference is behaviour after resets: a frame cut by ``adc_rst_n`` after its
-SFD is counted in ``FRAMES_DROPPED`` and the next frame of its channel is received, and a short
-``rst_n`` pulse no longer counts ``ADC_OVERFLOW``. The ports do not change. Both levels are built
-again (the partition R7 with a new input, ``smp_restart``, and the top T17 around it), so the chip
-will take every view and GDS of both levels again once T17 is signed off.
+SFD is counted in ``FRAMES_DROPPED`` and the next frame of its channel is received, a short
+``rst_n`` pulse no longer counts ``ADC_OVERFLOW``, and nothing that a master drives on the
+register bus while ``axil_rst_n`` is low is carried out. A register access behind the core is
+answered four ``clk`` edges later than in release 1.2. The ports do not change. Both levels are built
+again (the partition R7 with a new input, ``smp_restart``, and the top T18 around it), so the chip
+will take every view and GDS of both levels again once T18 is signed off.
 
 Placement
 ---------

@@ -58,6 +58,82 @@ preamble met the partition's loops in another state. We dropped the wait, so an 
 still be loaded at the very ``clk`` edge at which ``rst_n`` asserts, from logic that the reset is
 clearing (listed in the README).
 
+Register interface, second repair
+---------------------------------
+
+The first repair left two faults. The slave's state, now cleared two ``axil_clk`` edges into
+``axil_rst_n``, went on from ``WRITE_ACCEPT`` or ``READ_ACCEPT`` and loaded the crossing flops
+from the bus on an edge with no handshake, while the master, in reset, could drive any address and
+data. And the acknowledge and read data, without a reset, still loaded at the ``clk`` edge where
+``rst_n`` asserts from logic that the reset was clearing.
+
+The slave now takes the address and write data on the edge that leaves ``IDLE`` and loads the
+crossing flops from those copies. The acknowledge and read data are held in flops that the core
+reset clears (``response_held``) and reach ``axil_clk`` through ``rxb_clear_crossing``: three
+stages without a reset and a fourth forced to zero from the edge after the reset reads low
+through two flops. The reset is seen by the third edge after it asserts, one edge before a stage
+that it tore could reach the output. The ring level and the BIST state that ``STATUS`` shows take
+the same crossing (the BIST state against the core reset pin alone, so that it shows during BIST),
+and so does the ADC overflow Gray count into ``axil_clk``, which ``adc_rst_n`` clears in all bits
+at once.
+
+``reset_axil`` now ends with 16 accesses cut by ``axil_rst_n`` after their ready rose, at phases
+spread over the ``axil_clk`` cycle, with the master driving the address of ``CONTROL``,
+``IRQ_ENABLE`` or a partition register (directly or through the broadcast window) during the
+reset. On commit 806ce28 it fails in all 8 write trials; the 8 read trials pass there::
+
+    ERROR 381592.7 ns: CONTROL after a write of CHANNEL_ENABLE cut 0.18 ns past the edge, 004 and 17d23647 driven in reset (004) reads 00000003, expected 00000000
+    ERROR 387822.0 ns: register 3 of partition 3 after a write of CHANNEL_ENABLE cut 4.52 ns past the edge, 70c and 28e889a3 driven in reset (70c) reads 000089a3, expected 00003b40
+
+On the repaired RTL all 11 runs pass, with every frame delivered although each register access
+now takes four ``clk`` edges longer each way. In all 8 cut writes ``CHANNEL_ENABLE`` ends at the
+written value, which the interface allows.
+
+The acknowledge fault cannot be shown by a zero-delay simulation. ``make check-reset-crossings``
+(``scripts/check_reset_crossings.py``) checks the rule instead: Yosys reads the RTL of a level, sets
+each mode's case analysis, and every flop that a reset clears asynchronously is followed through
+logic to the flops, macros and clock gates that it reaches. One whose own asynchronous resets do
+not include that reset is a violation, unless the flop feeds the first stage of a synchronizer
+directly or the target is storage named with a reason in ``constraints/reset_crossings.toml``. It
+fails on its bad input in ``tests/cases/rdc_bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Violations
+     - Waived
+     - Synchronizer inputs
+     - Storage crossings
+   * - Commit 806ce28, ``rxb_top``
+     - 79 (31 into the acknowledge, read data and status copies, 48 into the ADC FIFO words)
+     - 0
+     - 45
+     - 230
+   * - Commit 9c9a6a2, ``rxb_top``
+     - 0
+     - 48 (the ADC FIFO words)
+     - 20
+     - 230
+   * - Commit 9c9a6a2, ``rxb_demod``
+     - 0
+     - 0
+     - 0
+     - 14
+
+The ADC FIFO words are not mended. ``adc_rst_n`` clears the write pointer and the capture
+registers asynchronously and the words' clock-gate enables decode them, so a reset just before an
+``adc_clk`` edge can write a torn sample into a word that has not been read. The mend would clear
+the write side on ``adc_clk`` edges, two edges after the reset, and move the sample accounting that
+``reset_adc`` holds to one sample. The check lists the 48 crossings as waived, and the README
+lists the hazard as open.
+
+R7 was signed off again with this RTL and testbench (``make signoff-demod
+SIGNOFF_RECORD=--record``, 5,373 s beside the top's build): SIGNOFF PASS in func and shift, 34
+checks each. The workload now takes 79,108 cycles (78,684 before) and 25.8844 mW, and every other
+recorded figure is the same. The top's ``signoff run --only lock,design,bench,coverage,mutants`` on
+the same RTL passes: lines 98.6%, branches 98.1%, mutants 27 of 30 and 19 of 20.
+
 R7
 --
 
@@ -201,3 +277,71 @@ Its first round read -0.516 ns after sizing, where the sizing had estimated -0.3
 five buffers beside weak gates. The second round's extraction then read -0.497 ns (TNS -1.476)
 and its sizing -0.284 ns. That build had not finished when this record was written. If it does not close the two endpoints, they are left for an ECO stage on the routed
 database that buffers ``_07823_`` and its like.
+
+T18
+---
+
+T18 is the top built by ``make gds-top abstract-top`` from the sources of commit 9c9a6a2 around
+R7's views, with the ECO scripts of commit 75b6603 (the scaled extraction read again after each
+sizing pass). Routing ended with 0 violations after three rounds of antenna repair (93 nets in the
+first), in 1 h 51 min, against 73 min for T17. The flow's scaled extraction at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, TNS (ns)
+     - Hold (ns)
+   * - after routing
+     - -1.371, -15.525
+     - -0.274
+   * - after the first func round
+     - -0.330, -0.659
+     - +0.033
+   * - after the second func round
+     - -0.003, -0.003
+     - +0.001
+   * - after the third func round and the port round
+     - -0.009, -0.009
+     - +0.032
+   * - shift, before and after the shift round
+     - +2.714
+     - +0.032, +0.063
+
+The third round's sizing put the worst path at +0.096 ns, above the 0.08 ns margin within which
+weak drivers get a buffer, and its routing then took the path to -0.009 ns. ``signoff`` was run on
+the final database in groups, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``--only timing``
+     - FAIL in ``slack`` only: setup -0.00943 ns at slow in func, capture and bist, 1 of 11,531
+       endpoints (``twiddle_re[9]`` to ``partial_low_ir[18]``); the 75 other items of ``slack``
+       pass, hold among them, and so do ``parasitics``, ``electrical`` and ``corners``; the rest
+       of the group had not ended when this record was written
+   * - ``--only layout``
+     - placement, antenna, grid, power (153.47 mW in func), routing, macros and ir pass (7 of 7);
+       691,460 um² of cells, 2.9269e6 um of wire
+   * - ``--only equiv,crossings,structure,size``
+     - all four pass, crossings with the two new entries for the ADC overflow count and the ADC
+       reset state in ``axil_clk``; 30,593 cells after synthesis
+
+The missing path runs from the twiddle register through an ``sg13g2_nand2_2`` that drives 150 fF
+to a placement buffer at 0.74 ns of slew (0.81 ns of delay), then through the multiplier's xnor
+chain and an ``sg13g2_o21ai_1`` at 0.42 ns:
+
+::
+
+     2  150.5327    0.7422    0.8110    6.5495 v u_channelizer/u_fft/u_multiply/_07620_/Y (sg13g2_nand2_2)
+     1   72.0285    0.0925    0.4114    6.9609 v u_channelizer/u_fft/u_multiply/place12565/X (sg13g2_buf_8)
+     1   24.8686    0.4234    0.5049   11.2153 ^ u_channelizer/u_fft/u_multiply/_07945_/Y (sg13g2_o21ai_1)
+                                      -0.0094   slack (VIOLATED)
+
+Both gates have no stronger size. The rounds' estimate after sizing and the next extraction
+differed by +0.089 ns in the second round and -0.105 ns in the third, so a weak-driver margin of
+0.08 ns does not cover the routing of a round. The next step is a scripted closing stage on the
+routed database that buffers the weak drivers of every path within a wider margin and is judged
+on its own extraction.

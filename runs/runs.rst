@@ -6,9 +6,9 @@ R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a releas
 top is T16, release 1.1's T15 with the ``KEEP_BAD_FCS`` patch made as an ECO, whose recorded runs
 end SIGNOFF PASS in both power variants and whose flat timing of the whole hierarchy passes.
 Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
-reset repairs, signed off, and T17 the top around it, built to GDS but 0.158 ns short of setup at two endpoints and not
-signed off (see
-:doc:`release_1_3`). Release 1.1 is T15 with R6, rebuilt from a
+reset repairs, signed off, and T18 the top around it, built to GDS from the mended register
+interface but 0.009 ns short of setup at one endpoint and not signed off (see
+:doc:`release_1_3`); T17 was the top of the first repair. Release 1.1 is T15 with R6, rebuilt from a
 clean checkout (see :doc:`release_1_1`), and release 1.0 was T14 with R6 (see
 :doc:`release_1_0`). Partition runs are named P while they stop at
 placement and R once they are routed, and top runs are named T. Each series is numbered in the
@@ -343,6 +343,19 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
      - 667,680 um²
      - ``--only timing`` FAIL (slack), ``--only layout`` passes; whole sign-off not run
      - :doc:`release_1_3`
+   * - T18
+     - ``rxb_top``
+     - RTL of commit 9c9a6a2 (register interface mended) around R7, full top flow, three func
+       ECO rounds with the extraction read again after sizing, to GDS
+     - -0.009 (slow, 1 endpoint)
+     - -0.009
+     - passes (``slack``'s hold items)
+     - 0
+     - 0 (router)
+     - 691,460 um²
+     - ``--only timing`` FAIL (slack), ``--only layout`` and ``equiv,crossings,structure,size``
+       pass; whole sign-off not run
+     - :doc:`release_1_3`
 
 Reading the table
 -----------------
@@ -370,8 +383,8 @@ R2. R3 fixed the partition outline, R4 put the freeze RTL inside it, and R5 is R
 stage. T8 and T9 read R4's partition views, and R5's from T8's final stage on, since the two
 abstracts are identical. R6 rebuilt the partition after the carrier's loop assertions were guarded
 by test mode, and T10 to T14 were all built around R6. T13 rebuilt the top from its power grid, and
-T14 from placement, with R6 rebuilt from the same sources on a new machine. R7 and T17 were built
-from synthesis with release 1.3's RTL, T17 around R7's views.
+T14 from placement, with R6 rebuilt from the same sources on a new machine. R7, T17 and T18 were built
+from synthesis with release 1.3's RTL, T17 and T18 around R7's views.
 
 Records
 -------

@@ -10,22 +10,22 @@ them out on a 32-bit AXI4-Stream. Control and status use AXI4-Lite. The design i
 SG13G2 at 117.5 MHz, with full scan in five staggered shift groups and March C- BIST on all nine
 SRAMs.
 
-![Floorplan of the routed top level, run T15](runs/rxb_top_route.png)
+![Floorplan of the routed top level, run T18](runs/rxb_top_route.png)
 
-*Routed top level of run T15, 3475.68 x 2317.14 um, drawn from its GDS without filler cells. The
-four partitions (orange, each with its SRAM in grey) form a 2x2 block with 30 um channels. The
-ADC capture, FIFO and channelizer fill the west strip, and the frame banks and the descriptor
-queue (turned R90) stand in the east strip beside the arbiter, stream and register logic. The
-top's own cells are blue. T16, the current top, is this layout with release 1.2's patch of 30
-cells.*
+*Routed top level of run T18 (release 1.3, not signed off), 3475.68 x 2317.14 um, drawn from its
+GDS without filler cells. The four partitions (orange, each with its SRAM in grey) form a 2x2
+block with 30 um channels. The ADC capture, FIFO and channelizer fill the west strip, and the
+frame banks and the descriptor queue (turned R90) stand in the east strip beside the arbiter,
+stream and register logic. The top's own cells are blue. T16, the top of release 1.2, has the same
+floorplan.*
 
 ## Targets and results
 
 R7 is the partition built from the sources of commit 4a8a675, which mend release 1.2's reset
-faults, and its figures come from the whole `signoff --record` runs of `make signoff-demod`
-(`runs/signoff.csv`, `runs/release_1_3.rst`) and from the own checks run on its build. T17, the
-top built around R7 from the same sources on the full top flow, is not signed off yet (see
-"Status"). The top's figures below are therefore still those of T16, release 1.2's top around R6,
+faults, and its figures come from the whole `signoff --record` runs of `make signoff-demod` on
+commit 9c9a6a2 (`runs/signoff.csv`, `runs/release_1_3.rst`) and from the own checks run on its
+build. T18, the top built around R7 from the sources of commit 9c9a6a2 on the full top flow, is
+not signed off yet (see "Status"). The top's figures below are therefore still those of T16, release 1.2's top around R6,
 from the `make signoff` of commit c3f6811, whose RTL has the reset faults that release 1.3
 mends. Where a row names T15, the figure is release 1.1's and T16 did not change it. The run
 records under `runs/` give the reports behind each figure: `runs/release_1_3.rst` for R7,
@@ -63,41 +63,49 @@ records under `runs/` give the reports behind each figure: `runs/release_1_3.rst
 
 ## Status
 
-**Release 1.3 is not cut. The partition R7 is signed off; the top T17 is built on the full top
-flow but misses setup at two endpoints and has not been through `make signoff`.** Release 1.3 mends three reset faults of release 1.2's
-RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its channel take the next frame
-as the rest of its PSDU, a short core reset let the ADC FIFO pop stale samples and count
-`ADC_OVERFLOW`, and asynchronous clears of the register interface reached the other clock
-domain through logic. The partitions get a new input, `smp_restart`, so both levels were built
-again from the sources rather than patched.
+**Release 1.3 is not cut. The partition R7 is signed off; the top T18 is built on the full top
+flow but misses setup by 0.009 ns at one endpoint and has not been through `make signoff`.** Release 1.3 mends
+three reset faults of release 1.2's RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made
+its channel take the next frame as the rest of its PSDU, a short core reset let the ADC FIFO pop
+stale samples and count `ADC_OVERFLOW`, and asynchronous clears of the register interface reached
+the other clock domain through logic. The first repair of the last one left two faults, which
+commit 9c9a6a2 mends: a write that the master drove while `axil_rst_n` was low landed in the
+register that it named, and the acknowledge and read data could still be loaded as `rst_n`
+asserted. The partitions get a new input, `smp_restart`, so both levels were built again from the
+sources rather than patched.
 
-- R7: `make signoff-demod SIGNOFF_RECORD=--record`, started on commit 4a8a675, ended SIGNOFF PASS
-  in func and shift with 34 checks each, the new testbench on the RTL and on the synthesized and
-  final netlists among them (commit 9240ec0 records its figures). Its chains, shift flush, hold
-  share (0.65%) and stuck-at coverage (96.97%) pass on its build.
-- On release 1.3's RTL: `signoff run --only lock,design,bench,coverage,mutants` passes on both
-  levels (top mutants 26 of 30 and 19 of 20, lines 98.6%, branches 98.2%), every testbench run,
-  unit test, the four-state check, the BIST simulation and the feed sweep (26 of 26) pass, and
-  `signoff run --early` passes on the top's synthesized netlist. The new `reset_adc` and
-  `reset_core` checks fail on release 1.2's RTL and pass on release 1.3's.
-- T17: `make gds-top abstract-top` routed the top around R7 with 0 router violations, ran its
-  ECO rounds and wrote fill, GDS and views from the scripts of commit f3aa3d0, but setup did not
-  close. `signoff run --only timing` on its final database fails only `slack`: setup -0.158 ns at
-  slow at `u_channelizer/u_fft/u_multiply/partial_low_ir[18]`, 2 of 11,007 endpoints missing,
-  with hold +0.043 ns at fast. `--only layout` passes (placement, antenna, grid, power, routing,
-  macros, IR drop), and so do `--only equiv,crossings,structure,size` and LVS; DRC had not
-  ended at this commit. `runs/release_1_3.rst`, section "T17", gives the paths, the repairs that each
-  round makes and why the third one fell short. The scripts from commit 75b6603 on read the
-  extraction again after sizing; their build had not finished at this commit. `make signoff` has not been
-  run on T17, so the top's figures above are T16's, and release 1.2 (commit 8145252) is the last
-  cut release.
+- RTL of commit 9c9a6a2: `signoff run --only lock,design,bench,coverage,mutants` passes on the
+  top (mutants 27 of 30 and 19 of 20, lines 98.6%, branches 98.1%). Every testbench run, the unit
+  tests and the four-state check pass, and `make check-reset-crossings` finds no reset-domain
+  crossing outside its listed exceptions (79 violations on commit 806ce28). The new cut trials of
+  `reset_axil` fail on commit 806ce28 and pass now, as do those of `reset_adc` and `reset_core` on
+  release 1.2's RTL.
+- R7: `make signoff-demod SIGNOFF_RECORD=--record` with the top's RTL and testbench of commit
+  9c9a6a2 ended SIGNOFF PASS in func and shift with 34 checks each, the testbench on the RTL and on
+  the synthesized and final netlists among them (commit 1f8cd87 records its figures). Its chains,
+  shift flush, hold share (0.65%) and stuck-at coverage (96.97%) pass on its build.
+- T18: `make gds-top abstract-top` on commit 9c9a6a2's sources routed the top around R7 with 0
+  router violations and wrote fill, GDS and views. The flow's scaled extraction at slow read
+  -1.371 ns of setup after routing, -0.330 ns after the first func ECO round, -0.003 ns after the
+  second and -0.009 ns after the third and after the port round, with func hold at +0.032 ns; in
+  shift, +2.714 ns and +0.063 ns. On its final database
+  `signoff run --only timing` fails only `slack`: setup -0.00943 ns at slow in func, capture and
+  bist, at 1 of 11,531 endpoints (`u_channelizer/u_fft/u_multiply/partial_low_ir[18]`, through an
+  `sg13g2_nand2_2` at 0.74 ns of slew), while its hold items pass. `--only layout` passes (7 of 7,
+  153.47 mW) and so do `--only equiv,crossings,structure,size` (30,593 cells after synthesis).
+  DRC, LVS, the bench on its netlists and the own checks have not been run on T18
+  (`runs/release_1_3.rst`, section "T18"). The top's figures above are therefore T16's, and
+  release 1.2 (commit 8145252) is the last cut release.
+- T17, the top built from the RTL of commit 4a8a675, missed setup by 0.158 ns at two endpoints
+  of the FFT multiplier (`runs/release_1_3.rst`, section "T17"). T18 replaces it.
 
 What is still open:
 
-- T17's timing and sign-off, as above. Each func ECO round sized against nets that its repair had
-  touched as if they had no wire (`EST-0027`), so it read 0.2 to 0.4 ns better than the next
-  extraction. The scripts now read the extraction again after each sizing pass; their build is
-  not judged yet.
+- T18's last 0.00943 ns of setup, then its whole sign-off (`make signoff SIGNOFF_DEMOD=done
+  SIGNOFF_RECORD=--record`, `signoff run --release` on both levels, `make handoff`). The third
+  func round's sizing estimated the missing path at +0.096 ns, above the 0.08 ns margin in which
+  weak drivers get a buffer, and its routing put it at -0.009 ns. A closing ECO stage on the
+  routed database is needed that buffers the weak drivers of every path within a wider margin.
 - One reset-domain crossing is a hazard that is waived, not mended. `adc_rst_n` clears the ADC
   FIFO's write pointer, capture registers and write request asynchronously, and the FIFO words'
   clock-gate enables decode them, so a reset that asserts just before an `adc_clk` edge can write
