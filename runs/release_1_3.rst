@@ -128,6 +128,11 @@ the write side on ``adc_clk`` edges, two edges after the reset, and move the sam
 ``reset_adc`` holds to one sample. The check lists the 48 crossings as waived, and the README
 lists the hazard as open.
 
+A local ``.ci/run`` of commit c3f18da found the feed-delay sweep at 24 of 26 delays (26 of 26
+on commit 806ce28): delay 14 misses channel 6's record 1 and delay 18 channel 9's record 3, both
+9-byte frames of the first pass. The sweep is listed as a miss in ``signoff/pending`` until the two
+frames are traced.
+
 R7 was signed off again with this RTL and testbench (``make signoff-demod
 SIGNOFF_RECORD=--record``, 5,373 s beside the top's build): SIGNOFF PASS in func and shift, 34
 checks each. The workload now takes 79,108 cycles (78,684 before) and 25.8844 mW, and every other

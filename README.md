@@ -106,6 +106,13 @@ What is still open:
   func round's sizing estimated the missing path at +0.096 ns, above the 0.08 ns margin in which
   weak drivers get a buffer, and its routing put it at -0.009 ns. A closing ECO stage on the
   routed database is needed that buffers the weak drivers of every path within a wider margin.
+- The feed sweep is a listed miss (`signoff/pending`): on the RTL of commit 9c9a6a2, 24 of 26
+  feed delays deliver every frame, and delays 14 and 18 each miss one 9-byte frame (2 of 416).
+  Commit 806ce28 passed 26 of 26. The clearing crossing answers each register access four `clk`
+  edges later, which moves the workload's frames against the ADC stream, and the demodulator
+  misses about 0.1% of frames at high SNR in the model (below). The two frames have not been
+  traced, so it is not shown that the demodulator's known loss is the cause, and the sweep still
+  requires every frame.
 - One reset-domain crossing is a hazard that is waived, not mended. `adc_rst_n` clears the ADC
   FIFO's write pointer, capture registers and write request asynchronously, and the FIFO words'
   clock-gate enables decode them, so a reset that asserts just before an `adc_clk` edge can write
