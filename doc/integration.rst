@@ -517,7 +517,7 @@ BIST runs March C- at speed on ``clk`` on all nine SRAMs at once, through their 
 needs the functional clocks running, ``test_mode`` and ``scan_en`` low, and ``rst_n`` released.
 
 #. Raise ``mbist_en`` and hold it high. It is a level, synchronized to ``clk``, and the core is held
-   in reset from at most six ``clk`` cycles later. ``STATUS.MBIST_RUNNING`` reads 1 from three
+   in reset from at most six ``clk`` cycles later. ``STATUS.MBIST_RUNNING`` reads 1 from eight
    cycles after ``mbist_en`` rises.
 #. Wait for ``mbist_done``. The 512-word banks take longest at 10 accesses a word, so it rises about
    5,130 cycles (44 us) after ``mbist_en`` (5,131 on the final netlists of T15 and R6).

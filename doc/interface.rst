@@ -576,7 +576,11 @@ BIST timing and result
 ``mbist_en`` is a level. All nine SRAMs are tested at the same time, and the 512-word banks take
 longest at 10 accesses a word, so ``mbist_done`` rises about 5,130 ``clk`` cycles (44 us) after
 ``mbist_en`` rises. ``mbist_done`` and ``mbist_fail``, and the matching ``STATUS`` bits, then hold
-until the next BIST starts or the core is reset. ``STATUS.MBIST_RUNNING`` is 1 from three ``clk``
-cycles after ``mbist_en`` rises until three ``clk`` cycles after it falls, and the core leaves its
-BIST reset one cycle after that. Each partition's ``MBIST_STATUS`` holds the result for its own
+until the next BIST starts or the core is reset. A read of ``STATUS`` returns
+the bits as they stand at the ``axil_clk`` edge of its address handshake. ``STATUS.MBIST_RUNNING``
+is 1 from eight ``clk`` cycles after ``mbist_en`` rises. After ``mbist_en`` falls it is 0 from
+eight ``clk`` cycles later if the test had ended (``mbist_done`` high), and from twelve cycles
+later if the fall cut the test short. The core leaves its BIST reset four cycles after the fall,
+or eight if the test was cut short, so ``STATUS`` can show ``MBIST_RUNNING`` 1 with ``CORE_RESET``
+0 for a few cycles. Each partition's ``MBIST_STATUS`` holds the result for its own
 SRAM and can be read once the core has left its BIST reset.

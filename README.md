@@ -165,7 +165,7 @@ trees on their routed arrivals (commit 656f520), which took the top from T13's s
 0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
 
 RTL freeze is declared at commit 6edddf8. Three RTL changes have been made since: release 1.3's
-reset repairs (commit 4a8a675), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
+reset repairs (commits 4a8a675 and 9c9a6a2), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
 it, the carrier's two internal loop
 assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d), because T8's
 scan shift run drove the partitions' RTL with random scan data and fired the first one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
