@@ -58,7 +58,7 @@ TOP_ECO_SCRIPTS = $(TOP_VIEWS) flow/eco_extract.tcl flow/eco.tcl flow/rxb_top/ec
   flow/rxb_top/electrical.tcl flow/common/spef.tcl flow/rxb_top/modes.tcl $(COMMON_TCL) $(TOP_SDC)
 TOP_ECO = export ECO_INPUT=$(1) ECO_STEP=$(2) ECO_MODE=$(3) ECO_OUTPUT=$(4) && \
   $(call top_stage,flow/eco_extract.tcl,$(1)_extract) && $(call top_stage,flow/eco.tcl,$(4))
-.PHONY: eco-func-top eco-func2-top eco-func3-top eco-ports-top
+.PHONY: eco-func-top eco-func2-top eco-func3-top eco-ports-top eco-close-top
 eco-func-top: route-top
 	$(call run_stage,$(TOP_BUILD)/stamps/eco_func,$(TOP_BUILD)/5_route.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco_func.odb,$(call TOP_ECO,5_route,repair,func,5_eco_func))
 
@@ -74,8 +74,20 @@ eco-ports-top: eco-func3-top
 eco-top: eco-ports-top
 	$(call run_stage,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/5_eco_ports.odb $(TOP_ECO_SCRIPTS),$(TOP_BUILD)/5_eco.odb,$(call TOP_ECO,5_eco_ports,repair,shift,5_eco))
 
-final-top: eco-top
-	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco.odb && $(call top_stage,flow/finish.tcl,6_final))
+# Closing round in func on the shift round's database (flow/rxb_top/eco_close.tcl),
+# judged on its own extraction in every mode (reports/5_eco_close_judged_*.rpt)
+TOP_ECO_CLOSE = export ECO_INPUT=5_eco ECO_STEP=repair ECO_MODE=func ECO_OUTPUT=5_eco_close && \
+  $(call top_stage,flow/eco_extract.tcl,5_eco_extract) && $(call top_stage,flow/rxb_top/eco_close.tcl,5_eco_close)
+TOP_ECO_JUDGE = export ECO_INPUT=5_eco_close && \
+  $(call top_stage,flow/eco_extract.tcl,5_eco_close_extract) && for mode in func shift capture bist; do \
+    export MODE=$$mode; $(call top_stage,flow/rxb_top/eco_judge.tcl,5_eco_close_judge_$$mode) || exit 1; \
+  done
+eco-close-top: eco-top
+	$(call run_stage,$(TOP_BUILD)/stamps/eco_close,$(TOP_BUILD)/5_eco.odb $(TOP_ECO_SCRIPTS) flow/rxb_top/eco_close.tcl flow/rxb_top/eco_close_hook.tcl,$(TOP_BUILD)/5_eco_close.odb,$(TOP_ECO_CLOSE))
+	$(call run_stage,$(TOP_BUILD)/stamps/eco_close_judge,$(TOP_BUILD)/5_eco_close.odb flow/rxb_top/eco_judge.tcl flow/rxb_top/modes.tcl flow/common/spef.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/reports/5_eco_close_judged_bist.rpt,$(TOP_ECO_JUDGE))
+
+final-top: eco-close-top
+	$(call run_stage,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/5_eco_close.odb $(TOP_VIEWS) flow/finish.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_BUILD)/6_final.odb,export FINISH_INPUT=5_eco_close.odb && $(call top_stage,flow/finish.tcl,6_final))
 
 # The partition's own GDS replaces its abstract.
 gds-top: final-top

@@ -1,0 +1,101 @@
+# rxb_top closing ECO repair, sourced by flow/eco.tcl in place of the rounds' hook
+#
+# After the three func rounds, the port round and the shift round of run T18,
+# sign-off found setup at -0.00943 ns at partial_low_ir[18], one endpoint of
+# 11,531. Its path ran through an sg13g2_nand2_2 at 0.742 ns of slew (0.811 ns
+# of delay into 150 fF) and an sg13g2_o21ai_1 at 0.423 ns, neither with a
+# stronger size. The third round had not buffered them: its sizing estimated
+# the path at +0.096 ns, above its 0.08 ns margin, and buffered only gates
+# over 0.45 ns. This round judges the paths on the extraction of the routed
+# database before it changes anything, with a wider margin and a lower slew.
+
+source flow/common/spef.tcl
+source flow/rxb_top/electrical.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# The rounds' procedures and cell lists, read from their hook without running
+# its body
+set in [open flow/rxb_top/eco_hook.tcl r]
+set hook_text [read $in]
+close $in
+set command ""
+set taken 0
+foreach line [split $hook_text "\n"] {
+  append command $line "\n"
+  if {![info complete $command]} continue
+  if {[regexp {^\s*proc\s} $command] || [regexp {^\s*set\s+(eco_fixed_size|eco_barred_cells)\s} $command]} {
+    uplevel #0 $command
+    incr taken
+  }
+  set command ""
+}
+foreach name {stronger_cell eco_fixed_size eco_barred_cells} {
+  if {[info procs $name] eq "" && ![info exists ::$name]} {
+    stop "the rounds' hook gives no $name"
+  }
+}
+puts "closing ECO: $taken procedures and lists read from the rounds' hook"
+set_dont_use $eco_barred_cells
+
+# Corners as sign-off reads them (see the rounds' hook)
+foreach corner $corners {
+  read_corner_spef $corner $build_dir/objects/$eco_input.spef
+}
+report_eco $reports/${eco_output}_scaled.rpt
+
+# Slow gates on paths within the margin
+# Every output pin over the slew limit on the worst path of an endpoint
+# within the margin is mended at its driver: one size up where its family has
+# a stronger cell, else an sg13g2_buf_8 beside it for all its loads. Buffers,
+# and the cells that keep their size, are left alone.
+proc slow_path_outputs {margin slew_limit} {
+  set outputs [dict create]
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    foreach pin [lmap point [get_property $path points] {get_property $point pin}] {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] >= $slew_limit} {
+        dict set outputs [get_full_name $pin] $pin
+      }
+    }
+  }
+  puts "closing ECO: [llength $paths] endpoints within $margin ns"
+  return [dict values $outputs]
+}
+
+proc close_slow_gates {margin slew_limit} {
+  global dbu
+  set resized 0
+  set buffered 0
+  foreach pin [slow_path_outputs $margin $slew_limit] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master] || [regexp $::eco_fixed_size $master]} continue
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      incr resized
+      continue
+    }
+    set loads [lindex [net_ends [get_full_name $pin]] 2]
+    if {![llength $loads]} continue
+    incr buffered
+    set location [lmap value [pin_location $pin] {expr {double($value) / $dbu}}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+      -buffer_name eco_close_buffer_$buffered -net_name eco_close_net_$buffered
+  }
+  puts "closing ECO: $resized gates sized up, $buffered buffered"
+}
+
+close_slow_gates 0.15 0.40
+# A resized cell keeps its pins and nets, so the extraction is read again
+# before the sizing judges them.
+foreach corner $corners {
+  read_corner_spef $corner $build_dir/objects/$eco_input.spef
+}
+report_eco $reports/${eco_output}_gates.rpt
+repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning
+foreach corner $corners {
+  read_corner_spef $corner $build_dir/objects/$eco_input.spef
+}
+report_eco $reports/${eco_output}_sized.rpt
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
