@@ -654,8 +654,24 @@ Sampling phase
 The top-level stimulus cases (15 dB, carrier offsets up to 96 kHz) start frames after longer
 noise. Which frames a run loses also depends on how the ADC samples fall against the
 channelizer's commutator, because that decides the samples each partition sees.
-``tb/run_feed_sweep.sh`` runs the ``workload`` case at feed delays of 0 to 25 ADC cycles, and all
-26 delays pass. To see the spread on a larger scale, we fed the first 16 frames of the ``ring``
+``tb/run_feed_sweep.sh`` runs the ``workload`` case at feed delays of 0 to 25 ADC cycles. A delay
+that misses frames still passes if the models, fed the same samples, miss exactly the same frames.
+The testbench prints the ``adc_clk`` edge of the case's first sample, and
+``model/check_feed_misses.py`` runs the channelizer and demodulator models from that edge under
+the 512 alignments that the LQI tables also allow (8 capture delays and 64 enable items). It also
+requires the channel counters of a missed frame to read zero, because a missed SFD counts nowhere.
+Any other miss fails the sweep.
+
+On the RTL of commit 9c9a6a2 delays 14 and 18 each lose one 9-byte frame (channel 6 from edge 80
+and channel 9 from edge 84), and the models lose the same frame at 8 and 9 of the 512 alignments.
+We traced both runs with temporary probes in the testbench. The samples that reached every channel
+equalled the channelizer model's, the soft chips of channels 4 to 11 equalled the demodulator
+model's bit for bit, and the model found no SFD for either frame. In both, a noise hit before the
+preamble started the acquisition loop, and the coherence test then refused the estimates close to
+the carrier (+62.9 kHz and -90.7 kHz) until too late. With 0 to 479 zero samples ahead of the case
+the models miss 27 of 7,680 frames (0.35%), every one a missed SFD and none with a symbol error.
+This case loses more than the 0.1% above because of its 15 dB, its offsets of up to 96 kHz and the
+30 us of noise ahead of each preamble. To see the spread on a larger scale, we fed the first 16 frames of the ``ring``
 case (its first 32,233 ADC samples) to the channelizer model after 0 to 79 zero samples and each
 channel's output to the demodulator model.
 

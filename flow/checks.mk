@@ -133,6 +133,11 @@ checks-bad-inputs:
 	@mkdir -p build/rdc-bad
 	! python3 scripts/check_reset_crossings.py --top rdc_bad --build build/rdc-bad tests/cases/rdc_bad/rdc_bad.sv >build/rdc-bad/report.txt
 	grep -q '^violation  *cleared (clk; rst_n) -> held D (clk; none)' build/rdc-bad/report.txt
+	# Feed-sweep logs of delay 14, edited: a frame that the model receives, and a BAD_FCS count
+	! python3 model/check_feed_misses.py tests/cases/feed_misses/received.log >build/checks/feed_misses_received.txt
+	grep -q 'no alignment of edge 80 makes the model miss the same frames' build/checks/feed_misses_received.txt
+	! python3 model/check_feed_misses.py tests/cases/feed_misses/counted.log >build/checks/feed_misses_counted.txt
+	grep -q 'channel 6 counters \[0, 1, 0, 0\] after a missed frame' build/checks/feed_misses_counted.txt
 	@echo "every check failed on its bad input"
 
 # Supply feed points of a level, written into its signoff configuration

@@ -301,9 +301,10 @@ def channel_lqi(job):
     return {row: frame_lqi(found, sfd - skip, length) for row, sfd, length in records}
 
 
-def lqi_table(name, adc_i, adc_q, frames, workers, thresholds=None):
+def lqi_table(name, adc_i, adc_q, frames, workers, thresholds=None, pass_edge=PASS_EDGE):
     """LQI of each frame record (rows) under each alignment (columns), and the records predicted.
-    thresholds maps a partition to its SYNC_THRESHOLD where that is not the reset value."""
+    thresholds maps a partition to its SYNC_THRESHOLD where that is not the reset value, and
+    pass_edge is the adc_clk edge of sample 0."""
     thresholds = thresholds or {}
     limit = LQI_SAMPLES[name]
     if limit is not None:
@@ -318,7 +319,7 @@ def lqi_table(name, adc_i, adc_q, frames, workers, thresholds=None):
     jobs = []
     keys = []
     for delay in range(CAPTURE_DELAYS):
-        zeros = PASS_EDGE - 1 - delay
+        zeros = pass_edge - 1 - delay
         channel_i, channel_q = channelizer.run(np.concatenate([np.zeros(zeros, np.int64), adc_i]),
                                                np.concatenate([np.zeros(zeros, np.int64), adc_q]))
         for g in range(composite.CHANNELS):

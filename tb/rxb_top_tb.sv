@@ -1377,6 +1377,7 @@ module rxb_top_tb;
     check_timestamps();
     read_register(ADDR_ADC_OVERFLOW, overflow);
     $display("timestamp lateness %0d to %0d cycles", latency_min, latency_max);
+    $display("sample 0 of pass 0 on adc_clk edge %0d", pass_edge[0]);
     if (figures) begin
       $display("FIGURE frames_delivered %0d", frames_correct);
       $display("FIGURE frames_lost %0d", missing);
