@@ -7,34 +7,40 @@
 # stronger size. The third round had not buffered them: its sizing estimated
 # the path at +0.096 ns, above its 0.08 ns margin, and buffered only gates
 # over 0.45 ns. This round judges the paths on the extraction of the routed
-# database before it changes anything, with a wider margin and a lower slew.
+# database before it changes anything, with a wider margin and a lower slew,
+# and sizes the paths of the clk inputs against the flat timing's reference.
 
 source flow/common/spef.tcl
 source flow/rxb_top/electrical.tcl
 set dbu [$block getDbUnitsPerMicron]
 
-# The rounds' procedures and cell lists, read from their hook without running
-# its body
-set in [open flow/rxb_top/eco_hook.tcl r]
-set hook_text [read $in]
-close $in
-set command ""
-set taken 0
-foreach line [split $hook_text "\n"] {
-  append command $line "\n"
-  if {![info complete $command]} continue
-  if {[regexp {^\s*proc\s} $command] || [regexp {^\s*set\s+(eco_fixed_size|eco_barred_cells)\s} $command]} {
-    uplevel #0 $command
-    incr taken
-  }
+# The rounds' procedures, cell lists and port settings, read from their
+# scripts without running their bodies
+proc take_definitions {file pattern} {
+  set in [open $file r]
+  set text [read $in]
+  close $in
   set command ""
+  set taken 0
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if {![info complete $command]} continue
+    if {[regexp {^\s*proc\s} $command] || [regexp "^\\s*set\\s+($pattern)\\s" $command]} {
+      uplevel #0 $command
+      incr taken
+    }
+    set command ""
+  }
+  return $taken
 }
-foreach name {stronger_cell eco_fixed_size eco_barred_cells} {
+set taken [take_definitions flow/rxb_top/eco_hook.tcl {eco_fixed_size|eco_barred_cells}]
+incr taken [take_definitions flow/rxb_top/ports.tcl {flat_reference_late|port_setup_margin|clk_inputs}]
+foreach name {stronger_cell path_delay_cells eco_fixed_size eco_barred_cells flat_reference_late port_setup_margin clk_inputs} {
   if {[info procs $name] eq "" && ![info exists ::$name]} {
-    stop "the rounds' hook gives no $name"
+    stop "the rounds' scripts give no $name"
   }
 }
-puts "closing ECO: $taken procedures and lists read from the rounds' hook"
+puts "closing ECO: $taken procedures and settings read from the rounds' scripts"
 set_dont_use $eco_barred_cells
 
 # Corners as sign-off reads them (see the rounds' hook)
@@ -87,6 +93,57 @@ proc close_slow_gates {margin slew_limit} {
 }
 
 close_slow_gates 0.15 0.40
+# Inputs against the flat reference
+# A clk input's budget starts 0.588 ns later at slow in flat timing than
+# here (see flow/rxb_top/ports.tcl), and the port round can only take delay
+# cells out while hold allows. On T18, m_axis_tready reached the tdata
+# registers with +0.232 ns here and -0.271 ns flat, through a hold cell that
+# hold at fast needs and a chain of sg13g2_buf_1 placement buffers. Every
+# cell on such a path that is not on the port's own hold path at fast goes
+# one size up, twice, with the extraction read again after each pass.
+proc size_flat_input_paths {margin} {
+  global corners build_dir eco_input
+  set limit [expr {[dict get $::flat_reference_late slow] + $margin}]
+  set resized 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set held [dict create]
+    foreach port $::clk_inputs {
+      set hold_paths [find_timing_paths -from $port -path_delay min -scenes fast -group_path_count 1]
+      if {![llength $hold_paths]} continue
+      foreach point [get_property [lindex $hold_paths 0] points] {
+        dict set held [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]] 1
+      }
+    }
+    set sized [dict create]
+    set paths [find_timing_paths -from $::clk_inputs -path_delay max -scenes slow -slack_max $limit \
+      -group_path_count 1000 -endpoint_path_count 1]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} continue
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[dict exists $held $name] || [dict exists $sized $name] || [regexp $::eco_fixed_size $master]} continue
+        set stronger [stronger_cell $master]
+        if {$stronger eq ""} continue
+        replace_cell $cell $stronger
+        dict set sized $name 1
+      }
+    }
+    foreach corner $corners {
+      read_corner_spef $corner $build_dir/objects/$eco_input.spef
+    }
+    incr resized [dict size $sized]
+    puts "closing ECO: pass $pass, [llength $paths] input paths within $limit ns, [dict size $sized] cells sized up"
+  }
+  return $resized
+}
+
+size_flat_input_paths 0.10
+report_eco $reports/${eco_output}_inputs.rpt
+
 # A resized cell keeps its pins and nets, so the extraction is read again
 # before the sizing judges them.
 foreach corner $corners {
