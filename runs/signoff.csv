@@ -34,38 +34,38 @@ rxb_demod-shift,synth_cells,31883
 rxb_demod-shift,timed_endpoints,59038
 rxb_demod-shift,wire_length_um,1.29409e+06
 rxb_top-func,bench_adc_samples_lost,0
-rxb_top-func,bench_cycles,78684
+rxb_top-func,bench_cycles,79108
 rxb_top-func,bench_frames_delivered,16
 rxb_top-func,bench_frames_lost,0
 rxb_top-func,bench_shift_cycles,2000
-rxb_top-func,cell_area_um2,660839
+rxb_top-func,cell_area_um2,691637
 rxb_top-func,core_area_um2,7.93076e+06
 rxb_top-func,die_area_um2,8.05364e+06
-rxb_top-func,excepted_endpoints,17908
-rxb_top-func,exceptions,34
-rxb_top-func,hold_slack_ns,0.024408
+rxb_top-func,excepted_endpoints,17834
+rxb_top-func,exceptions,36
+rxb_top-func,hold_slack_ns,0.044103
 rxb_top-func,max_delays_ns,78.0318
 rxb_top-func,period_ns,8.5106
-rxb_top-func,power_mw,149.304
-rxb_top-func,setup_slack_ns,0.10815
-rxb_top-func,synth_cells,30044
-rxb_top-func,timed_endpoints,61184
-rxb_top-func,wire_length_um,2.77987e+06
+rxb_top-func,power_mw,153.479
+rxb_top-func,setup_slack_ns,0.167625
+rxb_top-func,synth_cells,30593
+rxb_top-func,timed_endpoints,63152
+rxb_top-func,wire_length_um,2.92702e+06
 rxb_top-shift,bench_adc_samples_lost,0
-rxb_top-shift,bench_cycles,78684
+rxb_top-shift,bench_cycles,79108
 rxb_top-shift,bench_frames_delivered,16
 rxb_top-shift,bench_frames_lost,0
 rxb_top-shift,bench_shift_cycles,2000
-rxb_top-shift,cell_area_um2,660839
+rxb_top-shift,cell_area_um2,691637
 rxb_top-shift,core_area_um2,7.93076e+06
 rxb_top-shift,die_area_um2,8.05364e+06
-rxb_top-shift,excepted_endpoints,17908
-rxb_top-shift,exceptions,34
-rxb_top-shift,hold_slack_ns,0.024408
+rxb_top-shift,excepted_endpoints,17834
+rxb_top-shift,exceptions,36
+rxb_top-shift,hold_slack_ns,0.044103
 rxb_top-shift,max_delays_ns,78.0318
 rxb_top-shift,period_ns,8.5106
-rxb_top-shift,power_mw,124.433
-rxb_top-shift,setup_slack_ns,0.10815
-rxb_top-shift,synth_cells,30044
-rxb_top-shift,timed_endpoints,61184
-rxb_top-shift,wire_length_um,2.77987e+06
+rxb_top-shift,power_mw,126.999
+rxb_top-shift,setup_slack_ns,0.167625
+rxb_top-shift,synth_cells,30593
+rxb_top-shift,timed_endpoints,63152
+rxb_top-shift,wire_length_um,2.92702e+06
