@@ -30,8 +30,8 @@ SFD is counted in ``FRAMES_DROPPED`` and the next frame of its channel is receiv
 ``rst_n`` pulse no longer counts ``ADC_OVERFLOW``, and nothing that a master drives on the
 register bus while ``axil_rst_n`` is low is carried out. A register access behind the core is
 answered four ``clk`` edges later than in release 1.2. The ports do not change. Both levels are built
-again (the partition R7 with a new input, ``smp_restart``, and the top T18 around it), so the chip
-will take every view and GDS of both levels again once T18 is signed off.
+again (the partition R7 with a new input, ``smp_restart``, and the top T18 around it), and both are
+signed off, so the chip takes every view and GDS of both levels again.
 
 Placement
 ---------

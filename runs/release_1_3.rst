@@ -1,10 +1,11 @@
-Release 1.3: reset repairs, R7 and T17
-======================================
+Release 1.3: reset repairs, R7, T17 and T18
+===========================================
 
 Release 1.2's RTL had three reset faults. We mended them in the RTL and built both levels again
 from the sources, with the full top flow of release 1.1 (placement, clock trees, routing and the
-ECO rounds of ``make eco-top``, the clk port round among them). The partition is R7 and the top
-T17. Release 1.2's patch flow is no longer in the build.
+ECO rounds of ``make eco-top``, the clk port round among them). The partition is R7. The top was
+T17, and after a second repair of the register interface T18, which a closing ECO round finished
+and which is signed off. Release 1.2's patch flow is no longer in the build.
 
 Faults and repairs
 ------------------
@@ -130,8 +131,45 @@ lists the hazard as open.
 
 A local ``.ci/run`` of commit c3f18da found the feed-delay sweep at 24 of 26 delays (26 of 26
 on commit 806ce28): delay 14 misses channel 6's record 1 and delay 18 channel 9's record 3, both
-9-byte frames of the first pass. The sweep is listed as a miss in ``signoff/pending`` until the two
-frames are traced.
+9-byte frames of the first pass. We traced both with temporary probes in a copy of the testbench
+and the channelizer and demodulator models (scratch scripts, not committed). In all 26 runs on
+both commits every channel received exactly the channelizer model's samples, and the soft chips of
+channels 4 to 11 equalled the demodulator model's. Fed those samples, the model finds no SFD for
+either frame. The register change moved the case's first sample by 22 ADC samples at every
+non-zero delay (78 and 82 zero samples ahead of the case at delays 14 and 18, against 56 and 60 on
+commit 806ce28), and the model misses the same two frames at those phases and none at the old
+ones. Over 0 to 479 zero samples the models miss 27 of 7,680 frame starts (0.35%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Zeros ahead of the case
+     - RTL
+     - Model
+   * - 13
+     - 77
+     - SFD of channel 6 found
+     - SFD at channel sample 964
+   * - 14
+     - 78
+     - channel 6 missed, counters 0
+     - no SFD
+   * - 17
+     - 81
+     - SFD of channel 9 found
+     - SFD at channel sample 966
+   * - 18
+     - 82
+     - channel 9 missed, counters 0
+     - no SFD
+
+The sweep now accepts a miss only where the models, run from the ``adc_clk`` edge that the
+testbench prints, miss exactly the same frames under one of the LQI tables' 512 alignments, with
+the channel's counters at zero (``model/check_feed_misses.py``, commit 182c03d). It passes 26 of
+26, accepting delays 14 (8 of 512 alignments match) and 18 (9 of 512), and its row left
+``signoff/pending``. The rule fails on two edited logs in ``make checks-bad-inputs``: a missed
+frame that the model receives, and a missed frame with ``BAD_FCS`` counted.
 
 R7 was signed off again with this RTL and testbench (``make signoff-demod
 SIGNOFF_RECORD=--record``, 5,373 s beside the top's build): SIGNOFF PASS in func and shift, 34
@@ -347,6 +385,119 @@ chain and an ``sg13g2_o21ai_1`` at 0.42 ns:
 
 Both gates have no stronger size. The rounds' estimate after sizing and the next extraction
 differed by +0.089 ns in the second round and -0.105 ns in the third, so a weak-driver margin of
-0.08 ns does not cover the routing of a round. The next step is a scripted closing stage on the
-routed database that buffers the weak drivers of every path within a wider margin and is judged
-on its own extraction.
+0.08 ns does not cover the routing of a round.
+
+Closing stage
+^^^^^^^^^^^^^
+
+We added a closing stage after the shift round (``make eco-close-top``, commit b2b6cbb). It runs
+the ECO round of ``flow/eco.tcl`` on ``5_eco.odb`` with a repair of its own, so the rounds' stages
+keep their inputs and were not redone. On the scaled extraction of the routed database, before
+anything changes, every output over 0.40 ns of slew on the worst path of an endpoint within
+0.15 ns is sized up, or gets an ``sg13g2_buf_8`` beside it where its family has no stronger cell.
+Sizing and hold repair follow, and the result is extracted again and timed in each mode, one
+session a mode.
+
+::
+
+    closing ECO: 5 endpoints within 0.15 ns
+    closing ECO: 0 gates sized up, 4 buffered
+    [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 7 new or resized cells
+
+The routing ended with 0 violations and no antenna violation, and the stage took about 12 minutes
+at 8 threads. Its own extraction, scaled as sign-off reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup before (ns)
+     - Setup after (ns)
+     - Hold after (ns)
+   * - func
+     - -0.009
+     - +0.168
+     - +0.044
+   * - capture
+     - -0.009
+     - +0.168
+     - +0.044
+   * - shift
+     - +2.714
+     - +2.714
+     - +0.062
+
+``partial_low_ir[18]`` now had +0.210 ns, and the worst func endpoint was ``u_demod2/scan_in[4]``
+at +0.168 ns. The estimate inside the stage was -0.016 ns after sizing, because the new buffers'
+nets had no extracted wires and the driver nets kept their old ones.
+
+``make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record`` on commit 182c03d then passed 19 of its
+20 steps in 5,658 s. The top ended SIGNOFF PASS in func and shift (setup +0.167625 ns, hold
++0.04448 ns), but flat timing failed in func, capture and bist at slow:
+
+::
+
+    mode     corner    setup WNS    setup TNS     hold WNS     hold TNS  parasitics
+    func     slow        -0.2713      -1.9522       0.1493       0.0000  complete
+    Startpoint: m_axis_tready (input port clocked by clk)
+    Endpoint: u_axis_out/m_axis_tdata[28]$_DFFE_PN0P_
+         1    0.004    0.063    0.621    9.458 v hold18234/X (sg13g2_dlygate4sd3_1)
+         6    0.029    0.195    0.354   11.712 ^ u_axis_out/place11391/X (sg13g2_buf_1)
+         8    0.060    0.383    0.430   12.142 ^ u_axis_out/place11390/X (sg13g2_buf_1)
+         8    0.043    0.277    0.416   12.558 ^ u_axis_out/place11389/X (sg13g2_buf_1)
+                                        -0.271   slack (VIOLATED)
+
+The same path had +0.232 ns in the top's own timing, whose budget for ``m_axis_tready`` starts
+0.588 ns earlier at slow. The port round had seen it 0.473 ns short of the flat reference, but
+could not take out the hold cell, because the port's hold at fast (+0.212 ns) needs it. The tree
+of ``sg13g2_buf_1`` placement buffers behind it was never sized, since the top's own timing saw
+no miss there. So the closing stage now also sizes the clk inputs' paths against the flat
+reference (commit ac95a13): every cell on such a path within 0.10 ns of it goes one size up,
+twice, unless it lies on the port's own hold path at fast.
+
+::
+
+    closing ECO: pass 0, 15 input paths within 0.688 ns, 20 cells sized up
+    closing ECO: pass 1, 0 input paths within 0.688 ns, 0 cells sized up
+    ECO: 27 new or resized cells
+
+Its own extraction gave the same worst figures as before (func +0.168 ns and +0.044 ns, shift
++2.714 ns and +0.063 ns), with no ``tdata`` register among the five worst endpoints. A flat session
+in func at slow on the flow's scaled extraction (not signoff's) then read +0.145 ns of setup and
++0.148 ns of hold. Fill, GDS and views were written again from the closed database, and the layout
+picture was drawn from the new GDS.
+
+Sign-off
+^^^^^^^^
+
+``make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record`` on commit ac95a13 then passed 20 of 20
+steps in 5,621 s, with 0 listed misses. Commit b774dc9 records the top's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff`` on the top, func and shift
+     - SIGNOFF PASS, 34 checks each: setup +0.167625 ns at slow, hold +0.044103 ns at fast, shift
+       +2.714124 ns and +0.063156 ns, 0 DRC markers, LVS clean, 153.5 mW (func) and 127.0 mW
+       (shift), IR drop 0.775% (VSS, func), mutants 27 of 30 and 19 of 20
+   * - Flat timing of the whole hierarchy
+     - passes: func, capture and bist +0.1451 ns at slow and +0.0369 ns hold at fast, shift
+       +2.5581 ns and +0.0369 ns (was -0.2713 ns in func before commit ac95a13)
+   * - Chains, shift flush on the final netlists
+     - 8 chains of 672 to 673 flops at the top; 25,006 bits shifted, 0 wrong
+   * - Shift edges
+     - least separation 6.664 ns at slow, 7.181 ns typical, 7.411 ns fast
+   * - Hold share
+     - 1.83% (782 delay cells)
+   * - BIST on the final netlists, stuck-at coverage
+     - pass; test coverage 96.21% at the top
+   * - IR sum of both levels at 1.25 times the power
+     - 1.07% (VDD) and 1.29% (VSS) in func, 0.77% and 0.96% in shift
+
+R7's reports were read as they stood from its own run (commit 1f8cd87), since the partition's
+sources and build did not change. Its testbench has printed one more line since, and R7 has not
+been through ``signoff`` again.

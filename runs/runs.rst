@@ -2,13 +2,12 @@ Runs
 ====
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
-R6, whose recorded runs end SIGNOFF PASS in both power variants, and in a release run. The latest
-top is T16, release 1.1's T15 with the ``KEEP_BAD_FCS`` patch made as an ECO, whose recorded runs
-end SIGNOFF PASS in both power variants and whose flat timing of the whole hierarchy passes.
-Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
-reset repairs, signed off, and T18 the top around it, built to GDS from the mended register
-interface but 0.009 ns short of setup at one endpoint and not signed off (see
-:doc:`release_1_3`); T17 was the top of the first repair. Release 1.1 is T15 with R6, rebuilt from a
+R7, whose recorded runs end SIGNOFF PASS in both power variants. The latest top is T18, whose
+recorded runs end SIGNOFF PASS in both power variants and whose flat timing of the whole
+hierarchy passes. Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
+reset repairs and T18 the top around it, built from the mended register interface and closed by a
+closing ECO round; both are signed off (see :doc:`release_1_3`). T17 was the top of the first
+repair. Release 1.1 is T15 with R6, rebuilt from a
 clean checkout (see :doc:`release_1_1`), and release 1.0 was T14 with R6 (see
 :doc:`release_1_0`). Partition runs are named P while they stop at
 placement and R once they are routed, and top runs are named T. Each series is numbered in the
@@ -346,15 +345,15 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
    * - T18
      - ``rxb_top``
      - RTL of commit 9c9a6a2 (register interface mended) around R7, full top flow, three func
-       ECO rounds with the extraction read again after sizing, to GDS
-     - -0.009 (slow, 1 endpoint)
-     - -0.009
-     - passes (``slack``'s hold items)
+       ECO rounds with the extraction read again after sizing, port and shift rounds, closing
+       round (slow gates, clk inputs against the flat reference), to GDS
+     - +0.168 (slow); shift +2.714
      - 0
-     - 0 (router)
-     - 691,460 um²
-     - ``--only timing`` FAIL (slack), ``--only layout`` and ``equiv,crossings,structure,size``
-       pass; whole sign-off not run
+     - +0.044 (fast, func); shift +0.063
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean
+     - 691,637 um²
+     - PASS in both variants; flat timing passes
      - :doc:`release_1_3`
 
 Reading the table

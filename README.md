@@ -12,8 +12,8 @@ SRAMs.
 
 ![Floorplan of the routed top level, run T18](runs/rxb_top_route.png)
 
-*Routed top level of run T18 (release 1.3, not signed off), 3475.68 x 2317.14 um, drawn from its
-GDS without filler cells. The four partitions (orange, each with its SRAM in grey) form a 2x2
+*Routed top level of run T18 (release 1.3), 3475.68 x 2317.14 um, drawn from its GDS without
+filler cells. The four partitions (orange, each with its SRAM in grey) form a 2x2
 block with 30 um channels. The ADC capture, FIFO and channelizer fill the west strip, and the
 frame banks and the descriptor queue (turned R90) stand in the east strip beside the arbiter,
 stream and register logic. The top's own cells are blue. T16, the top of release 1.2, has the same
@@ -22,19 +22,18 @@ floorplan.*
 ## Targets and results
 
 R7 is the partition built from the sources of commit 4a8a675, which mend release 1.2's reset
-faults, and its figures come from the whole `signoff --record` runs of `make signoff-demod` on
-commit 9c9a6a2 (`runs/signoff.csv`, `runs/release_1_3.rst`) and from the own checks run on its
-build. T18, the top built around R7 from the sources of commit 9c9a6a2 on the full top flow, is
-not signed off yet (see "Status"). The top's figures below are therefore still those of T16, release 1.2's top around R6,
-from the `make signoff` of commit c3f6811, whose RTL has the reset faults that release 1.3
-mends. Where a row names T15, the figure is release 1.1's and T16 did not change it. The run
-records under `runs/` give the reports behind each figure: `runs/release_1_3.rst` for R7,
-`runs/eco_top_keep_bad_fcs.rst` for T16, `runs/route_top_t15.rst` for T15.
+faults, and T18 the top built around R7 from the sources of commit 9c9a6a2 on the full top flow,
+closed by the ECO stages of commit ac95a13. R7's figures come from the whole `signoff --record`
+runs of `make signoff-demod` on commit 9c9a6a2, and T18's from those of `make signoff
+SIGNOFF_DEMOD=done` on commit ac95a13 (`runs/signoff.csv`), with the own checks of that build.
+Where a row names T15, the figure is release 1.1's and later tops did not change it. The run
+records under `runs/` give the reports behind each figure: `runs/release_1_3.rst` for R7 and
+T18, `runs/route_top_t15.rst` for T15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 117.5 MHz (8.5106 ns) | partition: +0.145 ns at slow; top: +0.108 ns at slow in func, capture and bist, +0.884 ns in shift, extracted | R7, T16 |
-| Hold | no violation at any corner | partition: +0.038 ns at fast in every mode; top: +0.060 ns at fast in func, capture and bist, +0.024 ns at fast in shift | R7, T16 |
+| Clock | 117.5 MHz (8.5106 ns) | partition: +0.145 ns at slow; top: +0.168 ns at slow in func, capture and bist, +2.714 ns in shift, extracted | R7, T18 |
+| Hold | no violation at any corner | partition: +0.038 ns at fast in every mode; top: +0.044 ns at fast in func, capture and bist, +0.063 ns at fast in shift | R7, T18 |
 | Setup and hold uncertainty, OCV | 250 ps, 50 ps, 5% | in the SDC of every mode; signoff's sdc check passes | R6, T15 |
 | Port budgets | ADC 5.0 ns in, AXI4-Stream 4.3 ns out, AXI4-Lite 8.5 ns each way | in the SDC with `at_mean_arrival`; met in the top's own timing (worst `scan_out[1]` at +0.137 ns setup at slow, output hold +0.278 ns at fast) and flat (`scan_in[5]` +0.522 ns setup at slow, `m_axis_tdata[1]` +0.063 ns hold at fast) | R6, T15 |
 | Partition starting utilization | 56% | 55.80% over the fixed 1028.16 um core (R3); 55.88% with the freeze RTL | R3, R6 |
@@ -42,70 +41,65 @@ records under `runs/` give the reports behind each figure: `runs/release_1_3.rst
 | Top outline | 3:2 rectangle, at most 8,053,700 um² | die 3475.68 x 2317.14 um, 8,053,637 um² | T15 |
 | Channels between partitions | at most 30 um | 30 um | T15 |
 | Partition size | 16,000 cells planned, 32,000 at most | 31,883 after synthesis | R7 |
-| Top's own size | 18,000 cells planned, 36,000 at most | 30,044 cells after synthesis (channelizer about 17,000) | T16 |
-| Whole design | about 82,000 cells | about 157,000 (four partitions and the top) | R6, T15 |
-| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 637 to 639 (top); the shift simulation passes on the final netlists of the partition (5,100 bits, R7) and of the assembled top (24,744 bits, 0 wrong, T16 with R6) | R7, T16, `make check-chains`, `make shift-final` |
-| Shift edge separation | at least 6 ns between groups | 6.572 ns at slow, 7.110 ns typical, 7.375 ns fast | T16 with R6, `make check-shift-edges` |
-| Flat timing of the whole hierarchy | no violation in any mode | passes: func, capture and bist setup +0.108 ns at slow, hold +0.023 ns at fast; shift +0.755 ns and +0.023 ns (T14: setup -0.228 ns at `scan_in[5]`, hold -0.018 ns at `m_axis_tdata[5]`) | T16 with R6, `make flat-timing-mode` and `flat-timing-check` |
-| Static IR drop | 0.8% per level at the workload's power | partition 0.258% (func), 0.107% (shift); top 0.658% (VDD) and 0.659% (VSS) in func at 149.3 mW, 0.575% and 0.571% in shift at 124.4 mW | R7, T16 |
-| IR drop of both levels | 2% per rail at 1.25 times the power | 1.14% (VDD) and 1.16% (VSS) in func, 0.84% on both rails in shift | R6 with T16, `make check-ir-sum` |
-| Hold buffers | under 8% of cell area | partition 0.65% (255 delay cells); top 2.03% (827 cells, the 42 output delay cells of the port round among them) | R7, T16, `make check-hold-share` |
-| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.564 of 0.595 ns, fanout 8 of 8), every switching port buffered | R7, T16 |
-| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R7, T16 |
-| Workload frames delivered | at least 16 | 16 | `signoff` bench of R7 and T16 |
-| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R7 and T16 |
-| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels (the partition's with release 1.3's testbench) | R7, T16 |
-| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.6% and 98.2% by the design's own bench on release 1.3's RTL (`--only` run) | R7, release 1.3 RTL |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 on release 1.3's RTL (`--only` run), both by the design's own bench | R7, release 1.3 RTL |
-| Stuck-at coverage | none given | test coverage 96.97% (partition, R7) and 96.09% (top, T16), one capture of each level by the project's own fault simulator; no tester pattern file | R7, T16 (the `make signoff` build of commit c3f6811), `make fault-coverage` |
-| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R6 and T16: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
+| Top's own size | 18,000 cells planned, 36,000 at most | 30,593 cells after synthesis (channelizer about 17,000) | T18 |
+| Whole design | about 82,000 cells | 149,596 after synthesis (four partitions and the top) | R7, T18 |
+| Scan chains | 8 per partition and 8 at the top, at most 700 flops | 8 x 604 to 605 flops (partition), 8 x 672 to 673 (top); the shift simulation passes on the final netlists of the partition (5,100 bits, R7) and of the assembled top (25,006 bits, 0 wrong, T18 with R7) | R7, T18, `make check-chains`, `make shift-final` |
+| Shift edge separation | at least 6 ns between groups | 6.664 ns at slow, 7.181 ns typical, 7.411 ns fast | T18 with R7, `make check-shift-edges` |
+| Flat timing of the whole hierarchy | no violation in any mode | passes: func, capture and bist setup +0.145 ns at slow, hold +0.037 ns at fast; shift +2.558 ns and +0.037 ns | T18 with R7, `make flat-timing-mode` and `flat-timing-check` |
+| Static IR drop | 0.8% per level at the workload's power | partition 0.258% (func), 0.107% (shift); top 0.600% (VDD) and 0.775% (VSS) in func at 153.5 mW, 0.513% and 0.663% in shift at 127.0 mW | R7, T18 |
+| IR drop of both levels | 2% per rail at 1.25 times the power | 1.07% (VDD) and 1.29% (VSS) in func, 0.77% and 0.96% in shift | R7 with T18, `make check-ir-sum` |
+| Hold buffers | under 8% of cell area | partition 0.65% (255 delay cells); top 1.83% (782 cells, the 51 `sg13g2_dlygate4sd1_1` output delay cells of the port round among them) | R7, T18, `make check-hold-share` |
+| Electrical | slew, capacitance, fanout; a buffer at every switching port | partition passes; top passes: no pin over a limit (worst slew 0.583 of 0.595 ns, fanout 8 of 8), every switching port buffered | R7, T18 |
+| DRC, LVS | clean | partition: 0 markers, LVS clean; top: 0 markers in the kit's deck, LVS clean, 0 router violations | R7, T18 |
+| Workload frames delivered | at least 16 | 16 | `signoff` bench of R7 and T18 |
+| Frames lost, ADC samples lost | 0, 0 | 0, 0 | `signoff` bench of R7 and T18 |
+| Testbench runs | all pass | 11 of 11, on the RTL and on both netlists from every start, at both levels | R7, T18 |
+| Line and branch coverage | 90% each | partition 98.5% of lines and 98.0% of branches; top 98.7% and 98.2%, by the design's own bench | R7, T18 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20, both by the design's own bench | R7, T18 |
+| Stuck-at coverage | none given | test coverage 96.97% (partition, R7) and 96.21% (top, T18), one capture of each level by the project's own fault simulator; no tester pattern file | R7, T18 (the `make signoff` build of commit ac95a13), `make fault-coverage` |
+| Memory BIST on the netlist | all nine SRAMs pass, an injected fault is reported | passes on the RTL and on the final netlists of R7 and T18: all nine SRAMs pass, a stuck bit in each is reported | `make bist-gates`, `make bist-rtl` |
 | Four-state reset check | no control output unknown after reset | passes at both levels | `tb/fourstate` in `make test` |
 
 ## Status
 
-**Release 1.3 is not cut. The partition R7 is signed off; the top T18 is built on the full top
-flow but misses setup by 0.009 ns at one endpoint and has not been through `make signoff`.** Release 1.3 mends
-three reset faults of release 1.2's RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made
-its channel take the next frame as the rest of its PSDU, a short core reset let the ADC FIFO pop
-stale samples and count `ADC_OVERFLOW`, and asynchronous clears of the register interface reached
-the other clock domain through logic. The first repair of the last one left two faults, which
-commit 9c9a6a2 mends: a write that the master drove while `axil_rst_n` was low landed in the
-register that it named, and the acknowledge and read data could still be loaded as `rst_n`
-asserted. The partitions get a new input, `smp_restart`, so both levels were built again from the
-sources rather than patched.
+**Release 1.3 is not cut yet, but both of its levels are signed off: the partition R7 and the top
+T18 end SIGNOFF PASS in func and shift, and every own check passes.** Release 1.3 mends three
+reset faults of release 1.2's RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its
+channel take the next frame as the rest of its PSDU, a short core reset let the ADC FIFO pop stale
+samples and count `ADC_OVERFLOW`, and asynchronous clears of the register interface reached the
+other clock domain through logic. The first repair of the last one left two faults, which commit
+9c9a6a2 mends: a write that the master drove while `axil_rst_n` was low landed in the register
+that it named, and the acknowledge and read data could still be loaded as `rst_n` asserted. The
+partitions get a new input, `smp_restart`, so both levels were built again from the sources
+rather than patched.
 
-- RTL of commit 9c9a6a2: `signoff run --only lock,design,bench,coverage,mutants` passes on the
-  top (mutants 27 of 30 and 19 of 20, lines 98.6%, branches 98.1%). Every testbench run, the unit
-  tests and the four-state check pass, and `make check-reset-crossings` finds no reset-domain
-  crossing outside its listed exceptions (79 violations on commit 806ce28). The new cut trials of
-  `reset_axil` fail on commit 806ce28 and pass now, as do those of `reset_adc` and `reset_core` on
-  release 1.2's RTL.
+- RTL of commit 9c9a6a2: every testbench run, the unit tests and the four-state check pass, and
+  `make check-reset-crossings` finds no reset-domain crossing outside its listed exceptions (79
+  violations on commit 806ce28). The new cut trials of `reset_axil` fail on commit 806ce28 and pass
+  now, as do those of `reset_adc` and `reset_core` on release 1.2's RTL.
 - R7: `make signoff-demod SIGNOFF_RECORD=--record` with the top's RTL and testbench of commit
   9c9a6a2 ended SIGNOFF PASS in func and shift with 34 checks each, the testbench on the RTL and on
-  the synthesized and final netlists among them (commit 1f8cd87 records its figures). Its chains,
-  shift flush, hold share (0.65%) and stuck-at coverage (96.97%) pass on its build.
-- T18: `make gds-top abstract-top` on commit 9c9a6a2's sources routed the top around R7 with 0
-  router violations and wrote fill, GDS and views. The flow's scaled extraction at slow read
-  -1.371 ns of setup after routing, -0.330 ns after the first func ECO round, -0.003 ns after the
-  second and -0.009 ns after the third and after the port round, with func hold at +0.032 ns; in
-  shift, +2.714 ns and +0.063 ns. On its final database
-  `signoff run --only timing` fails only `slack`: setup -0.00943 ns at slow in func, capture and
-  bist, at 1 of 11,531 endpoints (`u_channelizer/u_fft/u_multiply/partial_low_ir[18]`, through an
-  `sg13g2_nand2_2` at 0.74 ns of slew), while its hold items pass. `--only layout` passes (7 of 7,
-  153.47 mW) and so do `--only equiv,crossings,structure,size` (30,593 cells after synthesis).
-  DRC, LVS, the bench on its netlists and the own checks have not been run on T18
-  (`runs/release_1_3.rst`, section "T18"). The top's figures above are therefore T16's, and
-  release 1.2 (commit 8145252) is the last cut release.
+  the synthesized and final netlists among them (commit 1f8cd87 records its figures). Since then
+  the testbench prints one more line, the `adc_clk` edge of the workload's first sample (commit
+  182c03d), and R7 has not been through `signoff` again.
+- T18: `make gds-top abstract-top` built the top around R7 from commit 9c9a6a2's sources, with
+  three func ECO rounds, the port round, the shift round and a closing round (commits b2b6cbb and
+  ac95a13). `make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record` on commit ac95a13 passed 20
+  of 20 steps in 5,621 s: the top ends SIGNOFF PASS in func and shift with 34 checks each (setup
+  +0.168 ns at slow, hold +0.044 ns at fast, 0 DRC markers, LVS clean), flat timing passes in
+  every mode (setup +0.145 ns, hold +0.037 ns), and so do the chains, the shift flush on the final
+  netlists, shift edges, hold share, BIST on the final netlists, stuck-at coverage and the IR sum.
+  Commit b774dc9 records its figures.
+- The feed sweep passes 26 of 26 delays. At delays 14 and 18 it accepts one missed frame each,
+  because the channelizer and demodulator models, fed the same samples from the same edge, miss the
+  same frame (*Busiaro-RXB demodulator*, section "Sampling phase").
 - T17, the top built from the RTL of commit 4a8a675, missed setup by 0.158 ns at two endpoints
   of the FFT multiplier (`runs/release_1_3.rst`, section "T17"). T18 replaces it.
 
 What is still open:
 
-- T18's last 0.00943 ns of setup, then its whole sign-off (`make signoff SIGNOFF_DEMOD=done
-  SIGNOFF_RECORD=--record`, `signoff run --release` on both levels, `make handoff`). The third
-  func round's sizing estimated the missing path at +0.096 ns, above the 0.08 ns margin in which
-  weak drivers get a buffer, and its routing put it at -0.009 ns. A closing ECO stage on the
-  routed database is needed that buffers the weak drivers of every path within a wider margin.
+- Release 1.3's cut: `signoff run --release` on both levels and `make handoff` on the signed-off
+  build (see "Release").
 - One reset-domain crossing is a hazard that is waived, not mended. `adc_rst_n` clears the ADC
   FIFO's write pointer, capture registers and write request asynchronously, and the FIFO words'
   clock-gate enables decode them, so a reset that asserts just before an `adc_clk` edge can write
@@ -233,10 +227,13 @@ testbench runs outside `signoff`), `make feed-sweep`, `make cases` (regenerate t
 the pin table of the integration notes by
 `python3 scripts/pin_table.py build/flow/rxb_top/views/rxb_top.lef doc/rxb_top_pins.inc`.
 
-The top's ECO on its routed database is five stages, each with its own database and each redone
+The top's ECO on its routed database is six stages, each with its own database and each redone
 only when its input database or scripts change: three func rounds (`eco-func-top`,
-`eco-func2-top`, `eco-func3-top`), the round on the port budgets (`eco-ports-top`) and the round
-on scan-shift hold (`eco-top`).
+`eco-func2-top`, `eco-func3-top`), the round on the port budgets (`eco-ports-top`), the round
+on scan-shift hold (`eco-top`) and a closing round (`eco-close-top`). The closing round sizes or
+buffers the slow gates of every path within 0.15 ns and the paths of the `clk` inputs against the
+flat timing's reference, and is judged on its own extraction in every mode
+(`build/flow/rxb_top/reports/5_eco_close_judged_*.rpt`).
 
 The documents start at `doc/index.rst`, and `runs/runs.rst` holds the table of runs.
 
