@@ -498,6 +498,11 @@ steps in 5,621 s, with 0 listed misses. Commit b774dc9 records the top's figures
    * - IR sum of both levels at 1.25 times the power
      - 1.07% (VDD) and 1.29% (VSS) in func, 0.77% and 0.96% in shift
 
+On commit 2d3451d, ``signoff run signoff/rxb_top.toml --release`` ended SIGNOFF PASS (31 checks
+passed, ``frozen``, ``rebuilt`` and ``faults`` not applicable, ``record`` 20 of 20), and ``make
+handoff`` collected the package's 94 files from this build. The partition's ``--release`` run was
+started beside it and stopped unfinished, for want of time.
+
 R7's reports were read as they stood from its own run (commit 1f8cd87), since the partition's
 sources and build did not change. Its testbench has printed one more line since, and R7 has not
 been through ``signoff`` again.

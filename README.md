@@ -98,8 +98,11 @@ rather than patched.
 
 What is still open:
 
-- Release 1.3's cut: `signoff run --release` on both levels and `make handoff` on the signed-off
-  build (see "Release").
+- Release 1.3's cut. On commit 2d3451d, `signoff run signoff/rxb_top.toml --release` ended
+  SIGNOFF PASS (31 checks passed, `frozen`, `rebuilt` and `faults` not applicable) and `make
+  handoff` collected the 94 files of the package from the signed-off build. The partition's
+  `--release` run has not been made since R7's sign-off, and the integration notes still give
+  release 1.2's figures.
 - One reset-domain crossing is a hazard that is waived, not mended. `adc_rst_n` clears the ADC
   FIFO's write pointer, capture registers and write request asynchronously, and the FIFO words'
   clock-gate enables decode them, so a reset that asserts just before an `adc_clk` edge can write
@@ -191,7 +194,9 @@ ECO patch generator's cases, took about 66 minutes at `CI_THREADS=6` beside the 
 passed, 0 failed. One of commit 94be010 took 1,796 s at `CI_THREADS=6` beside the start's build,
 and one of commit 8145252 2,012 s beside the top's release run: 17 passed, 0 failed each. Since
 release 1.3 the patch generator's cases are no longer part of `make test`. A local `.ci/run` of
-commit 9240ec0 took 3,153 s at `CI_THREADS=6` beside the top's build: 16 passed, 0 failed.
+commit 9240ec0 took 3,153 s at `CI_THREADS=6` beside the top's build: 16 passed, 0 failed. One of commit
+b774dc9, with the feed sweep's model judge, took 3,220 s at `CI_THREADS=3` beside T18's sign-off
+and release runs: 17 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
