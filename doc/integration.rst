@@ -29,9 +29,14 @@ RTL. For the chip the difference is behaviour after resets: a frame cut by ``adc
 SFD is counted in ``FRAMES_DROPPED`` and the next frame of its channel is received, a short
 ``rst_n`` pulse no longer counts ``ADC_OVERFLOW``, and nothing that a master drives on the
 register bus while ``axil_rst_n`` is low is carried out. A register access behind the core is
-answered four ``clk`` edges later than in release 1.2. The ports do not change. Both levels are built
-again (the partition R7 with a new input, ``smp_restart``, and the top T18 around it), and both are
-signed off, so the chip takes every view and GDS of both levels again.
+answered four ``clk`` edges later than in release 1.2. The ADC side has no asynchronous clear in
+front of the FIFO's words any more: after ``adc_rst_n`` rises the first sample taken is the one at
+the third rising ``adc_clk`` edge (the fourth in release 1.2), and the samples up to the last
+rising edge before it falls reach the channelizer. The ports do not change. Both levels are built
+again (the partition R7 with a new input, ``smp_restart``, and the top around it), so the chip
+takes every view and GDS of both levels again. R7 is signed off. The top T18, built from the RTL
+of commit 9c9a6a2, is signed off, and the top is being built again (T19) for the ADC side's
+change, which is not signed off yet.
 
 Placement
 ---------
@@ -271,7 +276,8 @@ and the tester drives the resets directly, changing them only while every clock 
        or the new value.
    * - ``adc_rst_n``
      - ``adc_clk``
-     - Clears the capture registers, the FIFO and ``ADC_OVERFLOW``. The channelizer gets no
+     - Clears ``ADC_OVERFLOW`` at once, and stops the capture and the FIFO's write side two
+       ``adc_clk`` edges later, after the samples taken before the fall. The channelizer gets no
        samples, so a frame that was being received is lost. Registers, stream and ``irq`` go on.
 
 The exact port behaviour, and what an access in the first cycle after each reset does, is given

@@ -148,8 +148,8 @@ output has a defined value in every cycle.
 ADC input
 ---------
 
-``adc_data_i`` and ``adc_data_q`` are sampled on every rising ``adc_clk`` edge while
-``adc_rst_n`` is high and the core is out of reset. There is no valid or ready. A sample that
+``adc_data_i`` and ``adc_data_q`` are sampled on every rising ``adc_clk`` edge from the third
+after ``adc_rst_n`` rises to the last before it falls, while the core is out of reset. There is no valid or ready. A sample that
 finds the 8-entry crossing FIFO full is lost and counted in ``ADC_OVERFLOW``; with ``clk`` at
 117.5 MHz and ``adc_clk`` at 80 MHz this happens only when ``clk`` is stopped or slow.
 

@@ -404,15 +404,19 @@ seen it, a request that the slave has already answered with ``SLVERR`` could sti
 in ``clk``. The ``clk`` side therefore takes no request until the core has been out of reset for
 seven cycles, longer than the slave's synchronizer takes to see the reset.
 
-On the ADC side the capture logic writes nothing and counts no overflow while the core is in
-reset, and ``ADC_OVERFLOW`` keeps its value. The write side learns of the core reset through two
-``adc_clk`` flops and clears its pointer while it sees it. The read side is cleared with the core
-and then holds its pointer at zero and pops nothing until it has seen, through two ``clk`` flops,
-the write side's clear rise and fall, and for two more ``clk`` edges. The cleared write pointer
-crosses through three flops, so by then it has reached the read side. Even a reset shorter than
-one ``clk`` cycle therefore never lets the read side take the write side's old pointer, or its
-jump to zero, for new entries. Without the hold it would pop up to a lap of stale samples and run
-ahead of the write side, which would then find the FIFO full and count an overflow.
+On the ADC side the capture logic stops writing and counting overflows two ``adc_clk`` edges after
+the core enters reset, and ``ADC_OVERFLOW`` keeps its value. The FIFO's read side is cleared with
+the core, and from then until it has seen the write side clear it reports that it is not cleared.
+The write side sees that state through two ``adc_clk`` flops, writes nothing while it does, and
+clears: it raises its clear state and, one edge later, sets its pointer to zero. Because the read
+side's state is a level that stays until it has seen the clear, a core reset of any length ends in
+a clear, even one shorter than an ``adc_clk`` period with ``clk`` stopped in ``test_mode``. The read
+side holds its pointer at zero and pops nothing until it has seen, through three ``clk`` flops, the
+write side's clear rise and fall, and for two more ``clk`` edges. The cleared write pointer leaves
+an ``adc_clk`` period after the clear state and also crosses through three flops, so by then it
+has reached the read side. The read side therefore never takes the write side's old pointer, or
+its jump to zero, for new entries. Without the hold it would pop up to a lap of stale samples and
+run ahead of the write side, which would then find the FIFO full and count an overflow.
 
 Register interface reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -438,18 +442,25 @@ old or the new value. Nothing that the master drives during the reset is ever ca
 ADC reset alone
 ^^^^^^^^^^^^^^^
 
-``adc_rst_n`` resets the capture registers, the FIFO's write side and ``ADC_OVERFLOW``. The FIFO
-clears both pointers whenever either side is in reset. The ``clk`` side never uses ``adc_rst_n``
-directly. It holds its read pointer at zero while it sees the write side clearing, through two
-flops, and for two more edges, as after a core reset. The Gray pointers cross through three flops
-and the clear states through two, so each side learns of the other's reset before it can see that
-side's pointer jump to zero. Without this order the read side could take the jump for new entries
-and pop stale samples. A sample written before the
-second-to-last rising ``clk`` edge ahead of the fall of ``adc_rst_n`` still reaches the channelizer,
-because the ``clk`` side takes every write that has crossed until it sees the reset, while the sample
-in the capture register and any later write are lost. After the release the first sample taken is
-the one on the pins at the fourth rising ``adc_clk`` edge. While the ADC side is in reset the
-channelizer gets no samples.
+``adc_rst_n`` clears ``ADC_OVERFLOW`` at once and stops the FIFO's write side on an ``adc_clk``
+edge. The capture registers and the write side have no asynchronous reset, because the FIFO's
+words and their clock gates run on through the reset: the write request comes from ``adc_rst_n``
+seen through two flops, and two capture stages match them. The write side therefore writes the
+samples on the pins up to the last rising ``adc_clk`` edge before ``adc_rst_n`` falls, and no later
+one. It then raises its clear state and, one edge later, sets its pointer to zero.
+
+The ``clk`` side never uses ``adc_rst_n`` directly. Each write's pointer, the clear state and the
+pointer's jump to zero cross through three flops, and they leave the write side in that order, at
+least an ``adc_clk`` period apart, so the read side sees every write before the clear and the
+clear before the jump. It pops the writes that it sees, one per ``clk`` cycle. Once it sees the
+clear it holds its pointer at zero and pops nothing until it has seen the clear fall and for two
+more edges, as after a core reset, and words still unread are lost. The FIFO is normally empty a
+``clk`` cycle after each write crosses, so every sample on the pins up to the last rising edge
+before the fall reaches the channelizer. Words are left unread only while the FIFO drains the
+samples written during a hold (about four, drained at one every two ``adc_clk`` periods or so,
+since ``clk`` pops one a cycle at 117.5 MHz against 80 MHz writes), or with ``clk`` stopped or
+slow. After the release the first sample written is the one on the pins at the third rising
+``adc_clk`` edge. While the ADC side is in reset the channelizer gets no samples.
 
 While the read side holds, the top drives ``smp_restart`` high to every partition. Each partition
 then returns all its channels to the preamble search and gives up every frame that it is
@@ -476,7 +487,8 @@ Each reset clears these flops asynchronously:
        and the words of the stream FIFO and the skid buffers. The ``axil_clk`` crossing flops
        (request, write, address, write data) also take it.
    * - ``adc_rst_n``
-     - Every ``adc_clk`` flop except the FIFO's words.
+     - The ``ADC_OVERFLOW`` count and its Gray code. The other ``adc_clk`` flops (capture
+       registers, FIFO write side, synchronizers) have no reset and stop on an edge.
    * - ``axil_rst_n``
      - The slave's bus outputs (ready, valid, response, read data) and its ``ADC_OVERFLOW``
        register.
@@ -525,16 +537,9 @@ FIFO and the skid buffers, whose pointers and counts take the same core reset. A
 ``rst_n`` during BIST drops an SRAM's BIST enables together, and the word that this may corrupt is
 covered by the same argument.
 
-One exception is a hazard. ``adc_rst_n`` clears the ADC FIFO's write pointer, capture registers
-and write request asynchronously, and the words' clock-gate enables decode them. A reset that
-asserts just before an ``adc_clk`` edge can therefore write a torn or zero sample into a word
-that the ``clk`` side has not read yet, and that side still reads crossed words until it sees
-the clear. No frame takes that sample, since every channel restarts at the clear, but the
-channelizer's filter history does.
-
 ``make check-reset-crossings`` checks this rule on the RTL of both levels under the case analysis
 of each mode. It lists every crossing, and the storage exceptions, each with its reason, are
-given to it by name. It reports the ADC FIFO words as waived.
+given to it by name. None is waived.
 
 Memory BIST
 -----------
@@ -614,8 +619,9 @@ that each one checks are listed below. The carrier loop assertion is active in a
      - ``adc_rst_n`` alone, first among zeros, then in mid-traffic where it cuts frames in
        their preamble, their PHR and their PSDU and their transmitters stop. No overflow
        counted, no stale samples, core and registers unaffected. The next frame of every cut
-       channel delivered with a good FCS, a frame cut after its SFD counted once in
-       ``FRAMES_DROPPED``, and no other partition counter moved by a cut frame.
+       channel delivered with a good FCS unless the model misses it too, a frame cut after its
+       SFD counted once in ``FRAMES_DROPPED``, and no other partition counter moved by a cut
+       frame.
    * - ``ring_full``
      - ``KEEP_BAD_FCS`` set and the stream held off until the ring holds 64 frames, bad frames
        among them delivered later with FCS-good 0, their PSDU and timestamp. ``FRAMES_STORED``
@@ -651,9 +657,15 @@ enough that the correlation sidelobes beside a preamble peak are hits, so the ru
 stronger hit moves a one-symbol run decides where its symbols start. The expected qualities come
 from the model at that threshold. ``reset_adc`` also counts the samples lost across the ADC reset
 and holds the frame in flight to one capture delay of the quality table, so one sample more or
-less fails it. ``reset_core`` checks ``m_axis_tvalid``, ``irq``, ``mbist_done`` and
-``mbist_fail`` in the first cycle after each reset ends, and closes with six ``rst_n`` pulses in
-``test_mode`` with ``clk`` stopped.
+less fails it. The frames after its second reset depend on how many samples that reset drops,
+which the release's phase against the clocks decides, and the demodulator misses some frame
+starts (*Busiaro-RXB demodulator*, section "Performance"). The model therefore gives, for each gap
+of 632 to 655 samples, the frames after the reset that it receives from the samples that the run
+feeds (``model/gen_cases.py``, the case's restart table), and the run must deliver exactly those
+frames at its own gap. ``reset_core`` checks ``m_axis_tvalid``, ``irq``, ``mbist_done`` and
+``mbist_fail`` in the first cycle after each reset ends, then gives six ``rst_n`` pulses in
+``test_mode`` with ``clk`` stopped, shorter than an ``adc_clk`` period, and requires the frames
+of a pass after them.
 
 One more bench, ``rxb_top_march_tb``, runs the memory BIST with a coupling fault in one SRAM model
 at a time (a 0 written to one bit of the lowest word sets that bit of the highest word), which

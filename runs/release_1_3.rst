@@ -506,3 +506,46 @@ started beside it and stopped unfinished, for want of time.
 R7's reports were read as they stood from its own run (commit 1f8cd87), since the partition's
 sources and build did not change. Its testbench has printed one more line since, and R7 has not
 been through ``signoff`` again.
+
+ADC FIFO write side
+-------------------
+
+T18's RTL still let ``adc_rst_n`` clear the ADC FIFO's write pointer, the capture registers, the
+write request and the read pointer's synchronizer at once, and the clock-gate enables of the
+FIFO's words decode them. A reset just before an ``adc_clk`` edge could write a torn or zero sample
+into a word that the ``clk`` side had not read. ``make check-reset-crossings`` listed these 48
+crossings as an open hazard. The write side now has no asynchronous clear: ``adc_rst_n``, seen
+through two flops without a reset (``u_adc_capture.u_run_sync``), stops the write request on an
+edge, and two capture stages match the synchronizer, so the last sample written is the one at the
+last rising edge before the fall. ``write_clear`` rises an edge after the writes stop and the
+pointer goes to zero an edge after that. The read side sees ``write_clear`` through three flops, as
+it sees the pointer, so it sees every write before the clear and the clear before the jump.
+
+The core reset reached the write side as ``!functional_rst_n`` through two ``adc_clk`` flops, so a
+``test_mode`` pulse shorter than an ``adc_clk`` period with ``clk`` stopped could fall between two
+edges: the read side then waited for a clear that never came. The write side now sees the read
+side's own state (``read_cleared``, low from its reset until it has seen ``write_clear`` rise), a
+level that stays until the write side has cleared.
+
+With the RTL of this change, ``make check-reset-crossings`` reports ``0 violations, 0 waived as
+open hazards, 16 synchronizer inputs, 230 storage crossings, 0 unmatched entries`` for the top, and
+48 violations (the capture registers, the core reset's synchronizer, the read pointer's
+synchronizer and the write pointer into the words' enables) on the RTL of commit 9c9a6a2 with the
+open entry taken out of ``constraints/reset_crossings.toml``.
+
+``reset_adc`` follows the new sample rule: the first sample after a release is the one at the third
+edge (``first_edge`` and ``restart_edge``), and the first cut, now 40 ``adc_clk`` edges after the release so
+that the FIFO has drained what it held while its read side waited, lets through every sample up to
+the one at the edge before the fall. With that the first pass fits the LQI table at capture delay 4
+again (2 of 512 alignments). The second reset then dropped 643 samples, and record 40 (channel 8, 5
+bytes) was not delivered. The channelizer and demodulator models, fed the same samples with the
+same gap (``model/gen_cases.py``, ``cut_restart.hex``), miss record 40 at gaps of 640 and 643 and
+receive every other record after the reset; at 654 and 655 they miss record 45 instead. The run now
+requires exactly the records that the model receives at its own gap, and passes. ``reset_core`` now
+sends a pass after its six ``test_mode`` pulses and requires its frames. With the testbench of this
+change and the RTL of commit 9c9a6a2 it fails (16 frames after the resets in ``test_mode`` not
+delivered, ``ADC_OVERFLOW`` 0x9648), and with the new RTL it passes (32 frames). These runs were
+made with ``tb/run_bench.sh`` outside ``signoff``.
+
+The top is being built again from this RTL as T19. T18 stays the signed-off top of the RTL of
+commit 9c9a6a2.

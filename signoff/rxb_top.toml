@@ -224,9 +224,9 @@ reason = "ADC reset state, seen in axil_clk to clear the overflow count's crossi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_capture.u_core_reset_sync.q", "u_mbist.functional_release"]
-to = ["u_adc_fifo.u_write_clear_sync.stage1", "u_adc_capture.u_core_reset_sync.stage1"]
-reason = "reset state of one side of the ADC FIFO, seen by the other side"
+from = ["u_adc_capture.write_clear", "u_adc_fifo.clear_observed"]
+to = ["u_adc_fifo.u_write_clear_sync.stage1", "u_adc_capture.u_read_cleared_sync.stage1"]
+reason = "clear state of one side of the ADC FIFO, seen by the other side"
 
 # Supply taps: three for each net on the north and south edges, where the
 # chip's ring meets the outermost TopMetal2 straps

@@ -1462,7 +1462,6 @@ module rxb_top_tb;
     logic [1:0]  response;
     logic [31:0] status;
     realtime     reset_time;
-    int          missing;
     power_on_reset();
     configure(16'hFFFF, 1'b1);
     start_pass(pass_limit);
@@ -1525,16 +1524,7 @@ module rxb_top_tb;
 
     // Short core resets leave ADC_OVERFLOW at 0, and the frames after them are delivered
     short_core_resets();
-    write_register(ADDR_CONTROL, 32'h1);
-    set_irq_enable(1'b1);
-    frames_after_epoch = 0;
-    start_pass(pass_limit);
-    ready_mode = READY_MOSTLY;
-    wait_frames(400, 12000);
-    ready_mode = READY_HIGH;
-    missing = frames_missing();
-    if (missing != 0) fail($sformatf("%0d frames after the core resets not delivered", missing));
-    check_idle_end(frames_after_epoch);
+    expect_frames_after("the core resets");
 
     // Resets that hold no clk edge. In test_mode rst_n reaches the flops without its
     // synchronizer, so a pulse while clk is stopped resets the core between two edges. The
@@ -1562,6 +1552,24 @@ module rxb_top_tb;
     expect_register(ADDR_FRAMES_DELIVERED, 0, "FRAMES_DELIVERED after resets in test_mode");
     read_register(ADDR_STATUS, status);
     if (status[14:0] != 0) fail($sformatf("STATUS %h after resets in test_mode", status));
+
+    // Reception resumes after them, although the ADC side may have missed the last pulse
+    expect_frames_after("the resets in test_mode");
+  endtask
+
+  // A pass after resets, with the receiver enabled again: every frame delivered
+  task automatic expect_frames_after(input string what);
+    int missing;
+    write_register(ADDR_CONTROL, 32'h1);
+    set_irq_enable(1'b1);
+    frames_after_epoch = 0;
+    start_pass(pass_limit);
+    ready_mode = READY_MOSTLY;
+    wait_frames(400, 12000);
+    ready_mode = READY_HIGH;
+    missing = frames_missing();
+    if (missing != 0) fail($sformatf("%0d frames after %s not delivered", missing, what));
+    check_idle_end(frames_after_epoch);
   endtask
 
   // Accesses cut by axil_rst_n between the edge where the slave raises its ready and the edge
@@ -1757,6 +1765,13 @@ module rxb_top_tb;
   // The second ADC reset cuts the frames whose records carry a stop sample, and lasts 8 us
   localparam real ADC_CUT_NS = 8000.0;
 
+  // The frames after the second reset that the model receives, as a mask of record numbers, for
+  // each gap of samples that the reset can drop (the case's _restart.hex, from model/gen_cases.py).
+  // The demodulator misses some frame starts, so the run must deliver exactly the frames that the
+  // model receives from the same samples.
+  localparam int RESTART_MAX = 64;
+  logic [63:0] restart_table [2 + RESTART_MAX];
+
   // Field of a frame that the ADC reset cuts: 0 for the preamble, 1 for the PHR and 2 for the
   // PSDU, or -1 within half a symbol of a boundary, where the receiver's delay decides
   function automatic int cut_place(input int frame);
@@ -1806,6 +1821,10 @@ module rxb_top_tb;
     int          zeros;
     int          cut_sample;
     int          next;
+    int          fall_edge;
+    int          release_edge;
+    int          gap;
+    logic [63:0] received;
     int          drops [16];
     logic [31:0] ok;
     logic [31:0] bad;
@@ -1821,11 +1840,12 @@ module rxb_top_tb;
     @(posedge adc_clk);
     #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b1;
-    first_edge = adc_edges + 4;
+    first_edge = adc_edges + 3;
 
-    // A dozen zeros later the reset falls a quarter of a clk period after the first clk edge
-    // that follows an adc_clk edge, so the sample written on that adc_clk edge has not crossed
-    repeat (12) @(posedge adc_clk);
+    // Forty zeros later, once the FIFO has drained the samples written while its read side
+    // held, the reset falls a quarter of a clk period after the first clk edge that follows
+    // an adc_clk edge
+    repeat (40) @(posedge adc_clk);
     @(posedge clk);
     cut_edge = adc_edges;
     #(clk_half_ns / 2.0);
@@ -1837,11 +1857,11 @@ module rxb_top_tb;
     @(posedge adc_clk);
     #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b1;
-    restart_edge = adc_edges + 4;
+    restart_edge = adc_edges + 3;
     expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW after the ADC reset");
 
-    // Samples from first_edge to cut_edge - 2 went through
-    zeros = cut_edge - 1 - first_edge;
+    // Samples from first_edge to cut_edge went through
+    zeros = cut_edge + 1 - first_edge;
     pass_target_edge = restart_edge + PASS_EDGE - 1 - ADC_RESET_DELAY - zeros - epoch_adc_edges;
     for (int c = 0; c < lqi_columns; c++) begin
       lqi_alive[c] = c / (lqi_columns / CAPTURE_DELAYS) == ADC_RESET_DELAY;
@@ -1863,25 +1883,49 @@ module rxb_top_tb;
     #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b0;
     reset_time = $realtime;
+    fall_edge = adc_edges;
     expect_register(ADDR_CONTROL, 32'h1, "CONTROL in the second ADC reset");
     expect_register(ADDR_ADC_OVERFLOW, 0, "ADC_OVERFLOW in the second ADC reset");
     while ($realtime - reset_time < ADC_CUT_NS) @(posedge clk);
     @(posedge adc_clk);
     #(ADC_PERIOD_NS / 3.0);
     adc_rst_n = 1'b1;
+    release_edge = adc_edges;
     for (int f = 0; f < file_frames; f++) begin
       if (frame_sfd(f) - SYNC_SAMPLES >= cut_sample && frame_sfd(f) - SYNC_SAMPLES < feed_index) begin
         fail($sformatf("record %0d starts inside the ADC reset", f));
       end
     end
 
+    // The last sample written is cut_sample - 1, on the pins at the edge before the fall, and the
+    // first after the release is the one on the pins at the third edge after it
+    gap = release_edge + 3 - fall_edge - 1;
+    for (int n = 0; n < 2 + RESTART_MAX; n++) begin
+      restart_table[n] = '1;
+    end
+    $readmemh({"tests/cases/", case_name, "_restart.hex"}, restart_table);
+    if (restart_table[0] > RESTART_MAX || gap < int'(restart_table[1]) || gap >= int'(restart_table[1] + restart_table[0])) begin
+      fail($sformatf("the restart table holds no gap of %0d samples", gap));
+      finish_run();
+    end
+    received = restart_table[2 + gap - int'(restart_table[1])];
+    for (int e = 0; e < expected_count; e++) begin
+      if (frame_stop(expected_frame[e]) == 0 && frame_sfd(expected_frame[e]) > cut_sample &&
+          !received[expected_frame[e]]) begin
+        expected_state[e] = FORBIDDEN;
+        $display("record %0d (channel %0d) after the ADC reset: the model does not receive it at a gap of %0d samples",
+                 expected_frame[e], frame_channel(expected_frame[e]), gap);
+      end
+    end
+    $display("second ADC reset: samples %0d to %0d dropped, a gap of %0d", cut_sample, cut_sample + gap - 1, gap);
+
     wait_frames(400, 12000);
     ready_mode = READY_HIGH;
     missing = frames_missing();
     if (missing != 0) fail($sformatf("%0d frames not delivered across the ADC reset", missing));
 
-    // The next frame of every cut channel comes out whole, and the cut frame counts once in
-    // FRAMES_DROPPED if the partition had taken its SFD
+    // The next frame of every cut channel comes out whole, unless the model misses it too, and
+    // the cut frame counts once in FRAMES_DROPPED if the partition had taken its SFD
     for (int g = 0; g < 16; g++) begin
       drops[g] = 0;
     end
@@ -1895,7 +1939,7 @@ module rxb_top_tb;
       end
       if (next < 0) begin
         fail($sformatf("record %0d is cut and no frame of channel %0d follows it", f, frame_channel(f)));
-      end else if (!expected_delivered[next]) begin
+      end else if (!expected_delivered[next] && received[expected_frame[next]]) begin
         fail($sformatf("channel %0d: record %0d after the ADC reset not delivered (record %0d cut in its %s)",
                        frame_channel(f), expected_frame[next], f, place_name(cut_place(f))));
       end

@@ -28,10 +28,10 @@ set adc_reset_seen [get_pins u_adc_fifo/u_write_clear_sync/stage1*/D]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks adc_clk] -to $adc_reset_seen
 set_false_path -hold -from [get_clocks adc_clk] -to $adc_reset_seen -comment $resolved
 
-# Core reset state into the ADC side
-set core_reset_seen [get_pins u_adc_capture/u_core_reset_sync/stage1*/D]
-set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to $core_reset_seen
-set_false_path -hold -from [get_clocks clk] -to $core_reset_seen -comment $resolved
+# FIFO read side's clear state into the ADC side
+set read_cleared_seen [get_pins u_adc_capture/u_read_cleared_sync/stage1*/D]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to $read_cleared_seen
+set_false_path -hold -from [get_clocks clk] -to $read_cleared_seen -comment $resolved
 
 # ADC overflow count, Gray-coded, adc_clk to axil_clk
 set overflow_sync [get_pins u_axil_regs/u_slave/u_overflow_crossing/stage1*/D]

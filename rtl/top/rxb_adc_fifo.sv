@@ -1,19 +1,22 @@
-// Eight-entry sample FIFO from adc_clk to clk with Gray pointers. Each side clears
-// its pointer while it sees the other side in reset, so both restart at zero. The
-// pointers cross through three flops and the reset states through two, so a side
-// learns of the other's reset before it can see that side's pointer jump to zero.
+// Eight-entry sample FIFO from adc_clk to clk with Gray pointers.
 //
-// The write side clears its pointer while write_clear is high: through the ADC reset
-// (write_clear is reset high) and while it sees the core in reset. The read side holds
-// (pointer at zero, no pop) from its own reset until it has seen that clear, through
-// two flops, rise and fall, and for two more clk edges, by which time the cleared
-// pointer, three flops behind, has reached it. It holds the same way through every
-// later clear. A short core reset therefore cannot let the read side take the write
-// side's old pointer, or its jump to zero, for new entries. read_hold tells the
-// partitions that the sample stream is cut.
+// The write side has no asynchronous clear, because its pointer decodes the clock-gate
+// enables of the words, which run on through every reset. It writes nothing while the
+// capture logic's write request is low, and clears its pointer one edge after
+// write_clear rises, so the pointer's jump to zero leaves an adc_clk period after the
+// clear. Both cross to clk through three flops, so the read side sees every write
+// before the clear and the clear before the jump.
+//
+// The read side is cleared with the core. read_cleared is then low until the read
+// side has seen write_clear rise, and the write side writes nothing while it sees
+// read_cleared low, so it always clears after a core reset, however short. The read
+// side holds (pointer at zero, no pop) until it has seen write_clear rise and fall and
+// for two more clk edges, by which time the cleared pointer has reached it. It holds
+// the same way through every later clear, such as the ADC reset's. The read side
+// therefore never takes the write side's old pointer, or its jump to zero, for new
+// entries. read_hold tells the partitions that the sample stream is cut.
 module rxb_adc_fifo (
   input  logic        write_clk,
-  input  logic        write_rst_n,
   input  logic        write_clear,
   input  logic        write_valid,
   input  logic [19:0] write_data,
@@ -23,7 +26,8 @@ module rxb_adc_fifo (
   input  logic        scan_en,
   output logic        read_valid,
   output logic [19:0] read_data,
-  output logic        read_hold
+  output logic        read_hold,
+  output logic        read_cleared
 );
 
   logic [3:0]  write_binary;
@@ -37,6 +41,7 @@ module rxb_adc_fifo (
   logic [3:0]  read_gray;
   logic [3:0]  read_binary_next;
   logic [3:0]  write_gray_seen;
+  logic        write_clear_synced;
   logic        write_clear_seen;
   logic        clear_observed;
   logic [1:0]  settle;
@@ -46,7 +51,7 @@ module rxb_adc_fifo (
   // write pointer
   rxb_gray_sync u_read_pointer_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
+    .rst_n (1'b1),
     .gray  (read_gray),
     .seen  (read_gray_seen)
   );
@@ -55,11 +60,8 @@ module rxb_adc_fifo (
   assign push              = write_valid && !full;
   assign write_binary_next = write_binary + 4'd1;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_binary <= '0;
-      write_gray   <= '0;
-    end else if (write_clear) begin
+  always_ff @(posedge write_clk) begin
+    if (write_clear && !write_valid) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (push) begin
@@ -73,7 +75,7 @@ module rxb_adc_fifo (
     logic        gated_clk;
     logic [19:0] data;
 
-    // Storage without reset: the gate stays closed during reset.
+    // Storage without reset: the gate opens only for a write.
     rxb_clock_gate u_gate (
       .clk         (write_clk),
       .enable      (push && write_binary[2:0] == 3'(k)),
@@ -94,8 +96,17 @@ module rxb_adc_fifo (
     .clk   (read_clk),
     .rst_n (read_rst_n),
     .d     (write_clear),
-    .q     (write_clear_seen)
+    .q     (write_clear_synced)
   );
+
+  // A third stage, as the write pointer has
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_clear_seen <= 1'b0;
+    end else begin
+      write_clear_seen <= write_clear_synced;
+    end
+  end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -109,7 +120,8 @@ module rxb_adc_fifo (
     end
   end
 
-  assign read_hold = !clear_observed || write_clear_seen || settle != 2'd0;
+  assign read_hold    = !clear_observed || write_clear_seen || settle != 2'd0;
+  assign read_cleared = clear_observed;
 
   // read pointer
 

@@ -64,23 +64,25 @@ module rxb_top_unit_tb;
   logic        fifo_write_valid;
   logic [19:0] fifo_write_data;
   logic        fifo_full;
-  logic        adc_core_in_reset;
+  logic        adc_write_clear;
+  logic        adc_read_cleared;
   logic [31:0] adc_overflow_gray;
   logic        sample_valid;
   logic [19:0] sample_data;
 
   rxb_adc_capture u_adc_capture (
-    .clk (adc_clk), .rst_n (adc_sync_rst_n), .core_reset (!functional_rst_n),
+    .clk (adc_clk), .rst_n (adc_sync_rst_n), .read_cleared (adc_read_cleared),
     .adc_data_i (adc_data_i), .adc_data_q (adc_data_q), .fifo_full (fifo_full),
     .write_valid (fifo_write_valid), .write_data (fifo_write_data),
-    .core_in_reset (adc_core_in_reset), .overflow_gray (adc_overflow_gray)
+    .write_clear (adc_write_clear), .overflow_gray (adc_overflow_gray)
   );
 
   rxb_adc_fifo u_adc_fifo (
-    .write_clk (adc_clk), .write_rst_n (adc_sync_rst_n), .write_clear (adc_core_in_reset),
+    .write_clk (adc_clk), .write_clear (adc_write_clear),
     .write_valid (fifo_write_valid), .write_data (fifo_write_data), .full (fifo_full),
     .read_clk (clk), .read_rst_n (functional_rst_n), .scan_en (scan_en),
-    .read_valid (sample_valid), .read_data (sample_data), .read_hold ()
+    .read_valid (sample_valid), .read_data (sample_data), .read_hold (),
+    .read_cleared  (adc_read_cleared)
   );
 
   // frame path

@@ -62,8 +62,10 @@ T18, `runs/route_top_t15.rst` for T15.
 
 ## Status
 
-**Release 1.3 is not cut yet, but both of its levels are signed off: the partition R7 and the top
-T18 end SIGNOFF PASS in func and shift, and every own check passes.** Release 1.3 mends three
+**Release 1.3 is not cut yet. The partition R7 and the top T18 end SIGNOFF PASS in func and shift,
+and every own check passes, but T18 is built from the RTL of commit 9c9a6a2, and the ADC FIFO's
+write side has changed since (the commit after 5f2d01c): the top is being built again from it as
+T19, which is not signed off, and R7's sign-off predates the testbench's new checks.** Release 1.3 mends three
 reset faults of release 1.2's RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its
 channel take the next frame as the rest of its PSDU, a short core reset let the ADC FIFO pop stale
 samples and count `ADC_OVERFLOW`, and asynchronous clears of the register interface reached the
@@ -71,7 +73,19 @@ other clock domain through logic. The first repair of the last one left two faul
 9c9a6a2 mends: a write that the master drove while `axil_rst_n` was low landed in the register
 that it named, and the acknowledge and read data could still be loaded as `rst_n` asserted. The
 partitions get a new input, `smp_restart`, so both levels were built again from the sources
-rather than patched.
+rather than patched. Last, `adc_rst_n` cleared the ADC FIFO's write side and capture registers at
+once, in front of the words' clock gates, so a reset just before an `adc_clk` edge could write a
+torn sample; the write side now stops on an edge from `adc_rst_n` seen through two flops, and
+sees a core reset as the read side's own state, which stays low until the write side has cleared
+(`runs/release_1_3.rst`, section "ADC FIFO write side").
+
+- RTL after commit 5f2d01c (the ADC FIFO's write side): `make check-reset-crossings` finds 0
+  violations and waives none on both levels (48 on commit 9c9a6a2 without its waiver). `reset_adc`
+  and `reset_core` pass with `tb/run_bench.sh`; the new check of `reset_core` (frames after six
+  `test_mode` pulses shorter than an `adc_clk` period) fails on commit 9c9a6a2's RTL. `reset_adc`
+  now requires, after its second reset, exactly the frames that the models receive from the same
+  samples at the run's gap (`tests/cases/cut_restart.hex`); at the run's gap of 643 samples they
+  and the RTL both miss record 40.
 
 - RTL of commit 9c9a6a2: every testbench run, the unit tests and the four-state check pass, and
   `make check-reset-crossings` finds no reset-domain crossing outside its listed exceptions (79
@@ -103,14 +117,10 @@ What is still open:
   handoff` collected the 94 files of the package from the signed-off build. The partition's
   `--release` run has not been made since R7's sign-off, and the integration notes still give
   release 1.2's figures.
-- One reset-domain crossing is a hazard that is waived, not mended. `adc_rst_n` clears the ADC
-  FIFO's write pointer, capture registers and write request asynchronously, and the FIFO words'
-  clock-gate enables decode them, so a reset that asserts just before an `adc_clk` edge can write
-  a torn or zero sample into a word that the `clk` side has not read yet. No frame takes it, since
-  every channel restarts at that reset, but the channelizer's filter history does. A mend would
-  clear the write side on `adc_clk` edges and move the ADC reset's sample accounting, which
-  `reset_adc` holds to one sample. `make check-reset-crossings` lists the 48 crossings as waived
-  (*Busiaro-RXB specification*, section "Asynchronous clears").
+- T19, the top from the RTL after commit 5f2d01c, is being built (`make gds-top abstract-top`) and
+  has not been through `signoff`. R7 needs `make signoff-demod` again, because its bench holds the
+  top's RTL and testbench, which have changed. Until both pass, the RTL in main is not the RTL of
+  the signed-off top.
 - The demodulator misses about 0.1% of frames even at high SNR (20 and 18 of 20,000 at 30 and 40
   dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench's runs
   require every frame. The feed sweep accepts a miss only where the models, fed the same samples,
@@ -120,6 +130,9 @@ What is still open:
   sweep. On this case the
   models miss 0.35% of frame starts, so a change that moves the frames against the ADC stream can
   lose a frame in another run to the demodulator rather than to the change.
+  `reset_adc` judges the frames after its second reset the same way, against the models at the
+  run's own gap: a fault that drops exactly the frames that the models lose at that gap would
+  pass there too.
 - Mutants with little margin at the top (27 of 30 against 26). The survivors of the top's run on
   the RTL of commit 9c9a6a2 are `u_store.g_header[1].fcs_good` never reset, a stuck counter bit of
   `FRAMES_OK`, an inverted state bit in `rxb_axis_out`, and in control `u_sync.sym_valid` never
@@ -128,12 +141,6 @@ What is still open:
   specification (section "Verification") gives the reason: the counter bit needs 1,024 frames,
   the state bit changes nothing while the last beat leaves only in `FINISH`, and the two stale
   registers are loaded on the reset's own `clk` edge and are never read before they are written.
-- A `test_mode` reset shorter than an `adc_clk` period, with `clk` stopped, can fall between two
-  `adc_clk` edges. The ADC side then never sees it, so the FIFO's read side waits for a clear that
-  does not come, and nothing is received until the next reset. `reset_core` ends with six such
-  4.3 ns pulses and sends no traffic after them; with 40 ns pulses reception resumed in a scratch
-  run. The specification gives no minimum width for a reset in `test_mode`. In the functional
-  modes the core reset lasts at least two `clk` cycles, longer than an `adc_clk` period.
 - Run time. The bench's runs took 76 s of CPU time in all in R7's func run and 93 to 95 s in the
   `--only` runs, on a machine busy with layout runs; release 1.2's took 32.9 s. `signoff` notes
   that over 40 s makes gatesim and mutants slow, and the runs passed. The new `reset_adc` run
@@ -159,7 +166,7 @@ trees on their routed arrivals (commit 656f520), which took the top from T13's s
 0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
 
 RTL freeze is declared at commit 6edddf8. Three RTL changes have been made since: release 1.3's
-reset repairs (commits 4a8a675 and 9c9a6a2), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
+reset repairs (commits 4a8a675 and 9c9a6a2, and the ADC FIFO's write side after commit 5f2d01c), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
 it, the carrier's two internal loop
 assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d), because T8's
 scan shift run drove the partitions' RTL with random scan data and fired the first one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
