@@ -224,7 +224,7 @@ reason = "ADC reset state, seen in axil_clk to clear the overflow count's crossi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_capture.write_clear", "u_adc_fifo.clear_observed"]
+from = ["u_adc_capture.write_clear", "u_adc_fifo.read_cleared"]
 to = ["u_adc_fifo.u_write_clear_sync.stage1", "u_adc_capture.u_read_cleared_sync.stage1"]
 reason = "clear state of one side of the ADC FIFO, seen by the other side"
 
