@@ -674,26 +674,27 @@ partition's ``MBIST_STATUS``. It binds into the SRAM model, which the design's o
 not do, so it counts for coverage and mutants only, since a release counts the design's own
 testbench alone.
 
-Four of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
-run of ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.3's RTL: 27 of 30
-caught, 19 of 20 in control logic). No run was dropped or weakened because of them, and the
-design is not changed to remove them:
+Five of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
+run of ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.3's RTL with the ADC
+FIFO's write side of the commit after 5f2d01c: 26 of 30 caught, 19 of 20 in control logic). No run
+was dropped or weakened because of them, and the design is not changed to remove them:
 
 - 6, bit 10 of partition 0's ``FRAMES_OK`` counter stuck at 0. The bit first sets at the
   1,024th good frame, about 42 million cycles of traffic, and no run of the bench is that long.
-- 16, the ``FETCH`` state's decode inverted in the logic of ``u_axis_out.release_pointer``. It
+- 17, the ``FETCH`` state's decode inverted in the logic of ``u_axis_out.release_pointer``. It
   changes the release only when the last beat of a frame leaves in ``FETCH``, and the last beat
   leaves only in ``FINISH``. A property check of ``rxb_axis_out`` alone (SymbiYosys, PDR, every
   input free) passed once in the functional modes. It is not part of the build. With
   ``scan_en`` high the clock gates reload the stream's entries and the property fails, but no
   stream outcome is specified in shift.
-- 12 and 100 (control), registers whose reset is removed (``fcs_good`` of a header in the PSDU
-  store, ``sym_valid`` in the SFD search). The functional reset is released from a flop, so
+- 2, 12 and 100 (control), registers whose reset is removed (``total_valid`` of partition 3's
+  correlator bank, ``fcs_good`` of a header in the PSDU store, ``sym_valid`` in the SFD search). The functional reset is released from a flop, so
   every reset spans a ``clk`` edge, and on that edge each of them loads its idle value anyway. A
   stale value can only survive a ``test_mode`` reset with ``clk`` stopped. Even then it is never
-  used: a slot's ``fcs_good`` is read only for an upload from the completion queue, which is
-  empty after reset and written together with that flag, and a stale ``sym_valid`` meets four
-  channels in ``IDLE``. A scratch run with these resets and that of the correlator bank's
+  used: a stale ``total_valid`` carries totals that the reset has cleared, a slot's
+  ``fcs_good`` is read only for an upload from the completion queue, which is empty after reset
+  and written together with that flag, and a stale ``sym_valid`` meets four channels in
+  ``IDLE``. A scratch run with these resets and that of the correlator bank's
   ``total_valid`` removed, and stale values forced by ``test_mode`` pulses, delivered the same
   frames as the RTL.
 

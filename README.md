@@ -104,9 +104,12 @@ sees a core reset as the read side's own state, which stays low until the write 
   every mode (setup +0.145 ns, hold +0.037 ns), and so do the chains, the shift flush on the final
   netlists, shift edges, hold share, BIST on the final netlists, stuck-at coverage and the IR sum.
   Commit b774dc9 records its figures.
-- The feed sweep passes 26 of 26 delays. At delays 14 and 18 it accepts one missed frame each,
-  because the channelizer and demodulator models, fed the same samples from the same edge, miss the
-  same frame (*Busiaro-RXB demodulator*, section "Sampling phase").
+- The feed sweep passes 26 of 26 delays. On the RTL of commit 9c9a6a2 it accepted one missed frame
+  at each of delays 14 and 18, and on the RTL after commit 5f2d01c, whose capture stage moves the
+  samples by an `adc_clk` edge, one at each of delays 10, 16 and 20 (a local `.ci/run`), because
+  the channelizer and demodulator models, fed the same samples from the same edge, miss the same
+  frame (*Busiaro-RXB demodulator*, section "Sampling phase"). At delay 10 one of the 512
+  alignments matches.
 - T17, the top built from the RTL of commit 4a8a675, missed setup by 0.158 ns at two endpoints
   of the FFT multiplier (`runs/release_1_3.rst`, section "T17"). T18 replaces it.
 
@@ -124,8 +127,8 @@ What is still open:
 - The demodulator misses about 0.1% of frames even at high SNR (20 and 18 of 20,000 at 30 and 40
   dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench's runs
   require every frame. The feed sweep accepts a miss only where the models, fed the same samples,
-  miss exactly the same frames (`model/check_feed_misses.py`). On the RTL of commit 9c9a6a2 it
-  accepts one frame at each of delays 14 and 18, which the models miss too. A fault that drops
+  miss exactly the same frames (`model/check_feed_misses.py`). On the RTL after commit 5f2d01c it
+  accepts one frame at each of delays 10, 16 and 20, which the models miss too. A fault that drops
   exactly the frames that the models lose under one of the 512 allowed alignments would pass the
   sweep. On this case the
   models miss 0.35% of frame starts, so a change that moves the frames against the ADC stream can
@@ -133,14 +136,17 @@ What is still open:
   `reset_adc` judges the frames after its second reset the same way, against the models at the
   run's own gap: a fault that drops exactly the frames that the models lose at that gap would
   pass there too.
-- Mutants with little margin at the top (27 of 30 against 26). The survivors of the top's run on
-  the RTL of commit 9c9a6a2 are `u_store.g_header[1].fcs_good` never reset, a stuck counter bit of
-  `FRAMES_OK`, an inverted state bit in `rxb_axis_out`, and in control `u_sync.sym_valid` never
-  reset; the partition's (R7) are `u_mbist.march_done`, `u_frame_up.slot`, a timing history bank
-  and, in control, `u_mbist.state`. None has a better test. For the top's four, the
-  specification (section "Verification") gives the reason: the counter bit needs 1,024 frames,
-  the state bit changes nothing while the last beat leaves only in `FINISH`, and the two stale
-  registers are loaded on the reset's own `clk` edge and are never read before they are written.
+- Mutants with no margin at the top: 26 of 30, the least that passes, in the mutants run of a
+  local `.ci/run` on the RTL after commit 5f2d01c (27 of 30 on commit 9c9a6a2's). The survivors
+  are partition 3's `u_corr_bank.total_valid` never reset (new in this draw),
+  `u_store.g_header[1].fcs_good` never reset, a stuck counter bit of `FRAMES_OK`, an inverted
+  state bit in `rxb_axis_out`, and in control `u_sync.sym_valid` never reset; the partition's (R7)
+  are `u_mbist.march_done`, `u_frame_up.slot`, a timing history bank and, in control,
+  `u_mbist.state`. None has a better test. For the top's five, the specification (section
+  "Verification") gives the reason: the counter bit needs 1,024 frames, the state bit changes
+  nothing while the last beat leaves only in `FINISH`, and the three stale registers are loaded
+  on the reset's own `clk` edge and are never read before they are written. One more surviving
+  mutant in a later draw fails the top's `signoff`.
 - Run time. The bench's runs took 76 s of CPU time in all in R7's func run and 93 to 95 s in the
   `--only` runs, on a machine busy with layout runs; release 1.2's took 32.9 s. `signoff` notes
   that over 40 s makes gatesim and mutants slow, and the runs passed. The new `reset_adc` run
@@ -203,7 +209,8 @@ and one of commit 8145252 2,012 s beside the top's release run: 17 passed, 0 fai
 release 1.3 the patch generator's cases are no longer part of `make test`. A local `.ci/run` of
 commit 9240ec0 took 3,153 s at `CI_THREADS=6` beside the top's build: 16 passed, 0 failed. One of commit
 b774dc9, with the feed sweep's model judge, took 3,220 s at `CI_THREADS=3` beside T18's sign-off
-and release runs: 17 passed, 0 failed.
+and release runs: 17 passed, 0 failed. One of commit f3e6cf1, with the ADC FIFO's new write side,
+took 2,926 s at `CI_THREADS=6` beside T19's build: 17 passed, 0 failed.
 
 `make signoff` rebuilds both levels from the sources to GDS with their views, runs the whole
 `signoff` on each level in both power variants, and then the own checks that `signoff` does not
