@@ -11,7 +11,7 @@ rxb_demod-func,excepted_endpoints,0
 rxb_demod-func,exceptions,10
 rxb_demod-func,hold_slack_ns,0.037859
 rxb_demod-func,period_ns,8.5106
-rxb_demod-func,power_mw,25.8844
+rxb_demod-func,power_mw,25.8806
 rxb_demod-func,setup_slack_ns,0.145053
 rxb_demod-func,synth_cells,31883
 rxb_demod-func,timed_endpoints,59038

@@ -65,7 +65,7 @@ T18, `runs/route_top_t15.rst` for T15.
 **Release 1.3 is not cut yet. The partition R7 and the top T18 end SIGNOFF PASS in func and shift,
 and every own check passes, but T18 is built from the RTL of commit 9c9a6a2, and the ADC FIFO's
 write side has changed since (the commit after 5f2d01c): the top is being built again from it as
-T19, which is not signed off, and R7's sign-off predates the testbench's new checks.** Release 1.3 mends three
+T19, which is not signed off. R7 is signed off again with the new RTL and testbench.** Release 1.3 mends three
 reset faults of release 1.2's RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its
 channel take the next frame as the rest of its PSDU, a short core reset let the ADC FIFO pop stale
 samples and count `ADC_OVERFLOW`, and asynchronous clears of the register interface reached the
@@ -91,11 +91,13 @@ sees a core reset as the read side's own state, which stays low until the write 
   `make check-reset-crossings` finds no reset-domain crossing outside its listed exceptions (79
   violations on commit 806ce28). The new cut trials of `reset_axil` fail on commit 806ce28 and pass
   now, as do those of `reset_adc` and `reset_core` on release 1.2's RTL.
-- R7: `make signoff-demod SIGNOFF_RECORD=--record` with the top's RTL and testbench of commit
-  9c9a6a2 ended SIGNOFF PASS in func and shift with 34 checks each, the testbench on the RTL and on
-  the synthesized and final netlists among them (commit 1f8cd87 records its figures). Since then
-  the testbench prints one more line, the `adc_clk` edge of the workload's first sample (commit
-  182c03d), and R7 has not been through `signoff` again.
+- R7: `make signoff-demod SIGNOFF_THREADS=3 SIGNOFF_RECORD=--record` on commit 806bcf8, with the
+  top's RTL and testbench of the ADC FIFO change, ended SIGNOFF PASS in func and shift with 34
+  checks each (6,301 s beside T19's build), the testbench on the RTL and on the synthesized and
+  final netlists among them: setup +0.145053 ns, hold +0.037859 ns, mutants 27 of 30 and 19 of
+  20. Only the func power moved (25.8806 mW against 25.8844 mW, not traced; the workload still
+  takes 79,108 cycles); the run before it, with the RTL of commit 9c9a6a2, is
+  recorded by commit 1f8cd87.
 - T18: `make gds-top abstract-top` built the top around R7 from commit 9c9a6a2's sources, with
   three func ECO rounds, the port round, the shift round and a closing round (commits b2b6cbb and
   ac95a13). `make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record` on commit ac95a13 passed 20
@@ -121,9 +123,8 @@ What is still open:
   `--release` run has not been made since R7's sign-off, and the integration notes still give
   release 1.2's figures.
 - T19, the top from the RTL after commit 5f2d01c, is being built (`make gds-top abstract-top`) and
-  has not been through `signoff`. R7 needs `make signoff-demod` again, because its bench holds the
-  top's RTL and testbench, which have changed. Until both pass, the RTL in main is not the RTL of
-  the signed-off top.
+  has not been through `signoff`. Until it passes, the RTL in main is not the RTL of the
+  signed-off top.
 - The demodulator misses about 0.1% of frames even at high SNR (20 and 18 of 20,000 at 30 and 40
   dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench's runs
   require every frame. The feed sweep accepts a miss only where the models, fed the same samples,
