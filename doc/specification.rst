@@ -676,7 +676,7 @@ testbench alone.
 
 Five of ``signoff``'s drawn mutants of the top survive the design's own testbench (the mutants
 run of ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.3's RTL with the ADC
-FIFO's write side of the commit after 5f2d01c: 26 of 30 caught, 19 of 20 in control logic). No run
+FIFO's write side of commit f3e6cf1: 26 of 30 caught, 19 of 20 in control logic). No run
 was dropped or weakened because of them, and the design is not changed to remove them:
 
 - 6, bit 10 of partition 0's ``FRAMES_OK`` counter stuck at 0. The bit first sets at the

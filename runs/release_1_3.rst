@@ -549,3 +549,70 @@ made with ``tb/run_bench.sh`` outside ``signoff``.
 
 The top is being built again from this RTL as T19. T18 stays the signed-off top of the RTL of
 commit 9c9a6a2.
+
+T19
+---
+
+T19 is the top built by ``make gds-top abstract-top`` from the sources of commit f3e6cf1 around
+R7's views, with the flow of T18. Synthesis gave 30,527 cells (30,593 in T18). ``signoff --only
+crossings``, ``size``, ``structure`` and ``rtl`` passed on its scan database
+(``-D database=build/flow/rxb_top/3_scan.odb``, each with its own ``--out``), crossings once the
+read side's clear state was listed under its synthesized name (commit d64c8ca). Routing ended with
+0 violations in 1 h 40 min. The flow's scaled extraction at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, TNS (ns)
+     - Hold (ns)
+   * - after routing
+     - -1.528, -26.884
+     - -0.412
+   * - after the first func round
+     - -0.550, -4.158
+     - +0.012
+   * - after the second func round
+     - -0.219, -2.014
+     - +0.033
+   * - after the third func round and the port round
+     - -0.164, -0.593
+     - +0.033
+   * - shift, before the shift round
+     - +2.574
+     - -0.009
+   * - func, after the shift round
+     - -0.162, -0.586
+     - +0.039
+
+The closing stage with T18's settings buffered 5 gates and sized 25 cells, and its judge read func,
+capture and bist at -0.215 ns (4 endpoints, TNS -0.606 ns) and shift at +2.574 ns, hold +0.039 ns
+and +0.061 ns. The worst path runs from ``u_fft/u_stage2/out_re[3]``, behind the stage's clock
+gate (launch clock 4.610 ns, the gate's output at 0.33 ns of slew), to
+``u_multiply/partial_low_ri[17]`` on the west region's register tree (capture clock 4.116 ns), so
+the path starts with 0.49 ns against it. Its data take 7.85 ns through the multiplier's xnor and
+nand chain, with ``sg13g2_xnor2_1``, ``sg13g2_o21ai_1`` and three ``sg13g2_nand3_1`` gates at 0.38
+to 0.40 ns of output slew, just under the stage's slew limit of 0.40 ns, and with no stronger size:
+
+::
+
+     1    0.028    0.390    0.423    7.489 ^ u_channelizer/u_fft/u_multiply/_08521_/Y (sg13g2_xnor2_1)
+     1    0.022    0.380    0.209    8.602 ^ u_channelizer/u_fft/u_multiply/_08526_/Y (sg13g2_o21ai_1)
+     1    0.028    0.399    0.402   10.120 v u_channelizer/u_fft/u_multiply/_08598_/Y (sg13g2_nand3_1)
+     2    0.026    0.379    0.338   11.467 v u_channelizer/u_fft/u_multiply/_08736_/Y (sg13g2_nand3_1)
+                                    -0.215   slack (VIOLATED)
+
+A trial of the stage at 6 threads with a slew limit of 0.30 ns (a scratch copy of the hook,
+outside the build) buffered 13 gates and its judge read func +0.081 ns, hold +0.039 ns. The hook
+now uses 0.30 ns, and ``make gds-top abstract-top`` ran the stage again at 8 threads: it buffered
+13 gates and sized up 1, sized 22 cells on the ``clk`` inputs' paths, and setup repair resized
+11 more (47 new or resized cells in all), routed
+with 0 violations and 0 antenna violations, and its judge reads func, capture and bist setup
++0.081 ns at slow (``partial_low_ii[18]``), hold +0.039 ns at fast, and shift +2.574 ns and
++0.061 ns.
+
+The judge also reports a fanout of 11 on the clock buffer
+``clkbuf_5_29__f_u_channelizer/u_fft/u_stage2/stage_clk`` against the limit of 8. It first
+appears in the scaled report of the first func round's output, so that round gave the buffer its
+extra loads; the cause has not been traced. ``signoff``'s ``electrical`` check is expected to fail
+on it, and T19 has not been through ``signoff``.

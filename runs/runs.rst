@@ -2,9 +2,10 @@ Runs
 ====
 
 Both levels have been routed to GDS and run through sign-off. The partition that the top uses is
-R7, whose recorded runs end SIGNOFF PASS in both power variants. The latest top is T18, whose
-recorded runs end SIGNOFF PASS in both power variants and whose flat timing of the whole
-hierarchy passes. Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
+R7, whose recorded runs end SIGNOFF PASS in both power variants. The last signed-off top is T18,
+whose recorded runs end SIGNOFF PASS in both power variants and whose flat timing of the whole
+hierarchy passes. T19, the top of the ADC FIFO's new write side, is built to GDS and not signed
+off. Release 1.2 is T16 with R6 (see :doc:`release_1_2`). R7 is the partition of release 1.3's
 reset repairs and T18 the top around it, built from the mended register interface and closed by a
 closing ECO round; both are signed off (see :doc:`release_1_3`). T17 was the top of the first
 repair. Release 1.1 is T15 with R6, rebuilt from a
@@ -354,6 +355,18 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
      - 0 (router), 0 (KLayout deck), LVS clean
      - 691,637 um²
      - PASS in both variants; flat timing passes
+     - :doc:`release_1_3`
+   * - T19
+     - ``rxb_top``
+     - RTL of commit f3e6cf1 (ADC FIFO write side) around R7, full top flow, ECO rounds and the
+       closing round with a slew limit of 0.30 ns, to GDS
+     - +0.081 (flow, slow, judged); shift +2.574 (flow)
+     - 0 (flow)
+     - +0.039 (flow, fast, func); shift +0.061 (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - not run; the flow's judge reports one clock buffer with a fanout of 11 against 8
      - :doc:`release_1_3`
 
 Reading the table

@@ -92,7 +92,12 @@ proc close_slow_gates {margin slew_limit} {
   puts "closing ECO: $resized gates sized up, $buffered buffered"
 }
 
-close_slow_gates 0.15 0.40
+# The limit: on T19 the worst paths into the FFT multiplier's partial_low
+# registers ran through single-size nand3, xnor2 and o21ai gates with output
+# slews of 0.38 to 0.40 ns, just under a limit of 0.40 ns, and func missed by
+# 0.215 ns after this stage. With 0.30 ns a trial at 6 threads buffered 13
+# gates and read +0.081 ns.
+close_slow_gates 0.15 0.30
 # Inputs against the flat reference
 # A clk input's budget starts 0.588 ns later at slow in flat timing than
 # here (see flow/rxb_top/ports.tcl), and the port round can only take delay

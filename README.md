@@ -64,8 +64,9 @@ T18, `runs/route_top_t15.rst` for T15.
 
 **Release 1.3 is not cut yet. The partition R7 and the top T18 end SIGNOFF PASS in func and shift,
 and every own check passes, but T18 is built from the RTL of commit 9c9a6a2, and the ADC FIFO's
-write side has changed since (the commit after 5f2d01c): the top is being built again from it as
-T19, which is not signed off. R7 is signed off again with the new RTL and testbench.** Release 1.3 mends three
+write side has changed since (commit f3e6cf1): the top is built again from it as
+T19, which is built to GDS but not signed off. R7 is signed off again with the new RTL and
+testbench, and its `signoff --release` run passes.** Release 1.3 mends three
 reset faults of release 1.2's RTL (`runs/release_1_3.rst`): a frame cut by `adc_rst_n` made its
 channel take the next frame as the rest of its PSDU, a short core reset let the ADC FIFO pop stale
 samples and count `ADC_OVERFLOW`, and asynchronous clears of the register interface reached the
@@ -79,7 +80,7 @@ torn sample; the write side now stops on an edge from `adc_rst_n` seen through t
 sees a core reset as the read side's own state, which stays low until the write side has cleared
 (`runs/release_1_3.rst`, section "ADC FIFO write side").
 
-- RTL after commit 5f2d01c (the ADC FIFO's write side): `make check-reset-crossings` finds 0
+- RTL of commit f3e6cf1 (the ADC FIFO's write side): `make check-reset-crossings` finds 0
   violations and waives none on both levels (48 on commit 9c9a6a2 without its waiver). `reset_adc`
   and `reset_core` pass with `tb/run_bench.sh`; the new check of `reset_core` (frames after six
   `test_mode` pulses shorter than an `adc_clk` period) fails on commit 9c9a6a2's RTL. `reset_adc`
@@ -107,7 +108,7 @@ sees a core reset as the read side's own state, which stays low until the write 
   netlists, shift edges, hold share, BIST on the final netlists, stuck-at coverage and the IR sum.
   Commit b774dc9 records its figures.
 - The feed sweep passes 26 of 26 delays. On the RTL of commit 9c9a6a2 it accepted one missed frame
-  at each of delays 14 and 18, and on the RTL after commit 5f2d01c, whose capture stage moves the
+  at each of delays 14 and 18, and on the RTL of commit f3e6cf1, whose capture stage moves the
   samples by an `adc_clk` edge, one at each of delays 10, 16 and 20 (a local `.ci/run`), because
   the channelizer and demodulator models, fed the same samples from the same edge, miss the same
   frame (*Busiaro-RXB demodulator*, section "Sampling phase"). At delay 10 one of the 512
@@ -117,18 +118,23 @@ sees a core reset as the read side's own state, which stays low until the write 
 
 What is still open:
 
-- Release 1.3's cut. On commit 2d3451d, `signoff run signoff/rxb_top.toml --release` ended
-  SIGNOFF PASS (31 checks passed, `frozen`, `rebuilt` and `faults` not applicable) and `make
-  handoff` collected the 94 files of the package from the signed-off build. The partition's
-  `--release` run has not been made since R7's sign-off, and the integration notes still give
-  release 1.2's figures.
-- T19, the top from the RTL after commit 5f2d01c, is being built (`make gds-top abstract-top`) and
-  has not been through `signoff`. Until it passes, the RTL in main is not the RTL of the
-  signed-off top.
+- T19, the top from the RTL of commit f3e6cf1, is built to GDS by `make gds-top abstract-top`
+  with the closing stage's slew limit at 0.30 ns, and has not been through `signoff`. The flow's
+  judge of the closing stage, on its own extraction scaled as sign-off scales it, reads func,
+  capture and bist setup +0.081 ns at slow and hold +0.039 ns at fast, shift +2.574 ns and
+  +0.061 ns (`runs/release_1_3.rst`, section "T19"). It also reports one electrical miss that
+  sign-off's `electrical` check is expected to fail: the clock buffer
+  `clkbuf_5_29__f_u_channelizer/u_fft/u_stage2/stage_clk` drives 11 loads against the limit of 8,
+  since the first func ECO round. Until T19 is mended and passes `make signoff SIGNOFF_DEMOD=done
+  SIGNOFF_RECORD=--record`, the RTL in main is not the RTL of the signed-off top.
+- Release 1.3's cut. On commit 5a35939, `signoff run signoff/rxb_demod.toml --release` ended
+  SIGNOFF PASS for R7 (30 checks passed; `frozen`, `rebuilt`, `levels` and `faults` not
+  applicable). The top's `--release` run on commit 2d3451d passed for T18, which T19 replaces, and
+  the integration notes still give release 1.2's figures.
 - The demodulator misses about 0.1% of frames even at high SNR (20 and 18 of 20,000 at 30 and 40
   dB in the model, *Busiaro-RXB demodulator*, section "Performance"). The testbench's runs
   require every frame. The feed sweep accepts a miss only where the models, fed the same samples,
-  miss exactly the same frames (`model/check_feed_misses.py`). On the RTL after commit 5f2d01c it
+  miss exactly the same frames (`model/check_feed_misses.py`). On the RTL of commit f3e6cf1 it
   accepts one frame at each of delays 10, 16 and 20, which the models miss too. A fault that drops
   exactly the frames that the models lose under one of the 512 allowed alignments would pass the
   sweep. On this case the
@@ -138,7 +144,7 @@ What is still open:
   run's own gap: a fault that drops exactly the frames that the models lose at that gap would
   pass there too.
 - Mutants with no margin at the top: 26 of 30, the least that passes, in the mutants run of a
-  local `.ci/run` on the RTL after commit 5f2d01c (27 of 30 on commit 9c9a6a2's). The survivors
+  local `.ci/run` on the RTL of commit f3e6cf1 (27 of 30 on commit 9c9a6a2's). The survivors
   are partition 3's `u_corr_bank.total_valid` never reset (new in this draw),
   `u_store.g_header[1].fcs_good` never reset, a stuck counter bit of `FRAMES_OK`, an inverted
   state bit in `rxb_axis_out`, and in control `u_sync.sym_valid` never reset; the partition's (R7)
@@ -148,8 +154,9 @@ What is still open:
   nothing while the last beat leaves only in `FINISH`, and the three stale registers are loaded
   on the reset's own `clk` edge and are never read before they are written. One more surviving
   mutant in a later draw fails the top's `signoff`.
-- Run time. The bench's runs took 76 s of CPU time in all in R7's func run and 93 to 95 s in the
-  `--only` runs, on a machine busy with layout runs; release 1.2's took 32.9 s. `signoff` notes
+- Run time. The bench's runs took 93 s of CPU time in all in R7's func run of commit 806bcf8 (76
+  s in its run of commit 9c9a6a2's RTL) and 93 to 95 s in the `--only` runs, on a machine busy
+  with layout runs; release 1.2's took 32.9 s. `signoff` notes
   that over 40 s makes gatesim and mutants slow, and the runs passed. The new `reset_adc` run
   adds about 35% to its own simulated cycles. Not measured on an idle machine.
 - The ECO flow of release 1.2 left weaknesses (`runs/eco_top_keep_bad_fcs.rst`): the patch
@@ -173,7 +180,7 @@ trees on their routed arrivals (commit 656f520), which took the top from T13's s
 0.172 ns to +0.108 ns, and its shift hold from -0.063 ns to +0.024 ns.
 
 RTL freeze is declared at commit 6edddf8. Three RTL changes have been made since: release 1.3's
-reset repairs (commits 4a8a675 and 9c9a6a2, and the ADC FIFO's write side after commit 5f2d01c), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
+reset repairs (commits 4a8a675 and 9c9a6a2, and the ADC FIFO's write side, commit f3e6cf1), release 1.2's `CONTROL.KEEP_BAD_FCS` (commit a3ad5b0), and before
 it, the carrier's two internal loop
 assertions in `rxb_carrier` are ignored while `test_mode` is high (commit 3074d8d), because T8's
 scan shift run drove the partitions' RTL with random scan data and fired the first one. The assertions are not synthesized, but R6 came out of synthesis with 31,801 cells against
