@@ -614,5 +614,7 @@ with 0 violations and 0 antenna violations, and its judge reads func, capture an
 The judge also reports a fanout of 11 on the clock buffer
 ``clkbuf_5_29__f_u_channelizer/u_fft/u_stage2/stage_clk`` against the limit of 8. It first
 appears in the scaled report of the first func round's output, so that round gave the buffer its
-extra loads; the cause has not been traced. ``signoff``'s ``electrical`` check is expected to fail
-on it, and T19 has not been through ``signoff``.
+extra loads; the cause has not been traced. ``signoff run --only electrical`` on the final
+database (``--out build/signoff/t19-electrical``) passes 37 of 37 items, and notes that antenna
+diodes count as capacitance and not as fanout; whether the three extra loads are diodes was not
+checked. T19 has not been through the whole ``signoff``.

@@ -366,7 +366,8 @@ are added at the end. The stuck-at fault coverage of both levels' final netlists
      - 0
      - 0 (router)
      - not read
-     - not run; the flow's judge reports one clock buffer with a fanout of 11 against 8
+     - not run but for ``--only electrical``, which passes (37 of 37); the flow's judge reports
+       one clock buffer with a fanout of 11 against 8
      - :doc:`release_1_3`
 
 Reading the table

@@ -122,11 +122,12 @@ What is still open:
   with the closing stage's slew limit at 0.30 ns, and has not been through `signoff`. The flow's
   judge of the closing stage, on its own extraction scaled as sign-off scales it, reads func,
   capture and bist setup +0.081 ns at slow and hold +0.039 ns at fast, shift +2.574 ns and
-  +0.061 ns (`runs/release_1_3.rst`, section "T19"). It also reports one electrical miss that
-  sign-off's `electrical` check is expected to fail: the clock buffer
-  `clkbuf_5_29__f_u_channelizer/u_fft/u_stage2/stage_clk` drives 11 loads against the limit of 8,
-  since the first func ECO round. Until T19 is mended and passes `make signoff SIGNOFF_DEMOD=done
-  SIGNOFF_RECORD=--record`, the RTL in main is not the RTL of the signed-off top.
+  +0.061 ns (`runs/release_1_3.rst`, section "T19"). The judge also reports the clock buffer
+  `clkbuf_5_29__f_u_channelizer/u_fft/u_stage2/stage_clk` at a fanout of 11 against 8, while
+  `signoff run --only electrical` on T19's final database passes 37 of 37 items and notes that it
+  counts antenna diodes as capacitance, not as fanout; whether the three extra loads are diodes
+  was not checked. Until T19 passes `make signoff SIGNOFF_DEMOD=done SIGNOFF_RECORD=--record`, the
+  RTL in main is not the RTL of the signed-off top.
 - Release 1.3's cut. On commit 5a35939, `signoff run signoff/rxb_demod.toml --release` ended
   SIGNOFF PASS for R7 (30 checks passed; `frozen`, `rebuilt`, `levels` and `faults` not
   applicable). The top's `--release` run on commit 2d3451d passed for T18, which T19 replaces, and
